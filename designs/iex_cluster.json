@@ -1,0 +1,33 @@
+{
+  "top": "iex_cluster",
+  "files": [
+    "rtl/iex_pkg.sv",
+    "rtl/iex_clock_gate.sv",
+    "rtl/iex_sync.sv",
+    "rtl/iex_tile.sv",
+    "rtl/iex_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "iex_tb",
+    "files": ["tb/iex_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/alu_vectors.hex", "tests/cases/replay_trace.hex"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/iex_model.py",
+  "macros": ["fakeregfile_64x64", "iex_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/iex_cluster.mk", "sdc": ["flow/sdc/iex_cluster.func.sdc"]},
+  "goal": {"figure": "power_mw", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Width-Aware Fine-Grained Dynamic Supply Gating: A Design Methodology for Low-Power Datapath and Memory"]}
+}

@@ -1,0 +1,24 @@
+# Byte-slice tile of the integer execution cluster: one master, eight placements.
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the estimate of 24,000 cells per tile
+
+[limits]
+ir_drop_pct = 1.0                  # the tile's share of the 3% rail budget; the top holds the other 2%
+
+[routing]
+top_layer = "M6"
+
+# CORE CLOCK
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111                  # 900 MHz
+uncertainty_ns = [0.008, 0.030]
+
+# SCAN SHIFT
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # 100 MHz
+uncertainty_ns = [0.008, 0.030]
