@@ -1,0 +1,311 @@
+Integer execution cluster: implementation plan
+==============================================
+
+The cluster executes the RV64I integer ALU operations of one core on four lanes at 900 MHz
+(1.111 ns) at the SS corner (0.63 V, 100 C) of ASAP7. It is built as eight identical byte-slice
+tiles (``iex_tile``) in one row under a top (``iex_cluster``). Each tile holds one byte of the
+register file, the operand bypass, the adders and the result registers. The top holds four
+64x64 payload memories, the register width tags and poison bits, replay control, and an AHB-Lite
+slave for the mode bits and replay counters. The ports, registers and every rule that is visible
+at them are in the interface specification (doc/interface.rst). This note covers how the design
+meets them: the pipeline, the floorplan, the clocks, the power grid and the budgets.
+
+Pipeline
+--------
+
+Cycles count from the grant. The latency from grant to result is 7 cycles for every operation,
+one under the bound of 8 that the scheduler's wake-up counting allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 16 68
+
+   * - cycle
+     - stage
+     - where
+     - work
+   * - 0
+     - GR
+     - top
+     - grant and dispatch write registered at the north edge
+   * - 1
+     - PR
+     - top
+     - payload memory read at the granted entry; memory write of the dispatch; same-entry compare
+   * - 2
+     - DS
+     - top, tiles
+     - fields decoded, source specifiers compared with the destinations in flight, selects, width
+       tags and poison bits read; every tile registers specifiers and controls
+   * - 3
+     - RR
+     - tiles
+     - eight read multiplexers per tile, late bypass of the results written this cycle, operand
+       registers
+   * - 4
+     - EX1
+     - tiles
+     - nine-input operand bypass, the one-cycle result of every operation, dual sums and byte
+       generate/propagate registered
+   * - 5
+     - EX2
+     - tiles
+     - carry lookahead across the row selects the dual sums; full result registered
+   * - 6
+     - EX3
+     - tiles, top
+     - width flags go north, the top reduces them to the width class; cancel formed from
+       registered state; register file and poison bit written
+   * - 7
+     - WB
+     - top
+     - width tag written; ``res_`` and ``cancel_`` driven from registers
+
+A producer granted d cycles ahead of its consumer reaches it as follows: at d = 1 the one-cycle
+result in EX1, at d = 2 the full result in EX1, at d = 3 the full result through the RR late
+bypass, at d = 4 and later the register file. The selects are decided in DS and arrive one-hot
+and registered.
+
+The one-cycle result
+--------------------
+
+The EX1 result is what a dependent at distance 1 sees.
+
+* Add and subtract: bytes 0 and 1 add in tiles 0 and 1, and bit 15 is copied into tiles 2 to
+  7. The value is exact whenever the result fits in 16 bits.
+* Logic operations are exact in every tile.
+* Set-less-than: each tile forms the carry generate and propagate of its byte of A - B, and the
+  pairs cross the row westward on their own wires, with only the port buffers of the tiles they
+  pass. Tile 0 combines the eight pairs in a three-level prefix tree. For the signed compare,
+  tile 7 inverts bit 7 of both operands first.
+* Shifts (lanes 0 and 1): each tile passes the operand bytes it has seen to both neighbours,
+  with the shift amount from tile 0, so each tile holds a 15-byte window around its own byte and
+  forms its result byte directly. The 32-bit forms need bytes 0 to 3 only, which every upper
+  tile has seen.
+
+For add and subtract the full result comes in EX2. Each tile passes the registered
+generate/propagate pairs of the bytes below it eastward, computes its own carry-in with a prefix
+tree and selects one of its two registered sums. The 32-bit forms copy bit 31 of tile 3 into
+tiles 4 to 7.
+
+Width check and replay
+----------------------
+
+In EX3 each tile sends, for each lane, whether its result byte is all zeros or all ones, and its
+bit 7, straight north. The top reduces the 24 flags of a lane to the width class and registers
+it with the misprediction. An operation's cancel is formed in its own EX3 from registered state
+only: the cancels and widths of its producers were registered at the end of their own EX3, at
+least one cycle earlier. This keeps the EX3 path of the top to the flag reduction and one
+register (review R9).
+
+The top keeps, per lane, a four-deep history of each EX3's cancel and wide flag. A consumer's DS
+records for each source the distance and lane of its most recent producer in RR to EX3, and the
+register's poison bit if there is none. In EX3 the consumer's cancel is an OR over its sources
+of the recorded producer's history entry, or the recorded poison bit. The rules are in the
+interface specification, section Replay.
+
+Operand gating
+--------------
+
+When both sources of an add, subtract or logic operation are known to fit in 16 bits (width
+tags, or the immediate's own value), no producer is in flight, and MODE.GATE_EN is set, tiles 2
+to 7 do not clock that lane's operand registers. They use the copied bit 15 of each operand,
+which tile 1 sends east, in place of their own bytes. This is the width-aware gating of
+*Width-Aware Fine-Grained Dynamic Supply Gating: A Design Methodology for Low-Power Datapath and
+Memory* (section III), done with clock gates because the kit has no power switch. Compares and
+shifts are never gated, because their upper bytes would then wait for the copied sign before
+their own row crossing.
+
+Register file and bypass
+------------------------
+
+Each tile holds ``PREG_COUNT`` entries of 8 bits in flops, with eight read ports (two per lane)
+and six write ports (four lanes in EX3, two loads one cycle after ``ldwb_``). Each entry has its
+own clock gate, enabled when any write port addresses it. The write data is the
+highest-numbered matching port's. The EX1 bypass selects among the four one-cycle results, the
+four full results and the operand register. The tile has no reset: every valid bit lives in the
+top.
+
+The top keeps a 2-bit width tag and a poison bit for each register, ``PREG_COUNT`` x 3 flops
+with six write and eight read ports, reset to 64 bits and clear.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - clock
+     - frequency
+     - domain
+   * - ``clk``
+     - 900 MHz
+     - tiles, payload memories, replay control, counters
+   * - ``hclk``
+     - 500 MHz
+     - AHB-Lite slave and MODE register, asynchronous to ``clk``
+   * - both
+     - 100 MHz
+     - scan shift
+
+* Every flop has a synchronous reset or none, so every flop is a scan flop.
+* ``rst_n`` passes through a two-stage synchronizer whose last stage is ``cluster_ready``.
+* ``hresetn`` is synchronous to ``hclk``, as AHB-Lite defines it, and is used directly, so the
+  slave leaves reset on the same edge as the fabric.
+* Mode bits cross to ``clk`` through one synchronizer each. CORE_READY crosses to ``hclk``
+  through one synchronizer. Counter reads and clears use a four-phase request and acknowledge
+  handshake with a holding register on ``clk``, which is stable while the acknowledge is high.
+* The core clock enters at the middle of the north edge. A balanced tree drives the eight tile
+  ``clk`` pins at the middle of each tile's north edge, and the top's own registers and the
+  payload memories get a tree whose insertion matches a tile's. The skew target across all tiles
+  is 40 ps against a limit of 100 ps.
+
+Hold between tiles
+------------------
+
+Tile-to-tile paths are mostly combinational crossings. Each tile input carries a minimum input
+delay that assumes the driving clock arrives 100 ps early, so hold is fixed inside the tile
+(review R6). The 100 ps covers the 40 ps skew target, 5% derate on about 250 ps of unshared
+insertion at each end (25 ps), and margin. Flat hold across the row is run at SS and FF from
+the first placement on.
+
+Floorplan
+---------
+
+The sizes below are the plan's starting point; the first synthesis and placement replace them,
+and the run records in runs/ give the measured values.
+
+* Tile: about 3,200 um2 of cells at synthesis and 16% growth for scan, repair, the clock tree
+  and taps give about 3,760 um2. At 54% utilization that is about 7,000 um2 of core, 53 um wide
+  and 132 um tall (1:2.5). The register file fills the upper part. The bypass, adders, shift
+  slice and result registers form a band across the lower part at the height of the east and
+  west pins, so results leave by the south edge and crossings run straight through the band.
+* Tile pins: about 320 north pins on every second M5 track of the 53 um edge (0.096 um apart,
+  about 550 sites less the straps), 32 south pins, and about 370 pins on each of the east and
+  west edges on M4, each ``e_`` pin at the height of its ``w_`` partner.
+* Row: eight tiles in R0, byte 0 west, with 4 um channels (limit 10 um) that hold only the
+  straight tile-to-tile nets. Row width 8 x 53 + 7 x 4 = 452 um.
+* North strip, about 36 um: the four payload memories near the middle, pins facing the decode
+  logic between them, so the specifier fan-out reaches both ends of the row equally; the AHB
+  slave and counters at the east end; grant, dispatch and load pins along the north edge.
+* South strip, at least 14 um so that its rows get taps: the result registers under the tiles'
+  south pins.
+* Die about 465 x 190 um.
+
+Power grid and IR drop
+----------------------
+
+Each tile has M1 and M2 rails and M5 and M6 straps; its supply pins are the M6 straps. The top
+adds M7 straps that land on the tiles' M6 straps and an M8 and M9 mesh fed at a 50 um pitch. The
+3% static drop per rail is split as 1% in the tile and 2% in the top, because the drops add.
+Each payload memory is counted at 2 mW, an estimate, since its model is a typical-only
+abstract.
+
+Budgets
+-------
+
+The one-cycle narrow loop sets the clock. At SS with LVT cells, from the kit's Liberty and wire
+RC, with one tile pitch (57 um) costing about 60 ps for a crossing through port buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ps
+   * - result register clock to output
+     - 69
+   * - operand bypass, nine inputs, one-hot selects
+     - 107
+   * - 16-bit add, tile 0 into tile 1
+     - 200
+   * - bit 15 across six pitches, tile 1 to tile 7
+     - 360
+   * - result select and setup
+     - 60
+   * - setup uncertainty
+     - 30
+   * - 5% derate on data and clock paths
+     - 80
+   * - clock skew between tile 1 and tile 7
+     - 40
+   * - total, against 1,111
+     - 946
+
+Set-less-than is about 1,050 ps with its pairs on plain wires and the tile 0 tree, and keeps
+about 60 ps of margin only with SLVT cells on its path (review R7). The shift crossing is about
+945 ps and the EX2 lookahead about 870 ps.
+
+One master serves all eight positions, so each crossing is constrained three ways in the tile's
+own constraints: the latest arrival at any capturing tile (input to register), the latest
+departure from the originating tile (register to output), and one pitch for the feedthrough.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 20 25
+
+   * - crossing
+     - stage
+     - departs by (ps)
+     - arrives by (ps)
+     - direction
+   * - ``add_carry``
+     - EX1
+     - 330
+     - 390
+     - east, tile 0 to 1
+   * - ``add_sign``
+     - EX1
+     - 480
+     - 840
+     - east, tile 1 to 7
+   * - ``gate_sign``
+     - EX1
+     - 150
+     - 510
+     - east, tile 1 to 7
+   * - ``shamt``
+     - EX1
+     - 230
+     - 650
+     - east, tile 0 to 7
+   * - ``shift_lo``, ``shift_hi``
+     - EX1
+     - 230
+     - 650
+     - east and west
+   * - ``cmp``
+     - EX1
+     - 330
+     - 750
+     - west, tiles 7 to 0
+   * - ``look``
+     - EX2
+     - 100
+     - 520
+     - east
+   * - ``word_sign``
+     - EX2
+     - 430
+     - 670
+     - east, tile 3 to 7
+
+Size
+----
+
+The estimate is about 24,000 cells per tile and 12,000 of the top's own, about 204,000 in all.
+The register count moves the size most. It is planned at 128 and may be set from 96 to 160
+after the first synthesis, with no change in throughput; the choice and both counts are
+recorded in runs/.
+
+Verification
+------------
+
+The interface specification and a Python reference model (model/) come first. The self-checking
+top-level testbench (tb/) is written from the specification, and tests the tiles where they
+stand. Its runs cover the sustained workload (four results per cycle, the latency figures and
+the activity for power), a dependent narrow chain, every operation, a trace from the reference
+model, every misprediction and cancel pattern, each reset alone, collisions, and AHB traffic.
+Two Murphi models check the replay protocol and the pipeline's links and poison bits
+(``make model``).
