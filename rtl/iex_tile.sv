@@ -50,4 +50,111 @@ module iex_tile
   output logic [SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0] w_shift_hi
 );
 
+  logic [READ_PORTS-1:0][PREG_BITS-1:0]   read_index;
+  logic [READ_PORTS-1:0][7:0]             read_data;
+  logic [LOAD_PORTS-1:0]                  load_valid;
+  logic [LOAD_PORTS-1:0][PREG_BITS-1:0]   load_dest;
+  logic [LOAD_PORTS-1:0][7:0]             load_data;
+  logic [LANES-1:0][7:0]                  early_results;
+  logic [LANES-1:0][7:0]                  full_results;
+
+  logic [LANES-1:0][5:0]                  lane_w_shamt;
+  logic [LANES-1:0][5:0]                  lane_e_shamt;
+  logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_w_shift_lo;
+  logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_e_shift_lo;
+  logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_e_shift_hi;
+  logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_w_shift_hi;
+
+  // DS SPECIFIERS
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      read_index[2*l] <= n_rs1[l];
+      read_index[2*l+1] <= n_rs2[l];
+    end
+  end
+
+  // LOAD WRITEBACK
+  always_ff @(posedge clk) begin
+    load_valid <= n_ld_valid;
+    load_dest <= n_ld_dest;
+    load_data <= n_ld_data;
+  end
+
+  // REGISTER FILE
+  iex_regfile u_regfile (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write_valid ({load_valid, n_wr_valid}),
+    .write_index ({load_dest, n_wr_dest}),
+    .write_data  ({load_data, full_results}),
+    .read_index  (read_index),
+    .read_data   (read_data)
+  );
+
+  // LANES
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    if (l < SHIFT_LANES) begin : g_shift_row
+      assign lane_w_shamt[l] = w_shamt[l];
+      assign lane_w_shift_lo[l] = w_shift_lo[l];
+      assign lane_e_shift_hi[l] = e_shift_hi[l];
+      assign e_shamt[l] = lane_e_shamt[l];
+      assign e_shift_lo[l] = lane_e_shift_lo[l];
+      assign w_shift_hi[l] = lane_w_shift_hi[l];
+    end else begin : g_no_shift_row
+      assign lane_w_shamt[l] = '0;
+      assign lane_w_shift_lo[l] = '0;
+      assign lane_e_shift_hi[l] = '0;
+    end
+
+    iex_tile_lane #(
+      .SHIFT (l < SHIFT_LANES)
+    ) u_lane (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .pos           (n_pos),
+      .rr_sel        (n_rr_sel[l]),
+      .imm_sel       (n_imm_sel[l]),
+      .imm           (n_imm[l]),
+      .ex_sel        (n_ex_sel[l]),
+      .ctl           (n_ctl[l]),
+      .gate          (n_gate[l]),
+      .read_data     (read_data[2*l+1:2*l]),
+      .early_results (early_results),
+      .full_results  (full_results),
+      .early_result  (early_results[l]),
+      .full_result   (full_results[l]),
+      .w_add_carry   (w_add_carry[l]),
+      .e_add_carry   (e_add_carry[l]),
+      .w_add_sign    (w_add_sign[l]),
+      .e_add_sign    (e_add_sign[l]),
+      .w_gate_sign   (w_gate_sign[l]),
+      .e_gate_sign   (e_gate_sign[l]),
+      .w_shamt       (lane_w_shamt[l]),
+      .e_shamt       (lane_e_shamt[l]),
+      .w_shift_lo    (lane_w_shift_lo[l]),
+      .e_shift_lo    (lane_e_shift_lo[l]),
+      .w_look        (w_look[l]),
+      .e_look        (e_look[l]),
+      .w_word_sign   (w_word_sign[l]),
+      .e_word_sign   (e_word_sign[l]),
+      .e_cmp         (e_cmp[l]),
+      .w_cmp         (w_cmp[l]),
+      .e_shift_hi    (lane_e_shift_hi[l]),
+      .w_shift_hi    (lane_w_shift_hi[l])
+    );
+  end
+
+  // EX3 RESULT AND WIDTH FLAGS
+  for (genvar l = 0; l < LANES; l++) begin : g_flags
+    logic [7:0] value;
+
+    assign value = full_results[l];
+    assign n_flags[l] = {value[7], &value, ~|value};
+  end
+
+  assign s_result = full_results;
+
+  // Scan chains are stitched in the layout.
+  assign e_scan = '0;
+
 endmodule

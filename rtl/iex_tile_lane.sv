@@ -1,0 +1,287 @@
+// One lane of a tile, from the late bypass in RR to the full result register.
+module iex_tile_lane
+  import iex_pkg::*;
+#(
+  parameter bit SHIFT = 1'b1                              // lane executes shifts
+) (
+  input  logic                              clk,
+  input  logic                              scan_en,
+  input  logic [2:0]                        pos,
+
+  // DS CONTROLS
+  input  logic [1:0][LANES-1:0]             rr_sel,
+  input  logic                              imm_sel,
+  input  logic [7:0]                        imm,
+  input  logic [1:0][BYP_INPUTS-1:0]        ex_sel,
+  input  logic [CTL_BITS-1:0]               ctl,
+  input  logic                              gate,
+
+  // SOURCES AND RESULTS
+  input  logic [1:0][7:0]                   read_data,       // register file, sources 1 and 2
+  input  logic [LANES-1:0][7:0]             early_results,   // one-cycle results of every lane
+  input  logic [LANES-1:0][7:0]             full_results,
+  output logic [7:0]                        early_result,
+  output logic [7:0]                        full_result,
+
+  // EASTWARD CROSSINGS
+  input  logic                              w_add_carry,
+  output logic                              e_add_carry,
+  input  logic                              w_add_sign,
+  output logic                              e_add_sign,
+  input  logic [1:0]                        w_gate_sign,
+  output logic [1:0]                        e_gate_sign,
+  input  logic [5:0]                        w_shamt,
+  output logic [5:0]                        e_shamt,
+  input  logic [ROW_BYTES-1:0][7:0]         w_shift_lo,
+  output logic [ROW_BYTES-1:0][7:0]         e_shift_lo,
+  input  logic [ROW_PAIRS-1:0][1:0]         w_look,
+  output logic [ROW_PAIRS-1:0][1:0]         e_look,
+  input  logic                              w_word_sign,
+  output logic                              e_word_sign,
+
+  // WESTWARD CROSSINGS
+  input  logic [ROW_PAIRS-1:0][1:0]         e_cmp,
+  output logic [ROW_PAIRS-1:0][1:0]         w_cmp,
+  input  logic [ROW_BYTES-1:0][7:0]         e_shift_hi,
+  output logic [ROW_BYTES-1:0][7:0]         w_shift_hi
+);
+
+  // Carry pairs are {generate, propagate}: the carry out of the byte with carry in 0 and 1.
+  function automatic logic [1:0] combine(logic [1:0] upper, logic [1:0] lower);
+    combine[1] = upper[1] | (upper[0] & lower[1]);
+    combine[0] = upper[1] | (upper[0] & lower[0]);
+  endfunction
+
+  logic                           first;      // byte 0
+  logic                           second;     // byte 1
+  logic                           upper;      // bytes 2 to 7
+
+  logic [1:0][LANES-1:0]          rr_sel_rr;
+  logic                           imm_sel_rr;
+  logic [7:0]                     imm_rr;
+  logic [1:0][BYP_INPUTS-1:0]     ex_sel_rr;
+  logic [CTL_BITS-1:0]            ctl_rr;
+  logic                           gate_rr;
+
+  logic [1:0][7:0]                rr_value;
+  logic [1:0][7:0]                operand_next;
+  logic                           operand_clk;
+  logic [1:0][7:0]                operand;
+
+  logic [1:0][BYP_INPUTS-1:0]     ex_sel_ex1;
+  logic [CTL_BITS-1:0]            ctl_ex1;
+  logic                           gated_ex1;  // operands are the sign of bit 15
+
+  logic [1:0][7:0]                bypassed;
+  logic [7:0]                     source_a;
+  logic [7:0]                     source_b;
+  logic                           flip;
+  logic [7:0]                     addend_a;
+  logic [7:0]                     addend_b;
+  logic [8:0]                     sum_zero;
+  logic [8:0]                     sum_one;
+  logic [1:0]                     pair;
+  logic                           narrow_carry;
+  logic [7:0]                     narrow_sum;
+  logic [7:0]                     add_byte;
+  logic [7:0][1:0]                compare_pairs;
+  logic [3:0][1:0]                compare_level1;
+  logic [1:0][1:0]                compare_level2;
+  logic [1:0]                     compare_all;
+  logic                           less;
+  logic [7:0]                     compare_byte;
+  logic [7:0]                     shift_byte;
+  logic [7:0]                     early_next;
+
+  logic [7:0]                     sum_zero_ex2;
+  logic [7:0]                     sum_one_ex2;
+  logic [1:0]                     pair_ex2;
+  logic                           carry_in_ex2;
+  logic                           add_ex2;
+  logic                           word_ex2;
+  logic [2:0][1:0]                look_level1;
+  logic [1:0][1:0]                look_level2;
+  logic [1:0]                     look_all;
+  logic                           carry;
+  logic [7:0]                     full_add;
+  logic [7:0]                     word_add;
+
+  // POSITION
+  assign first = (pos == 3'd0);
+  assign second = (pos == 3'd1);
+  assign upper = pos[2] | pos[1];
+
+  // DS REGISTERS
+  always_ff @(posedge clk) begin
+    rr_sel_rr <= rr_sel;
+    imm_sel_rr <= imm_sel;
+    imm_rr <= imm;
+    ex_sel_rr <= ex_sel;
+    ctl_rr <= ctl;
+    gate_rr <= gate;
+  end
+
+  // RR LATE BYPASS
+  for (genvar s = 0; s < 2; s++) begin : g_late
+    logic [7:0] value;
+
+    always_comb begin
+      value = (rr_sel_rr[s] == '0) ? read_data[s] : 8'h00;
+      for (int m = 0; m < LANES; m++) begin
+        value = value | ({8{rr_sel_rr[s][m]}} & full_results[m]);
+      end
+    end
+
+    assign rr_value[s] = value;
+  end
+
+  assign operand_next[0] = rr_value[0];
+  assign operand_next[1] = imm_sel_rr ? imm_rr : rr_value[1];
+
+  // OPERAND REGISTERS
+  iex_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (~(gate_rr & upper)),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand <= operand_next;
+  end
+
+  // A gated operand enters the bypass as one more one-hot input, so that gating adds no mux
+  // to the one-cycle loop in bytes 0 and 1.
+  always_ff @(posedge clk) begin
+    ex_sel_ex1 <= (gate_rr & upper) ? '0 : ex_sel_rr;
+    ctl_ex1 <= ctl_rr;
+    gated_ex1 <= gate_rr & upper;
+  end
+
+  // EX1 BYPASS
+  for (genvar s = 0; s < 2; s++) begin : g_bypass
+    logic [BYP_INPUTS-1:0][7:0] inputs;
+    logic [7:0]                 value;
+
+    assign inputs = {operand[s], full_results, early_results};
+
+    always_comb begin
+      value = {8{gated_ex1 & w_gate_sign[s]}};
+      for (int i = 0; i < BYP_INPUTS; i++) begin
+        value = value | ({8{ex_sel_ex1[s][i]}} & inputs[i]);
+      end
+    end
+
+    assign bypassed[s] = value;
+  end
+
+  assign source_a = bypassed[0];
+  assign source_b = bypassed[1];
+
+  // Operand gating
+  assign e_gate_sign[0] = second ? operand[0][7] : w_gate_sign[0];
+  assign e_gate_sign[1] = second ? operand[1][7] : w_gate_sign[1];
+
+  // DUAL SUMS
+  // A signed compare turns into an unsigned one by inverting both sign bits in byte 7.
+  assign flip = (pos == 3'd7) & ctl_ex1[CTL_SLT] & ctl_ex1[CTL_SIGNED];
+  assign addend_a = {source_a[7] ^ flip, source_a[6:0]};
+  assign addend_b = {source_b[7] ^ flip, source_b[6:0]} ^ {8{ctl_ex1[CTL_SUB]}};
+  assign sum_zero = {1'b0, addend_a} + {1'b0, addend_b};
+  assign sum_one = {1'b0, addend_a} + {1'b0, addend_b} + 9'd1;
+  assign pair = {sum_zero[8], sum_one[8]};
+
+  // NARROW ADD
+  assign narrow_carry = first ? ctl_ex1[CTL_SUB] : w_add_carry;
+  assign narrow_sum = narrow_carry ? sum_one[7:0] : sum_zero[7:0];
+  assign e_add_carry = narrow_carry ? pair[0] : pair[1];
+  assign e_add_sign = second ? narrow_sum[7] : w_add_sign;
+  assign add_byte = upper ? {8{w_add_sign}} : narrow_sum;
+
+  // COMPARE
+  // The pairs of the higher bytes pass through on plain wires, and byte 0 combines all eight.
+  assign w_cmp = {e_cmp[ROW_PAIRS-2:0], pair};
+
+  assign compare_pairs = {e_cmp, pair};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      compare_level1[i] = combine(compare_pairs[2*i+1], compare_pairs[2*i]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      compare_level2[i] = combine(compare_level1[2*i+1], compare_level1[2*i]);
+    end
+  end
+
+  assign compare_all = combine(compare_level2[1], compare_level2[0]);
+  assign less = ~(compare_all[1] | compare_all[0]);
+  assign compare_byte = {7'b0, less & first};
+
+  // SHIFT
+  if (SHIFT) begin : g_shift
+    iex_tile_shift u_shift (
+      .pos        (pos),
+      .left       (ctl_ex1[CTL_SLL]),
+      .right      (ctl_ex1[CTL_SRL]),
+      .word       (ctl_ex1[CTL_WORD]),
+      .arithmetic (ctl_ex1[CTL_SIGNED]),
+      .operand    (source_a),
+      .own_amount (source_b[5:0]),
+      .result     (shift_byte),
+      .w_shamt    (w_shamt),
+      .e_shamt    (e_shamt),
+      .w_shift_lo (w_shift_lo),
+      .e_shift_lo (e_shift_lo),
+      .e_shift_hi (e_shift_hi),
+      .w_shift_hi (w_shift_hi)
+    );
+  end else begin : g_no_shift
+    assign shift_byte = 8'h00;
+    assign e_shamt = '0;
+    assign e_shift_lo = '0;
+    assign w_shift_hi = '0;
+  end
+
+  // EARLY RESULT
+  assign early_next = ({8{ctl_ex1[CTL_ADD]}} & add_byte)
+                    | ({8{ctl_ex1[CTL_AND]}} & (source_a & source_b))
+                    | ({8{ctl_ex1[CTL_OR]}} & (source_a | source_b))
+                    | ({8{ctl_ex1[CTL_XOR]}} & (source_a ^ source_b))
+                    | ({8{ctl_ex1[CTL_SLT]}} & compare_byte)
+                    | shift_byte;
+
+  always_ff @(posedge clk) begin
+    early_result <= early_next;
+    sum_zero_ex2 <= sum_zero[7:0];
+    sum_one_ex2 <= sum_one[7:0];
+    pair_ex2 <= pair;
+    carry_in_ex2 <= ctl_ex1[CTL_SUB];
+    add_ex2 <= ctl_ex1[CTL_ADD];
+    word_ex2 <= ctl_ex1[CTL_WORD];
+  end
+
+  // EX2 LOOKAHEAD
+  // Index 0 of the lower pairs is byte pos-1. Byte 0 sees seven neutral pairs {0, 1}.
+  assign e_look = {w_look[ROW_PAIRS-2:0], pair_ex2};
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      look_level1[i] = combine(w_look[2*i], w_look[2*i+1]);
+    end
+    look_level2[0] = combine(look_level1[0], look_level1[1]);
+    look_level2[1] = combine(look_level1[2], w_look[ROW_PAIRS-1]);
+  end
+
+  assign look_all = combine(look_level2[0], look_level2[1]);
+  assign carry = look_all[1] | (look_all[0] & carry_in_ex2);
+  assign full_add = carry ? sum_one_ex2 : sum_zero_ex2;
+
+  // Word sign
+  assign e_word_sign = (pos == 3'd3) ? full_add[7] : w_word_sign;
+  assign word_add = (word_ex2 & pos[2]) ? {8{w_word_sign}} : full_add;
+
+  always_ff @(posedge clk) begin
+    full_result <= add_ex2 ? word_add : early_result;
+  end
+
+endmodule
