@@ -118,7 +118,10 @@ registers of this build.
      - 6
      - chains 0 to 3 run through the tiles, 4 through the top's ``clk`` registers, 5 through its ``hclk`` registers
 
-Every output is driven from a register. ``scan_en`` is low in functional mode.
+Every output is driven from a register, except ``res_valid`` and ``cancel_valid``, which are
+their registers ANDed with ``cluster_ready``. That gate makes both low in the first cycle of a
+core reset, while the result registers still hold the last cycle's values. ``scan_en`` is low in
+functional mode.
 
 Payload word
 ------------
@@ -294,7 +297,7 @@ inexact or cancelled value.
 
   * is linked at distance 1 to a producer whose result has a width class of 32 or 64 bits;
   * is linked at distance 1 to 4 to a producer that was cancelled;
-  * has no link and reads a register whose poison bit is set.
+  * has no link and reads a register whose poison bit is set in cycle g + 2.
 
   Immediate sources take part in none of these.
 * A cancelled operation still writes its destination register and its width tag, and sets the

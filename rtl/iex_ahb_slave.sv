@@ -1,0 +1,155 @@
+// AHB-Lite slave on hclk: MODE and STATUS registers, and counter accesses through a handshake to clk.
+module iex_ahb_slave (
+  input  logic        hclk,
+  input  logic        hresetn,          // synchronous to hclk
+
+  // AHB-LITE
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+
+  // MODE REGISTER
+  output logic [1:0]  mode,             // bit 0 GATE_EN, bit 1 COUNT_EN
+
+  // CORE DOMAIN
+  input  logic        core_ready,       // clk register
+  output logic        request,
+  output logic [3:0]  request_select,   // MISPREDICT[0-3], CANCEL[0-3], RESULTS
+  output logic        request_write,
+  input  logic        acknowledge,      // clk register
+  input  logic [31:0] holding           // clk register, stable while acknowledge is high
+);
+
+  // SYNCHRONIZERS
+  // CORE_READY is not reset by hresetn, so a counter access in the first cycle after a fabric
+  // reset sees the true core state. The acknowledge resets high: after a fabric reset a new
+  // request waits until the core side is seen to have dropped an acknowledge that may be late.
+  logic hreset;
+  logic core_ready_seen;
+  logic acknowledge_seen;
+
+  assign hreset = !hresetn;
+
+  iex_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_ready_sync (
+    .clk      (hclk),
+    .reset    (1'b0),
+    .async_in (core_ready),
+    .sync_out (core_ready_seen)
+  );
+
+  iex_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_acknowledge_sync (
+    .clk      (hclk),
+    .reset    (hreset),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_seen)
+  );
+
+  // ADDRESS PHASE DECODE
+  logic        access;
+  logic        size_ok;
+  logic        mode_access;
+  logic        status_access;
+  logic        counter_access;
+  logic [3:0]  counter_select;
+  logic [1:0]  mode_next;
+  logic [31:0] read_value;
+
+  assign access = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign size_ok = ahb_hsize == 3'd2;
+  assign mode_access = ahb_haddr == 12'h000;
+  assign status_access = ahb_haddr == 12'h004;
+  assign counter_access = ahb_haddr[11:6] == 6'd0 && ahb_haddr[1:0] == 2'd0 && (ahb_haddr[5:4] == 2'b01 || ahb_haddr[5:4] == 2'b10 || ahb_haddr[5:2] == 4'b1100);
+  assign counter_select = {ahb_haddr[5] && ahb_haddr[4], ahb_haddr[5] && !ahb_haddr[4], ahb_haddr[3:2]};
+
+  // A MODE read right behind a MODE write returns the data being written.
+  logic mode_write;
+
+  assign mode_next = mode_write ? ahb_hwdata[1:0] : mode;
+
+  always_comb begin
+    read_value = '0;
+    if (mode_access) begin
+      read_value[1:0] = mode_next;
+    end
+    if (status_access) begin
+      read_value[0] = core_ready_seen;
+    end
+  end
+
+  // RESPONSE STATE
+  // hreadyout low with hresp low is a counter access waiting for the acknowledge, and hreadyout
+  // low with hresp high is the first cycle of an ERROR response.
+  logic waiting;
+  logic error_first;
+  logic error;
+  logic start;
+
+  assign waiting = !ahb_hreadyout && !ahb_hresp;
+  assign error_first = !ahb_hreadyout && ahb_hresp;
+  assign error = !size_ok || (counter_access && !core_ready_seen);
+  assign start = ahb_hreadyout && access && !error && counter_access;
+
+  always_ff @(posedge hclk) begin
+    if (hreset) begin
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      ahb_hrdata <= '0;
+      mode <= 2'b11;
+      mode_write <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      mode <= mode_next;
+      mode_write <= 1'b0;
+      if (error_first) begin
+        ahb_hreadyout <= 1'b1;
+      end else if (waiting) begin
+        if (!core_ready_seen) begin
+          ahb_hresp <= 1'b1;
+          request <= 1'b0;
+        end else if (request && acknowledge_seen) begin
+          ahb_hreadyout <= 1'b1;
+          request <= 1'b0;
+          if (!request_write) begin
+            ahb_hrdata <= holding;
+          end
+        end else if (!request && !acknowledge_seen) begin
+          request <= 1'b1;
+        end
+      end else begin
+        ahb_hresp <= 1'b0;
+        if (access) begin
+          if (error) begin
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b1;
+          end else if (counter_access) begin
+            ahb_hreadyout <= 1'b0;
+            request <= !acknowledge_seen;
+          end else if (!ahb_hwrite) begin
+            ahb_hrdata <= read_value;
+          end
+          mode_write <= ahb_hwrite && size_ok && mode_access;
+        end
+      end
+    end
+  end
+
+  // REQUEST ADDRESS, HELD UNTIL THE NEXT COUNTER ACCESS
+  always_ff @(posedge hclk) begin
+    if (start) begin
+      request_select <= counter_select;
+      request_write <= ahb_hwrite;
+    end
+  end
+
+endmodule
