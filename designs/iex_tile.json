@@ -29,7 +29,7 @@
       "rtl/iex_counters.sv",
       "rtl/iex_ahb_slave.sv",
       "rtl/iex_cluster.sv",
-      "ip/fakeregfile_64x64_ports.v",
+      "ip/fakeregfile_64x64.v",
       "tb/iex_tb.sv"
     ],
     "inc": [

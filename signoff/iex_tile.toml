@@ -16,3 +16,246 @@ sdc = ["flow/sdc/iex_tile.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/iex_tile.shift.sdc"]
 
+
+# CLOCK
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# NORTH
+[[timing.port]]
+name = "n_rs*"
+modes = ["func"]
+input_ns = [-0.08, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_rr_sel*"
+modes = ["func"]
+input_ns = [-0.08, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_imm*"
+modes = ["func"]
+input_ns = [-0.08, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_ex_sel*"
+modes = ["func"]
+input_ns = [-0.08, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_ctl*"
+modes = ["func"]
+input_ns = [-0.08, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_gate*"
+modes = ["func"]
+input_ns = [-0.08, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [-0.08, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_wr_*"
+modes = ["func"]
+input_ns = [-0.08, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_ld_*"
+modes = ["func"]
+input_ns = [-0.08, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_pos*"
+modes = ["func"]
+input_ns = [-0.08, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_flags*"
+modes = ["func"]
+output_ns = [0.0, 0.911]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# SOUTH
+[[timing.port]]
+name = "s_result*"
+modes = ["func"]
+output_ns = [0.0, 0.961]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# ROW CROSSINGS
+[[timing.port]]
+name = "w_add_carry*"
+modes = ["func"]
+input_ns = [-0.08, 0.39]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_add_carry*"
+modes = ["func"]
+output_ns = [0.0, 0.781]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "w_add_sign*"
+modes = ["func"]
+input_ns = [-0.08, 0.84]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_add_sign*"
+modes = ["func"]
+output_ns = [0.0, 0.631]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "w_gate_sign*"
+modes = ["func"]
+input_ns = [-0.08, 0.51]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_gate_sign*"
+modes = ["func"]
+output_ns = [0.0, 0.961]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "w_shamt*"
+modes = ["func"]
+input_ns = [-0.08, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_shamt*"
+modes = ["func"]
+output_ns = [0.0, 0.881]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "w_shift_lo*"
+modes = ["func"]
+input_ns = [-0.08, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_shift_lo*"
+modes = ["func"]
+output_ns = [0.0, 0.881]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "w_look*"
+modes = ["func"]
+input_ns = [-0.08, 0.52]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_look*"
+modes = ["func"]
+output_ns = [0.0, 1.011]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "w_word_sign*"
+modes = ["func"]
+input_ns = [-0.08, 0.67]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_word_sign*"
+modes = ["func"]
+output_ns = [0.0, 0.681]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_cmp*"
+modes = ["func"]
+input_ns = [-0.08, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "w_cmp*"
+modes = ["func"]
+output_ns = [0.0, 0.781]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_shift_hi*"
+modes = ["func"]
+input_ns = [-0.08, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "w_shift_hi*"
+modes = ["func"]
+output_ns = [0.0, 0.881]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "w_scan*"
+modes = ["func"]
+input_ns = [-0.08, 0.76]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "e_scan*"
+modes = ["func"]
+output_ns = [0.0, 0.411]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# SCAN SHIFT
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.08, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

@@ -1,0 +1,68 @@
+set period 10000
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SHIFT
+# Scan enable is high for the whole of shift mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+if {![info exists ::iex_views] || !$::iex_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# PORTS
+# Every port gets the shift budget, the scan chains and the other ports alike. Hold at the
+# inputs assumes the driving tile's clock 100 ps early, as in functional mode.
+set earliest -80
+set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min $earliest [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 2500 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The position is strapped to a constant by the top, and the master serves all positions,
+# so its paths get a loose bound of one period instead of case analysis, and no hold check.
+# strapped position, bounded by one period
+set_max_delay -ignore_clock_latency $period -from [get_ports {n_pos[*]}]
+# strapped position, no hold check
+set_false_path -hold -from [get_ports {n_pos[*]}]
+
+# ROW CROSSINGS
+# A path through the tile may leave as early as it came in, because the tile that captures
+# it assumes the same earliest arrival. The bound adds back the mean clock arrival, which the
+# input delay includes after the tree (0 before it).
+set latency [mean_clock_arrival clk [lindex [sta::scenes] 0]]
+foreach {from to} {
+  w_add_carry  e_add_carry
+  w_add_sign   e_add_sign
+  w_gate_sign  e_gate_sign
+  w_shamt      e_shamt
+  w_shift_lo   e_shift_lo
+  w_look       e_look
+  w_word_sign  e_word_sign
+  e_cmp        w_cmp
+  e_shift_hi   w_shift_hi
+  w_add_carry  e_add_sign
+  w_look       e_word_sign
+  w_gate_sign  e_add_carry
+  w_gate_sign  e_add_sign
+  w_gate_sign  e_shamt
+  w_gate_sign  e_shift_lo
+  w_gate_sign  w_cmp
+  w_gate_sign  w_shift_hi
+} {
+  # lower bound of a path through the tile, derived above
+  set_min_delay -ignore_clock_latency [expr {$earliest + $latency}] \
+    -from [get_ports ${from}[*]] -to [get_ports ${to}[*]]
+}
