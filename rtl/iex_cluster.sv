@@ -339,7 +339,7 @@ module iex_cluster
     .n_imm       (tile_imm[0]),
     .n_ex_sel    (ds_ex_select),
     .n_ctl       (ds_control),
-    .n_gate      (ds_gate),
+    .n_gate      ('0),       // bytes 0 and 1 are never gated
     .n_wr_valid  (write_valid),
     .n_wr_dest   (write_dest),
     .n_ld_valid  (load_write),
@@ -380,7 +380,7 @@ module iex_cluster
     .n_imm       (tile_imm[1]),
     .n_ex_sel    (ds_ex_select),
     .n_ctl       (ds_control),
-    .n_gate      (ds_gate),
+    .n_gate      ('0),       // bytes 0 and 1 are never gated
     .n_wr_valid  (write_valid),
     .n_wr_dest   (write_dest),
     .n_ld_valid  (load_write),

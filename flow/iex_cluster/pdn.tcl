@@ -1,0 +1,102 @@
+read_db $::env(IN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc microns {value} {
+  return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRIPS AND MESH
+# Rails in the strips climb straight to the M7 straps, which also cross the tiles' M6 straps.
+# At the M7 pitch every payload memory is crossed by straps of both nets. M7 is thin, so the
+# M8 straps run at half the M9 pitch and no cell is far from one of each net. The M9 straps
+# are the supply pins.
+set m7_width $::env(PDN_M7_WIDTH)
+set m7_pitch $::env(PDN_M7_PITCH)
+set mesh_width $::env(PDN_MESH_WIDTH)
+set m8_pitch $::env(PDN_M8_PITCH)
+set m9_pitch $::env(PDN_M9_PITCH)
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2 - $mesh_width}] \
+  -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$m9_pitch / 2 - $mesh_width}] \
+  -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
+
+# The rows between the die edge and each end of the tile row are too short for the regular
+# M7 pitch to reach, so each side margin gets a pair of straps of its own.
+set west_edge [[[$block findInst u_tile0] getBBox] xMin]
+set east_edge [[[$block findInst u_tile7] getBBox] xMax]
+set margin_pair [expr {2 * ($m7_width + 0.2)}]
+foreach center [list [expr {([$core xMin] + $west_edge) / 2}] [expr {($east_edge + [$core xMax]) / 2}]] {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.2 -pitch $margin_pair \
+    -offset [expr {[microns [expr {$center - [$core xMin]}]] - $m7_width - 0.1}] -number_of_straps 1
+}
+
+# Cut pitches keep the via arrays between wide straps at the spacing that the rule deck wants.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# A tile's supply pins are its M6 straps, joined where the M7 straps cross them.
+define_pdn_grid -name tile -macro -cells iex_tile -voltage_domains CORE -halo $::env(MACRO_HALO)
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+# PAYLOAD MEMORIES
+# The memory's supply pins run across it on M4. M5 and M6 straps over it carry them up to M7.
+define_pdn_grid -name payload -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $::env(MACRO_HALO)
+add_pdn_stripe -grid payload -layer M5 -width $::env(PAYLOAD_M5_WIDTH) \
+  -spacing [expr {$::env(PAYLOAD_M5_PITCH) / 2 - $::env(PAYLOAD_M5_WIDTH)}] -pitch $::env(PAYLOAD_M5_PITCH) -offset 1.0
+add_pdn_stripe -grid payload -layer M6 -width $::env(PAYLOAD_M6_WIDTH) \
+  -spacing [expr {$::env(PAYLOAD_M6_PITCH) / 2 - $::env(PAYLOAD_M6_WIDTH)}] -pitch $::env(PAYLOAD_M6_PITCH) -offset 1.0
+add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
+add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# FEED POINTS
+# Bumps of each net sit on a square grid at the bump pitch, on the net's M9 straps, with the
+# VSS grid half a pitch from the VDD grid in both directions. The list is written in the form
+# of the sign-off configuration's power sources.
+set bump_pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
+set sources [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  set columns {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend columns [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  set first_row [expr {[$core yMin] + $bump_pitch / 4 + ($net eq "VSS" ? $bump_pitch / 2 : 0)}]
+  foreach x [lsort -integer -unique $columns] {
+    for {set y $first_row} {$y < [$core yMax]} {incr y $bump_pitch} {
+      dict lappend sources $net "\[\"M9\", [microns $x], [microns $y]\]"
+    }
+  }
+}
+set handle [open $::env(REPORTS_DIR)/power_sources.toml w]
+puts $handle "\[power\]"
+foreach net {VDD VSS} {
+  puts $handle "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+}
+close $handle
+puts "pdn: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+
+write_db $::env(OUT)
