@@ -1,7 +1,11 @@
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 # SIZES
-PREG_COUNT = 128
+# The register count follows the RTL package, where trial synthesis sets it.
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "iex_pkg.sv"
+PREG_COUNT = int(re.search(r"PREG_COUNT\s*=\s*(\d+)", PACKAGE.read_text())[1])
 LANES = 4
 SHIFT_LANES = 2
 LOAD_PORTS = 2
