@@ -12,6 +12,8 @@
     "rtl/iex_counters.sv",
     "rtl/iex_ahb_slave.sv",
     "rtl/iex_regfile.sv",
+    "rtl/iex_tile_prefix_add.sv",
+    "rtl/iex_tile_carry_tree.sv",
     "rtl/iex_tile_shift.sv",
     "rtl/iex_tile_lane.sv",
     "rtl/iex_tile.sv",

@@ -4,6 +4,8 @@
     "rtl/iex_pkg.sv",
     "rtl/iex_clock_gate.sv",
     "rtl/iex_regfile.sv",
+    "rtl/iex_tile_prefix_add.sv",
+    "rtl/iex_tile_carry_tree.sv",
     "rtl/iex_tile_shift.sv",
     "rtl/iex_tile_lane.sv",
     "rtl/iex_tile.sv"

@@ -56,7 +56,10 @@ module iex_tile
   logic [LOAD_PORTS-1:0][PREG_BITS-1:0]   load_dest;
   logic [LOAD_PORTS-1:0][7:0]             load_data;
   logic [LANES-1:0][7:0]                  early_results;
-  logic [LANES-1:0][7:0]                  full_results;
+  logic [LANES-1:0][7:0]                  full_results;    // EX1 bypass
+  logic [LANES-1:0][7:0]                  write_results;   // register file and RR bypass
+  logic [LANES-1:0][7:0]                  south_results;
+  logic [TILES-1:0]                       position;
 
   logic [LANES-1:0][5:0]                  lane_w_shamt;
   logic [LANES-1:0][5:0]                  lane_e_shamt;
@@ -64,6 +67,12 @@ module iex_tile
   logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_e_shift_lo;
   logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_e_shift_hi;
   logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_w_shift_hi;
+
+  // POSITION
+  // The strap is decoded once, so that every position mux is a single AND-OR level.
+  for (genvar k = 0; k < TILES; k++) begin : g_position
+    assign position[k] = (n_pos == 3'(k));
+  end
 
   // DS SPECIFIERS
   always_ff @(posedge clk) begin
@@ -86,7 +95,7 @@ module iex_tile
     .scan_en     (scan_en),
     .write_valid ({load_valid, n_wr_valid}),
     .write_index ({load_dest, n_wr_dest}),
-    .write_data  ({load_data, full_results}),
+    .write_data  ({load_data, write_results}),
     .read_index  (read_index),
     .read_data   (read_data)
   );
@@ -112,6 +121,7 @@ module iex_tile
       .clk           (clk),
       .scan_en       (scan_en),
       .pos           (n_pos),
+      .position      (position),
       .rr_sel        (n_rr_sel[l]),
       .imm_sel       (n_imm_sel[l]),
       .imm           (n_imm[l]),
@@ -121,8 +131,12 @@ module iex_tile
       .read_data     (read_data[2*l+1:2*l]),
       .early_results (early_results),
       .full_results  (full_results),
+      .write_results (write_results),
       .early_result  (early_results[l]),
       .full_result   (full_results[l]),
+      .write_result  (write_results[l]),
+      .south_result  (south_results[l]),
+      .flags         (n_flags[l]),
       .w_add_carry   (w_add_carry[l]),
       .e_add_carry   (e_add_carry[l]),
       .w_add_sign    (w_add_sign[l]),
@@ -144,15 +158,8 @@ module iex_tile
     );
   end
 
-  // EX3 RESULT AND WIDTH FLAGS
-  for (genvar l = 0; l < LANES; l++) begin : g_flags
-    logic [7:0] value;
-
-    assign value = full_results[l];
-    assign n_flags[l] = {value[7], &value, ~|value};
-  end
-
-  assign s_result = full_results;
+  // EX3 RESULT
+  assign s_result = south_results;
 
   // Scan chains are stitched in the layout.
   assign e_scan = '0;

@@ -7,6 +7,7 @@ module iex_tile_lane
   input  logic                              clk,
   input  logic                              scan_en,
   input  logic [2:0]                        pos,
+  input  logic [TILES-1:0]                  position,        // one-hot pos
 
   // DS CONTROLS
   input  logic [1:0][LANES-1:0]             rr_sel,
@@ -19,9 +20,13 @@ module iex_tile_lane
   // SOURCES AND RESULTS
   input  logic [1:0][7:0]                   read_data,       // register file, sources 1 and 2
   input  logic [LANES-1:0][7:0]             early_results,   // one-cycle results of every lane
-  input  logic [LANES-1:0][7:0]             full_results,
+  input  logic [LANES-1:0][7:0]             full_results,    // bypass copies
+  input  logic [LANES-1:0][7:0]             write_results,   // register file copies
   output logic [7:0]                        early_result,
   output logic [7:0]                        full_result,
+  output logic [7:0]                        write_result,
+  output logic [7:0]                        south_result,
+  output logic [2:0]                        flags,           // {bit 7, all ones, all zeros}
 
   // EASTWARD CROSSINGS
   input  logic                              w_add_carry,
@@ -46,15 +51,14 @@ module iex_tile_lane
   output logic [ROW_BYTES-1:0][7:0]         w_shift_hi
 );
 
-  // Carry pairs are {generate, propagate}: the carry out of the byte with carry in 0 and 1.
-  function automatic logic [1:0] combine(logic [1:0] upper, logic [1:0] lower);
-    combine[1] = upper[1] | (upper[0] & lower[1]);
-    combine[0] = upper[1] | (upper[0] & lower[0]);
-  endfunction
-
   logic                           first;      // byte 0
   logic                           second;     // byte 1
+  logic                           not_second;
   logic                           upper;      // bytes 2 to 7
+  logic                           word_byte;  // byte 3
+  logic                           not_word_byte;
+  logic                           upper_word; // bytes 4 to 7
+  logic                           top_byte;   // byte 7
 
   logic [1:0][LANES-1:0]          rr_sel_rr;
   logic                           imm_sel_rr;
@@ -71,6 +75,7 @@ module iex_tile_lane
   logic [1:0][BYP_INPUTS-1:0]     ex_sel_ex1;
   logic [CTL_BITS-1:0]            ctl_ex1;
   logic                           gated_ex1;  // operands are the sign of bit 15
+  logic [1:0]                     sign_ex1;   // bit 7 of each operand in byte 1
 
   logic [1:0][7:0]                bypassed;
   logic [7:0]                     source_a;
@@ -78,15 +83,13 @@ module iex_tile_lane
   logic                           flip;
   logic [7:0]                     addend_a;
   logic [7:0]                     addend_b;
-  logic [8:0]                     sum_zero;
-  logic [8:0]                     sum_one;
+  logic [7:0]                     sum_zero;
+  logic [7:0]                     sum_one;
   logic [1:0]                     pair;
   logic                           narrow_carry;
   logic [7:0]                     narrow_sum;
   logic [7:0]                     add_byte;
   logic [7:0][1:0]                compare_pairs;
-  logic [3:0][1:0]                compare_level1;
-  logic [1:0][1:0]                compare_level2;
   logic [1:0]                     compare_all;
   logic                           less;
   logic [7:0]                     compare_byte;
@@ -99,17 +102,22 @@ module iex_tile_lane
   logic                           carry_in_ex2;
   logic                           add_ex2;
   logic                           word_ex2;
-  logic [2:0][1:0]                look_level1;
-  logic [1:0][1:0]                look_level2;
+  logic [7:0][1:0]                look_pairs;
   logic [1:0]                     look_all;
   logic                           carry;
   logic [7:0]                     full_add;
   logic [7:0]                     word_add;
+  logic [7:0]                     full_next;
 
   // POSITION
-  assign first = (pos == 3'd0);
-  assign second = (pos == 3'd1);
-  assign upper = pos[2] | pos[1];
+  assign first = position[0];
+  assign second = position[1];
+  assign not_second = ~position[1];
+  assign upper = ~(position[0] | position[1]);
+  assign word_byte = position[3];
+  assign not_word_byte = ~position[3];
+  assign upper_word = |position[7:4];
+  assign top_byte = position[7];
 
   // DS REGISTERS
   always_ff @(posedge clk) begin
@@ -128,7 +136,7 @@ module iex_tile_lane
     always_comb begin
       value = (rr_sel_rr[s] == '0) ? read_data[s] : 8'h00;
       for (int m = 0; m < LANES; m++) begin
-        value = value | ({8{rr_sel_rr[s][m]}} & full_results[m]);
+        value = value | ({8{rr_sel_rr[s][m]}} & write_results[m]);
       end
     end
 
@@ -158,6 +166,13 @@ module iex_tile_lane
     gated_ex1 <= gate_rr & upper;
   end
 
+  // Byte 1 never gates its operands, so a plain flop holds the sign it sends east. It is
+  // kept apart from the operand register to leave the crossing one gate and a light load.
+  always_ff @(posedge clk) begin
+    sign_ex1[0] <= second & operand_next[0][7];
+    sign_ex1[1] <= second & operand_next[1][7];
+  end
+
   // EX1 BYPASS
   for (genvar s = 0; s < 2; s++) begin : g_bypass
     logic [BYP_INPUTS-1:0][7:0] inputs;
@@ -179,24 +194,28 @@ module iex_tile_lane
   assign source_b = bypassed[1];
 
   // Operand gating
-  assign e_gate_sign[0] = second ? operand[0][7] : w_gate_sign[0];
-  assign e_gate_sign[1] = second ? operand[1][7] : w_gate_sign[1];
+  assign e_gate_sign[0] = sign_ex1[0] | (not_second & w_gate_sign[0]);
+  assign e_gate_sign[1] = sign_ex1[1] | (not_second & w_gate_sign[1]);
 
   // DUAL SUMS
   // A signed compare turns into an unsigned one by inverting both sign bits in byte 7.
-  assign flip = (pos == 3'd7) & ctl_ex1[CTL_SLT] & ctl_ex1[CTL_SIGNED];
+  assign flip = top_byte & ctl_ex1[CTL_SLT] & ctl_ex1[CTL_SIGNED];
   assign addend_a = {source_a[7] ^ flip, source_a[6:0]};
   assign addend_b = {source_b[7] ^ flip, source_b[6:0]} ^ {8{ctl_ex1[CTL_SUB]}};
-  assign sum_zero = {1'b0, addend_a} + {1'b0, addend_b};
-  assign sum_one = {1'b0, addend_a} + {1'b0, addend_b} + 9'd1;
-  assign pair = {sum_zero[8], sum_one[8]};
+  iex_tile_prefix_add u_add (
+    .a        (addend_a),
+    .b        (addend_b),
+    .sum_zero (sum_zero),
+    .sum_one  (sum_one),
+    .pair     (pair)
+  );
 
   // NARROW ADD
-  assign narrow_carry = first ? ctl_ex1[CTL_SUB] : w_add_carry;
-  assign narrow_sum = narrow_carry ? sum_one[7:0] : sum_zero[7:0];
+  assign narrow_carry = (first & ctl_ex1[CTL_SUB]) | (~first & w_add_carry);
+  assign narrow_sum = narrow_carry ? sum_one : sum_zero;
   assign e_add_carry = narrow_carry ? pair[0] : pair[1];
-  assign e_add_sign = second ? narrow_sum[7] : w_add_sign;
-  assign add_byte = upper ? {8{w_add_sign}} : narrow_sum;
+  assign e_add_sign = (second & narrow_sum[7]) | (not_second & w_add_sign);
+  assign add_byte = ({8{upper}} & {8{w_add_sign}}) | ({8{~upper}} & narrow_sum);
 
   // COMPARE
   // The pairs of the higher bytes pass through on plain wires, and byte 0 combines all eight.
@@ -204,16 +223,11 @@ module iex_tile_lane
 
   assign compare_pairs = {e_cmp, pair};
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      compare_level1[i] = combine(compare_pairs[2*i+1], compare_pairs[2*i]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      compare_level2[i] = combine(compare_level1[2*i+1], compare_level1[2*i]);
-    end
-  end
+  iex_tile_carry_tree u_compare (
+    .pairs (compare_pairs),
+    .group (compare_all)
+  );
 
-  assign compare_all = combine(compare_level2[1], compare_level2[0]);
   assign less = ~(compare_all[1] | compare_all[0]);
   assign compare_byte = {7'b0, less & first};
 
@@ -221,6 +235,7 @@ module iex_tile_lane
   if (SHIFT) begin : g_shift
     iex_tile_shift u_shift (
       .pos        (pos),
+      .position   (position),
       .left       (ctl_ex1[CTL_SLL]),
       .right      (ctl_ex1[CTL_SRL]),
       .word       (ctl_ex1[CTL_WORD]),
@@ -252,8 +267,8 @@ module iex_tile_lane
 
   always_ff @(posedge clk) begin
     early_result <= early_next;
-    sum_zero_ex2 <= sum_zero[7:0];
-    sum_one_ex2 <= sum_one[7:0];
+    sum_zero_ex2 <= sum_zero;
+    sum_one_ex2 <= sum_one;
     pair_ex2 <= pair;
     carry_in_ex2 <= ctl_ex1[CTL_SUB];
     add_ex2 <= ctl_ex1[CTL_ADD];
@@ -261,27 +276,50 @@ module iex_tile_lane
   end
 
   // EX2 LOOKAHEAD
-  // Index 0 of the lower pairs is byte pos-1. Byte 0 sees seven neutral pairs {0, 1}.
+  // Index 0 of the lower pairs is byte pos-1. Byte 0 sees seven neutral pairs {0, 1}. The
+  // carry in of byte 0 enters the tree as the lowest pair, beyond the farthest byte.
   assign e_look = {w_look[ROW_PAIRS-2:0], pair_ex2};
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      look_level1[i] = combine(w_look[2*i], w_look[2*i+1]);
+    look_pairs[0] = {carry_in_ex2, carry_in_ex2};
+    for (int i = 0; i < ROW_PAIRS; i++) begin
+      look_pairs[ROW_PAIRS-i] = w_look[i];
     end
-    look_level2[0] = combine(look_level1[0], look_level1[1]);
-    look_level2[1] = combine(look_level1[2], w_look[ROW_PAIRS-1]);
   end
 
-  assign look_all = combine(look_level2[0], look_level2[1]);
-  assign carry = look_all[1] | (look_all[0] & carry_in_ex2);
+  iex_tile_carry_tree u_look (
+    .pairs (look_pairs),
+    .group (look_all)
+  );
+
+  assign carry = look_all[1];
   assign full_add = carry ? sum_one_ex2 : sum_zero_ex2;
 
   // Word sign
-  assign e_word_sign = (pos == 3'd3) ? full_add[7] : w_word_sign;
-  assign word_add = (word_ex2 & pos[2]) ? {8{w_word_sign}} : full_add;
+  assign e_word_sign = (word_byte & full_add[7]) | (not_word_byte & w_word_sign);
+  assign word_add = (word_ex2 & upper_word) ? {8{w_word_sign}} : full_add;
+  assign full_next = add_ex2 ? word_add : early_result;
+
+  // FULL RESULT
+  // Each load group gets its own copy: the EX1 bypass, the register file with the RR bypass,
+  // and the south port. The width flags are formed here and registered.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    full_result <= full_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    write_result <= full_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    south_result <= full_next;
+  end
 
   always_ff @(posedge clk) begin
-    full_result <= add_ex2 ? word_add : early_result;
+    flags <= {full_next[7], &full_next, ~|full_next};
   end
 
 endmodule

@@ -3,6 +3,7 @@ module iex_tile_shift
   import iex_pkg::*;
 (
   input  logic [2:0]                 pos,
+  input  logic [TILES-1:0]           position,     // one-hot pos
   input  logic                       left,         // SLL, SLLW
   input  logic                       right,        // SRL, SRA, SRLW, SRAW
   input  logic                       word,
@@ -39,7 +40,7 @@ module iex_tile_shift
   logic             fill;
 
   // ROW CROSSINGS
-  assign shamt = (pos == 3'd0) ? own_amount : w_shamt;
+  assign shamt = ({6{position[0]}} & own_amount) | ({6{~position[0]}} & w_shamt);
   assign e_shamt = shamt;
   assign e_shift_lo = {w_shift_lo[ROW_BYTES-2:0], operand};
   assign w_shift_hi = {e_shift_hi[ROW_BYTES-2:0], operand};
@@ -91,11 +92,18 @@ module iex_tile_shift
   // A logical word shift by zero keeps bit 31 as the sign of the result.
   assign fill = word ? (byte3[7] & (arithmetic | (amount == 6'd0))) : (byte7[7] & arithmetic);
 
+  // The source bit n + amount is compared with a constant for each position, so that the
+  // late amount meets no adder.
   for (genvar i = 0; i < 8; i++) begin : g_bit
-    logic [6:0] source_bit;        // n + amount
+    logic [TILES-1:0] past_long;   // source bit above 63, by position
+    logic [TILES-1:0] past_word;   // above 31
 
-    assign source_bit = {1'b0, pos, 3'(i)} + {1'b0, amount};
-    assign beyond[i] = word ? (source_bit[6] | source_bit[5]) : source_bit[6];
+    for (genvar p = 0; p < TILES; p++) begin : g_position
+      assign past_long[p] = (int'(amount) + 8 * p + i) >= 64;
+      assign past_word[p] = (int'(amount) + 8 * p + i) >= 32;
+    end
+
+    assign beyond[i] = word ? |(position & past_word) : |(position & past_long);
     assign right_byte[i] = beyond[i] ? fill : right_shifted[i];
   end
 
