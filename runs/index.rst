@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are at the stage reached, SS corner
+with 5% derate and the specification's uncertainties unless the record says otherwise. Hold is
+the worst of SS and FF. Area is the placed standard-cell area without taps. Each run has a
+record beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 10 12 10 10 8 12
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - tile_place_a
+     - tile
+     - placement
+     - -1774
+     - -1130.5
+     - -89.7
+     - n/a
+     - n/a
+     - 2986
+   * - tile_place_b
+     - tile
+     - placement
+     - -386
+     - -253.6
+     - -80.9
+     - n/a
+     - n/a
+     - 3013
+   * - tile_place_c
+     - tile
+     - placement
+     - -239
+     - -30.2
+     - -81.1
+     - n/a
+     - n/a
+     - 3067
+   * - cluster_place_a
+     - top
+     - placement
+     - -48.5 (own paths)
+     - n/a
+     - -16.1
+     - n/a
+     - n/a
+     - 2182
