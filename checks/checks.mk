@@ -1,0 +1,166 @@
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 3
+KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
+check_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $(1) $(2)
+
+# INPUTS BY STAGE
+# The checks read the routed databases, the final netlists and the SPEF of each corner that
+# the view stage extracts.
+# CHECK_STAGE=place runs them on the placed databases instead, with netlists written from
+# them and parasitics estimated from the flow's layer RC (make checks-placed-views).
+CHECK_STAGE ?= final
+ifeq ($(CHECK_STAGE),place)
+TILE_CHECK_ODB := $(TILE_DIR)/4_place.odb
+CLUSTER_CHECK_ODB := $(CLUSTER_DIR)/4_place.odb
+TILE_CHECK_NETLIST := $(CHECKS)/place/iex_tile.v
+CLUSTER_CHECK_NETLIST := $(CHECKS)/place/iex_cluster.v
+TILE_CHECK_SPEF = $(CHECKS)/place/iex_tile_$(1).spef
+CLUSTER_CHECK_SPEF = $(CHECKS)/place/iex_cluster_$(1).spef
+else
+TILE_CHECK_ODB := $(TILE_DIR)/6_final.odb
+CLUSTER_CHECK_ODB := $(CLUSTER_DIR)/6_final.odb
+TILE_CHECK_NETLIST := $(TILE_DIR)/6_final.v
+CLUSTER_CHECK_NETLIST := $(CLUSTER_DIR)/6_final.v
+TILE_CHECK_SPEF = $(TILE_DIR)/views/iex_tile_$(1).spef
+CLUSTER_CHECK_SPEF = $(CLUSTER_DIR)/views/iex_cluster_$(1).spef
+endif
+
+# No rule here names a flow target as a prerequisite, so a check never starts a build. A
+# script that misses an input says so and fails.
+
+# PLACED STAND-INS
+# Every corner's session writes the same netlist.
+$(CHECKS)/place/iex_tile_%.spef: | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(@D)
+	@env STA_CORNERS=$* IN=$(TILE_DIR)/4_place.odb EXTRA_LIBS= OUT_NETLIST=$(CHECKS)/place/iex_tile.$*.v OUT_SPEF=$@ \
+	  $(call check_openroad,$(CHECKS)/place/iex_tile_$*.log,checks/placed_views.tcl)
+
+$(CHECKS)/place/iex_cluster_%.spef: | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(@D)
+	@env STA_CORNERS=$* IN=$(CLUSTER_DIR)/4_place.odb 'EXTRA_LIBS=$(PAYLOAD_LIB) $(CLUSTER_TILE_VIEWS)/iex_tile_$*.lib' \
+	  OUT_NETLIST=$(CHECKS)/place/iex_cluster.$*.v OUT_SPEF=$@ \
+	  $(call check_openroad,$(CHECKS)/place/iex_cluster_$*.log,checks/placed_views.tcl)
+
+$(CHECKS)/place/%.v: $(CHECKS)/place/%_SS.spef
+	cp $(CHECKS)/place/$*.SS.v $@
+
+.PHONY: checks-placed-views
+checks-placed-views: $(foreach level,iex_tile iex_cluster,$(CHECKS)/place/$(level).v \
+  $(foreach corner,SS FF,$(CHECKS)/place/$(level)_$(corner).spef))
+
+# FLAT TIMING AND SKEW
+# One sta session for each corner. Every corner runs, and the verdict reads what each session
+# wrote. Arguments: task, corner, SDC, output folder.
+CHECK_CORNERS ?= SS FF
+
+flat_sta = rm -f $(4)/$(1)_$(2).result; env TASK=$(1) CORNER=$(2) RESULT=$(4)/$(1)_$(2).result REPORT=$(4)/$(1)_$(2).rpt \
+  CLUSTER_NETLIST=$(CLUSTER_CHECK_NETLIST) TILE_NETLIST=$(TILE_CHECK_NETLIST) \
+  CLUSTER_SPEF=$(call CLUSTER_CHECK_SPEF,$(2)) TILE_SPEF=$(call TILE_CHECK_SPEF,$(2)) \
+  PAYLOAD_LIB=$(PAYLOAD_LIB) CLUSTER_SDC=$(3) \
+  sta -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/flat_sta.tcl > $(4)/$(1)_$(2).log 2>&1
+
+# Arguments: task, SDC, output folder, corners.
+flat_check = mkdir -p $(3); $(foreach corner,$(4),$(call flat_sta,$(1),$(corner),$(2),$(3));) \
+  $(PYTHON) checks/verdict.py $(1) $(foreach corner,$(4),$(3)/$(1)_$(corner).result)
+
+.PHONY: check-flat-timing check-skew
+check-flat-timing check-skew: check-%: | $(LIBS_SS) $(LIBS_FF)
+	@$(call flat_check,$*,$(CLUSTER_FUNC_SDC),$(CHECKS),$(CHECK_CORNERS))
+
+# ROW NETS AND CHANNELS
+# Arguments: database, output folder.
+row_nets = mkdir -p $(2); rm -f $(2)/row-nets.result; \
+  env CLUSTER_ODB=$(1) RESULT=$(2)/row-nets.result REPORT=$(2)/row-nets.rpt \
+  $(call check_openroad,$(2)/row-nets.log,checks/row_nets.tcl) > /dev/null 2>&1; \
+  $(PYTHON) checks/verdict.py row-nets $(2)/row-nets.result
+
+.PHONY: check-row-nets
+check-row-nets:
+	@$(call row_nets,$(CLUSTER_CHECK_ODB),$(CHECKS))
+
+# UTILIZATION AND SLVT
+# Each database is counted in its own session, and the judgement reads the counts.
+count_cells = mkdir -p $(dir $(2)); rm -f $(2); \
+  env IN=$(1) OUT=$(2) $(call check_openroad,$(2:.json=.log),checks/cell_counts.tcl) > /dev/null 2>&1
+
+.PHONY: check-utilization check-slvt
+check-utilization:
+	@$(call count_cells,$(TILE_DIR)/4_place.odb,$(CHECKS)/cells/tile_placed.json); \
+	  $(call count_cells,$(TILE_DIR)/6_final.odb,$(CHECKS)/cells/tile_routed.json); \
+	  $(PYTHON) checks/cell_share.py utilization $(CHECKS)/cells/tile_placed.json $(CHECKS)/cells/tile_routed.json
+
+check-slvt:
+	@$(call count_cells,$(TILE_CHECK_ODB),$(CHECKS)/cells/tile_$(CHECK_STAGE).json); \
+	  $(call count_cells,$(CLUSTER_CHECK_ODB),$(CHECKS)/cells/cluster_$(CHECK_STAGE).json); \
+	  $(PYTHON) checks/cell_share.py slvt $(CHECKS)/cells/tile_$(CHECK_STAGE).json $(CHECKS)/cells/cluster_$(CHECK_STAGE).json
+
+# IR DROP SPLIT AND BENCH FIGURES
+# signoff's reports are read from build/signoff/NAME, else found under build/ by their
+# figures, unless named here.
+TILE_SIGNOFF_REPORT ?=
+CLUSTER_SIGNOFF_REPORT ?=
+
+.PHONY: check-ir-split check-bench-figures
+check-ir-split:
+	@$(PYTHON) checks/signoff_figures.py ir $(if $(TILE_SIGNOFF_REPORT),--tile $(TILE_SIGNOFF_REPORT)) \
+	  $(if $(CLUSTER_SIGNOFF_REPORT),--cluster $(CLUSTER_SIGNOFF_REPORT))
+
+check-bench-figures:
+	@$(PYTHON) checks/signoff_figures.py bench $(if $(CLUSTER_SIGNOFF_REPORT),--report $(CLUSTER_SIGNOFF_REPORT))
+
+# SIMULATIONS
+.PHONY: check-x-reset check-scan
+check-x-reset:
+	@$(PYTHON) checks/x_reset.py --build $(CHECKS)/x_reset --kit-verilog $(KIT_VERILOG) --netlist $(CLUSTER_DIR)/1_synth.v
+
+check-scan:
+	@$(PYTHON) checks/scan_shift.py --build $(CHECKS)/scan --kit-verilog $(KIT_VERILOG) \
+	  --tile $(TILE_CHECK_NETLIST) --top $(CLUSTER_CHECK_NETLIST)
+
+# ALL CHECKS
+# Every check runs, and the target fails if any of them did.
+CHECK_TARGETS := check-flat-timing check-row-nets check-skew check-utilization check-slvt \
+  check-ir-split check-x-reset check-scan check-bench-figures
+
+.PHONY: checks
+checks:
+	@failed=0; for target in $(CHECK_TARGETS); do $(MAKE) --no-print-directory $$target || failed=1; done; exit $$failed
+
+# CHECKS SEEN TO FAIL
+# Each check runs on a bad input made from the current databases or kept in tests/cases, and
+# must fail it. Flat timing and skew run at the slow corner only, to save an hour.
+SELFTEST := $(CHECKS)/selftest
+
+must_fail = if ( $(1) ) > $(SELFTEST)/$(2).log 2>&1; then echo "checks-selftest: $(2) passed its bad input"; failed=1; \
+  else echo "$(2): `grep -h '^FAIL' $(SELFTEST)/$(2).log | tail -1 | cut -c1-240`"; fi
+
+.PHONY: checks-selftest
+checks-selftest: | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(SELFTEST)
+	@failed=0; \
+	$(call must_fail,$(call flat_check,flat-timing,tests/cases/checks_flat_tight.sdc,$(SELFTEST)/flat,SS),flat-timing); \
+	$(call must_fail,$(call flat_check,skew,tests/cases/checks_skew_late_tile.sdc,$(SELFTEST)/flat,SS),skew); \
+	$(call must_fail,env IN=$(CLUSTER_CHECK_ODB) OUT=$(SELFTEST)/row_nets_bad.odb \
+	  $(call check_openroad,$(SELFTEST)/row_nets_bad.log,tests/cases/checks_row_nets_bad.tcl) && \
+	  $(call row_nets,$(SELFTEST)/row_nets_bad.odb,$(SELFTEST)/row_nets),row-nets); \
+	$(call must_fail,env IN=$(TILE_CHECK_ODB) OUT=$(SELFTEST)/cells_bad.odb \
+	  $(call check_openroad,$(SELFTEST)/cells_bad.log,tests/cases/checks_cells_bad.tcl) && \
+	  $(call count_cells,$(SELFTEST)/cells_bad.odb,$(SELFTEST)/cells/tile_bad.json); \
+	  $(PYTHON) checks/cell_share.py utilization $(SELFTEST)/cells/tile_bad.json $(SELFTEST)/cells/tile_bad.json,utilization); \
+	$(call must_fail,$(call count_cells,$(CLUSTER_CHECK_ODB),$(SELFTEST)/cells/cluster.json); \
+	  $(PYTHON) checks/cell_share.py slvt $(SELFTEST)/cells/tile_bad.json $(SELFTEST)/cells/cluster.json,slvt); \
+	$(call must_fail,$(PYTHON) checks/signoff_figures.py ir --tile tests/cases/checks_ir_tile.json \
+	  --cluster tests/cases/checks_ir_cluster.json,ir-split); \
+	$(call must_fail,$(PYTHON) checks/signoff_figures.py bench --report tests/cases/checks_bench_report.json \
+	  --logs tests/cases/checks_bench_run.log,bench-figures); \
+	$(call must_fail,$(PYTHON) tests/cases/checks_x_reset_bad.py $(SELFTEST)/x_reset_rtl/iex_ahb_slave.sv && \
+	  $(PYTHON) checks/x_reset.py --build $(SELFTEST)/x_reset --kit-verilog $(KIT_VERILOG) \
+	  --replace $(SELFTEST)/x_reset_rtl/iex_ahb_slave.sv,x-reset); \
+	for link in input enable; do \
+	  $(call must_fail,$(PYTHON) tests/cases/checks_scan_break.py --link $$link $(TILE_CHECK_NETLIST) \
+	    $(SELFTEST)/iex_tile_$$link.v && \
+	    $(PYTHON) checks/scan_shift.py --build $(SELFTEST)/scan_$$link --kit-verilog $(KIT_VERILOG) \
+	    --tile $(SELFTEST)/iex_tile_$$link.v,scan-$$link); \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS checks-selftest: every check failed its bad input"; \
+	else echo "FAIL checks-selftest"; exit 1; fi

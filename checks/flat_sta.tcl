@@ -1,0 +1,204 @@
+set corner $::env(CORNER)
+set task $::env(TASK)
+set result $::env(RESULT)
+set tiles 8
+
+proc finish {ok text} {
+  set line "[expr {$ok ? {PASS} : {FAIL}}] $::task $::corner: $text"
+  puts $line
+  set file [open $::result w]
+  puts $file $line
+  close $file
+  exit [expr {$ok ? 0 : 1}]
+}
+
+# The ASAP7 Liberty files set the time unit to 1 ps.
+proc ps {time} {
+  return [expr {[string is double -strict $time] ? [format %.1f $time] : $time}]
+}
+
+# INPUTS
+set spefs [list $::env(CLUSTER_SPEF) $::env(TILE_SPEF)]
+set missing {}
+foreach file [concat $::env(LIBS_$corner) $::env(PAYLOAD_LIB) $::env(CLUSTER_NETLIST) $::env(TILE_NETLIST) $spefs $::env(CLUSTER_SDC)] {
+  if {![file isfile $file]} {
+    lappend missing $file
+  }
+}
+if {[llength $missing]} {
+  finish 0 "missing [join $missing {, }]"
+}
+
+foreach lib $::env(LIBS_$corner) {
+  read_liberty $lib
+}
+read_liberty $::env(PAYLOAD_LIB)
+
+# FLAT DESIGN
+# The tile netlist defines iex_tile, so every u_tileN links to its gates. The tile's own
+# Liberty view is never read.
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(CLUSTER_NETLIST)
+link_design iex_cluster
+if {[llength [get_cells -quiet u_tile0/*]] == 0} {
+  finish 0 "u_tile0 did not link to the tile netlist"
+}
+
+sta::redirect_string_begin
+read_spef $::env(CLUSTER_SPEF)
+for {set k 0} {$k < $tiles} {incr k} {
+  read_spef -path u_tile$k $::env(TILE_SPEF)
+}
+set spef_log [sta::redirect_string_end]
+set spef_warnings [regexp -all -line {^Warning} $spef_log]
+
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+set_propagated_clock [all_clocks]
+report_parasitic_annotation
+
+# REGISTERS BY TILE
+# Index 8 holds the top's own registers.
+for {set index 0} {$index <= $tiles} {incr index} {
+  set registers($index) {}
+}
+foreach cell [all_registers -cells -edge_triggered] {
+  set index [expr {[regexp {^u_tile([0-7])/} [get_full_name $cell] -> k] ? $k : $tiles}]
+  lappend registers($index) $cell
+}
+
+proc tile_of {pin} {
+  return [expr {[regexp {^u_tile([0-7])/} [get_full_name $pin] -> k] ? $k : ""}]
+}
+
+if {$task eq "flat-timing"} {
+  set report [open $::env(REPORT) w]
+  puts $report "flat timing at $corner, $spef_warnings SPEF warnings"
+  set path_file $::env(REPORT).paths
+  close [open $path_file w]
+  sta::set_report_path_format full_clock_expanded
+
+  # TILE-TO-TILE PATHS
+  # Every path that leaves a tile's register through a tile input pin and ends at a register
+  # of another tile, with up to four paths to each endpoint. Those from a tile back to
+  # itself through the top are left out.
+  set tile_registers {}
+  for {set k 0} {$k < $tiles} {incr k} {
+    lappend tile_registers {*}$registers($k)
+  }
+  set tile_inputs [get_pins -quiet -filter "direction == input" u_tile*/*]
+  set tile_inputs [lsearch -all -inline -not -regexp [lmap pin $tile_inputs {get_full_name $pin}] {/clk$}]
+  set pairs 0
+  foreach side {max min} {
+    set name [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst [dict create]
+    set count [dict create]
+    set worst_path [dict create]
+    foreach path_end [find_timing_paths -from $tile_registers -through [get_pins $tile_inputs] -to $tile_registers \
+                        -path_delay $side -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+      set k [tile_of [get_property $path_end startpoint]]
+      set j [tile_of [get_property $path_end endpoint]]
+      if {$k eq "" || $j eq "" || $k == $j} {
+        continue
+      }
+      set slack [get_property $path_end slack]
+      if {![dict exists $worst $k,$j] || $slack < [dict get $worst $k,$j]} {
+        dict set worst $k,$j $slack
+        dict set worst_path $k,$j $path_end
+      }
+      dict incr count $k,$j
+    }
+    set slacks {}
+    foreach pair [lsort -dictionary [dict keys $worst]] {
+      lassign [split $pair ,] k j
+      puts $report [format "%-6s u_tile%d -> u_tile%d  paths %6d  worst slack %8s ps" \
+                      $name $k $j [dict get $count $pair] [ps [dict get $worst $pair]]]
+      lappend slacks [dict get $worst $pair]
+    }
+    set pairs [expr {max($pairs, [dict size $worst])}]
+    set tile_slack($side) [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+
+    # Path ends are valid only until the next search, so each side is reported at once.
+    sta::redirect_file_append_begin $path_file
+    sta::report_path_ends [dict values $worst_path]
+    sta::redirect_file_end
+  }
+
+  # WORST OVERALL
+  foreach side {max min} {
+    set path_end [lindex [find_timing_paths -path_delay $side] 0]
+    if {$path_end eq ""} {
+      set overall($side) "none"
+      set where($side) ""
+      continue
+    }
+    set overall($side) [get_property $path_end slack]
+    set where($side) [get_full_name [get_property $path_end endpoint]]
+    sta::redirect_file_append_begin $path_file
+    sta::report_path_ends [list $path_end]
+    sta::redirect_file_end
+  }
+  puts $report "worst overall: setup [ps $overall(max)] ps at $where(max), hold [ps $overall(min)] ps at $where(min)"
+  close $report
+
+  set ok [expr {$pairs > 0}]
+  foreach value [list $tile_slack(max) $tile_slack(min) $overall(max) $overall(min)] {
+    if {![string is double -strict $value] || $value < 0} {
+      set ok 0
+    }
+  }
+  finish $ok "tile-to-tile setup [ps $tile_slack(max)] ps, hold [ps $tile_slack(min)] ps over $pairs pairs of tiles;\
+    overall setup [ps $overall(max)] ps at $where(max), hold [ps $overall(min)] ps at $where(min)\
+    (limit 0; $spef_warnings SPEF warnings)"
+}
+
+if {$task eq "skew"} {
+  # CLOCK ARRIVALS
+  # The late arrival of the rising edge at each flop's clock pin, from the clk port. OpenSTA
+  # passes no edge through a clock gate whose enable is held on by a constant (the operand
+  # gates of tiles 0 and 1), so those registers have no arrival and are counted apart.
+  set report [open $::env(REPORT) w]
+  set all {}
+  set summary {}
+  set unclocked 0
+  for {set index 0} {$index <= $tiles} {incr index} {
+    set pins($index) {}
+  }
+  foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
+    set k [tile_of $pin]
+    lappend pins([expr {$k eq "" ? $tiles : $k}]) $pin
+  }
+  for {set index 0} {$index <= $tiles} {incr index} {
+    set arrivals {}
+    foreach pin $pins($index) {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+      } else {
+        incr unclocked
+      }
+    }
+    set name [expr {$index < $tiles ? "u_tile$index" : "top"}]
+    if {![llength $arrivals]} {
+      puts $report "$name: no clock arrivals"
+      if {$index < $tiles} {
+        finish 0 "$name has no register with a clk arrival"
+      }
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set least [tcl::mathfunc::min {*}$arrivals]
+    set most [tcl::mathfunc::max {*}$arrivals]
+    puts $report [format "%-8s registers %6d  mean %7s ps  min %7s ps  max %7s ps  skew %6s ps" \
+                    $name [llength $arrivals] [ps $mean] [ps $least] [ps $most] [ps [expr {$most - $least}]]]
+    lappend summary "$name [ps $mean]"
+    set all [concat $all $arrivals]
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+  puts $report "all registers of clk: [llength $all], skew [ps $skew] ps; $unclocked without an arrival"
+  close $report
+  finish [expr {$skew <= 100}] "clk skew [ps $skew] ps over [llength $all] registers (limit 100, target 40;\
+    $unclocked without an arrival); mean insertion [join $summary {, }] ps"
+}
+
+finish 0 "unknown task $task"

@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+IR_LIMITS = {"iex_tile": 1.0, "iex_cluster": 2.0}
+IR_TOTAL = 3.0
+
+BENCH_MIN = {"ops_per_kcycle": 4000, "chain_per_kcycle": 1000}
+LATENCY_MAX = 8
+
+# Replay coverage lines of the bench, one per case and run: "COVER replay CASE COUNT".
+COVER = re.compile(r"^COVER replay (\S+) (\d+)\s*$")
+REPLAY_CASES = (
+    "mispredict_d1",            # dependent at distance 1 of a result wider than 16 bits
+    "cancelled_d1",             # dependent of a cancelled producer, distances 1 to 4
+    "cancelled_d2",
+    "cancelled_d3",
+    "cancelled_d4",
+    "poisoned",                 # no link, and the register's poison bit is set
+    "cancelled_again",          # a replayed operation is cancelled once more
+    "grant_at_cancel",          # a grant of the entry in its own cancel cycle
+)
+
+
+def read(path):
+    try:
+        return json.loads(Path(path).read_text())
+    except (OSError, ValueError):
+        return None
+
+
+def verdict(name, passed, text):
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+    sys.exit(0 if passed else 1)
+
+
+def figure(report, name):
+    value = report.get("figures", {}).get(name)
+    if isinstance(value, dict):
+        value = value.get("value")
+    return value
+
+
+def find_report(given, design, key, search):
+    """The named report, else signoff's own folder for the design, else the newest report.json
+    under search for the design that has the figure."""
+    if not given and figure(read(Path(search) / "signoff" / design / "report.json") or {}, key) is not None:
+        given = Path(search) / "signoff" / design / "report.json"
+    if given:
+        path = Path(given)
+        return path, read(path)
+    found = []
+    for path in Path(search).glob("**/report.json"):
+        try:
+            report = json.loads(path.read_text())
+        except (OSError, ValueError):
+            continue
+        if report.get("name") == design and figure(report, key) is not None:
+            found.append((path.stat().st_mtime, path, report))
+    if not found:
+        return Path(search) / f"**/report.json of {design} with {key}", None
+    _, path, report = max(found)
+    return path, report
+
+
+def check_ir(args):
+    drops = {}
+    figures = []
+    passed = True
+    for design, given in (("iex_tile", args.tile), ("iex_cluster", args.cluster)):
+        path, report = find_report(given, design, "ir_drop_pct", args.search)
+        value = figure(report, "ir_drop_pct") if report else None
+        if value is None:
+            figures.append(f"{design}: no ir_drop_pct in {path}")
+            passed = False
+            continue
+        drops[design] = value
+        passed &= value <= IR_LIMITS[design]
+        figures.append(f"{design} {value:.3f}% (limit {IR_LIMITS[design]:.0f}%, {path})")
+    if len(drops) == 2:
+        total = sum(drops.values())
+        passed &= total <= IR_TOTAL
+        figures.insert(0, f"sum {total:.3f}% (limit {IR_TOTAL:.0f}%)")
+    verdict("ir-split", passed, ", ".join(figures))
+
+
+def check_bench(args):
+    path, report = find_report(args.report, "iex_cluster", "bench_ops_per_kcycle", args.search)
+    if report is None:
+        verdict("bench-figures", False, f"no bench figures in {path}")
+    figures = []
+    passed = True
+
+    # Figures count only from a bench that passed.
+    status = report.get("checks", {}).get("bench", {}).get("status")
+    if status != "pass":
+        figures.append(f"signoff's bench check is {status or 'absent'}")
+        passed = False
+
+    # The worst run counts where the report gives each run's extreme.
+    for name, least in BENCH_MIN.items():
+        value = figure(report, f"bench_min_{name}")
+        if value is None:
+            value = figure(report, f"bench_{name}")
+        if value is None:
+            figures.append(f"{name} missing")
+            passed = False
+            continue
+        passed &= value >= least
+        figures.append(f"{name} {value:g} (at least {least})")
+    latency_max = figure(report, "bench_max_latency_max") or figure(report, "bench_latency_max")
+    latency_min = figure(report, "bench_min_latency_min") or figure(report, "bench_latency_min")
+    if latency_max is None or latency_min is None:
+        figures.append("latency missing")
+        passed = False
+    else:
+        spread = latency_max - latency_min
+        passed &= latency_max <= LATENCY_MAX and spread == 0
+        figures.append(f"latency {latency_min:g} to {latency_max:g} cycles (at most {LATENCY_MAX}, spread 0)")
+
+    # REPLAY COVERAGE
+    logs = [Path(log) for log in args.logs] if args.logs else sorted(path.parent.glob("bench/run.*.log"))
+    counts = {}
+    for log in logs:
+        for line in log.read_text(errors="replace").splitlines():
+            match = COVER.match(line)
+            if match:
+                counts[match.group(1)] = counts.get(match.group(1), 0) + int(match.group(2))
+    absent = [case for case in REPLAY_CASES if counts.get(case, 0) == 0]
+    if not logs:
+        figures.append(f"no bench logs for {path}")
+        passed = False
+    elif absent:
+        figures.append(f"replay cases never seen: {', '.join(absent)}")
+        passed = False
+    else:
+        figures.append(f"all {len(REPLAY_CASES)} replay cases seen (fewest {min(counts[c] for c in REPLAY_CASES)})")
+    verdict("bench-figures", passed, ", ".join(figures) + f"; {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--search", default="build", help="folder searched for signoff's report.json")
+    commands = parser.add_subparsers(dest="command", required=True)
+    parser_ir = commands.add_parser("ir")
+    parser_ir.add_argument("--tile", help="the tile's report.json")
+    parser_ir.add_argument("--cluster", help="the top's report.json")
+    parser_bench = commands.add_parser("bench")
+    parser_bench.add_argument("--report", help="the top's report.json")
+    parser_bench.add_argument("--logs", nargs="*", help="the bench logs, if not beside the report")
+    args = parser.parse_args()
+    if args.command == "ir":
+        check_ir(args)
+    else:
+        check_bench(args)
+
+
+if __name__ == "__main__":
+    main()
