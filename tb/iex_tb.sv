@@ -1,0 +1,1987 @@
+`include "iex_tb_pkg.svh"
+
+module iex_tb;
+
+  import iex_pkg::*;
+  import iex_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CLOCKS AND RESETS
+  real clk_period = 1.111;
+  real hclk_period = 2.0;
+  real hclk_phase = 0.737;                        // unrelated to the clk phase
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // CLUSTER PORTS
+  logic [LANES-1:0] disp_valid = '0;
+  logic [LANES*ENTRY_BITS-1:0] disp_index = '0;
+  logic [LANES*64-1:0] disp_payload = '0;
+  logic [LANES-1:0] iss_valid = '0;
+  logic [LANES*ENTRY_BITS-1:0] iss_index = '0;
+  logic [LOAD_PORTS-1:0] ldwb_valid = '0;
+  logic [LOAD_PORTS*PREG_BITS-1:0] ldwb_dest = '0;
+  logic [LOAD_PORTS*64-1:0] ldwb_data = '0;
+  logic [LANES-1:0] res_valid;
+  logic [LANES*64-1:0] res_data;
+  logic [LANES*PREG_BITS-1:0] res_dest;
+  logic [LANES*2-1:0] res_width;
+  logic [LANES-1:0] cancel_valid;
+  logic [LANES*ENTRY_BITS-1:0] cancel_index;
+  logic cluster_ready;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS+TOP_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS+TOP_CHAINS-1:0] scan_out;
+
+  iex_cluster dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .disp_valid    (disp_valid),
+    .disp_index    (disp_index),
+    .disp_payload  (disp_payload),
+    .iss_valid     (iss_valid),
+    .iss_index     (iss_index),
+    .ldwb_valid    (ldwb_valid),
+    .ldwb_dest     (ldwb_dest),
+    .ldwb_data     (ldwb_data),
+    .res_valid     (res_valid),
+    .res_data      (res_data),
+    .res_dest      (res_dest),
+    .res_width     (res_width),
+    .cancel_valid  (cancel_valid),
+    .cancel_index  (cancel_index),
+    .cluster_ready (cluster_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH STATE
+  cluster_model model;
+  scheduler planner;
+  rng_t rng;
+  rng_t ahb_rng;
+  stim_t stage;
+  string test_name = "";
+  int seed = 1;
+  int cycle = 0;
+  int hcycle = 0;
+  bit monitor_on = 1'b0;
+  int bench_errors = 0;
+  int bench_checks = 0;
+  bit traffic_run = 1'b0;
+  bit reader_run = 1'b0;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    $display("ERROR cycle %0d (hclk %0d): %s", cycle, hcycle, text);
+  endfunction
+
+  function automatic void check(bit ok, string text);
+    bench_checks++;
+    if (!ok)
+      fail(text);
+  endfunction
+
+  // STIMULUS, DRIVEN AT THE FALLING EDGE OF CLK
+  always @(negedge clk) begin
+    if (stage != null) begin
+      disp_valid = stage.disp_valid;
+      disp_index = stage.disp_index_bus();
+      disp_payload = stage.disp_payload_bus();
+      iss_valid = stage.iss_valid;
+      iss_index = stage.iss_index_bus();
+      ldwb_valid = stage.ldwb_valid;
+      ldwb_dest = stage.ldwb_dest_bus();
+      ldwb_data = stage.ldwb_data_bus();
+      stage.clear();
+    end
+  end
+
+  // Test code stages the inputs of the current cycle a quarter period after the
+  // rising edge, once the model has taken the previous cycle.
+  task automatic tick(int n = 1);
+    repeat (n) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+    end
+  endtask
+
+  task automatic htick(int n = 1);
+    repeat (n) begin
+      @(posedge hclk);
+      #(hclk_period / 4.0);
+    end
+  endtask
+
+  // COUNT_EN AS SEEN ON CLK
+  // A MODE change reaches clk two or three cycles after its hclk edge, so counts
+  // made in the cycles around it may or may not be taken.
+  real mode_time[$];
+  bit mode_count[$];
+  bit count_settled = 1'b1;
+
+  function automatic void mode_changed(logic [1:0] value);
+    mode_time.push_back($realtime);
+    mode_count.push_back(value[1]);
+  endfunction
+
+  function automatic void count_enable(output bit sure, output bit maybe);
+    real window;
+    window = 4.5 * clk_period;
+    while (mode_time.size() > 0 && mode_time[0] <= $realtime - window) begin
+      count_settled = mode_count[0];
+      void'(mode_time.pop_front());
+      void'(mode_count.pop_front());
+    end
+    sure = count_settled;
+    maybe = count_settled;
+    foreach (mode_count[i]) begin
+      sure = sure && mode_count[i];
+      maybe = maybe || mode_count[i];
+    end
+  endfunction
+
+  // DIRECTED EXPECTATIONS
+  typedef struct {
+    int at;
+    int lane;
+    int kind;
+    bit check_value;
+    logic [63:0] data;
+    int dest;
+    int width;
+    int index;
+    string name;
+  } expect_t;
+
+  expect_t expects[$];
+
+  function automatic void expect_kind(int lane, int at, int kind, int index, string name);
+    expect_t e;
+    e.at = at;
+    e.lane = lane;
+    e.kind = kind;
+    e.check_value = 1'b0;
+    e.data = '0;
+    e.dest = -1;
+    e.width = -1;
+    e.index = index;
+    e.name = name;
+    expects.push_back(e);
+  endfunction
+
+  function automatic void expect_value(int lane, int at, logic [63:0] data, int dest, int width, string name);
+    expect_t e;
+    e.at = at;
+    e.lane = lane;
+    e.kind = KIND_RESULT;
+    e.check_value = 1'b1;
+    e.data = data;
+    e.dest = dest;
+    e.width = width;
+    e.index = -1;
+    e.name = name;
+    expects.push_back(e);
+  endfunction
+
+  function automatic void check_expects(int c);
+    expect_t keep[$];
+    foreach (expects[i]) begin
+      expect_t e;
+      int kind;
+      e = expects[i];
+      if (e.at > c) begin
+        keep.push_back(e);
+        continue;
+      end
+      if (e.at < c) begin
+        fail($sformatf("%s: expectation for cycle %0d never checked", e.name, e.at));
+        continue;
+      end
+      kind = res_valid[e.lane] ? KIND_RESULT : cancel_valid[e.lane] ? KIND_CANCEL : KIND_NONE;
+      check(kind == e.kind, $sformatf("%s: lane %0d reports kind %0d, expected %0d", e.name, e.lane, kind, e.kind));
+      if (kind == KIND_CANCEL && e.index >= 0)
+        check(int'(cancel_index[e.lane*ENTRY_BITS +: ENTRY_BITS]) == e.index,
+              $sformatf("%s: cancel_index %0d, expected %0d", e.name, cancel_index[e.lane*ENTRY_BITS +: ENTRY_BITS], e.index));
+      if (kind == KIND_RESULT && e.check_value) begin
+        check(res_data[e.lane*64 +: 64] === e.data,
+              $sformatf("%s: res_data %h, expected %h", e.name, res_data[e.lane*64 +: 64], e.data));
+        if (e.dest >= 0)
+          check(int'(res_dest[e.lane*PREG_BITS +: PREG_BITS]) == e.dest,
+                $sformatf("%s: res_dest %0d, expected %0d", e.name, res_dest[e.lane*PREG_BITS +: PREG_BITS], e.dest));
+        if (e.width >= 0)
+          check(int'(res_width[e.lane*2 +: 2]) == e.width,
+                $sformatf("%s: res_width %0d, expected %0d", e.name, res_width[e.lane*2 +: 2], e.width));
+      end
+    end
+    expects = keep;
+  endfunction
+
+  // LATENCY, GRANT TO REPORT
+  int grant_fifo[LANES][$];
+  int latency_min = 1000000;
+  int latency_max = 0;
+  int latency_count = 0;
+
+  function automatic void measure_latency(int c);
+    for (int l = 0; l < LANES; l++) begin
+      if (res_valid[l] || cancel_valid[l]) begin
+        if (grant_fifo[l].size() == 0) begin
+          fail($sformatf("lane %0d reports with no grant outstanding", l));
+        end else begin
+          int latency;
+          latency = c - grant_fifo[l].pop_front();
+          latency_count++;
+          if (latency < latency_min)
+            latency_min = latency;
+          if (latency > latency_max)
+            latency_max = latency;
+        end
+      end
+      if (iss_valid[l])
+        grant_fifo[l].push_back(c);
+      while (grant_fifo[l].size() > 0 && grant_fifo[l][0] < c - 64) begin
+        fail($sformatf("lane %0d: the grant of cycle %0d was never reported", l, grant_fifo[l][0]));
+        void'(grant_fifo[l].pop_front());
+      end
+    end
+  endfunction
+
+  // CORE MONITOR
+  int rst_low_edges = 0;
+  int rst_high_edges = 0;
+  real ready_change_time = -1000.0;
+  real rst_change_time = -1000.0;
+  logic ready_seen = 1'b0;
+
+  always @(posedge clk) begin
+    bit sure;
+    bit maybe;
+    if (rst_n) begin
+      rst_high_edges++;
+      rst_low_edges = 0;
+    end else begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+    end
+    if (!monitor_on && !rst_n && rst_low_edges >= 6)
+      monitor_on = 1'b1;
+
+    if (monitor_on) begin
+      // SYNCHRONIZED CORE RESET
+      if (!rst_n && rst_low_edges >= 3)
+        check(!cluster_ready, $sformatf("cluster_ready high with rst_n low for %0d edges", rst_low_edges));
+      if (rst_n && rst_high_edges <= 2)
+        check(!cluster_ready, $sformatf("cluster_ready high %0d edges after rst_n rose", rst_high_edges));
+      if (rst_n && rst_high_edges >= 3)
+        check(cluster_ready, $sformatf("cluster_ready low %0d edges after rst_n rose", rst_high_edges));
+
+      count_enable(sure, maybe);
+      model.step(cycle, cluster_ready, disp_valid, disp_index, disp_payload, iss_valid, iss_index,
+                 ldwb_valid, ldwb_dest, ldwb_data, res_valid, res_data, res_dest, res_width,
+                 cancel_valid, cancel_index, sure, maybe);
+      if (cluster_ready) begin
+        measure_latency(cycle);
+      end else begin
+        for (int l = 0; l < LANES; l++)
+          grant_fifo[l].delete();
+      end
+      check_expects(cycle);
+      if (model.errors + bench_errors > 40) begin
+        $display("ERROR too many errors, run stopped");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+
+    if (cluster_ready !== ready_seen)
+      ready_change_time = $realtime;
+    ready_seen = cluster_ready;
+    cycle++;
+  end
+
+  // rst_n is asynchronous, so it moves at a chosen point inside the clk cycle.
+  task automatic core_reset_assert(real fraction);
+    @(posedge clk);
+    #(clk_period * fraction);
+    rst_n = 1'b0;
+    rst_change_time = $realtime;
+    model.rst_fall = cycle;
+  endtask
+
+  task automatic core_reset_release(real fraction);
+    @(posedge clk);
+    #(clk_period * fraction);
+    rst_n = 1'b1;
+    rst_change_time = $realtime;
+  endtask
+
+  // hresetn changes just after an hclk edge, as from the fabric's own synchronizer.
+  task automatic fabric_reset_set(logic value);
+    @(posedge hclk);
+    #0.1;
+    hresetn = value;
+  endtask
+
+  // AHB MASTER, FABRIC AND DEFAULT SLAVE
+  // The fabric decodes address bit 12 to the cluster (0) or to a default slave
+  // with wait states (1) and muxes the data-phase slave's HREADYOUT onto HREADY.
+  localparam logic [11:0] A_MODE = 12'h000;
+  localparam logic [11:0] A_STATUS = 12'h004;
+  localparam logic [11:0] A_MISPREDICT = 12'h010;
+  localparam logic [11:0] A_CANCEL = 12'h020;
+  localparam logic [11:0] A_RESULTS = 12'h030;
+  localparam logic [1:0] T_IDLE = 2'b00;
+  localparam logic [1:0] T_BUSY = 2'b01;
+  localparam logic [1:0] T_NONSEQ = 2'b10;
+
+  typedef struct {
+    bit to_dut;
+    logic [11:0] addr;
+    logic [1:0] trans;
+    bit write;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    int waits;
+    int id;
+  } ahb_req_t;
+
+  typedef struct {
+    bit done;
+    bit aborted;
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    int accept_hcycle;
+  } ahb_rsp_t;
+
+  ahb_req_t ahb_queue[$];
+  ahb_rsp_t ahb_rsp[int];
+  int ahb_ids = 0;
+  bit address_valid = 1'b0;
+  ahb_req_t address_phase;
+  bit data_valid = 1'b0;
+  ahb_req_t data_phase;
+  int data_waits = 0;
+  bit select_dut = 1'b0;
+  bit select_dut_next = 1'b0;
+  bit other_busy = 1'b0;
+  int other_wait = 0;
+  logic other_hreadyout = 1'b1;
+  bit reset_probe = 1'b0;
+
+  assign ahb_hready = select_dut ? ahb_hreadyout : other_hreadyout;
+
+  always @(posedge hclk) begin
+    hcycle++;
+    if (!hresetn) begin
+      if (data_valid)
+        ahb_rsp[data_phase.id].aborted = 1'b1;
+      if (address_valid)
+        ahb_rsp[address_phase.id].aborted = 1'b1;
+      data_valid = 1'b0;
+      address_valid = 1'b0;
+      select_dut_next = 1'b0;
+      other_busy = 1'b0;
+      other_wait = 0;
+    end else if (ahb_hready) begin
+      if (data_valid) begin
+        ahb_rsp[data_phase.id].done = 1'b1;
+        ahb_rsp[data_phase.id].rdata = select_dut ? ahb_hrdata : {20'hdef00, data_phase.addr};
+        ahb_rsp[data_phase.id].error = select_dut ? ahb_hresp : 1'b0;
+        ahb_rsp[data_phase.id].waits = data_waits;
+      end
+      data_valid = 1'b0;
+      other_busy = 1'b0;
+      select_dut_next = address_valid && address_phase.to_dut;
+      if (address_valid) begin
+        data_phase = address_phase;
+        data_valid = 1'b1;
+        data_waits = 0;
+        ahb_rsp[address_phase.id].accept_hcycle = hcycle;
+        if (!address_phase.to_dut && address_phase.trans[1]) begin
+          other_busy = 1'b1;
+          other_wait = address_phase.waits;
+        end
+        address_valid = 1'b0;
+      end
+    end else begin
+      data_waits++;
+      if (other_busy && other_wait > 0)
+        other_wait--;
+    end
+  end
+
+  always @(negedge hclk) begin
+    select_dut = select_dut_next;
+    other_hreadyout = !(other_busy && other_wait > 0);
+    if (!address_valid && hresetn && ahb_queue.size() > 0) begin
+      address_phase = ahb_queue.pop_front();
+      address_valid = 1'b1;
+    end
+    if (reset_probe && !hresetn) begin
+      ahb_hsel = 1'b1;
+      ahb_haddr = A_MODE;
+      ahb_htrans = T_NONSEQ;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      ahb_hwdata = '0;
+    end else begin
+      if (address_valid) begin
+        ahb_hsel = address_phase.to_dut;
+        ahb_haddr = address_phase.addr;
+        ahb_htrans = address_phase.trans;
+        ahb_hwrite = address_phase.write;
+        ahb_hsize = address_phase.size;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = T_IDLE;
+      end
+      if (data_valid)
+        ahb_hwdata = data_phase.wdata;
+    end
+  end
+
+  function automatic ahb_req_t request(bit to_dut, logic [11:0] addr, logic [1:0] trans, bit write,
+                                       logic [2:0] size, logic [31:0] wdata, int waits);
+    ahb_req_t r;
+    r.to_dut = to_dut;
+    r.addr = addr;
+    r.trans = trans;
+    r.write = write;
+    r.size = size;
+    r.wdata = wdata;
+    r.waits = waits;
+    r.id = 0;
+    return r;
+  endfunction
+
+  function automatic int ahb_send(ahb_req_t r);
+    ahb_rsp_t blank;
+    blank.done = 1'b0;
+    blank.aborted = 1'b0;
+    blank.rdata = '0;
+    blank.error = 1'b0;
+    blank.waits = 0;
+    blank.accept_hcycle = -1;
+    r.id = ahb_ids;
+    ahb_ids++;
+    ahb_rsp[r.id] = blank;
+    ahb_queue.push_back(r);
+    return r.id;
+  endfunction
+
+  task automatic ahb_wait(int id, output ahb_rsp_t response);
+    int guard;
+    guard = 0;
+    while (!ahb_rsp[id].done && !ahb_rsp[id].aborted && guard < 300) begin
+      @(negedge hclk);
+      guard++;
+    end
+    if (guard >= 300)
+      fail($sformatf("AHB transfer %0d never ends", id));
+    response = ahb_rsp[id];
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data, output bit error);
+    ahb_rsp_t response;
+    int id;
+    id = ahb_send(request(1'b1, addr, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+    ahb_wait(id, response);
+    data = response.rdata;
+    error = response.error;
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data, output bit error);
+    ahb_rsp_t response;
+    int id;
+    id = ahb_send(request(1'b1, addr, T_NONSEQ, 1'b1, 3'd2, data, 0));
+    ahb_wait(id, response);
+    error = response.error;
+  endtask
+
+  // AHB MONITOR
+  // Checks every transfer that the cluster takes against the register map,
+  // the response rules and the bench's own counts.
+  bit ahb_on = 1'b0;
+  int hreset_edges = 0;
+  bit seen_busy = 1'b0;
+  bit seen_idle = 1'b0;
+  logic [11:0] seen_addr = '0;
+  bit seen_write = 1'b0;
+  logic [2:0] seen_size = '0;
+  int seen_cycle = 0;
+  real seen_time = 0.0;
+  int seen_waits = 0;
+  bit seen_error_cycle = 1'b0;
+  bit seen_expect_error = 1'b0;
+  bit seen_clearing = 1'b0;
+  logic [1:0] mode_model = 2'b11;
+  int ahb_checks = 0;
+  int counter_reads = 0;
+  int ahb_errors = 0;
+
+  function automatic void ahb_check(bit ok, string text);
+    ahb_checks++;
+    if (!ok) begin
+      ahb_errors++;
+      $display("ERROR hclk %0d (cycle %0d): AHB %s", hcycle, cycle, text);
+    end
+  endfunction
+
+  function automatic int counter_index(logic [11:0] addr);
+    if (addr >= A_MISPREDICT && addr <= A_MISPREDICT + 12'hc && addr[1:0] == 2'b00)
+      return int'(addr[3:2]);
+    if (addr >= A_CANCEL && addr <= A_CANCEL + 12'hc && addr[1:0] == 2'b00)
+      return COUNT_CANCEL + int'(addr[3:2]);
+    if (addr == A_RESULTS)
+      return COUNT_RESULTS;
+    return -1;
+  endfunction
+
+  // The core reset status is known on hclk once rst_n and cluster_ready have
+  // been still for a few hclk cycles.
+  function automatic bit ready_sure(real since);
+    real last;
+    last = ready_change_time > rst_change_time ? ready_change_time : rst_change_time;
+    return last < since - 6.0 * hclk_period;
+  endfunction
+
+  function automatic void ahb_response(bit error, logic [31:0] rdata, logic [31:0] wdata);
+    int index;
+    string what;
+    index = counter_index(seen_addr);
+    what = $sformatf("%s of %h (hsize %0d)", seen_write ? "write" : "read", seen_addr, seen_size);
+    if (seen_size != 3'd2) begin
+      ahb_check(error, $sformatf("%s answered OKAY, expected ERROR", what));
+      return;
+    end
+    if (seen_addr == A_MODE) begin
+      ahb_check(!error && seen_waits == 0, $sformatf("%s: error %0d after %0d wait states", what, error, seen_waits));
+      if (seen_write) begin
+        mode_model = wdata[1:0];
+        mode_changed(mode_model);
+      end else begin
+        ahb_check(rdata[1:0] == mode_model, $sformatf("MODE reads %h, expected %h", rdata, mode_model));
+      end
+    end else if (seen_addr == A_STATUS) begin
+      ahb_check(!error && seen_waits == 0, $sformatf("%s: error %0d after %0d wait states", what, error, seen_waits));
+      if (!seen_write && ready_sure(seen_time))
+        ahb_check(rdata[0] == ready_seen, $sformatf("STATUS reads %h with cluster_ready %0d", rdata, ready_seen));
+    end else if (index >= 0) begin
+      if (seen_expect_error)
+        ahb_check(error, $sformatf("%s answered OKAY in core reset", what));
+      else if (ready_sure(seen_time) && ready_seen)
+        ahb_check(!error, $sformatf("%s answered ERROR with the core domain up", what));
+      if (!error && !seen_write && ready_sure(seen_time) && ready_seen) begin
+        counter_reads++;
+        ahb_check(model.counts.fits(index, rdata, seen_cycle - 2, cycle - 1),
+                  $sformatf("counter %0d reads %0d; cycles %0d to %0d allow%s", index, rdata,
+                            seen_cycle - 2, cycle - 1, model.counts.range_text(index, seen_cycle - 2, cycle - 1)));
+      end
+      if (seen_clearing)
+        model.counts.end_clear(index);
+    end else begin
+      ahb_check(!error && seen_waits == 0, $sformatf("%s: error %0d after %0d wait states", what, error, seen_waits));
+      if (!seen_write)
+        ahb_check(rdata == '0, $sformatf("unmapped %h reads %h", seen_addr, rdata));
+    end
+  endfunction
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      hreset_edges++;
+      if (hreset_edges == 1) begin
+        mode_model = 2'b11;
+        mode_changed(mode_model);
+      end
+      if (hreset_edges >= 2) begin
+        ahb_on = 1'b1;
+        ahb_check(ahb_hreadyout && !ahb_hresp && ahb_hrdata == '0,
+                  $sformatf("outputs in fabric reset: hreadyout %0d hresp %0d hrdata %h", ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      end
+      if (seen_busy && seen_clearing)
+        model.counts.end_clear(counter_index(seen_addr));
+      seen_busy = 1'b0;
+    end else begin
+      hreset_edges = 0;
+      if (ahb_on && seen_busy) begin
+        if (seen_idle) begin
+          ahb_check(ahb_hreadyout && !ahb_hresp, "IDLE or BUSY transfer not answered OKAY at once");
+          seen_busy = 1'b0;
+        end else if (!ahb_hreadyout) begin
+          if (ahb_hresp) begin
+            ahb_check(!seen_error_cycle, "ERROR response with more than one first cycle");
+            seen_error_cycle = 1'b1;
+          end else begin
+            ahb_check(!seen_error_cycle, "hresp falls inside an ERROR response");
+            seen_waits++;
+          end
+          if (seen_waits > 40) begin
+            ahb_check(1'b0, $sformatf("transfer to %h waits over 40 cycles", seen_addr));
+            seen_busy = 1'b0;
+          end
+        end else begin
+          if (ahb_hresp)
+            ahb_check(seen_error_cycle, "ERROR response of one cycle");
+          else
+            ahb_check(!seen_error_cycle, "ERROR response without its second cycle");
+          ahb_response(ahb_hresp, ahb_hrdata, ahb_hwdata);
+          seen_busy = 1'b0;
+        end
+      end
+      if (ahb_on && ahb_hsel && ahb_hready) begin
+        int index;
+        seen_busy = 1'b1;
+        seen_idle = !ahb_htrans[1];
+        seen_addr = ahb_haddr;
+        seen_write = ahb_hwrite;
+        seen_size = ahb_hsize;
+        seen_cycle = cycle;
+        seen_time = $realtime;
+        seen_waits = 0;
+        seen_error_cycle = 1'b0;
+        seen_expect_error = 1'b0;
+        seen_clearing = 1'b0;
+        index = counter_index(ahb_haddr);
+        if (!seen_idle && index >= 0 && ahb_hsize == 3'd2) begin
+          seen_expect_error = ready_sure($realtime) && !ready_seen;
+          if (ahb_hwrite && !seen_expect_error) begin
+            model.counts.begin_clear(index);
+            seen_clearing = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // BACKGROUND COUNTER AND STATUS READS
+  task automatic ahb_reader();
+    logic [31:0] data;
+    bit error;
+    while (reader_run) begin
+      case (ahb_rng.below(8))
+        0: ahb_read(A_STATUS, data, error);
+        1: ahb_read(A_MODE, data, error);
+        2: ahb_read(A_RESULTS, data, error);
+        3, 4: ahb_read(A_CANCEL + 12'(4 * ahb_rng.below(LANES)), data, error);
+        default: ahb_read(A_MISPREDICT + 12'(4 * ahb_rng.below(LANES)), data, error);
+      endcase
+      htick(ahb_rng.below(5));
+    end
+  endtask
+
+  // TRAFFIC FROM THE SCHEDULER
+  task automatic traffic(int cycles);
+    repeat (cycles) begin
+      planner.plan(cycle, cluster_ready, stage);
+      tick();
+    end
+  endtask
+
+  task automatic traffic_background();
+    tick();
+    while (traffic_run) begin
+      planner.plan(cycle, cluster_ready, stage);
+      tick();
+    end
+  endtask
+
+  // Stops new work and lets every replay finish.
+  task automatic drain();
+    int guard;
+    planner.grant_percent = 0;
+    planner.prepare_percent = 0;
+    planner.load_percent = 0;
+    planner.drop_prepared(cycle);
+    guard = 0;
+    while (!planner.idle() && guard < 400) begin
+      planner.plan(cycle, cluster_ready, stage);
+      tick();
+      guard++;
+    end
+    check(planner.idle(), "replays do not finish");
+    tick(LATENCY + 3);
+  endtask
+
+  // DIRECTED OPERATIONS
+  int next_entry[LANES];
+  int step_entry[string];
+  int step_lane[string];
+
+  function automatic logic [63:0] init_value(int r);
+    case (r % 4)
+      0: return 64'(r);
+      1: return 64'h100 * 64'(r) + 64'd7;
+      2: return 64'h0123_0000 + 64'h1_0001 * 64'(r);
+      default: return 64'h0123_4567_0000_0000 ^ (64'h9e37_79b9 * 64'(r));
+    endcase
+  endfunction
+
+  task automatic load_registers();
+    for (int r = 0; r < PREG_COUNT; r += LOAD_PORTS) begin
+      for (int p = 0; p < LOAD_PORTS; p++)
+        if (r + p < PREG_COUNT)
+          stage.load(p, r + p, init_value(r + p));
+      tick();
+    end
+  endtask
+
+  // Dispatches and grants a payload in this cycle. With kind < 0 only the model judges the outcome.
+  function automatic int put(string name, int lane, logic [4:0] opcode, int rd, int rs1, int rs2,
+                             logic [31:0] imm, bit imm_sel, int pred, int kind);
+    int entry;
+    entry = next_entry[lane];
+    next_entry[lane] = (entry + 1) % ENTRIES;
+    stage.dispatch(lane, entry, payload_word(opcode, rd, rs1, rs2, imm, imm_sel, pred));
+    stage.grant(lane, entry);
+    step_entry[name] = entry;
+    step_lane[name] = lane;
+    if (kind >= 0)
+      expect_kind(lane, cycle + LATENCY, kind, entry, name);
+    return entry;
+  endfunction
+
+  function automatic void regrant(string name, int kind);
+    int lane;
+    int entry;
+    lane = step_lane[name];
+    entry = step_entry[name];
+    stage.grant(lane, entry);
+    if (kind >= 0)
+      expect_kind(lane, cycle + LATENCY, kind, entry, {name, " again"});
+  endfunction
+
+  // RUN END
+  task automatic finish_run(bit ok, string what);
+    int errors;
+    int checks;
+    tick(2);
+    if (stage.conflicts != 0)
+      fail($sformatf("%0d stimulus conflicts in the bench", stage.conflicts));
+    foreach (expects[i])
+      fail($sformatf("%s: expectation for cycle %0d never reached", expects[i].name, expects[i].at));
+    if (!ok)
+      fail(what);
+    errors = model.errors + bench_errors + ahb_errors;
+    checks = model.checks + bench_checks + ahb_checks;
+    $display("checks %0d (model %0d, directed %0d, AHB %0d), results %0d, cancels %0d, unknown outcomes %0d, errors %0d",
+             checks, model.checks, bench_checks, ahb_checks, model.results, model.cancels,
+             model.unknown_outcomes, errors);
+    if (errors == 0 && checks > 0 && model.checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    int window;
+    int first_grant;
+    int results_before;
+    int grants_before;
+    int results_in_window;
+    int grants_in_window;
+    planner.load_percent = 45;
+    planner.recent_percent = 55;
+    planner.prepare_percent = 20;
+    planner.imm_percent = 35;
+    traffic(100);
+    window = 2000;
+    first_grant = cycle;
+    grants_before = planner.grants;
+    traffic(LATENCY);
+    results_before = model.results;
+    traffic(window - LATENCY);
+    grants_in_window = planner.grants - grants_before;
+    traffic(LATENCY);
+    results_in_window = model.results - results_before;
+    drain();
+    check(grants_in_window == LANES * window,
+          $sformatf("workload granted %0d in %0d cycles, not four a cycle", grants_in_window, window));
+    check(planner.mispredictions == 0, "workload mispredicted");
+    $display("workload: %0d grants from cycle %0d, %0d results in %0d cycles, %0d loads",
+             grants_in_window, first_grant, results_in_window, window, planner.loads);
+    $display("FIGURE ops_per_kcycle %0d", results_in_window * 1000 / window);
+    $display("FIGURE latency_max %0d", latency_max);
+    $display("FIGURE latency_min %0d", latency_min);
+    finish_run(latency_count > 0 && model.cancels == 0, "workload has cancels or no results");
+  endtask
+
+  // RUN: CHAIN
+  task automatic run_chain();
+    int links;
+    int window_start;
+    int window_end;
+    int chain_results;
+    int previous;
+    logic [63:0] value;
+    links = 1100;
+    stage.load(0, 0, 64'd100);
+    tick();
+    previous = 0;
+    value = 64'd100;
+    window_start = cycle + LATENCY + 50;
+    window_end = window_start + 1000;
+    chain_results = 0;
+    for (int k = 0; k < links; k++) begin
+      int rd;
+      int delta;
+      int pred;
+      rd = 1 + (k % 60);
+      delta = rng.range(-300, 300);
+      if ($signed(value) > 20000)
+        delta = -rng.range(1, 300);
+      if ($signed(value) < -20000)
+        delta = rng.range(1, 300);
+      value = value + 64'(delta);
+      pred = width_class(value) == 2'd0 ? rng.below(2) : 1;
+      void'(put($sformatf("chain %0d", k), 0, OP_ADD, rd, previous, 0, 32'(delta), 1'b1, pred, -1));
+      expect_value(0, cycle + LATENCY, value, rd, int'(width_class(value)), $sformatf("chain %0d", k));
+      previous = rd;
+      tick();
+      if (cycle >= window_start && cycle < window_end && res_valid[0])
+        chain_results++;
+    end
+    tick(LATENCY + 2);
+    $display("chain: %0d links, %0d results in cycles %0d to %0d", links, chain_results, window_start, window_end - 1);
+    $display("FIGURE chain_per_kcycle %0d", chain_results);
+    finish_run(chain_results > 0, "no chain results");
+  endtask
+
+  // RUN: ALU VECTORS
+  typedef struct {
+    int at;
+    int lane;
+    int index;
+    int ra;
+    int rb;
+    bit imm_sel;
+  } vector_grant_t;
+
+  task automatic run_alu();
+    string path;
+    int fd;
+    logic [207:0] vectors[0:2047];
+    int queue[LANES][$];
+    vector_grant_t pending[$];
+    int lane_busy[LANES][int];
+    int reg_free[PREG_COUNT];
+    int next_reg;
+    int next_dest;
+    int granted;
+    int guard;
+    int turn;
+    path = "tests/cases/alu_vectors.hex";
+    void'($value$plusargs("alu_file=%s", path));
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      finish_run(1'b0, $sformatf("cannot read %s", path));
+      return;
+    end
+    $fclose(fd);
+    foreach (vectors[i])
+      vectors[i] = '1;
+    $readmemh(path, vectors);
+
+    // VECTOR FILE AGAINST THE BENCH MODEL
+    foreach (vectors[i]) begin
+      logic [7:0] op_byte;
+      logic [63:0] expected;
+      int lane;
+      op_byte = vectors[i][207:200];
+      lane = int'(op_byte[7:6]);
+      if (op_byte[5] !== 1'b0 || vectors[i][7:0] > 8'd3) begin
+        fail($sformatf("%s line %0d is missing or malformed", path, i));
+        continue;
+      end
+      expected = execute(lane, op_byte[4:0], vectors[i][199:136], vectors[i][135:72]);
+      check(expected === vectors[i][71:8] && width_class(expected) == vectors[i][1:0],
+            $sformatf("vector %0d (lane %0d opcode %0d a %h b %h) holds %h class %0d, the bench computes %h class %0d",
+                      i, lane, op_byte[4:0], vectors[i][199:136], vectors[i][135:72], vectors[i][71:8],
+                      vectors[i][7:0], expected, width_class(expected)));
+      queue[lane].push_back(i);
+    end
+
+    // THROUGH THE LANES
+    // Operands go in through the load ports, or as the immediate where B fits one,
+    // and are granted from the load's cycle to five cycles after it.
+    foreach (reg_free[r])
+      reg_free[r] = FAR_PAST;
+    next_reg = 0;
+    next_dest = 0;
+    granted = 0;
+    turn = 0;
+    guard = 0;
+    while (granted < 2048 && guard < 4000) begin
+      int loads_left;
+      vector_grant_t keep[$];
+      guard++;
+      loads_left = LOAD_PORTS;
+      for (int n = 0; n < LANES && loads_left > 0; n++) begin
+        int lane;
+        int index;
+        int need;
+        bit use_imm;
+        logic [63:0] b;
+        int delay;
+        vector_grant_t g;
+        lane = (turn + n) % LANES;
+        if (queue[lane].size() == 0)
+          continue;
+        index = queue[lane][0];
+        b = vectors[index][135:72];
+        use_imm = b == sext32(b[31:0]) && rng.chance(60);
+        need = use_imm ? 1 : 2;
+        if (need > loads_left)
+          continue;
+        if (reg_free[next_reg] > cycle || reg_free[(next_reg + 1) % 120] > cycle)
+          break;
+        void'(queue[lane].pop_front());
+        g.lane = lane;
+        g.index = index;
+        g.imm_sel = use_imm;
+        g.ra = next_reg;
+        next_reg = (next_reg + 1) % 120;
+        stage.load(LOAD_PORTS - loads_left, g.ra, vectors[index][199:136]);
+        loads_left--;
+        if (!use_imm) begin
+          g.rb = next_reg;
+          next_reg = (next_reg + 1) % 120;
+          stage.load(LOAD_PORTS - loads_left, g.rb, b);
+          loads_left--;
+        end else begin
+          g.rb = rng.below(PREG_COUNT);
+        end
+        case (rng.below(4))
+          0: delay = 0;
+          1: delay = 1;
+          2: delay = 2;
+          default: delay = 5;
+        endcase
+        while (lane_busy[lane].exists(cycle + delay))
+          delay++;
+        g.at = cycle + delay;
+        lane_busy[lane][g.at] = 1;
+        reg_free[g.ra] = g.at + 3;
+        if (!use_imm)
+          reg_free[g.rb] = g.at + 3;
+        pending.push_back(g);
+      end
+      turn = (turn + 1) % LANES;
+
+      foreach (pending[i]) begin
+        vector_grant_t g;
+        g = pending[i];
+        if (g.at == cycle) begin
+          int rd;
+          int rd_field;
+          int entry;
+          logic [7:0] op_byte;
+          op_byte = vectors[g.index][207:200];
+          rd = 120 + next_dest;
+          next_dest = (next_dest + 1) % 8;
+          rd_field = rng.chance(20) ? rd | (1 << PREG_BITS) : rd;
+          entry = next_entry[g.lane];
+          next_entry[g.lane] = (entry + 1) % ENTRIES;
+          stage.dispatch(g.lane, entry, payload_word(op_byte[4:0], rd_field, g.ra, g.rb,
+                                                     vectors[g.index][103:72], g.imm_sel, 3));
+          stage.grant(g.lane, entry);
+          expect_value(g.lane, cycle + LATENCY, vectors[g.index][71:8], rd, int'(vectors[g.index][1:0]),
+                       $sformatf("vector %0d", g.index));
+          granted++;
+        end else begin
+          keep.push_back(g);
+        end
+      end
+      pending = keep;
+      tick();
+    end
+    tick(LATENCY + 2);
+    $display("alu: %0d vectors granted", granted);
+    finish_run(granted == 2048, "not every vector was granted");
+  endtask
+
+  // RUN: REPLAY TRACE
+  task automatic run_trace();
+    string path;
+    int fd;
+    logic [743:0] lines[0:1023];
+    int malformed;
+    int expected;
+    int disagreements;
+    path = "tests/cases/replay_trace.hex";
+    void'($value$plusargs("trace_file=%s", path));
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      finish_run(1'b0, $sformatf("cannot read %s", path));
+      return;
+    end
+    $fclose(fd);
+    foreach (lines[i])
+      lines[i] = '1;
+    $readmemh(path, lines);
+    malformed = 0;
+    foreach (lines[i]) begin
+      bit bad;
+      bad = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        bad = bad || lines[i][l*68 + 64 +: 4] > 4'd1;
+        bad = bad || lines[i][424 + l*80 + 76 +: 4] > 4'd2;
+      end
+      for (int p = 0; p < LOAD_PORTS; p++)
+        bad = bad || lines[i][272 + p*76 + 72 +: 4] > 4'd1;
+      if (bad) begin
+        malformed++;
+        fail($sformatf("%s line %0d is missing or malformed", path, i));
+      end
+    end
+    if (malformed != 0) begin
+      finish_run(1'b0, "trace file unusable");
+      return;
+    end
+
+    // line 0 goes in the first cycle with cluster_ready high
+    while (!cluster_ready)
+      tick();
+    expected = 0;
+    disagreements = 0;
+    for (int i = 0; i < 1024 + LATENCY + 1; i++) begin
+      if (i < 1024) begin
+        for (int p = 0; p < LOAD_PORTS; p++)
+          if (lines[i][272 + p*76 + 72 +: 4] == 4'd1)
+            stage.load(p, int'(lines[i][272 + p*76 + 64 +: 8]), lines[i][272 + p*76 +: 64]);
+        for (int l = 0; l < LANES; l++) begin
+          if (i == 0 && lines[0][l*68 + 64 +: 4] == 4'd1)
+            stage.dispatch(l, 0, lines[0][l*68 +: 64]);
+          if (i + 1 < 1024 && lines[i + 1][l*68 + 64 +: 4] == 4'd1)
+            stage.dispatch(l, (i + 1) % ENTRIES, lines[i + 1][l*68 +: 64]);
+          if (lines[i][l*68 + 64 +: 4] == 4'd1)
+            stage.grant(l, i % ENTRIES);
+          case (int'(lines[i][424 + l*80 + 76 +: 4]))
+            KIND_RESULT: begin
+              expect_value(l, cycle + LATENCY, lines[i][424 + l*80 + 12 +: 64],
+                           int'(lines[i][424 + l*80 + 4 +: 8]), int'(lines[i][424 + l*80 +: 4]),
+                           $sformatf("trace line %0d lane %0d", i, l));
+              expected++;
+            end
+            KIND_CANCEL: begin
+              expect_kind(l, cycle + LATENCY, KIND_CANCEL, i % ENTRIES, $sformatf("trace line %0d lane %0d", i, l));
+              expected++;
+            end
+            default: begin
+              if (lines[i][l*68 + 64 +: 4] == 4'd1)
+                fail($sformatf("trace line %0d lane %0d has a grant and no expectation", i, l));
+            end
+          endcase
+        end
+      end
+      tick();
+
+      // the bench model against the reference model's expectation
+      if (i >= 1 && i <= 1024) begin
+        for (int l = 0; l < LANES; l++) begin
+          op_rec op;
+          int kind;
+          kind = int'(lines[i - 1][424 + l*80 + 76 +: 4]);
+          op = model.find(l, cycle - 2);
+          if (kind == KIND_NONE || op == null)
+            continue;
+          if (!op.cancel_known)
+            continue;
+          if ((kind == KIND_CANCEL) != op.cancel
+              || (kind == KIND_RESULT && op.value_known && op.value !== lines[i - 1][424 + l*80 + 12 +: 64])) begin
+            disagreements++;
+            fail($sformatf("trace line %0d lane %0d: the file expects %s %h, the bench model %s %h",
+                           i - 1, l, kind == KIND_CANCEL ? "a cancel" : "result", lines[i - 1][424 + l*80 + 12 +: 64],
+                           op.cancel ? "a cancel" : "result", op.value));
+          end
+        end
+      end
+    end
+    $display("trace: %0d expectations, %0d disagreements between the trace and the bench model", expected, disagreements);
+    finish_run(expected > 0, "trace holds no expectation");
+  endtask
+
+  // RUN: MISPREDICTION AND REPLAY
+  typedef struct {
+    int at;
+    string what;                                  // "op", "again", "load"
+    string name;
+    int lane;
+    logic [4:0] opcode;
+    int rd;
+    int rs1;
+    int rs2;
+    logic [31:0] imm;
+    bit imm_sel;
+    int pred;
+    int kind;
+    logic [63:0] data;
+  } step_t;
+
+  step_t steps[$];
+
+  function automatic void op_at(int at, string name, int lane, logic [4:0] opcode, int rd, int rs1, int rs2,
+                                logic [31:0] imm, bit imm_sel, int pred, int kind);
+    step_t s;
+    s.at = at;
+    s.what = "op";
+    s.name = name;
+    s.lane = lane;
+    s.opcode = opcode;
+    s.rd = rd;
+    s.rs1 = rs1;
+    s.rs2 = rs2;
+    s.imm = imm;
+    s.imm_sel = imm_sel;
+    s.pred = pred;
+    s.kind = kind;
+    s.data = '0;
+    steps.push_back(s);
+  endfunction
+
+  function automatic void again_at(int at, string name, int kind);
+    step_t s;
+    s = '{at: at, what: "again", name: name, lane: 0, opcode: '0, rd: 0, rs1: 0, rs2: 0, imm: '0,
+          imm_sel: 1'b0, pred: 0, kind: kind, data: '0};
+    steps.push_back(s);
+  endfunction
+
+  function automatic void load_at(int at, int port, int r, logic [63:0] data);
+    step_t s;
+    s = '{at: at, what: "load", name: "", lane: port, opcode: '0, rd: r, rs1: 0, rs2: 0, imm: '0,
+          imm_sel: 1'b0, pred: 0, kind: 0, data: data};
+    steps.push_back(s);
+  endfunction
+
+  task automatic run_steps();
+    int last;
+    last = 0;
+    foreach (steps[i])
+      if (steps[i].at > last)
+        last = steps[i].at;
+    for (int k = 0; k <= last; k++) begin
+      foreach (steps[i]) begin
+        step_t s;
+        s = steps[i];
+        if (s.at != k)
+          continue;
+        if (s.what == "op")
+          void'(put(s.name, s.lane, s.opcode, s.rd, s.rs1, s.rs2, s.imm, s.imm_sel, s.pred, s.kind));
+        else if (s.what == "again")
+          regrant(s.name, s.kind);
+        else
+          stage.load(s.lane, s.rd, s.data);
+      end
+      tick();
+    end
+    steps.delete();
+    tick(LATENCY + 8);
+  endtask
+
+  task automatic clear_counters();
+    bit error;
+    for (int i = 0; i < LANES; i++) begin
+      ahb_write(A_MISPREDICT + 12'(4 * i), '0, error);
+      ahb_write(A_CANCEL + 12'(4 * i), '0, error);
+    end
+    ahb_write(A_RESULTS, '0, error);
+  endtask
+
+  task automatic expect_counter(logic [11:0] addr, int value, string name);
+    logic [31:0] data;
+    bit error;
+    ahb_read(addr, data, error);
+    check(!error && data == 32'(value), $sformatf("%s reads %0d (error %0d), expected %0d", name, data, error, value));
+  endtask
+
+  task automatic run_mispredict();
+    load_registers();
+
+    // R1: CONSUMERS 1 TO 7 CYCLES AFTER A CANCELLED PRODUCER
+    load_at(0, 0, 10, 64'h7ff0);
+    load_at(0, 1, 11, 64'h10);
+    op_at(1, "R1 P", 0, OP_ADD, 20, 10, 11, 0, 1'b0, 1, KIND_RESULT);
+    op_at(2, "R1 B", 1, OP_AND, 21, 20, 0, 32'hff, 1'b1, 1, KIND_CANCEL);
+    for (int d = 1; d <= 7; d++)
+      op_at(2 + d, $sformatf("R1 C%0d", d), 2 + d % 2, d % 3 == 0 ? OP_XOR : OP_ADD, 30 + d,
+            d % 2 == 1 || d == 4 ? 21 : 11, d % 2 == 1 || d == 4 ? 11 : 21, 32'(d), d == 4, 1, KIND_CANCEL);
+    again_at(10, "R1 B", KIND_RESULT);
+    for (int d = 1; d <= 7; d++)
+      again_at(10 + d, $sformatf("R1 C%0d", d), KIND_RESULT);
+    run_steps();
+
+    // R2: FOUR-DEEP NARROW CHAIN, ONE REPLAY ROUND
+    tick(20);
+    clear_counters();
+    tick(4);
+    load_at(0, 0, 12, 64'h7fff_ffff);
+    op_at(1, "R2 A", 0, OP_ADD, 40, 12, 0, 32'd1, 1'b1, 0, KIND_RESULT);
+    op_at(2, "R2 B", 1, OP_AND, 41, 40, 0, 32'h7f, 1'b1, 0, KIND_CANCEL);
+    op_at(3, "R2 C", 1, OP_ADD, 42, 41, 0, 32'd5, 1'b1, 0, KIND_CANCEL);
+    op_at(4, "R2 D", 1, OP_ADD, 43, 42, 0, -32'sd3, 1'b1, 0, KIND_CANCEL);
+    op_at(5, "R2 E", 1, OP_SUB, 44, 43, 0, 32'd1, 1'b1, 1, KIND_CANCEL);
+    op_at(9, "R2 other", 1, OP_OR, 45, 11, 0, 32'h300, 1'b1, 1, KIND_RESULT);
+    again_at(10, "R2 B", KIND_RESULT);
+    again_at(11, "R2 C", KIND_RESULT);
+    again_at(12, "R2 D", KIND_RESULT);
+    again_at(13, "R2 E", KIND_RESULT);
+    run_steps();
+    expect_counter(A_CANCEL + 12'd4, 4, "R2 CANCEL[1]");
+    expect_counter(A_CANCEL, 0, "R2 CANCEL[0]");
+    expect_counter(A_MISPREDICT, 1, "R2 MISPREDICT[0]");
+    expect_counter(A_RESULTS, 6, "R2 RESULTS");
+    tick();
+
+    // R3: MISPREDICTED LOGIC AND SHIFT RESULTS
+    // Producer k at 2 + 2k, its one-cycle dependent at 3 + 2k on lane
+    // k % 2 + 2 * (k / 4 % 2), and the dependent again at 11 + 2k.
+    load_at(0, 0, 13, 64'h1_0000_0000);
+    load_at(0, 1, 14, 64'h5);
+    load_at(1, 0, 15, 64'h8000_0000_0000_0000);
+    load_at(1, 1, 16, 64'hffff_ffff_ffff_fff0);
+    for (int k = 0; k < 12; k++) begin
+      logic [4:0] opcode;
+      int rs1;
+      int rs2;
+      logic [31:0] imm;
+      bit imm_sel;
+      int pred;
+      int kind;
+      string name;
+      kind = KIND_CANCEL;
+      imm_sel = 1'b1;
+      rs2 = 0;
+      imm = '0;
+      case (k)
+        0: begin name = "xor"; opcode = OP_XOR; rs1 = 13; rs2 = 14; imm_sel = 1'b0; pred = 1; end
+        1: begin name = "or"; opcode = OP_OR; rs1 = 13; rs2 = 14; imm_sel = 1'b0; pred = 0; end
+        2: begin name = "sll"; opcode = OP_SLL; rs1 = 14; imm = 32'd40; pred = 0; end
+        3: begin name = "srl"; opcode = OP_SRL; rs1 = 13; imm = 32'd1; pred = 1; end
+        4: begin name = "sra"; opcode = OP_SRA; rs1 = 15; imm = 32'd4; pred = 1; end
+        5: begin name = "sllw"; opcode = OP_SLLW; rs1 = 14; imm = 32'd28; pred = 0; end
+        6: begin name = "and"; opcode = OP_AND; rs1 = 15; rs2 = 16; imm_sel = 1'b0; pred = 1; end
+        7: begin name = "sraw narrow"; opcode = OP_SRAW; rs1 = 16; imm = 32'd33; pred = 1; kind = KIND_RESULT; end
+        8: begin name = "srlw"; opcode = OP_SRLW; rs1 = 16; imm = 32'd1; pred = 0; end
+        9: begin name = "addw"; opcode = OP_ADDW; rs1 = 12; imm = 32'd1; pred = 1; end
+        10: begin name = "and narrow"; opcode = OP_AND; rs1 = 13; rs2 = 14; imm_sel = 1'b0; pred = 0; kind = KIND_RESULT; end
+        default: begin name = "slt"; opcode = OP_SLT; rs1 = 15; rs2 = 14; imm_sel = 1'b0; pred = 0; kind = KIND_RESULT; end
+      endcase
+      op_at(2 + 2 * k, {"R3 ", name}, k % 2, opcode, 50 + k, rs1, rs2, imm, imm_sel, pred, KIND_RESULT);
+      op_at(3 + 2 * k, {"R3 ", name, " dep"}, k % 2 + 2 * (k / 4 % 2), k % 3 == 0 ? OP_ADD : k % 3 == 1 ? OP_XOR : OP_SUB,
+            110 + k, 50 + k, 14, 0, 1'b0, 3, kind);
+      if (kind == KIND_CANCEL)
+        again_at(11 + 2 * k, {"R3 ", name, " dep"}, KIND_RESULT);
+    end
+    run_steps();
+
+    // REPLAYS OF REPLAYS
+    // RR1: the replayed B is itself a misprediction, so C is cancelled twice.
+    load_at(0, 0, 17, 64'h7fff_fff0);
+    op_at(1, "RR1 A", 0, OP_ADD, 80, 17, 0, 32'h20, 1'b1, 1, KIND_RESULT);
+    op_at(2, "RR1 B", 1, OP_ADD, 81, 80, 0, 32'd1, 1'b1, 1, KIND_CANCEL);
+    op_at(3, "RR1 C", 2, OP_ADD, 82, 81, 0, 32'd1, 1'b1, 1, KIND_CANCEL);
+    again_at(10, "RR1 B", KIND_RESULT);
+    again_at(11, "RR1 C", KIND_CANCEL);
+    again_at(19, "RR1 C", KIND_RESULT);
+    // RR2: a new mispredicted producer of the second source cancels the replay again.
+    load_at(0, 1, 18, 64'h3);
+    op_at(4, "RR2 P", 0, OP_ADD, 83, 12, 0, 32'd1, 1'b1, 0, KIND_RESULT);
+    op_at(5, "RR2 Y", 3, OP_ADD, 84, 83, 18, 0, 1'b0, 1, KIND_CANCEL);
+    op_at(12, "RR2 Q", 0, OP_SLL, 18, 14, 0, 32'd36, 1'b1, 0, KIND_RESULT);
+    again_at(13, "RR2 Y", KIND_CANCEL);
+    again_at(21, "RR2 Y", KIND_RESULT);
+    // a grant in the cycle of its own cancel executes the payload as it stands
+    op_at(22, "RR3 P", 0, OP_ADD, 85, 12, 0, 32'd1, 1'b1, 0, KIND_RESULT);
+    op_at(23, "RR3 D", 1, OP_XOR, 86, 85, 0, 32'hf0f0, 1'b1, 1, KIND_CANCEL);
+    again_at(30, "RR3 D", KIND_RESULT);
+    run_steps();
+
+    // PREDICTIONS THAT ARE NOT MISPREDICTIONS
+    load_at(0, 0, 19, 64'h7ff0);
+    load_at(0, 1, 22, 64'hffff_ffff_ffff_edcc);
+    load_at(1, 0, 23, 64'h0123_4567_89ab_cdef);
+    op_at(2, "16 as 8", 0, OP_ADD, 90, 19, 0, 32'd5, 1'b1, 0, KIND_RESULT);
+    op_at(3, "16 as 8 dep", 1, OP_ADD, 91, 90, 0, 32'd1, 1'b1, 0, KIND_RESULT);
+    op_at(4, "neg 16 as 8", 2, OP_SUB, 92, 22, 0, 32'd2, 1'b1, 0, KIND_RESULT);
+    op_at(5, "neg 16 as 8 dep", 3, OP_XOR, 93, 92, 19, 0, 1'b0, 1, KIND_RESULT);
+    op_at(6, "64 as 32", 0, OP_ADD, 94, 23, 0, 32'd1, 1'b1, 2, KIND_RESULT);
+    op_at(8, "64 as 32 dep", 1, OP_ADD, 95, 94, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(9, "8 as 64", 2, OP_AND, 96, 23, 0, 32'h7f, 1'b1, 3, KIND_RESULT);
+    op_at(11, "8 as 64 dep", 3, OP_ADD, 97, 96, 0, 32'd1, 1'b1, 0, KIND_RESULT);
+    // a consumer one cycle behind a wide prediction is taken as a narrow link
+    op_at(12, "narrow as 32", 0, OP_ADD, 98, 19, 0, 32'd1, 1'b1, 2, KIND_RESULT);
+    op_at(13, "narrow as 32 dep", 1, OP_ADD, 99, 98, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    op_at(14, "wide as 64", 0, OP_ADD, 100, 23, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(15, "wide as 64 dep", 2, OP_ADD, 101, 100, 0, 32'd1, 1'b1, 3, KIND_CANCEL);
+    again_at(23, "wide as 64 dep", KIND_RESULT);
+    run_steps();
+
+    finish_run(bench_checks > 100, "too few directed checks");
+  endtask
+
+  // RUN: RANDOM REPLAY TRAFFIC
+  task automatic run_random();
+    planner.grant_percent = 75;
+    planner.load_percent = 35;
+    planner.recent_percent = 70;
+    planner.wrong_percent = 35;
+    planner.random_pred_percent = 10;
+    planner.prepare_percent = 30;
+    planner.imm_percent = 35;
+    planner.odd_percent = 5;
+    planner.waw_percent = 15;
+    planner.rd_high_percent = 10;
+    reader_run = 1'b1;
+    fork
+      ahb_reader();
+    join_none
+    traffic(3000);
+    drain();
+    reader_run = 1'b0;
+    htick(20);
+    tick();
+    $display("random: %0d grants, %0d replays, %0d mispredicted grants, %0d loads, %0d counter reads",
+             planner.grants, planner.replays, planner.mispredictions, planner.loads, counter_reads);
+    finish_run(planner.replays > 50 && planner.mispredictions > 20 && counter_reads > 10,
+               "random traffic had too few replays, mispredictions or counter reads");
+  endtask
+
+  // RUN: CORE RESET
+  localparam int KEEP_FIRST_REG = 120;
+  localparam int KEEP_FIRST_ENTRY = 60;
+
+  task automatic garbage_while_low();
+    while (!cluster_ready) begin
+      for (int l = 0; l < LANES; l++) begin
+        stage.dispatch(l, KEEP_FIRST_ENTRY + rng.below(4), rng.next());
+        stage.grant(l, rng.below(ENTRIES));
+      end
+      stage.load(0, KEEP_FIRST_REG + rng.below(4), rng.next());
+      stage.load(1, KEEP_FIRST_REG + rng.below(4), rng.next());
+      tick();
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [63:0] keep_payload[LANES][4];
+    logic [31:0] data;
+    bit error;
+    ahb_rsp_t response;
+    int id;
+    int low_start;
+    int wait_id;
+
+    // kept registers and payload entries, outside the traffic's range
+    for (int r = KEEP_FIRST_REG; r < PREG_COUNT; r += 2) begin
+      stage.load(0, r, init_value(r + 1));
+      stage.load(1, r + 1, init_value(r + 2));
+      tick();
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        keep_payload[l][k] = payload_word(k == 1 ? OP_XOR : OP_ADD, KEEP_FIRST_REG + 4 + k % 2,
+                                          KEEP_FIRST_REG + k, KEEP_FIRST_REG + (k + 1) % 4,
+                                          32'(17 * (k + 1)), k != 1, 3);
+        stage.dispatch(l, KEEP_FIRST_ENTRY + k, keep_payload[l][k]);
+      end
+      tick();
+    end
+    planner.reg_last = KEEP_FIRST_REG - 1;
+    planner.entry_last = KEEP_FIRST_ENTRY - 1;
+    planner.wrong_percent = 20;
+    planner.grant_percent = 90;
+
+    reader_run = 1'b1;
+    fork
+      ahb_reader();
+    join_none
+    traffic(300);
+
+    // CORE RESET IN MID-TRAFFIC
+    fork
+      core_reset_assert(0.37);
+      traffic(2);
+    join
+    while (cluster_ready)
+      traffic(1);
+    low_start = cycle;
+    planner.plan(cycle, cluster_ready, stage);
+    fork
+      garbage_while_low();
+      begin
+        tick(5);
+        core_reset_release(0.61);
+      end
+    join
+    check(cycle - low_start >= 5, $sformatf("cluster_ready low for %0d cycles only", cycle - low_start));
+
+    // FIRST CYCLE WITH CLUSTER_READY HIGH
+    // Lane 0 writes a new payload and grants it, lanes 1 and 2 grant payloads kept
+    // through the reset, and load port 0 writes a register that lane 3 reads next.
+    stage.dispatch(0, KEEP_FIRST_ENTRY, payload_word(OP_SUB, KEEP_FIRST_REG + 5, KEEP_FIRST_REG, 0, 32'd3, 1'b1, 3));
+    stage.grant(0, KEEP_FIRST_ENTRY);
+    expect_value(0, cycle + LATENCY, init_value(KEEP_FIRST_REG + 1) - 64'd3, KEEP_FIRST_REG + 5, -1,
+                 "new payload in the first ready cycle");
+    stage.grant(1, KEEP_FIRST_ENTRY + 1);
+    expect_value(1, cycle + LATENCY, init_value(KEEP_FIRST_REG + 2) ^ init_value(KEEP_FIRST_REG + 3),
+                 KEEP_FIRST_REG + 5, -1, "payload kept through the reset");
+    stage.grant(2, KEEP_FIRST_ENTRY + 2);
+    expect_value(2, cycle + LATENCY, init_value(KEEP_FIRST_REG + 3) + 64'd51, KEEP_FIRST_REG + 4, -1,
+                 "kept payload, kept register");
+    stage.load(0, KEEP_FIRST_REG + 7, 64'h0bad_cafe_1234_5678);
+    tick();
+    stage.dispatch(3, KEEP_FIRST_ENTRY + 3, payload_word(OP_ADD, KEEP_FIRST_REG + 6, KEEP_FIRST_REG + 7, 0, 32'd1, 1'b1, 3));
+    stage.grant(3, KEEP_FIRST_ENTRY + 3);
+    expect_value(3, cycle + LATENCY, 64'h0bad_cafe_1234_5679, KEEP_FIRST_REG + 6, -1, "load of the first ready cycle");
+    tick();
+    traffic(400);
+
+    // SHORTEST CORE RESET IN FULL TRAFFIC
+    // rst_n is low for exactly three cycles, so operations granted just before it
+    // are still in the pipeline when cluster_ready rises and must not report.
+    planner.grant_percent = 100;
+    fork
+      begin
+        @(posedge clk);
+        #(clk_period * 0.37);
+        rst_n = 1'b0;
+        rst_change_time = $realtime;
+        model.rst_fall = cycle;
+        #(clk_period * 3.0);
+        rst_n = 1'b1;
+        rst_change_time = $realtime;
+      end
+      traffic(30);
+    join
+    planner.grant_percent = 90;
+    traffic(200);
+
+    // R5 MIRROR: CORE RESET WHILE A COUNTER READ WAITS
+    reader_run = 1'b0;
+    htick(30);
+    @(posedge hclk);
+    #0.1;
+    rst_n = 1'b0;
+    rst_change_time = $realtime;
+    model.rst_fall = cycle;
+    wait_id = ahb_send(request(1'b1, A_MISPREDICT, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+    fork
+      begin
+        ahb_wait(wait_id, response);
+        check(response.done && response.error, $sformatf("counter read waiting through a core reset ends with error %0d (done %0d)",
+                                               response.error, response.done));
+      end
+      begin
+        tick();
+        while (cluster_ready)
+          traffic(1);
+        planner.plan(cycle, cluster_ready, stage);
+        tick(30);
+      end
+    join
+    ahb_read(A_STATUS, data, error);
+    check(!error && data[0] == 1'b0, $sformatf("STATUS reads %h in core reset", data));
+    ahb_read(A_RESULTS, data, error);
+    check(error, "counter read in core reset answered OKAY");
+    ahb_read(A_MODE, data, error);
+    check(!error && data[1:0] == 2'b11, $sformatf("MODE reads %h in core reset", data));
+    core_reset_release(0.23);
+    tick();
+    reader_run = 1'b1;
+    fork
+      ahb_reader();
+    join_none
+    traffic(500);
+    reader_run = 1'b0;
+    drain();
+    htick(20);
+    ahb_read(A_STATUS, data, error);
+    check(!error && data[0] == 1'b1, $sformatf("STATUS reads %h after the core reset", data));
+    tick();
+    finish_run(counter_reads > 10, "too few counter reads");
+  endtask
+
+  // RUN: FABRIC RESET
+  task automatic run_fabric_reset();
+    logic [31:0] data;
+    bit error;
+    ahb_rsp_t response;
+    int id;
+    int first_id;
+    int ids[$];
+    int cut;
+    int release_hcycle;
+    logic [11:0] other;
+    cut = 0;
+    planner.wrong_percent = 20;
+    planner.grant_percent = 85;
+    traffic_run = 1'b1;
+    fork
+      traffic_background();
+    join_none
+    tick(150);
+
+    ahb_read(A_MODE, data, error);
+    check(!error && data[1:0] == 2'b11, $sformatf("MODE reads %h after the first fabric reset", data));
+    ahb_write(A_MODE, 32'h0, error);
+    ahb_read(A_MODE, data, error);
+    check(!error && data[1:0] == 2'b00, $sformatf("MODE reads %h after writing 0", data));
+    htick(40);
+
+    // R5: A COUNTER READ CUT BY THE FABRIC RESET, AT SEVERAL POINTS OF ITS HANDSHAKE
+    // A short reset leaves the old acknowledge on its way back to hclk, where the
+    // next request must not take it. The clk phase moves from one round to the next.
+    for (int n = 0; n < 20; n++) begin
+      bit counter_first;
+      counter_first = n % 5 != 4;
+      other = n % 2 == 1 ? A_CANCEL + 12'(4 * (n % LANES)) : A_MISPREDICT + 12'(4 * (n % LANES));
+      id = ahb_send(request(1'b1, A_RESULTS, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+      while (ahb_rsp[id].accept_hcycle < 0)
+        @(negedge hclk);
+      htick(n % 4);
+      fabric_reset_set(1'b0);
+      reset_probe = 1'b1;
+      htick(n / 4 % 2);
+      ids.delete();
+      if (counter_first) begin
+        first_id = ahb_send(request(1'b1, other, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+        ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+        ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b1, 3'd2, 32'h2, 0)));
+        ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+      end else begin
+        first_id = ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b1, 3'd2, 32'h1, 0));
+        ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+        ids.push_back(ahb_send(request(1'b1, other, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+      end
+      @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+      reset_probe = 1'b0;
+      release_hcycle = hcycle;
+      ahb_wait(first_id, response);
+      check(response.done && !response.error && response.accept_hcycle == release_hcycle + 1,
+            $sformatf("first transfer after the fabric reset: done %0d error %0d taken at hclk %0d, released at %0d",
+                      response.done, response.error, response.accept_hcycle, release_hcycle));
+      if (ahb_rsp[id].aborted)
+        cut++;
+      foreach (ids[i])
+        ahb_wait(ids[i], response);
+      if (counter_first) begin
+        check(ahb_rsp[ids[0]].rdata[1:0] == 2'b11, $sformatf("MODE reads %h after the fabric reset", ahb_rsp[ids[0]].rdata));
+        check(ahb_rsp[ids[2]].rdata[1:0] == 2'b10, $sformatf("MODE reads %h after writing 2", ahb_rsp[ids[2]].rdata));
+      end else begin
+        check(ahb_rsp[ids[0]].rdata[1:0] == 2'b01, $sformatf("MODE reads %h after writing 1 first", ahb_rsp[ids[0]].rdata));
+      end
+      htick(7 + n % 5);
+    end
+
+    // FABRIC RESET WHILE THE DEFAULT SLAVE HOLDS HREADY LOW
+    id = ahb_send(request(1'b0, 12'h040, T_NONSEQ, 1'b1, 3'd2, 32'h1234_5678, 4));
+    while (ahb_rsp[id].accept_hcycle < 0)
+      @(negedge hclk);
+    htick(1);
+    check(!ahb_hready, "default slave does not hold HREADY low");
+    fabric_reset_set(1'b0);
+    htick(2);
+    first_id = ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b1, 3'd2, 32'h2, 0));
+    ids.delete();
+    ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+    ids.push_back(ahb_send(request(1'b1, A_CANCEL + 12'h8, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+    ids.push_back(ahb_send(request(1'b1, A_STATUS, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+    fabric_reset_set(1'b1);
+    release_hcycle = hcycle;
+    ahb_wait(first_id, response);
+    check(response.done && !response.error && response.accept_hcycle == release_hcycle + 1, "first write after the fabric reset");
+    foreach (ids[i])
+      ahb_wait(ids[i], response);
+    check(ahb_rsp[ids[0]].rdata[1:0] == 2'b10, $sformatf("MODE reads %h after writing 2", ahb_rsp[ids[0]].rdata));
+    check(ahb_rsp[ids[2]].rdata[0] == 1'b1, "STATUS reads 0 after the fabric reset");
+
+    // FABRIC RESET WITH THE BUS IDLE, THEN A COUNTER READ AT ONCE
+    htick(25);
+    fabric_reset_set(1'b0);
+    htick(3);
+    first_id = ahb_send(request(1'b1, A_RESULTS, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+    fabric_reset_set(1'b1);
+    release_hcycle = hcycle;
+    ahb_wait(first_id, response);
+    check(response.done && !response.error && response.accept_hcycle == release_hcycle + 1,
+          "counter read in the first cycle after the fabric reset");
+    ahb_read(A_MODE, data, error);
+    check(data[1:0] == 2'b11, $sformatf("MODE reads %h after the fabric reset", data));
+
+    htick(30);
+    traffic_run = 1'b0;
+    tick(2);
+    drain();
+    $display("fabric_reset: %0d of 20 counter reads cut by the reset, %0d counter reads checked", cut, counter_reads);
+    finish_run(counter_reads >= 16 && cut >= 10, "too few counter reads or cut requests");
+  endtask
+
+  // RUN: COLLISIONS
+  task automatic run_collisions();
+    bit error;
+    load_registers();
+    load_at(0, 0, 2, 64'h1234_5678_9abc_def0);
+    load_at(0, 1, 3, 64'h12);
+    load_at(1, 0, 4, 64'h7fff_ffff);
+    load_at(1, 1, 5, 64'h0000_0040_0000_0000);
+
+    // TWO LANES WRITE ONE REGISTER IN ONE CYCLE
+    op_at(2, "lane 0 wide", 0, OP_ADD, 70, 2, 0, 32'd0, 1'b1, 3, KIND_RESULT);
+    op_at(2, "lane 3 narrow", 3, OP_ADD, 70, 3, 0, 32'd1, 1'b1, 0, KIND_RESULT);
+    op_at(2, "lane 1 narrow", 1, OP_OR, 71, 3, 0, 32'h100, 1'b1, 1, KIND_RESULT);
+    op_at(2, "lane 2 wide", 2, OP_XOR, 71, 2, 3, 0, 1'b0, 3, KIND_RESULT);
+    op_at(3, "link to lane 3", 0, OP_ADD, 72, 70, 0, 32'd2, 1'b1, 0, KIND_RESULT);
+    op_at(4, "link to lane 2", 1, OP_ADD, 73, 71, 0, 32'd2, 1'b1, 3, KIND_RESULT);
+    op_at(5, "late bypass, two lanes", 2, OP_SUB, 74, 70, 71, 0, 1'b0, 3, KIND_RESULT);
+    op_at(12, "tag of lane 3", 3, OP_ADD, 75, 70, 0, 32'd3, 1'b1, 3, KIND_RESULT);
+    op_at(12, "tag of lane 2", 0, OP_ADD, 76, 71, 0, 32'd3, 1'b1, 3, KIND_RESULT);
+    op_at(13, "tag of lane 2, logic", 1, OP_XOR, 77, 71, 3, 0, 1'b0, 3, KIND_RESULT);
+
+    // POISON FOLLOWS THE WINNING LANE
+    op_at(20, "mispredicted", 2, OP_ADD, 78, 4, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    op_at(21, "lane 0 clean", 0, OP_ADD, 79, 3, 0, 32'd5, 1'b1, 1, KIND_RESULT);
+    op_at(21, "lane 1 cancelled", 1, OP_ADD, 79, 78, 0, 32'd0, 1'b1, 1, KIND_CANCEL);
+    op_at(23, "mispredicted 2", 3, OP_ADD, 80, 4, 0, 32'd2, 1'b1, 0, KIND_RESULT);
+    op_at(24, "lane 0 cancelled", 0, OP_ADD, 81, 80, 0, 32'd0, 1'b1, 1, KIND_CANCEL);
+    op_at(24, "lane 1 clean", 1, OP_SUB, 81, 3, 0, 32'd5, 1'b1, 1, KIND_RESULT);
+    op_at(26, "poisoned by lane 1", 2, OP_ADD, 82, 79, 0, 32'd1, 1'b1, 3, KIND_CANCEL);
+    op_at(28, "linked to clean lane 1", 3, OP_ADD, 83, 81, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(30, "not poisoned, lane 1 won", 2, OP_ADD, 84, 81, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    again_at(29, "lane 1 cancelled", KIND_RESULT);
+    again_at(34, "poisoned by lane 1", KIND_RESULT);
+    again_at(32, "lane 0 cancelled", KIND_RESULT);
+    run_steps();
+
+    // LANE AND LOAD WRITE ONE REGISTER IN ONE CYCLE
+    // The load of cycle g + 5 lands with the result of the grant of cycle g.
+    load_at(0, 0, 6, 64'h55);
+    op_at(1, "mispredicted 3", 0, OP_ADD, 85, 4, 0, 32'd9, 1'b1, 0, KIND_RESULT);
+    op_at(2, "cancelled, load wins", 1, OP_ADD, 86, 85, 0, 32'd0, 1'b1, 3, KIND_CANCEL);
+    load_at(7, 0, 86, 64'h66);
+    op_at(7, "load value, not poisoned", 2, OP_ADD, 87, 86, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(3, "narrow lane result", 3, OP_ADD, 88, 6, 0, 32'd1, 1'b1, 0, KIND_RESULT);
+    load_at(8, 1, 88, 64'h7654_3210_0123_4567);
+    op_at(12, "wide load tag", 0, OP_ADD, 89, 88, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(4, "wide lane result", 3, OP_ADD, 90, 2, 0, 32'd0, 1'b1, 3, KIND_RESULT);
+    load_at(9, 0, 90, 64'h21);
+    op_at(13, "narrow load tag", 1, OP_ADD, 91, 90, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    again_at(10, "cancelled, load wins", KIND_RESULT);
+    run_steps();
+
+    // TWO LOADS WRITE ONE REGISTER IN ONE CYCLE
+    load_at(0, 0, 92, 64'h0fed_cba9_8765_4321);
+    load_at(0, 1, 92, 64'h44);
+    load_at(1, 0, 93, 64'h33);
+    load_at(1, 1, 93, 64'h7edc_ba98_7654_3210);
+    op_at(1, "load port 1 wins", 0, OP_ADD, 94, 92, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(4, "load port 1 tag", 1, OP_ADD, 95, 93, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(8, "load port 1 tag, logic", 2, OP_OR, 96, 93, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    run_steps();
+
+    // READS IN THE CYCLE OF A WRITE
+    op_at(0, "producer", 0, OP_ADD, 97, 3, 0, 32'h30, 1'b1, 3, KIND_RESULT);
+    op_at(3, "late bypass", 1, OP_ADD, 98, 97, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(4, "old value before the load", 2, OP_ADD, 99, 5, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(5, "loaded value one cycle early", 3, OP_ADD, 100, 5, 0, 32'd2, 1'b1, 3, KIND_RESULT);
+    load_at(6, 1, 5, 64'h0000_0000_0000_0abc);
+    op_at(6, "loaded value", 0, OP_ADD, 101, 5, 0, 32'd3, 1'b1, 3, KIND_RESULT);
+    run_steps();
+
+    // OPERAND GATING FOR EVERY OPCODE
+    // Each lane runs a wide operation and then an operation with narrow sources,
+    // so a tile that gates where it must not would show a stale operand byte.
+    load_at(0, 0, 20, 64'h0123_4567_89ab_cdef);
+    load_at(0, 1, 21, 64'h7edc_ba98_7654_3210);
+    load_at(1, 0, 22, 64'h1234);
+    load_at(1, 1, 23, 64'hffff_ffff_ffff_ffab);
+    load_at(2, 0, 24, 64'hffff_ffff_ffff_8001);
+    load_at(2, 1, 25, 64'h25);
+    for (int o = 0; o < 17; o++) begin
+      for (int l = 0; l < LANES; l++) begin
+        bit imm_sel;
+        imm_sel = (o + l) % 3 == 0;
+        op_at(8 + 2 * o, $sformatf("wide before opcode %0d lane %0d", o, l), l, OP_ADD, 40 + l, 20, 21, 0, 1'b0, 3,
+              KIND_RESULT);
+        op_at(9 + 2 * o, $sformatf("narrow opcode %0d lane %0d", o, l), l, o == 16 ? 5'd27 : 5'(o), 44 + l,
+              22 + (o + l) % 3, 22 + (o + 2 * l + 1) % 4, imm_sel ? 32'h25 : 32'h0, imm_sel, 3, KIND_RESULT);
+      end
+    end
+    run_steps();
+
+    // WIDTH TAGS AT THE EDGE OF THE GATING WINDOW
+    load_at(0, 0, 26, 64'h12);
+    load_at(0, 1, 27, 64'h34);
+    op_at(8, "wide over a narrow tag", 1, OP_ADD, 26, 20, 0, 32'd0, 1'b1, 3, KIND_RESULT);
+    op_at(14, "six cycles after", 2, OP_ADD, 50, 26, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(15, "seven cycles after", 3, OP_XOR, 51, 26, 0, 32'h5, 1'b1, 3, KIND_RESULT);
+    op_at(16, "eight cycles after", 0, OP_SUB, 52, 26, 22, 0, 1'b0, 3, KIND_RESULT);
+    load_at(9, 0, 27, 64'h0fed_cba9_8765_4321);
+    op_at(10, "one cycle after a wide load", 0, OP_ADD, 53, 27, 0, 32'd1, 1'b1, 3, KIND_RESULT);
+    op_at(11, "two cycles after a wide load", 1, OP_OR, 54, 27, 0, 32'h10, 1'b1, 3, KIND_RESULT);
+    op_at(12, "three cycles after a wide load", 2, OP_AND, 55, 27, 22, 0, 1'b0, 3, KIND_RESULT);
+    run_steps();
+
+    // DISPATCH WRITES AGAINST GRANTS OF THE SAME ENTRY
+    stage.dispatch(2, 62, payload_word(OP_ADD, 102, 3, 0, 32'd1000, 1'b1, 3));
+    stage.dispatch(3, 63, payload_word(OP_ADD, 103, 3, 0, 32'd2000, 1'b1, 3));
+    tick(20);
+    stage.dispatch(2, 62, payload_word(OP_SUB, 104, 3, 0, 32'd1000, 1'b1, 3));
+    stage.grant(2, 62);
+    expect_value(2, cycle + LATENCY, 64'h12 - 64'd1000, 104, -1, "dispatch and grant in one cycle");
+    stage.grant(3, 63);
+    expect_value(3, cycle + LATENCY, 64'h12 + 64'd2000, 103, -1, "grant before the dispatch");
+    tick();
+    stage.dispatch(3, 63, payload_word(OP_XOR, 105, 3, 0, 32'h5555, 1'b1, 3));
+    tick(9);
+    stage.grant(3, 63);
+    expect_value(3, cycle + LATENCY, 64'h12 ^ 64'h5555, 105, -1, "grant after the dispatch");
+    tick(LATENCY + 4);
+    finish_run(bench_checks > 50, "too few directed checks");
+  endtask
+
+  // RUN: AHB
+  task automatic run_ahb();
+    logic [31:0] data;
+    logic [31:0] first;
+    bit error;
+    ahb_rsp_t response;
+    int ids[$];
+    logic [11:0] unmapped[$];
+    planner.wrong_percent = 25;
+    planner.grant_percent = 80;
+    traffic_run = 1'b1;
+    fork
+      traffic_background();
+    join_none
+    tick(200);
+
+    // RESET VALUES AND REGISTER MAP
+    ahb_read(A_MODE, data, error);
+    check(!error && data[1:0] == 2'b11, $sformatf("MODE reset value %h", data));
+    ahb_read(A_STATUS, data, error);
+    check(!error && data[0] == 1'b1, $sformatf("STATUS %h", data));
+    unmapped = '{12'h008, 12'h00c, 12'h034, 12'h038, 12'h03c, 12'h040, 12'h0f0, 12'h100, 12'h800, 12'hffc};
+    for (int i = 0; i < 6; i++)
+      unmapped.push_back(12'h040 + 12'(4 * ahb_rng.below(1000)));
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], '1, error);
+      check(!error, $sformatf("write of unmapped %h answered ERROR", unmapped[i]));
+      ahb_read(unmapped[i], data, error);
+      check(!error && data == '0, $sformatf("unmapped %h reads %h", unmapped[i], data));
+    end
+    ahb_write(A_STATUS, '0, error);
+    ahb_read(A_STATUS, data, error);
+    check(!error && data[0] == 1'b1, "STATUS takes a write");
+    ahb_read(A_MODE, data, error);
+    check(data[1:0] == 2'b11, "MODE changed by writes elsewhere");
+
+    // MODE BITS WHILE TRAFFIC RUNS
+    for (int v = 0; v < 4; v++) begin
+      ahb_write(A_MODE, 32'(v) | 32'hffff_fff0, error);
+      ahb_read(A_MODE, data, error);
+      check(!error && data[1:0] == 2'(v), $sformatf("MODE reads %h after writing %0d", data, v));
+      htick(60);
+    end
+
+    // COUNTER READS
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [11:0] addr;
+      addr = i < LANES ? A_MISPREDICT + 12'(4 * i) : i < 2 * LANES ? A_CANCEL + 12'(4 * (i - LANES)) : A_RESULTS;
+      ahb_read(addr, data, error);
+      check(!error, $sformatf("counter %h answered ERROR", addr));
+    end
+    ahb_read(A_RESULTS, first, error);
+    htick(50);
+    ahb_read(A_RESULTS, data, error);
+    check(data > first, "RESULTS does not count");
+
+    // COUNT_EN OFF STOPS COUNTING
+    ahb_write(A_MODE, 32'h1, error);
+    htick(10);
+    ahb_read(A_RESULTS, first, error);
+    htick(100);
+    ahb_read(A_RESULTS, data, error);
+    check(data == first, $sformatf("RESULTS moves from %0d to %0d with COUNT_EN off", first, data));
+    ahb_write(A_MODE, 32'h3, error);
+
+    // CLEARS, WITH THE CORE QUIET
+    traffic_run = 1'b0;
+    tick(2);
+    drain();
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [11:0] addr;
+      addr = i < LANES ? A_MISPREDICT + 12'(4 * i) : i < 2 * LANES ? A_CANCEL + 12'(4 * (i - LANES)) : A_RESULTS;
+      ahb_read(addr, first, error);
+      ahb_write(addr, 32'hdead_beef, error);
+      check(!error, $sformatf("clear of %h answered ERROR", addr));
+      ahb_read(addr, data, error);
+      check(!error && data == '0, $sformatf("counter %h reads %0d after its clear (was %0d)", addr, data, first));
+    end
+    traffic_run = 1'b1;
+    planner.grant_percent = 80;
+    planner.prepare_percent = 25;
+    planner.load_percent = 40;
+    fork
+      traffic_background();
+    join_none
+    htick(100);
+
+    // WRONG HSIZE: TWO-CYCLE ERROR, NO EFFECT
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ids.delete();
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b1, 3'(size), 32'h0, 0)));
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'(size), 32'h0, 0)));
+      ids.push_back(ahb_send(request(1'b1, A_STATUS, T_NONSEQ, 1'b0, 3'(size), 32'h0, 0)));
+      ids.push_back(ahb_send(request(1'b1, A_RESULTS, T_NONSEQ, 1'b1, 3'(size), 32'h0, 0)));
+      ids.push_back(ahb_send(request(1'b1, A_CANCEL + 12'(4 * (size % 4)), T_NONSEQ, 1'b0, 3'(size), 32'h0, 0)));
+      ids.push_back(ahb_send(request(1'b1, 12'h200, T_NONSEQ, 1'b0, 3'(size), 32'h0, 0)));
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'd2, 32'h0, 0)));
+      foreach (ids[i]) begin
+        ahb_wait(ids[i], response);
+        if (i < 6)
+          check(response.done && response.error && response.waits >= 1, $sformatf("hsize %0d transfer %0d: error %0d", size, i, response.error));
+      end
+      check(ahb_rsp[ids[6]].rdata[1:0] == 2'b11, $sformatf("MODE reads %h after a write with hsize %0d",
+                                                           ahb_rsp[ids[6]].rdata, size));
+    end
+    ahb_read(A_RESULTS, data, error);
+    check(data > 32'd100, $sformatf("RESULTS reads %0d after writes with a wrong hsize", data));
+
+    // BACK-TO-BACK, IDLE, BUSY AND HSEL LOW
+    for (int round = 0; round < 12; round++) begin
+      logic [1:0] value;
+      int mode_id;
+      value = 2'(ahb_rng.below(4));
+      ids.delete();
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b1, 3'd2, 32'(value), 0)));
+      mode_id = ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+      ids.push_back(mode_id);
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_IDLE, 1'b1, 3'd2, '0, 0)));
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_BUSY, 1'b1, 3'd2, '0, 0)));
+      ids.push_back(ahb_send(request(1'b0, A_MODE, T_NONSEQ, 1'b1, 3'd2, '0, ahb_rng.below(4))));
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+      ids.push_back(ahb_send(request(1'b0, A_MODE, T_NONSEQ, 1'b0, 3'd2, '0, ahb_rng.below(4))));
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b1, 3'd2, 32'(~value), 0)));
+      ids.push_back(ahb_send(request(1'b1, round % 2 == 1 ? A_RESULTS : A_CANCEL + 12'h4, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+      ids.push_back(ahb_send(request(1'b1, A_STATUS, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+      ids.push_back(ahb_send(request(1'b1, 12'h0a0, T_NONSEQ, 1'b0, 3'd2, '0, 0)));
+      foreach (ids[i]) begin
+        ahb_wait(ids[i], response);
+        check(response.done && !response.error, $sformatf("back-to-back round %0d transfer %0d: done %0d error %0d",
+                                                round, i, response.done, response.error));
+      end
+      check(ahb_rsp[ids[1]].rdata[1:0] == value, $sformatf("back-to-back MODE read %h, expected %0d",
+                                                           ahb_rsp[ids[1]].rdata, value));
+      check(ahb_rsp[ids[5]].rdata[1:0] == value, $sformatf("MODE read %h after IDLE, BUSY and hsel low, expected %0d",
+                                                           ahb_rsp[ids[5]].rdata, value));
+      check(ahb_rsp[ids[10]].rdata[1:0] == ~value, $sformatf("MODE read %h, expected %0d", ahb_rsp[ids[10]].rdata, ~value));
+      htick(ahb_rng.below(20));
+    end
+    ahb_write(A_MODE, 32'h3, error);
+    htick(30);
+    traffic_run = 1'b0;
+    tick(2);
+    drain();
+    finish_run(counter_reads >= 20, "too few counter reads");
+  endtask
+
+  // MAIN
+  initial begin
+    int watchdog_cycles;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new();
+    rng = new(64'(seed));
+    ahb_rng = new(64'(seed) + 64'd1000);
+    planner = new(rng, model);
+    stage = new();
+    for (int l = 0; l < LANES; l++)
+      next_entry[l] = 0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    $display("run %s, clk period %0.3f ns, hclk period %0.3f ns, seed %0d", test_name, clk_period, hclk_period, seed);
+
+    fork
+      forever begin
+        #(clk_period / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(hclk_phase);
+        forever begin
+          hclk = ~hclk;
+          #(hclk_period / 2.0);
+        end
+      end
+    join_none
+
+    watchdog_cycles = 40000;
+    fork
+      begin
+        #(watchdog_cycles * clk_period);
+        $display("ERROR watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // RESETS AT START
+    repeat (4) @(posedge hclk);
+    fabric_reset_set(1'b1);
+    repeat (8) @(posedge clk);
+    core_reset_release(0.41);
+    while (!cluster_ready)
+      tick();
+
+    case (test_name)
+      "workload": run_workload();
+      "chain": run_chain();
+      "alu": run_alu();
+      "trace": run_trace();
+      "mispredict": run_mispredict();
+      "random": run_random();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "collisions": run_collisions();
+      "ahb": run_ahb();
+      default: finish_run(1'b0, $sformatf("unknown run '%s'", test_name));
+    endcase
+  end
+
+endmodule
