@@ -8,3 +8,8 @@ all: tile cluster
 
 ci:
 	$(PYTHON) flow/checks/run_ci.py
+
+# MODEL CHECKING (needs the Debian package rumur; not part of CI)
+.PHONY: model
+model:
+	model/murphi/run.sh

@@ -310,6 +310,13 @@ inexact or cancelled value.
 * A payload entry must not be rewritten until the cycle after its operation reports a result
   (cycle g + 8). A cancelled entry is granted again, and the grant rereads the same word.
 
+The replay rules rely on renaming. The scheduler must never give an operation a destination
+that is one of its own source registers, and a register must not get a new writer (an operation
+or a load) while its previous writer, or an operation that reads it, has not reported its result
+or cancel. Without the first rule a cancelled operation reads its own poisoned value on every
+replay. Without the second a load in cycle t can land before the register-file write of an
+operation granted in cycles t - 4 to t - 2, and a consumer then takes the wrong writer's value.
+
 The poison bit makes the rule transitive: a dependent of a cancelled operation is cancelled
 whether it took the value through the bypass or through the register file.
 

@@ -18,7 +18,7 @@ type
   tries_t: 0..LIVE+2;
   phase_t: enum { lane0_phase, lane1_phase };
 
-  -- a write, named by its writer; finished writers fold into old values
+  -- a write is named by its writer, and finished writers fold into old values
   origin_t: enum { old, computed, loaded };
   writer_t: record
     origin: origin_t;
@@ -165,12 +165,18 @@ begin
   return false;
 end;
 
--- a cancelled writer is not ready until it is granted again, and a load's
--- consumer waits for the load's cycle on ldwb_
+-- A cancelled writer is not ready until it is granted again, and a load's
+-- consumer waits for the load's cycle on ldwb_. With renaming, a lane 0
+-- writer granted in the same cycle is the producer and is not ready either.
 function ready(r: reg_t): boolean;
 var
   w: writer_t;
 begin
+  if !FREE_ORDER & issue[0].valid then
+    if op[issue[0].op].work.dest = r then
+      return false;
+    end;
+  end;
   w := last_writer[r];
   switch w.origin
     case old:
@@ -587,7 +593,7 @@ ruleset l: load_t; r: reg_t; wide: boolean do
 end;
 
 -- GRANTS
--- Lane 0 chooses first; a grant on lane 1 alone ends the cycle at once.
+-- Lane 0 chooses first. A grant on lane 1 alone ends the cycle at once.
 
 rule "idle"
   true

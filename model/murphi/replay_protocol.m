@@ -1,7 +1,7 @@
 const
   ENTRIES: 2;
-  REGS: 2;
-  OPS: 4;
+  REGS: 3;
+  OPS: 5;
 
 type
   entry_t: scalarset(ENTRIES);
@@ -42,7 +42,7 @@ type
 
   response_t: record
     cancel: boolean;
-    entry: entry_t;                             -- cancel_index; a result carries no index
+    entry: entry_t;                             -- cancel_index (a result carries no index)
     op: op_t;
   end;
 
@@ -63,7 +63,7 @@ var
   grants: array[op_t] of count_t;
   responses: array[op_t] of count_t;
 
--- SCHEDULER RULES
+-- SCHEDULER VIEW
 
 function register_busy(r: reg_t): boolean;
 begin
@@ -102,7 +102,7 @@ end;
 procedure issue_grant(e: entry_t);
 var
   entry: grant_t;
-  src: reg_t;
+  source: reg_t;
 begin
   assert use[e] != idle "grant of an entry with no valid payload";
   assert use[e] != flight "grant of an entry whose operation is in flight";
@@ -117,10 +117,10 @@ begin
 
   -- link to the most recent producer in flight
   if entry.work.reads then
-    src := entry.work.source;
+    source := entry.work.source;
     for p: position_t do
       if p < queue_count then
-        if queue[p].work.dest = src then
+        if queue[p].work.dest = source then
           entry.linked := true;
           entry.producer := queue[p].entry;
           entry.adjacent := last_grant_valid & last_grant = queue[p].entry;
@@ -128,7 +128,7 @@ begin
       end;
     end;
     if !entry.linked then
-      entry.doomed := poison[src];
+      entry.doomed := poison[source];
     end;
   end;
   if !entry.linked then
@@ -221,6 +221,7 @@ ruleset write_entry: entry_t; write_now: boolean; dest: reg_t; reads: boolean; s
     -- dispatch write
     (write_now -> (next_op <= OPS & slot[write_entry].plan = free & !register_busy(dest))) &
     (!reads -> source = dest) &
+    (reads -> source != dest) &
     (!write_now -> (dest = source & !reads & kind = narrow)) &
     -- grant, possibly of the entry written in this cycle
     (grant_now ->
