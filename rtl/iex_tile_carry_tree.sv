@@ -4,9 +4,9 @@ module iex_tile_carry_tree (
   output logic [1:0]       group
 );
 
-  function automatic logic [1:0] combine(logic [1:0] upper, logic [1:0] lower);
-    combine[1] = upper[1] | (upper[0] & lower[1]);
-    combine[0] = upper[1] | (upper[0] & lower[0]);
+  function automatic logic [1:0] combine(logic [1:0] high, logic [1:0] low);
+    combine[1] = high[1] | (high[0] & low[1]);
+    combine[0] = high[1] | (high[0] & low[0]);
   endfunction
 
   // Both levels are kept as nets, so that mapping keeps three levels.

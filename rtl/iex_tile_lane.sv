@@ -78,14 +78,25 @@ module iex_tile_lane
   logic [1:0]                     sign_ex1;   // bit 7 of each operand in byte 1
 
   logic [1:0][7:0]                bypassed;
-  logic [7:0]                     source_a;
+  logic [7:0]                     source_a;   // ungated
   logic [7:0]                     source_b;
+  logic [7:0]                     gated_a;    // copied sign when gated
+  logic [7:0]                     gated_b;
   logic                           flip;
   logic [7:0]                     addend_a;
   logic [7:0]                     addend_b;
+  logic [7:0]                     adder_zero;
+  logic [7:0]                     adder_one;
+  logic [1:0]                     adder_pair;
+  logic                           sign_a;
+  logic                           sign_b;
+  logic [7:0]                     gated_zero;
+  logic [7:0]                     gated_one;
+  logic [1:0]                     gated_pair;
   logic [7:0]                     sum_zero;
   logic [7:0]                     sum_one;
   logic [1:0]                     pair;
+  logic                           carry_in;
   logic                           narrow_carry;
   logic [7:0]                     narrow_sum;
   logic [7:0]                     add_byte;
@@ -158,8 +169,7 @@ module iex_tile_lane
     operand <= operand_next;
   end
 
-  // A gated operand enters the bypass as one more one-hot input, so that gating adds no mux
-  // to the one-cycle loop in bytes 0 and 1.
+  // A gated operand selects no bypass input and takes the copied sign after the bypass.
   always_ff @(posedge clk) begin
     ex_sel_ex1 <= (gate_rr & upper) ? '0 : ex_sel_rr;
     ctl_ex1 <= ctl_rr;
@@ -181,7 +191,7 @@ module iex_tile_lane
     assign inputs = {operand[s], full_results, early_results};
 
     always_comb begin
-      value = {8{gated_ex1 & w_gate_sign[s]}};
+      value = 8'h00;
       for (int i = 0; i < BYP_INPUTS; i++) begin
         value = value | ({8{ex_sel_ex1[s][i]}} & inputs[i]);
       end
@@ -193,35 +203,44 @@ module iex_tile_lane
   assign source_a = bypassed[0];
   assign source_b = bypassed[1];
 
-  // Operand gating
+  // OPERAND GATING
+  // Only the logic unit and the dual sums see the copied sign. Compares, shifts and the narrow
+  // add never run gated, so the sign is kept off every crossing that they drive.
+  assign gated_a = source_a | {8{gated_ex1 & w_gate_sign[0]}};
+  assign gated_b = source_b | {8{gated_ex1 & w_gate_sign[1]}};
+
   assign e_gate_sign[0] = sign_ex1[0] | (not_second & w_gate_sign[0]);
   assign e_gate_sign[1] = sign_ex1[1] | (not_second & w_gate_sign[1]);
 
-  // DUAL SUMS
+  // ADDER
   // A signed compare turns into an unsigned one by inverting both sign bits in byte 7.
   assign flip = top_byte & ctl_ex1[CTL_SLT] & ctl_ex1[CTL_SIGNED];
   assign addend_a = {source_a[7] ^ flip, source_a[6:0]};
   assign addend_b = {source_b[7] ^ flip, source_b[6:0]} ^ {8{ctl_ex1[CTL_SUB]}};
+
   iex_tile_prefix_add u_add (
     .a        (addend_a),
     .b        (addend_b),
-    .sum_zero (sum_zero),
-    .sum_one  (sum_one),
-    .pair     (pair)
+    .sum_zero (adder_zero),
+    .sum_one  (adder_one),
+    .pair     (adder_pair)
   );
 
   // NARROW ADD
-  assign narrow_carry = (first & ctl_ex1[CTL_SUB]) | (~first & w_add_carry);
-  assign narrow_sum = narrow_carry ? sum_one : sum_zero;
-  assign e_add_carry = narrow_carry ? pair[0] : pair[1];
+  // Only byte 1 reads the carry, so the carry out is always formed with byte 0's own carry in
+  // and never with the carry from the west.
+  assign carry_in = first & ctl_ex1[CTL_SUB];
+  assign narrow_carry = carry_in | (~first & w_add_carry);
+  assign narrow_sum = narrow_carry ? adder_one : adder_zero;
+  assign e_add_carry = carry_in ? adder_pair[0] : adder_pair[1];
   assign e_add_sign = (second & narrow_sum[7]) | (not_second & w_add_sign);
   assign add_byte = ({8{upper}} & {8{w_add_sign}}) | ({8{~upper}} & narrow_sum);
 
   // COMPARE
   // The pairs of the higher bytes pass through on plain wires, and byte 0 combines all eight.
-  assign w_cmp = {e_cmp[ROW_PAIRS-2:0], pair};
+  assign w_cmp = {e_cmp[ROW_PAIRS-2:0], adder_pair};
 
-  assign compare_pairs = {e_cmp, pair};
+  assign compare_pairs = {e_cmp, adder_pair};
 
   iex_tile_carry_tree u_compare (
     .pairs (compare_pairs),
@@ -257,11 +276,23 @@ module iex_tile_lane
     assign w_shift_hi = '0;
   end
 
+  // DUAL SUMS
+  // A gated add sums two sign bytes, so its sums and pair follow from the copied signs alone.
+  assign sign_a = w_gate_sign[0];
+  assign sign_b = w_gate_sign[1] ^ ctl_ex1[CTL_SUB];
+  assign gated_zero = {{7{sign_a | sign_b}}, sign_a ^ sign_b};
+  assign gated_one = {{7{sign_a & sign_b}}, ~(sign_a ^ sign_b)};
+  assign gated_pair = {sign_a & sign_b, sign_a | sign_b};
+
+  assign sum_zero = gated_ex1 ? gated_zero : adder_zero;
+  assign sum_one = gated_ex1 ? gated_one : adder_one;
+  assign pair = gated_ex1 ? gated_pair : adder_pair;
+
   // EARLY RESULT
   assign early_next = ({8{ctl_ex1[CTL_ADD]}} & add_byte)
-                    | ({8{ctl_ex1[CTL_AND]}} & (source_a & source_b))
-                    | ({8{ctl_ex1[CTL_OR]}} & (source_a | source_b))
-                    | ({8{ctl_ex1[CTL_XOR]}} & (source_a ^ source_b))
+                    | ({8{ctl_ex1[CTL_AND]}} & (gated_a & gated_b))
+                    | ({8{ctl_ex1[CTL_OR]}} & (gated_a | gated_b))
+                    | ({8{ctl_ex1[CTL_XOR]}} & (gated_a ^ gated_b))
                     | ({8{ctl_ex1[CTL_SLT]}} & compare_byte)
                     | shift_byte;
 

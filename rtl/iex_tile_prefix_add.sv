@@ -8,9 +8,9 @@ module iex_tile_prefix_add (
 );
 
   // A pair is {generate, generate or propagate}: the carry out of a group for carry in 0 and 1.
-  function automatic logic [1:0] combine(logic [1:0] upper, logic [1:0] lower);
-    combine[1] = upper[1] | (upper[0] & lower[1]);
-    combine[0] = upper[1] | (upper[0] & lower[0]);
+  function automatic logic [1:0] combine(logic [1:0] high, logic [1:0] low);
+    combine[1] = high[1] | (high[0] & low[1]);
+    combine[0] = high[1] | (high[0] & low[0]);
   endfunction
 
   // The levels are kept as nets, so that mapping keeps the tree and does not fold it into a
