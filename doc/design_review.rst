@@ -108,6 +108,7 @@ run that covers the finding, and runs/ says whether it has passed.
      - Operand gating puts a second row crossing (the copied bit 15) ahead of the compare and
        shift crossings, about 1,410 ps and 1,305 ps.
      - high
-     - The gating decision in DS excludes compares and shifts. Their upper operands never take
-       the copied sign.
+     - The gating decision in DS excludes compares and shifts. In the tile the compare, shift
+       and narrow add read the ungated operand, so the copied sign has no arc into their
+       crossings at all.
      - placed timing of the compare and shift paths; bench ``workload`` with gating on

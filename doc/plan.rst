@@ -114,7 +114,9 @@ which tile 1 sends east, in place of their own bytes. This is the width-aware ga
 *Width-Aware Fine-Grained Dynamic Supply Gating: A Design Methodology for Low-Power Datapath and
 Memory* (section III), done with clock gates because the kit has no power switch. Compares and
 shifts are never gated, because their upper bytes would then wait for the copied sign before
-their own row crossing.
+their own row crossing. In the tile, the compare pair, the shift slice and the narrow add read
+the ungated bypass output, and only the logic unit and the EX2 sums see the copied sign, so the
+copied sign has no path into any other crossing.
 
 Register file and bypass
 ------------------------

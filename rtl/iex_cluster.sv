@@ -298,16 +298,36 @@ module iex_cluster
   logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]  w_shift_hi;
 
   for (genvar k = 0; k < TILES - 1; k++) begin : gen_row
-    assign w_add_carry[k + 1] = e_add_carry[k];
-    assign w_add_sign[k + 1] = e_add_sign[k];
-    assign w_gate_sign[k + 1] = e_gate_sign[k];
     assign w_shamt[k + 1] = e_shamt[k];
     assign w_shift_lo[k + 1] = e_shift_lo[k];
     assign w_look[k + 1] = e_look[k];
-    assign w_word_sign[k + 1] = e_word_sign[k];
     assign w_scan[k + 1] = e_scan[k];
     assign e_cmp[k] = w_cmp[k + 1];
     assign e_shift_hi[k] = w_shift_hi[k + 1];
+  end
+
+  // NARROW CARRY, SIGNS
+  // Each of these starts in one byte (the carry in byte 0, the narrow and gated signs in byte 1,
+  // the word sign in byte 3), and that byte ignores its west input. The tiles up to the starting
+  // byte get a constant in place of the row, so the tile's view has no arc that the function
+  // never uses.
+  assign w_add_carry[1] = e_add_carry[0];
+  for (genvar k = 2; k < TILES; k++) begin : gen_carry_end
+    assign w_add_carry[k] = '0;
+  end
+
+  assign w_add_sign[1] = '0;
+  assign w_gate_sign[1] = '0;
+  for (genvar k = 2; k < TILES; k++) begin : gen_sign_row
+    assign w_add_sign[k] = e_add_sign[k - 1];
+    assign w_gate_sign[k] = e_gate_sign[k - 1];
+  end
+
+  for (genvar k = 1; k <= 3; k++) begin : gen_word_sign_start
+    assign w_word_sign[k] = '0;
+  end
+  for (genvar k = 4; k < TILES; k++) begin : gen_word_sign_row
+    assign w_word_sign[k] = e_word_sign[k - 1];
   end
 
   // ROW ENDS
