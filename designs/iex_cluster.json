@@ -69,7 +69,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=collisions",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=models",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,7 +2,7 @@
 package iex_pkg;
 
   // SIZES
-  localparam int PREG_COUNT = 128;                  // physical registers, 96 to 160
+  localparam int PREG_COUNT = 112;                  // physical registers, 96 to 160
   localparam int PREG_BITS = $clog2(PREG_COUNT);
   localparam int LANES = 4;
   localparam int SHIFT_LANES = 2;                   // lanes 0 and 1 shift

@@ -274,6 +274,42 @@ module iex_tb;
     end
   endfunction
 
+  // LIGHT MONITOR
+  // Long runs check every lane against a table of results per entry and count
+  // RESULTS for the counter model, without the full model.
+  bit light = 1'b0;
+  logic [63:0] light_expect[LANES][ENTRIES];
+  int light_dest[LANES][ENTRIES];
+  int light_entry[RING][LANES];
+  int light_results = 0;
+
+  function automatic void light_step(int c, bit sure, bit maybe);
+    for (int l = 0; l < LANES; l++) begin
+      int e;
+      bit ok;
+      e = light_entry[(c - LATENCY) % RING][l];
+      bench_checks++;
+      if (e < 0) begin
+        ok = !res_valid[l] && !cancel_valid[l];
+      end else begin
+        ok = res_valid[l] && !cancel_valid[l] && res_data[l*64 +: 64] === light_expect[l][e]
+             && int'(res_dest[l*PREG_BITS +: PREG_BITS]) == light_dest[l][e]
+             && res_width[l*2 +: 2] == width_class(light_expect[l][e]);
+      end
+      if (!ok)
+        fail($sformatf("lane %0d: res_valid %0d cancel_valid %0d data %h dest %0d width %0d for entry %0d",
+                       l, res_valid[l], cancel_valid[l], res_data[l*64 +: 64], res_dest[l*PREG_BITS +: PREG_BITS],
+                       res_width[l*2 +: 2], e));
+      if (res_valid[l]) begin
+        light_results++;
+        if (maybe)
+          model.counts.count(COUNT_RESULTS, sure);
+      end
+      light_entry[c % RING][l] = iss_valid[l] ? int'(iss_index[l*ENTRY_BITS +: ENTRY_BITS]) : -1;
+    end
+    model.counts.end_cycle(c);
+  endfunction
+
   // CORE MONITOR
   int rst_low_edges = 0;
   int rst_high_edges = 0;
@@ -304,14 +340,18 @@ module iex_tb;
         check(cluster_ready, $sformatf("cluster_ready low %0d edges after rst_n rose", rst_high_edges));
 
       count_enable(sure, maybe);
-      model.step(cycle, cluster_ready, disp_valid, disp_index, disp_payload, iss_valid, iss_index,
-                 ldwb_valid, ldwb_dest, ldwb_data, res_valid, res_data, res_dest, res_width,
-                 cancel_valid, cancel_index, sure, maybe);
-      if (cluster_ready) begin
-        measure_latency(cycle);
+      if (light) begin
+        light_step(cycle, sure, maybe);
       end else begin
-        for (int l = 0; l < LANES; l++)
-          grant_fifo[l].delete();
+        model.step(cycle, cluster_ready, disp_valid, disp_index, disp_payload, iss_valid, iss_index,
+                   ldwb_valid, ldwb_dest, ldwb_data, res_valid, res_data, res_dest, res_width,
+                   cancel_valid, cancel_index, sure, maybe);
+        if (cluster_ready) begin
+          measure_latency(cycle);
+        end else begin
+          for (int l = 0; l < LANES; l++)
+            grant_fifo[l].delete();
+        end
       end
       check_expects(cycle);
       if (model.errors + bench_errors > 40) begin
@@ -779,6 +819,18 @@ module iex_tb;
       expect_kind(lane, cycle + LATENCY, kind, entry, {name, " again"});
   endfunction
 
+  function automatic void reuse(string name, logic [4:0] opcode, int rd, int rs1, int rs2,
+                                logic [31:0] imm, bit imm_sel, int pred, int kind);
+    int lane;
+    int entry;
+    lane = step_lane[name];
+    entry = step_entry[name];
+    stage.dispatch(lane, entry, payload_word(opcode, rd, rs1, rs2, imm, imm_sel, pred));
+    stage.grant(lane, entry);
+    if (kind >= 0)
+      expect_kind(lane, cycle + LATENCY, kind, entry, {name, " rewritten"});
+  endfunction
+
   // RUN END
   task automatic finish_run(bit ok, string what);
     int errors;
@@ -795,6 +847,8 @@ module iex_tb;
     $display("checks %0d (model %0d, directed %0d, AHB %0d), results %0d, cancels %0d, unknown outcomes %0d, errors %0d",
              checks, model.checks, bench_checks, ahb_checks, model.results, model.cancels,
              model.unknown_outcomes, errors);
+    for (int i = 0; i < CASES; i++)
+      $display("COVER replay %s %0d", case_name(i), model.case_count[i]);
     if (errors == 0 && checks > 0 && model.checks > 0)
       $display("BENCH PASS");
     else
@@ -894,6 +948,8 @@ module iex_tb;
     int queue[LANES][$];
     vector_grant_t pending[$];
     int lane_busy[LANES][int];
+    // Sources rotate through the low registers, destinations use the last eight.
+    localparam int SOURCE_REGS = PREG_COUNT - 8;
     int reg_free[PREG_COUNT];
     int next_reg;
     int next_dest;
@@ -963,19 +1019,19 @@ module iex_tb;
         need = use_imm ? 1 : 2;
         if (need > loads_left)
           continue;
-        if (reg_free[next_reg] > cycle || reg_free[(next_reg + 1) % 120] > cycle)
+        if (reg_free[next_reg] > cycle || reg_free[(next_reg + 1) % SOURCE_REGS] > cycle)
           break;
         void'(queue[lane].pop_front());
         g.lane = lane;
         g.index = index;
         g.imm_sel = use_imm;
         g.ra = next_reg;
-        next_reg = (next_reg + 1) % 120;
+        next_reg = (next_reg + 1) % SOURCE_REGS;
         stage.load(LOAD_PORTS - loads_left, g.ra, vectors[index][199:136]);
         loads_left--;
         if (!use_imm) begin
           g.rb = next_reg;
-          next_reg = (next_reg + 1) % 120;
+          next_reg = (next_reg + 1) % SOURCE_REGS;
           stage.load(LOAD_PORTS - loads_left, g.rb, b);
           loads_left--;
         end else begin
@@ -1007,7 +1063,7 @@ module iex_tb;
           int entry;
           logic [7:0] op_byte;
           op_byte = vectors[g.index][207:200];
-          rd = 120 + next_dest;
+          rd = SOURCE_REGS + next_dest;
           next_dest = (next_dest + 1) % 8;
           rd_field = rng.chance(20) ? rd | (1 << PREG_BITS) : rd;
           entry = next_entry[g.lane];
@@ -1134,7 +1190,7 @@ module iex_tb;
   // RUN: MISPREDICTION AND REPLAY
   typedef struct {
     int at;
-    string what;                                  // "op", "again", "load"
+    string what;                                  // "op", "again", "load", "reuse", "value", "free"
     string name;
     int lane;
     logic [4:0] opcode;
@@ -1183,6 +1239,27 @@ module iex_tb;
     steps.push_back(s);
   endfunction
 
+  // The entry of an earlier step gets a new payload and is granted in the same cycle.
+  function automatic void reuse_at(int at, string name, logic [4:0] opcode, int rd, int rs1, int rs2,
+                                   logic [31:0] imm, bit imm_sel, int pred, int kind);
+    op_at(at, name, 0, opcode, rd, rs1, rs2, imm, imm_sel, pred, kind);
+    steps[$].what = "reuse";
+  endfunction
+
+  function automatic void value_at(int at, int lane, logic [63:0] data, int dest, string name);
+    step_t s;
+    s = '{at: at, what: "value", name: name, lane: lane, opcode: '0, rd: dest, rs1: 0, rs2: 0, imm: '0,
+          imm_sel: 1'b0, pred: 0, kind: KIND_RESULT, data: data};
+    steps.push_back(s);
+  endfunction
+
+  function automatic void free_at(int at, int lane);
+    step_t s;
+    s = '{at: at, what: "free", name: "", lane: lane, opcode: '0, rd: 0, rs1: 0, rs2: 0, imm: '0,
+          imm_sel: 1'b0, pred: 0, kind: 0, data: '0};
+    steps.push_back(s);
+  endfunction
+
   task automatic run_steps();
     int last;
     last = 0;
@@ -1199,6 +1276,12 @@ module iex_tb;
           void'(put(s.name, s.lane, s.opcode, s.rd, s.rs1, s.rs2, s.imm, s.imm_sel, s.pred, s.kind));
         else if (s.what == "again")
           regrant(s.name, s.kind);
+        else if (s.what == "reuse")
+          reuse(s.name, s.opcode, s.rd, s.rs1, s.rs2, s.imm, s.imm_sel, s.pred, s.kind);
+        else if (s.what == "value")
+          expect_value(s.lane, cycle + LATENCY, s.data, s.rd, int'(width_class(s.data)), s.name);
+        else if (s.what == "free")
+          model.leave_value(s.lane, cycle);
         else
           stage.load(s.lane, s.rd, s.data);
       end
@@ -1377,7 +1460,7 @@ module iex_tb;
   endtask
 
   // RUN: CORE RESET
-  localparam int KEEP_FIRST_REG = 120;
+  localparam int KEEP_FIRST_REG = PREG_COUNT - 8;
   localparam int KEEP_FIRST_ENTRY = 60;
 
   task automatic garbage_while_low();
@@ -1920,6 +2003,193 @@ module iex_tb;
     finish_run(counter_reads >= 20, "too few counter reads");
   endtask
 
+  // RUN: CASES OF THE REPLAY MODELS
+  // Each block starts at cycle 0 of its case, and predictions are 8 or 16 bits.
+  task automatic run_models();
+    logic [63:0] value;
+    load_registers();
+
+    // DISTANCE 1 MISPREDICTION
+    value = init_value(2) + 64'd5;
+    op_at(0, "M1 A", 0, OP_ADD, 20, 2, 0, 32'd5, 1'b1, 1, KIND_RESULT);
+    value_at(0, 0, value, 20, "M1 A value");
+    op_at(1, "M1 B", 0, OP_ADD, 21, 20, 0, 32'd1, 1'b1, 1, KIND_CANCEL);
+    again_at(9, "M1 B", KIND_RESULT);
+    value_at(9, 0, value + 64'd1, 21, "M1 B value");
+    run_steps();
+
+    // LATE BYPASS
+    op_at(0, "LB A narrow", 0, OP_ADD, 22, 4, 0, 32'h100, 1'b1, 1, KIND_RESULT);
+    op_at(0, "LB A wide", 1, OP_ADD, 23, 3, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    op_at(3, "LB B narrow", 2, OP_XOR, 24, 22, 0, 32'h55, 1'b1, 1, KIND_RESULT);
+    value_at(3, 2, 64'h104 ^ 64'h55, 24, "LB B narrow value");
+    op_at(3, "LB B wide", 3, OP_SUB, 25, 23, 5, 0, 1'b0, 1, KIND_RESULT);
+    value_at(3, 3, init_value(3) + 64'd1 - init_value(5), 25, "LB B wide value");
+    run_steps();
+
+    // LINK ACROSS A REPLAY
+    // C is linked to the replay of B at distance 4, so the poison that the first
+    // grant of B left on r27 does not cancel it.
+    value = init_value(2) + 64'h10;
+    op_at(0, "LR A", 1, OP_ADD, 26, 2, 0, 32'h10, 1'b1, 1, KIND_RESULT);
+    op_at(1, "LR B", 0, OP_AND, 27, 26, 0, 32'h7f, 1'b1, 0, KIND_CANCEL);
+    again_at(9, "LR B", KIND_RESULT);
+    value_at(9, 0, value & 64'h7f, 27, "LR B value");
+    op_at(13, "LR C", 2, OP_ADD, 28, 27, 0, 32'h1000, 1'b1, 1, KIND_RESULT);
+    value_at(13, 2, (value & 64'h7f) + 64'h1000, 28, "LR C value");
+    run_steps();
+
+    // STALE POISON
+    op_at(0, "SP A", 3, OP_ADD, 29, 2, 0, 32'h10, 1'b1, 1, KIND_RESULT);
+    op_at(1, "SP B", 2, OP_AND, 30, 29, 0, 32'h7f, 1'b1, 0, KIND_CANCEL);
+    again_at(9, "SP B", KIND_RESULT);
+    op_at(10, "SP C", 1, OP_OR, 31, 30, 0, 32'h300, 1'b1, 1, KIND_RESULT);
+    value_at(10, 1, (value & 64'h7f) | 64'h300, 31, "SP C value");
+    run_steps();
+
+    // LANE PRIORITY
+    op_at(0, "LP A", 0, OP_ADD, 32, 4, 0, 32'h11, 1'b1, 0, KIND_RESULT);
+    op_at(0, "LP B", 1, OP_ADD, 32, 8, 0, 32'h22, 1'b1, 0, KIND_RESULT);
+    op_at(1, "LP C", 2, OP_ADD, 33, 32, 0, 32'h100, 1'b1, 1, KIND_RESULT);
+    value_at(1, 2, 64'h12a, 33, "LP C takes lane 1");
+    op_at(7, "LP D", 3, OP_OR, 34, 32, 0, 32'h1000, 1'b1, 1, KIND_RESULT);
+    value_at(7, 3, 64'h102a, 34, "LP D reads lane 1's write");
+    op_at(12, "LP E", 0, OP_XOR, 35, 32, 0, 32'hff, 1'b1, 1, KIND_RESULT);
+    value_at(12, 0, 64'hd5, 35, "LP E reads lane 1's write");
+    run_steps();
+
+    // GATING AT DISTANCE 5
+    // r36 holds a narrow value and tag when B overwrites it with 32 bits.
+    value = init_value(2) + 64'h40;
+    load_at(0, 0, 36, 64'h33);
+    op_at(4, "GD B", 1, OP_ADD, 36, 2, 0, 32'h40, 1'b1, 1, KIND_RESULT);
+    op_at(9, "GD C add", 2, OP_ADD, 37, 36, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    value_at(9, 2, value + 64'd1, 37, "GD C add value");
+    op_at(9, "GD C or", 0, OP_OR, 38, 36, 4, 0, 1'b0, 1, KIND_RESULT);
+    value_at(9, 0, value | init_value(4), 38, "GD C or value");
+    run_steps();
+
+    // LOAD AGAINST A CANCELLED WRITE
+    value = init_value(2) + 64'd7;
+    op_at(0, "LC P", 0, OP_ADD, 39, 2, 0, 32'd7, 1'b1, 0, KIND_RESULT);
+    op_at(1, "LC B", 1, OP_ADD, 40, 39, 0, 32'd1, 1'b1, 1, KIND_CANCEL);
+    load_at(6, 0, 40, 64'h4444);
+    op_at(7, "LC C", 2, OP_ADD, 41, 40, 0, 32'd2, 1'b1, 1, KIND_RESULT);
+    value_at(7, 2, 64'h4446, 41, "LC C reads the load");
+    op_at(8, "LC D", 3, OP_XOR, 42, 40, 0, 32'hf, 1'b1, 1, KIND_RESULT);
+    value_at(8, 3, 64'h444b, 42, "LC D reads the load");
+    again_at(9, "LC B", KIND_RESULT);
+    value_at(9, 1, value + 64'd1, 40, "LC B value");
+    run_steps();
+
+    // DOUBLE CANCEL
+    value = init_value(2) + 64'd3;
+    op_at(7, "DC B", 0, OP_ADD, 43, 2, 0, 32'd3, 1'b1, 1, KIND_RESULT);
+    op_at(8, "DC C", 1, OP_ADD, 44, 43, 0, 32'h10, 1'b1, 1, KIND_CANCEL);
+    op_at(15, "DC D", 2, OP_ADD, 45, 44, 0, 32'd1, 1'b1, 1, KIND_CANCEL);
+    again_at(22, "DC C", KIND_RESULT);
+    value_at(22, 1, value + 64'h10, 44, "DC C value");
+    again_at(23, "DC D", KIND_CANCEL);
+    again_at(31, "DC D", KIND_RESULT);
+    value_at(31, 2, value + 64'h11, 45, "DC D value");
+    run_steps();
+
+    // ENTRY REUSE
+    op_at(0, "ER A", 3, OP_ADD, 46, 4, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    value_at(0, 3, 64'd5, 46, "ER old payload");
+    reuse_at(8, "ER A", OP_XOR, 47, 8, 0, 32'h30, 1'b1, 1, KIND_RESULT);
+    value_at(8, 3, 64'h38, 47, "ER new payload");
+    run_steps();
+
+    // OWN SOURCE AS DESTINATION
+    // The scheduler breaks the renaming rule: S writes r50, which it also reads.
+    // After the first cancel every replay reads its own poisoned write and is
+    // cancelled again, until a load rewrites r50.
+    op_at(0, "OS P", 0, OP_ADD, 48, 2, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    op_at(1, "OS S", 1, OP_ADD, 50, 48, 50, 0, 1'b0, 1, KIND_CANCEL);
+    again_at(9, "OS S", KIND_CANCEL);
+    again_at(17, "OS S", KIND_CANCEL);
+    again_at(25, "OS S", KIND_CANCEL);
+    load_at(33, 0, 50, 64'h77);
+    op_at(33, "OS C", 2, OP_ADD, 49, 50, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    value_at(33, 2, 64'h78, 49, "OS C reads the load");
+    run_steps();
+
+    // LOAD BEFORE AN OLDER OPERATION'S WRITE
+    // The scheduler breaks the renaming rule: loads in cycle 5 (and 6) write
+    // registers that operations granted 2, 3 and 4 cycles earlier also write.
+    // The operation's file write comes later, so the register keeps its value.
+    // The specification leaves the value that a consumer granted in the load's
+    // cycle takes open, so only the kind of X is checked.
+    op_at(2, "LW W3", 0, OP_ADD, 51, 4, 0, 32'h200, 1'b1, 1, KIND_RESULT);
+    op_at(3, "LW W2", 1, OP_ADD, 52, 8, 0, 32'h300, 1'b1, 1, KIND_RESULT);
+    op_at(2, "LW W4", 2, OP_ADD, 53, 12, 0, 32'h400, 1'b1, 1, KIND_RESULT);
+    load_at(5, 0, 51, 64'h5555);
+    load_at(5, 1, 52, 64'h6666);
+    load_at(6, 0, 53, 64'h7777);
+    op_at(5, "LW X3", 1, OP_ADD, 54, 51, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    free_at(5, 1);
+    op_at(5, "LW X2", 2, OP_ADD, 55, 52, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    free_at(5, 2);
+    op_at(6, "LW X4", 3, OP_ADD, 56, 53, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    free_at(6, 3);
+    op_at(14, "LW Y3", 0, OP_ADD, 57, 51, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    value_at(14, 0, 64'h205, 57, "LW r51 keeps W3's value");
+    op_at(14, "LW Y2", 1, OP_ADD, 58, 52, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    value_at(14, 1, 64'h309, 58, "LW r52 keeps W2's value");
+    op_at(14, "LW Y4", 2, OP_ADD, 59, 53, 0, 32'd1, 1'b1, 1, KIND_RESULT);
+    value_at(14, 2, 64'h40d, 59, "LW r53 keeps W4's value");
+    run_steps();
+
+    finish_run(bench_checks > 60 && model.case_count[CASE_AGAIN] >= 4, "too few directed checks or repeated cancels");
+  endtask
+
+  // RUN: COUNTER RANGE
+  // RESULTS passes 2^18 after 65,536 cycles of four results, so the top bits of
+  // the counter and of the holding register are read as ones.
+  task automatic run_counters();
+    int rounds;
+    logic [31:0] data;
+    bit error;
+    for (int l = 0; l < LANES; l += LOAD_PORTS) begin
+      for (int p = 0; p < LOAD_PORTS; p++)
+        stage.load(p, 100 + l + p, init_value(100 + l + p));
+      tick();
+    end
+    tick(2);
+    for (int e = 0; e < 8; e++) begin
+      for (int l = 0; l < LANES; l++) begin
+        light_expect[l][e] = init_value(100 + l) + 64'(3 * e + l);
+        light_dest[l][e] = 16 + 8 * l + e;
+        stage.dispatch(l, e, payload_word(OP_ADD, light_dest[l][e], 100 + l, 0, 32'(3 * e + l), 1'b1, 3));
+      end
+      tick();
+    end
+    tick(LATENCY + 2);
+    foreach (light_entry[i, l])
+      light_entry[i][l] = -1;
+    light = 1'b1;
+
+    reader_run = 1'b1;
+    fork
+      ahb_reader();
+    join_none
+    rounds = 65600;
+    for (int k = 0; k < rounds; k++) begin
+      for (int l = 0; l < LANES; l++)
+        stage.grant(l, k % 8);
+      tick();
+    end
+    tick(LATENCY + 2);
+    reader_run = 1'b0;
+    htick(20);
+    ahb_read(A_RESULTS, data, error);
+    check(!error && data == 32'(light_results) && data[18],
+          $sformatf("RESULTS reads %0d (error %0d) after %0d results", data, error, light_results));
+    $display("counters: %0d results, RESULTS reads %h, %0d counter reads", light_results, data, counter_reads);
+    finish_run(light_results == LANES * rounds && counter_reads > 100, "results missing or too few counter reads");
+  endtask
+
   // MAIN
   initial begin
     int watchdog_cycles;
@@ -1951,7 +2221,7 @@ module iex_tb;
       end
     join_none
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = test_name == "counters" ? 80000 : 40000;
     fork
       begin
         #(watchdog_cycles * clk_period);
@@ -1980,6 +2250,8 @@ module iex_tb;
       "fabric_reset": run_fabric_reset();
       "collisions": run_collisions();
       "ahb": run_ahb();
+      "models": run_models();
+      "counters": run_counters();
       default: finish_run(1'b0, $sformatf("unknown run '%s'", test_name));
     endcase
   end

@@ -16,6 +16,27 @@ package iex_tb_pkg;
   localparam int KIND_RESULT = 1;
   localparam int KIND_CANCEL = 2;
 
+  // REPLAY CASES COUNTED BY THE MODEL
+  localparam int CASES = 8;
+  localparam int CASE_MISPREDICT = 0;
+  localparam int CASE_CANCELLED = 1;                // distances 1 to 4 at 1 to 4
+  localparam int CASE_POISONED = 5;
+  localparam int CASE_AGAIN = 6;
+  localparam int CASE_AT_CANCEL = 7;
+
+  function automatic string case_name(int index);
+    case (index)
+      CASE_MISPREDICT: return "mispredict_d1";
+      1: return "cancelled_d1";
+      2: return "cancelled_d2";
+      3: return "cancelled_d3";
+      4: return "cancelled_d4";
+      CASE_POISONED: return "poisoned";
+      CASE_AGAIN: return "cancelled_again";
+      default: return "grant_at_cancel";
+    endcase
+  endfunction
+
   // PAYLOAD WORD
 
   function automatic logic [63:0] payload_word(logic [4:0] opcode, int rd, int rs1, int rs2,
@@ -211,6 +232,9 @@ package iex_tb_pkg;
     bit cancel;
     bit cancel_known;
     bit discarded;
+    bit judged;                                     // value compared at the ports
+    bit replay;                                     // the entry's previous grant was cancelled
+    logic [CASES-1:0] cause;
 
     function new(int lane, int cycle, int entry);
       this.lane = lane;
@@ -228,6 +252,9 @@ package iex_tb_pkg;
       cancel = 1'b0;
       cancel_known = 1'b0;
       discarded = 1'b0;
+      judged = 1'b1;
+      replay = 1'b0;
+      cause = '0;
     endfunction
 
     function int rd();
@@ -382,8 +409,11 @@ package iex_tb_pkg;
     logic [63:0] payload[LANES][ENTRIES];
     bit payload_known[LANES][ENTRIES];
     int payload_cycle[LANES][ENTRIES];
-    write_rec writes[PREG_COUNT][$];
+    write_rec writes[int][$];
     op_rec ring[RING][LANES];
+    op_rec last_grant[int];                         // by lane * ENTRIES + entry
+    bit unjudged[int];
+    int case_count[CASES];
     counter_model counts;
 
     int errors;
@@ -415,6 +445,13 @@ package iex_tb_pkg;
         base = new(FAR_PAST, 0, FAR_PAST, null, '0, 1'b0, 1'b0);
         writes[r].push_back(base);
       end
+      for (int i = 0; i < CASES; i++)
+        case_count[i] = 0;
+    endfunction
+
+    // The grant on this lane in cycle c keeps its kind checked but not its value.
+    function void leave_value(int lane, int c);
+      unjudged[c * LANES + lane] = 1'b1;
     endfunction
 
     function void fail(int c, string text);
@@ -505,6 +542,7 @@ package iex_tb_pkg;
       regs[1] = field_rs2(op.payload);
       used = op.imm_sel() ? 1 : 2;
       op.cancel = 1'b0;
+      op.cause = '0;
       unsure = 1'b0;
       for (int s = 0; s < used; s++) begin
         write_rec w;
@@ -519,22 +557,27 @@ package iex_tb_pkg;
         op.source_known[s] = w.data_known();
         producer = link(regs[s], g);
         if (producer != null) begin
-          if (!producer.op.cancel_known)
+          if (!producer.op.cancel_known) begin
             unsure = 1'b1;
-          else if (producer.op.cancel)
+          end else if (producer.op.cancel) begin
             op.cancel = 1'b1;
-          else if (g - producer.op.cycle == 1) begin
-            if (!producer.op.value_known)
+            op.cause[CASE_CANCELLED + g - producer.op.cycle - 1] = 1'b1;
+          end else if (g - producer.op.cycle == 1) begin
+            if (!producer.op.value_known) begin
               unsure = 1'b1;
-            else if (producer.op.width >= 2'd2)
+            end else if (producer.op.width >= 2'd2) begin
               op.cancel = 1'b1;
+              op.cause[CASE_MISPREDICT] = 1'b1;
+            end
           end
         end else begin
           w = poison_source(regs[s], g);
-          if (!w.poison_known())
+          if (!w.poison_known()) begin
             unsure = 1'b1;
-          else if (w.poisoned())
+          end else if (w.poisoned()) begin
             op.cancel = 1'b1;
+            op.cause[CASE_POISONED] = 1'b1;
+          end
         end
       end
       op.cancel_known = op.cancel || !unsure;
@@ -552,7 +595,7 @@ package iex_tb_pkg;
         b_known = op.source_known[1];
       end
       op.value = execute(op.lane, op.payload[4:0], op.source[0], b);
-      op.value_known = op.source_known[0] && b_known;
+      op.value_known = op.source_known[0] && b_known && op.judged;
       op.width = width_class(op.value);
     endfunction
 
@@ -623,6 +666,7 @@ package iex_tb_pkg;
       foreach (payload_cycle[l, e])
         if (payload_cycle[l][e] >= fall - 1)
           payload_known[l][e] = 1'b0;
+      last_grant.delete();
       rst_fall = -1;
     endfunction
 
@@ -751,6 +795,12 @@ package iex_tb_pkg;
         if (op != null)
           if (op.discarded)
             op = null;
+        if (op != null)
+          if (op.cancel_known && op.cancel) begin
+            for (int i = 0; i < CASE_AGAIN; i++)
+              case_count[i] += op.cause[i];
+            case_count[CASE_AGAIN] += op.replay;
+          end
         check_lane(c, l, op, rst_fall >= 0 && c > rst_fall, res_valid[l], res_data[l*64 +: 64],
                    int'(res_dest[l*PREG_BITS +: PREG_BITS]), res_width[l*2 +: 2], cancel_valid[l],
                    int'(cancel_index[l*ENTRY_BITS +: ENTRY_BITS]), count_sure, count_maybe);
@@ -765,6 +815,7 @@ package iex_tb_pkg;
           payload[l][e] = disp_payload[l*64 +: 64];
           payload_known[l][e] = 1'b1;
           payload_cycle[l][e] = c;
+          last_grant.delete(l * ENTRIES + e);
         end
       end
 
@@ -788,11 +839,23 @@ package iex_tb_pkg;
         op = null;
         if (iss_valid[l]) begin
           write_rec w;
+          op_rec previous;
           int e;
           e = int'(iss_index[l*ENTRY_BITS +: ENTRY_BITS]);
           op = new(l, c, e);
           op.payload = payload[l][e];
           op.payload_known = payload_known[l][e];
+          if (unjudged.exists(c * LANES + l)) begin
+            op.judged = 1'b0;
+            unjudged.delete(c * LANES + l);
+          end
+          previous = last_grant.exists(l * ENTRIES + e) ? last_grant[l * ENTRIES + e] : null;
+          if (previous != null) begin
+            op.replay = previous.cancel_known && previous.cancel && !previous.discarded;
+            if (op.replay && previous.cycle + LATENCY == c)
+              case_count[CASE_AT_CANCEL]++;
+          end
+          last_grant[l * ENTRIES + e] = op;
           evaluate(op, c);
           if (op.payload_known && op.rd() < PREG_COUNT) begin
             w = new(c + 6, l, c + 1, op, '0, 1'b0, 1'b0);
