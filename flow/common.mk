@@ -8,8 +8,11 @@ OPENROAD ?= openroad
 STAMP := $(PYTHON) flow/common/stamp.py
 BUILD := build
 
-# Each OpenROAD stage runs one script in a fresh session and stops on the first error.
+# Each OpenROAD stage runs one script in a fresh session and stops on the first error. Stages
+# after placement, which CI never runs, take more threads.
+BACKEND_THREADS ?= 6
 run_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(1) $(2)
+run_backend = $(OPENROAD) -exit -no_init -no_splash -threads $(BACKEND_THREADS) -log $(1) $(2)
 
 # PLATFORM FILES
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

@@ -15,6 +15,7 @@ CLUSTER_TILE_PORTS := $(CLUSTER_DIR)/iex_tile_ports.sv
 
 CLUSTER_FUNC_SDC := flow/sdc/iex_cluster.func.sdc
 CLUSTER_SHIFT_SDC := flow/sdc/iex_cluster.shift.sdc
+CLUSTER_SDC := $(CLUSTER_FUNC_SDC) $(CLUSTER_SHIFT_SDC) flow/sdc/iex_cluster.row_ends.sdc
 
 # MACRO VIEWS
 # The top is built against the tile's abstract and per-corner timing models.
@@ -44,6 +45,8 @@ CLUSTER_SYNTH_ENV := DESIGN=iex_cluster \
 # FLOORPLAN
 # Sizes are derived in the floorplan script from the tile's outline and these settings.
 CLUSTER_FLOORPLAN_ENV := SITE=asap7sc7p5t \
+  'SCAN_FLOPS=DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L' \
+  SCAN_ENABLE=scan_en \
   CHANNEL=4.0 \
   SOUTH_STRIP=14.0 \
   NORTH_STRIP=36.0 \
@@ -54,7 +57,7 @@ CLUSTER_FLOORPLAN_ENV := SITE=asap7sc7p5t \
   PAYLOAD_GAP=24.0 \
   PAYLOAD_PAIR_OFFSET=40.0 \
   MACRO_HALO=2.16 \
-  TAP_CELL=TAPCELL_ASAP7_75t_R \
+  TAP_CELL=TAPCELL_ASAP7_75t_L \
   TAP_DISTANCE=25 \
   'TIEHI=TIEHIx1_ASAP7_75t_L/H' \
   'TIELO=TIELOx1_ASAP7_75t_L/L' \
@@ -74,14 +77,26 @@ CLUSTER_PDN_ENV := PDN_M7_WIDTH=0.544 \
   PAYLOAD_M6_PITCH=5.4
 
 # PLACEMENT
+# Both modes are timed at both corners. SLVT is left to timing repair and held to its share.
+# The top's chains: chain 4 on clk and chain 5 on hclk, each led by its synchronizers.
 CLUSTER_PLACE_ENV := SDC_FILE=$(CLUSTER_FUNC_SDC) \
+  'STA_MODES=func $(CLUSTER_FUNC_SDC) shift $(CLUSTER_SHIFT_SDC)' \
+  'STA_CORNERS=SS FF' \
   PLACE_DENSITY=0.55 \
   MIN_ROUTING_LAYER=M2 \
   MAX_ROUTING_LAYER=M7 \
   MIN_CLOCK_LAYER=M4 \
   PORT_BUFFER=BUFx2_ASAP7_75t_L \
+  'TOP_SCAN_CHAINS=4 clk 5 hclk' \
+  SCAN_IN=scan_in \
+  SCAN_OUT=scan_out \
+  'SYNC_FIRST_STAGE=*_sync.stage1_reg' \
   'REPAIR_DONT_USE=*_ASAP7_75t_SL *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
-  'STA_CORNERS=SS FF'
+  'TIMING_DONT_USE=*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  SETUP_MARGIN=5 \
+  HOLD_MARGIN=5 \
+  HOLD_BUFFER_PERCENT=40 \
+  SLVT_LIMIT=28
 
 CLUSTER_FILES_ENV := DESIGN=iex_cluster OUT_DIR=$(CLUSTER_DIR) REPORTS_DIR=$(CLUSTER_REPORTS) \
   TILE_LEF=$(CLUSTER_TILE_LEF) TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
@@ -107,7 +122,7 @@ $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/synth.inputs | $(SYNTH_CELL_LIBS)
 	  END {print "cells of the top, tiles and payload memories left out:", total - macros}' \
 	  $(CLUSTER_REPORTS)/synth_stat.txt | tee $(CLUSTER_REPORTS)/synth_own_cells.txt
 
-CLUSTER_FLOORPLAN_SCRIPTS := flow/iex_cluster/floorplan.tcl flow/iex_cluster/pins.tcl flow/common/libs.tcl
+CLUSTER_FLOORPLAN_SCRIPTS := flow/iex_cluster/floorplan.tcl flow/iex_cluster/pins.tcl flow/common/libs.tcl flow/common/scan.tcl
 
 $(CLUSTER_DIR)/floorplan.inputs: $(CLUSTER_DIR)/1_synth.v $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_LIBS) FORCE
 	@$(STAMP) $@ $(CLUSTER_DIR)/1_synth.v $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_LIBS) $(CLUSTER_FLOORPLAN_SCRIPTS) \
@@ -124,19 +139,189 @@ $(CLUSTER_DIR)/3_pdn.odb: $(CLUSTER_DIR)/pdn.inputs
 	env $(CLUSTER_ENV) IN=$(CLUSTER_DIR)/2_floorplan.odb OUT=$@ \
 	  $(call run_openroad,$(CLUSTER_LOGS)/3_pdn.log,flow/iex_cluster/pdn.tcl)
 
-CLUSTER_PLACE_SCRIPTS := flow/iex_cluster/place.tcl flow/iex_cluster/report.tcl flow/common/libs.tcl
+CLUSTER_PLACE_SCRIPTS := flow/iex_cluster/place.tcl flow/iex_cluster/report.tcl flow/iex_cluster/scenes.tcl \
+  flow/iex_cluster/stitch.tcl flow/iex_cluster/repair.tcl flow/common/slvt.tcl
 
-$(CLUSTER_DIR)/place.inputs: $(CLUSTER_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) $(CLUSTER_PLACE_SCRIPTS) $(CLUSTER_FUNC_SDC) \
+$(CLUSTER_DIR)/global_place.inputs: $(CLUSTER_DIR)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) flow/iex_cluster/global_place.tcl flow/iex_cluster/scenes.tcl $(CLUSTER_SDC) \
+	  --set "$(CLUSTER_FILES_ENV) $(CLUSTER_PDN_ENV) $(CLUSTER_PLACE_ENV)" --set "$(PLATFORM_SETTINGS)"
+
+$(CLUSTER_DIR)/4_1_global_place.odb: $(CLUSTER_DIR)/global_place.inputs | $(LIBS_SS) $(LIBS_FF)
+	env $(CLUSTER_ENV) IN=$(CLUSTER_DIR)/3_pdn.odb OUT=$@ \
+	  $(call run_openroad,$(CLUSTER_LOGS)/4_1_global_place.log,flow/iex_cluster/global_place.tcl)
+
+$(CLUSTER_DIR)/place.inputs: $(CLUSTER_DIR)/4_1_global_place.odb FORCE
+	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) $(CLUSTER_PLACE_SCRIPTS) $(CLUSTER_SDC) \
 	  --set "$(CLUSTER_FILES_ENV) $(CLUSTER_PDN_ENV) $(CLUSTER_PLACE_ENV)" --set "$(PLATFORM_SETTINGS)"
 
 $(CLUSTER_DIR)/4_place.odb: $(CLUSTER_DIR)/place.inputs | $(LIBS_SS) $(LIBS_FF)
-	env $(CLUSTER_ENV) IN=$(CLUSTER_DIR)/3_pdn.odb OUT=$@ \
+	env $(CLUSTER_ENV) IN=$(CLUSTER_DIR)/4_1_global_place.odb OUT=$@ \
 	  $(call run_openroad,$(CLUSTER_LOGS)/4_place.log,flow/iex_cluster/place.tcl)
 
 .PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-place
-cluster: cluster-place
+cluster: cluster-views cluster-gds cluster-row-ends
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_floorplan.odb
 cluster-pdn: $(CLUSTER_DIR)/3_pdn.odb
 cluster-place: $(CLUSTER_DIR)/4_place.odb
+
+# CLOCK TREE, ROUTING AND FILL
+# Repair leaves SLVT and RVT cells in the rows, and each flavour's implant needs fill of its own.
+# BUFx12 trees estimated on M5 wires: the stock tree for the top's registers and hclk, and a
+# binary tree of its own for the tiles' clock pins. Stages from here on take BACKEND_THREADS.
+# Detailed routing starts only from a global route whose own setup WNS is above the floor.
+CLUSTER_ROUTE_WNS_FLOOR ?= -30
+CLUSTER_ALLOW_CONGESTION ?= 0
+CLUSTER_CONGESTION_ITERATIONS ?= 50
+CLUSTER_BACKEND_ENV := CLOCK_PORT=clk \
+  FABRIC_CLOCK_PORT=hclk \
+  TAP_RISE=8.0 \
+  CLOCK_WIRE_LAYER=M5 \
+  CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+  CLOCK_BUFFERS=BUFx12_ASAP7_75t_L \
+  TILE_TREE_RISE=2.0 \
+  TILE_TRUNK_BUFFER=BUFx12_ASAP7_75t_L \
+  TILE_LEAF_BUFFER=BUFx16f_ASAP7_75t_L \
+  MATCH_BUFFER=BUFx6f_ASAP7_75t_L \
+  PAYLOAD_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L \
+  PAYLOAD_CLOCK_LEAD=50 \
+  MATCH_TOLERANCE=8 \
+  MATCH_STEP=15 \
+  MATCH_BUFFERS_MAX=40 \
+  ROUTING_ADJUSTMENT=0.1 \
+  ROUTE_WNS_FLOOR=$(CLUSTER_ROUTE_WNS_FLOOR) \
+  ALLOW_CONGESTION=$(CLUSTER_ALLOW_CONGESTION) \
+  CONGESTION_ITERATIONS=$(CLUSTER_CONGESTION_ITERATIONS) \
+  'FILL_CELLS=DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R' \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+CLUSTER_BACKEND_SETTINGS := FLOW_HOME=$(FLOW_HOME) BACKEND_THREADS=$(BACKEND_THREADS)
+CLUSTER_BACKEND_RUN = env $(CLUSTER_ENV) $(CLUSTER_BACKEND_ENV) NUM_THREADS=$(BACKEND_THREADS)
+CLUSTER_STAGE_SCRIPTS := flow/iex_cluster/scenes.tcl flow/iex_cluster/repair.tcl flow/iex_cluster/clock.tcl \
+  flow/iex_cluster/report.tcl flow/common/slvt.tcl
+
+$(CLUSTER_DIR)/cts.inputs: $(CLUSTER_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) flow/iex_cluster/cts.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) \
+	  --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV)" --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_DIR)/4_2_clock_tree.odb: $(CLUSTER_DIR)/cts.inputs | $(LIBS_SS) $(LIBS_FF)
+	@echo 'iex_cluster: clock trees, log in $(CLUSTER_LOGS)/4_2_clock_tree.log'
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/4_place.odb OUT=$@ \
+	  $(call run_backend,$(CLUSTER_LOGS)/4_2_clock_tree.log,flow/iex_cluster/cts.tcl)
+
+$(CLUSTER_DIR)/cts_repair.inputs: $(CLUSTER_DIR)/4_2_clock_tree.odb FORCE
+	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) flow/iex_cluster/cts_repair.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) \
+	  --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV)" --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_DIR)/cts_repair.inputs | $(LIBS_SS) $(LIBS_FF)
+	@echo 'iex_cluster: timing repair after the clock trees, log in $(CLUSTER_LOGS)/4_cts.log'
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/4_2_clock_tree.odb OUT=$@ \
+	  $(call run_backend,$(CLUSTER_LOGS)/4_cts.log,flow/iex_cluster/cts_repair.tcl)
+
+$(CLUSTER_DIR)/grt.inputs: $(CLUSTER_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) flow/iex_cluster/global_route.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) \
+	  --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV)" --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_DIR)/5_1_grt.odb: $(CLUSTER_DIR)/grt.inputs | $(LIBS_SS) $(LIBS_FF)
+	@echo 'iex_cluster: global route, log in $(CLUSTER_LOGS)/5_1_grt.log'
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/4_cts.odb OUT=$@ \
+	  $(call run_backend,$(CLUSTER_LOGS)/5_1_grt.log,flow/iex_cluster/global_route.tcl)
+
+$(CLUSTER_DIR)/route.inputs: $(CLUSTER_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< flow/iex_cluster/route.tcl --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV)" \
+	  --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
+	@echo 'iex_cluster: fill and detailed route, log in $(CLUSTER_LOGS)/5_route.log'
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_1_grt.odb OUT=$@ \
+	  $(call run_backend,$(CLUSTER_LOGS)/5_route.log,flow/iex_cluster/route.tcl)
+
+$(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/iex_cluster/final.tcl --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/final.inputs
+	@echo 'iex_cluster: final database, DEF and netlists, log in $(CLUSTER_LOGS)/6_final.log'
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_route.odb OUT=$@ \
+	  $(call run_backend,$(CLUSTER_LOGS)/6_final.log,flow/iex_cluster/final.tcl)
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and puts in the kit's cells and the
+# tile's layout as instances. The payload memory has no layout and stays an empty black box.
+CLUSTER_TILE_GDS ?= $(BUILD)/iex_tile/6_final.gds
+CLUSTER_GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_TILE_GDS) flow/iex_cluster/gds.py
+	@echo 'iex_cluster: GDS, log in $(CLUSTER_LOGS)/6_gds.log'
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(CLUSTER_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(PAYLOAD_LEF) $(CLUSTER_TILE_LEF) \
+	  --reference-dir $(CLUSTER_DIR)
+	@klayout -zz -rd design_name=iex_cluster -rd in_def=$(CLUSTER_DIR)/6_final.def \
+	  -rd in_files="$(CLUSTER_GDS_CELLS) $(CLUSTER_TILE_GDS)" -rd allow_empty='fakeregfile_64x64' \
+	  -rd tech_file=$(CLUSTER_DIR)/klayout.lyt -rd out_file=$@.tmp.gds \
+	  -r flow/iex_cluster/gds.py > $(CLUSTER_LOGS)/6_gds.log 2>&1 || (tail $(CLUSTER_LOGS)/6_gds.log; exit 1)
+	@mv $@.tmp.gds $@
+
+# VIEWS
+# Everything comes from the final database. One session for each corner: with several loaded,
+# every view gets the slow clock-to-output.
+CLUSTER_VIEWS := $(CLUSTER_DIR)/views
+
+$(CLUSTER_DIR)/views.inputs: $(CLUSTER_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) flow/iex_cluster/abstract.tcl flow/iex_cluster/timing_model.tcl \
+	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_BACKEND_ENV)" --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_VIEWS)/iex_cluster.lef: $(CLUSTER_DIR)/views.inputs
+	@mkdir -p $(@D)
+	@echo 'iex_cluster: abstract, log in $(CLUSTER_LOGS)/7_abstract.log'
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/6_final.odb OUT=$@ \
+	  $(call run_backend,$(CLUSTER_LOGS)/7_abstract.log,flow/iex_cluster/abstract.tcl)
+
+$(CLUSTER_VIEWS)/iex_cluster_%.lib $(CLUSTER_VIEWS)/iex_cluster_%.spef: $(CLUSTER_DIR)/views.inputs | $(LIBS_ALL)
+	@mkdir -p $(@D)
+	@echo 'iex_cluster: $* parasitics and timing model, log in $(CLUSTER_LOGS)/7_timing_model_$*.log'
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/6_final.odb OUT=$(CLUSTER_VIEWS)/iex_cluster_$*.lib \
+	  SPEF=$(CLUSTER_VIEWS)/iex_cluster_$*.spef STA_CORNERS=$* STAGE=6_final_$* \
+	  $(call run_backend,$(CLUSTER_LOGS)/7_timing_model_$*.log,flow/iex_cluster/timing_model.tcl)
+
+$(CLUSTER_VIEWS)/iex_cluster.v: $(CLUSTER_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(CLUSTER_DIR)/6_final.v $@
+
+# The row-end constants go into the view's SDC, which then stands alone.
+$(CLUSTER_VIEWS)/iex_cluster.sdc: $(CLUSTER_SDC)
+	@mkdir -p $(@D)
+	sed -e '/^source flow\/sdc\/iex_cluster.row_ends.sdc$$/{r flow/sdc/iex_cluster.row_ends.sdc' -e 'd}' $(CLUSTER_FUNC_SDC) > $@
+
+CLUSTER_VIEW_FILES := $(CLUSTER_VIEWS)/iex_cluster.lef $(CLUSTER_VIEWS)/iex_cluster.v $(CLUSTER_VIEWS)/iex_cluster.sdc \
+  $(foreach corner,$(CORNERS),$(CLUSTER_VIEWS)/iex_cluster_$(corner).lib $(CLUSTER_VIEWS)/iex_cluster_$(corner).spef)
+
+# CHECKS
+# The row-end case analysis of the SDC, held against the flat netlist of the top and the tile.
+# The check runs once on a file that holds two pins wrongly and must fail there.
+CLUSTER_TILE_NETLIST ?= $(firstword $(wildcard $(CLUSTER_TILE_VIEWS)/iex_tile.v) $(BUILD)/iex_tile/1_synth.v)
+row_ends_check = env TILE_NETLIST=$(CLUSTER_TILE_NETLIST) NETLIST=$(CLUSTER_DIR)/1_synth.v PAYLOAD_LIB=$(PAYLOAD_LIB) \
+  ROW_ENDS_SDC=$(1) sta -no_init -no_splash -exit flow/iex_cluster/row_ends_check.tcl > $(2) 2>&1
+
+cluster-row-ends: $(CLUSTER_DIR)/1_synth.v | $(LIBS_SS)
+	@$(call row_ends_check,flow/sdc/iex_cluster.row_ends.sdc,$(CLUSTER_LOGS)/row_ends.log) \
+	  || (grep '^row ends' $(CLUSTER_LOGS)/row_ends.log; exit 1)
+	@grep '^row ends' $(CLUSTER_LOGS)/row_ends.log
+	@if $(call row_ends_check,flow/iex_cluster/row_ends_bad.sdc,$(CLUSTER_LOGS)/row_ends_bad.log); \
+	  then echo "row ends: the check passed pins held wrongly"; exit 1; \
+	  else grep '^row ends' $(CLUSTER_LOGS)/row_ends_bad.log | tail -1; fi
+
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-views cluster-row-ends
+.PHONY: cluster-early cluster-signoff
+cluster-cts: $(CLUSTER_DIR)/4_cts.odb
+cluster-grt: $(CLUSTER_DIR)/5_1_grt.odb
+cluster-route: $(CLUSTER_DIR)/5_route.odb
+cluster-final: $(CLUSTER_DIR)/6_final.odb
+cluster-gds: $(CLUSTER_DIR)/6_final.gds
+cluster-views: $(CLUSTER_VIEW_FILES)
+
+cluster-early: $(CLUSTER_DIR)/1_synth.v
+	signoff run signoff/iex_cluster.toml --early $< --out $(BUILD)/ci/early_cluster
+
+cluster-signoff: $(CLUSTER_DIR)/6_final.gds $(CLUSTER_VIEW_FILES)
+	signoff run signoff/iex_cluster.toml --out $(CLUSTER_DIR)/signoff

@@ -10,6 +10,7 @@ endif
 
 TILE_FUNC_SDC := flow/sdc/iex_tile.func.sdc
 TILE_SHIFT_SDC := flow/sdc/iex_tile.shift.sdc
+TILE_FLOW_SDC := flow/sdc/iex_tile.flow.sdc
 
 # SYNTHESIS
 TILE_SYNTH_ENV := DESIGN=iex_tile \
@@ -58,8 +59,12 @@ TILE_PDN_ENV := PDN_M5_WIDTH=0.120 \
   PDN_PIN_LAYER=M6
 
 # PLACEMENT
+# Repair reads the functional constraints with scan enable free (flow SDC) at both corners.
+# The crossing buffer is sized for the least delay a pitch, and SLVT, free for timing repair
+# only, is held to its share of the cells.
 TILE_MAX_FANOUT ?= 24
 TILE_PLACE_ENV := SDC_FILE=$(TILE_FUNC_SDC) \
+  'STA_MODES=func $(TILE_FLOW_SDC)' \
   PLACE_DENSITY=0.62 \
   MAX_FANOUT=$(TILE_MAX_FANOUT) \
   MIN_ROUTING_LAYER=M2 \
@@ -71,6 +76,11 @@ TILE_PLACE_ENV := SDC_FILE=$(TILE_FUNC_SDC) \
   SCAN_OUT=e_scan \
   LOCKUP_CELL=DLLx1_ASAP7_75t_L \
   'REPAIR_DONT_USE=*_ASAP7_75t_SL *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7*' \
+  'TIMING_DONT_USE=*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7*' \
+  CROSSING_BUFFER=BUFx6f_ASAP7_75t_L \
+  SETUP_MARGIN=0 \
+  SLVT_ROUNDS=4 \
+  SLVT_LIMIT=28 \
   'STA_CORNERS=SS FF'
 
 # Every script sees all settings, and each stage's stamp holds those that it reads.
@@ -106,66 +116,171 @@ $(TILE_DIR)/3_pdn.odb: $(TILE_DIR)/pdn.inputs
 	@env $(TILE_ENV) IN=$(TILE_DIR)/2_floorplan.odb OUT=$@ \
 	  $(call run_openroad,$(TILE_LOGS)/3_pdn.log,flow/iex_tile/pdn.tcl)
 
-TILE_PLACE_SCRIPTS := flow/iex_tile/place.tcl flow/common/stitch.tcl flow/common/libs.tcl flow/common/timing_report.tcl
+TILE_PLACE_SCRIPTS := flow/iex_tile/place.tcl flow/common/stitch.tcl flow/common/libs.tcl flow/common/timing_report.tcl \
+  flow/common/feedthrough.tcl
 
 $(TILE_DIR)/place.inputs: $(TILE_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(TILE_PLACE_SCRIPTS) $(TILE_FUNC_SDC) --set "$(TILE_PLACE_ENV)" --set "$(PLATFORM_SETTINGS)"
+	@$(STAMP) $@ $< $(TILE_PLACE_SCRIPTS) $(TILE_FUNC_SDC) $(TILE_FLOW_SDC) --set "$(TILE_PLACE_ENV)" --set "$(PLATFORM_SETTINGS)"
 
-$(TILE_DIR)/4_place.odb: $(TILE_DIR)/place.inputs | $(LIBS_SS) $(LIBS_FF)
-	@echo 'iex_tile: placement, log in $(TILE_LOGS)/4_place.log'
+$(TILE_DIR)/4_1_global.odb: $(TILE_DIR)/place.inputs | $(LIBS_SS) $(LIBS_FF)
+	@echo 'iex_tile: global placement and legalization, log in $(TILE_LOGS)/4_1_global.log'
 	@env $(TILE_ENV) IN=$(TILE_DIR)/3_pdn.odb OUT=$@ \
-	  $(call run_openroad,$(TILE_LOGS)/4_place.log,flow/iex_tile/place.tcl)
+	  $(call run_openroad,$(TILE_LOGS)/4_1_global.log,flow/iex_tile/place.tcl)
 
-# ABSTRACT VIEWS
-TILE_VIEW_SCRIPTS := flow/iex_tile/abstract.tcl flow/iex_tile/timing_model.tcl flow/common/libs.tcl
+$(TILE_DIR)/resize.inputs: $(TILE_DIR)/4_1_global.odb FORCE
+	@$(STAMP) $@ $< flow/iex_tile/resize.tcl $(TILE_PLACE_SCRIPTS) flow/common/slvt.tcl $(TILE_FUNC_SDC) $(TILE_FLOW_SDC) \
+	  --set "$(TILE_PLACE_ENV)" --set "$(PLATFORM_SETTINGS)"
 
-$(TILE_DIR)/views.inputs: $(TILE_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(TILE_VIEW_SCRIPTS) $(TILE_FUNC_SDC) --set "$(TILE_PLACE_ENV)" --set "$(PLATFORM_SETTINGS)"
+$(TILE_DIR)/4_place.odb: $(TILE_DIR)/resize.inputs | $(LIBS_SS) $(LIBS_FF)
+	@echo 'iex_tile: timing repair, log in $(TILE_LOGS)/4_place.log'
+	@env $(TILE_ENV) IN=$(TILE_DIR)/4_1_global.odb OUT=$@ \
+	  $(call run_openroad,$(TILE_LOGS)/4_place.log,flow/iex_tile/resize.tcl)
+
+# CLOCK TREE, ROUTING AND FILL
+# A BUFx12 tree estimated on M5 wires. Timing repair after the tree keeps a few ps of hold
+# margin, and detailed routing starts only from a global route whose setup WNS is above the
+# floor. The north edge, with its pins and their hold buffers, overflows in global routing at
+# the platform's 25% layer adjustment, so the tile takes 5%. Fill comes in all three
+# flavours, so that each gap gets the implant of its neighbours. Stages from here on take
+# BACKEND_THREADS.
+TILE_ROUTE_WNS_FLOOR ?= -30
+TILE_BACKEND_ENV := CLOCK_WIRE_LAYER=M5 \
+  CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+  CLOCK_BUFFERS=BUFx12_ASAP7_75t_L \
+  HOLD_MARGIN=5 \
+  'HOLD_DONT_USE=BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL' \
+  'HOLD_BUFFERS=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R' \
+  ROUTING_ADJUSTMENT=0.05 \
+  ROUTE_WNS_FLOOR=$(TILE_ROUTE_WNS_FLOOR) \
+  'FILL_CELLS=$(foreach vt,L SL R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))' \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+BACKEND_SETTINGS := FLOW_HOME=$(FLOW_HOME) BACKEND_THREADS=$(BACKEND_THREADS)
+TILE_BACKEND_RUN = env $(TILE_ENV) $(TILE_BACKEND_ENV) NUM_THREADS=$(BACKEND_THREADS)
+TILE_STAGE_SCRIPTS := flow/common/libs.tcl flow/common/timing_report.tcl flow/common/slvt.tcl flow/common/feedthrough.tcl \
+  flow/common/clock_spread.tcl
+
+$(TILE_DIR)/cts.inputs: $(TILE_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ $< flow/iex_tile/cts.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC) $(TILE_FLOW_SDC) \
+	  --set "$(TILE_PLACE_ENV) $(TILE_BACKEND_ENV)" --set "$(BACKEND_SETTINGS)"
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/cts.inputs | $(LIBS_SS) $(LIBS_FF)
+	@echo 'iex_tile: clock tree, log in $(TILE_LOGS)/4_cts.log'
+	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/4_place.odb OUT=$@ \
+	  $(call run_backend,$(TILE_LOGS)/4_cts.log,flow/iex_tile/cts.tcl)
+
+$(TILE_DIR)/grt.inputs: $(TILE_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/iex_tile/global_route.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC) $(TILE_FLOW_SDC) \
+	  --set "$(TILE_PLACE_ENV) $(TILE_BACKEND_ENV)" --set "$(BACKEND_SETTINGS)"
+
+$(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/grt.inputs | $(LIBS_SS) $(LIBS_FF)
+	@echo 'iex_tile: global route, log in $(TILE_LOGS)/5_1_grt.log'
+	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/4_cts.odb OUT=$@ \
+	  $(call run_backend,$(TILE_LOGS)/5_1_grt.log,flow/iex_tile/global_route.tcl)
+
+$(TILE_DIR)/route.inputs: $(TILE_DIR)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< flow/iex_tile/route.tcl --set "$(TILE_PLACE_ENV) $(TILE_BACKEND_ENV)" --set "$(BACKEND_SETTINGS)"
+
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
+	@echo 'iex_tile: fill and detailed route, log in $(TILE_LOGS)/5_route.log'
+	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/5_1_grt.odb OUT=$@ \
+	  $(call run_backend,$(TILE_LOGS)/5_route.log,flow/iex_tile/route.tcl)
+
+$(TILE_DIR)/final.inputs: $(TILE_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/iex_tile/final.tcl --set "$(BACKEND_SETTINGS)"
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/final.inputs
+	@echo 'iex_tile: final database, DEF and netlists, log in $(TILE_LOGS)/6_final.log'
+	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/5_route.odb OUT=$@ \
+	  $(call run_backend,$(TILE_LOGS)/6_final.log,flow/iex_tile/final.tcl)
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and puts in each cell's layout as an
+# instance. The technology file finds its LEFs relative to the DEF's folder.
+TILE_GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
+	@echo 'iex_tile: GDS, log in $(TILE_LOGS)/6_gds.log'
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TILE_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(TILE_DIR)
+	@klayout -zz -rd design_name=iex_tile -rd in_def=$(TILE_DIR)/6_final.def \
+	  -rd in_files="$(TILE_GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(TILE_DIR)/klayout.lyt -rd out_file=$@.tmp.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_LOGS)/6_gds.log 2>&1 || (tail $(TILE_LOGS)/6_gds.log; exit 1)
+	@mv $@.tmp.gds $@
+
+# VIEWS FOR THE TOP
+# Everything comes from the final database. One session for each corner: with several loaded,
+# every view gets the slow clock-to-output.
+TILE_VIEW_SOURCE := $(TILE_DIR)/6_final.odb
+
+$(TILE_DIR)/views.inputs: $(TILE_VIEW_SOURCE) FORCE
+	@$(STAMP) $@ $< flow/iex_tile/abstract.tcl flow/iex_tile/timing_model.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC) \
+	  --set "$(TILE_PLACE_ENV) $(TILE_BACKEND_ENV)" --set "$(BACKEND_SETTINGS)"
 
 $(TILE_VIEWS)/iex_tile.lef: $(TILE_DIR)/views.inputs
 	@mkdir -p $(@D)
-	@echo 'iex_tile: abstract, log in $(TILE_LOGS)/5_abstract.log'
-	@env $(TILE_ENV) IN=$(TILE_DIR)/4_place.odb OUT=$@ \
-	  $(call run_openroad,$(TILE_LOGS)/5_abstract.log,flow/iex_tile/abstract.tcl)
+	@echo 'iex_tile: abstract, log in $(TILE_LOGS)/7_abstract.log'
+	@$(TILE_BACKEND_RUN) IN=$(TILE_VIEW_SOURCE) OUT=$@ \
+	  $(call run_backend,$(TILE_LOGS)/7_abstract.log,flow/iex_tile/abstract.tcl)
 
-# One session for each corner: with several loaded, every view gets the slow clock-to-output.
-$(TILE_VIEWS)/iex_tile_%.lib: $(TILE_DIR)/views.inputs | $(LIBS_ALL)
+$(TILE_VIEWS)/iex_tile_%.lib $(TILE_VIEWS)/iex_tile_%.spef: $(TILE_DIR)/views.inputs | $(LIBS_ALL)
 	@mkdir -p $(@D)
-	@echo 'iex_tile: $* timing model, log in $(TILE_LOGS)/5_timing_model_$*.log'
-	@env $(TILE_ENV) IN=$(TILE_DIR)/4_place.odb OUT=$@ STA_CORNERS=$* \
-	  $(call run_openroad,$(TILE_LOGS)/5_timing_model_$*.log,flow/iex_tile/timing_model.tcl)
+	@echo 'iex_tile: $* parasitics and timing model, log in $(TILE_LOGS)/7_timing_model_$*.log'
+	@$(TILE_BACKEND_RUN) IN=$(TILE_VIEW_SOURCE) OUT=$(TILE_VIEWS)/iex_tile_$*.lib SPEF=$(TILE_VIEWS)/iex_tile_$*.spef \
+	  STA_CORNERS=$* STA_MODES= \
+	  $(call run_backend,$(TILE_LOGS)/7_timing_model_$*.log,flow/iex_tile/timing_model.tcl)
 
-TILE_VIEW_FILES := $(TILE_VIEWS)/iex_tile.lef $(foreach corner,$(CORNERS),$(TILE_VIEWS)/iex_tile_$(corner).lib)
+$(TILE_VIEWS)/iex_tile.v: $(TILE_VIEW_SOURCE)
+	@mkdir -p $(@D)
+	cp $(TILE_DIR)/6_final.v $@
+
+$(TILE_VIEWS)/iex_tile.sdc: $(TILE_FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+TILE_VIEW_FILES := $(TILE_VIEWS)/iex_tile.lef $(TILE_VIEWS)/iex_tile.v $(TILE_VIEWS)/iex_tile.sdc \
+  $(foreach corner,$(CORNERS),$(TILE_VIEWS)/iex_tile_$(corner).lib $(TILE_VIEWS)/iex_tile_$(corner).spef)
 
 # CHECKS
-$(TILE_REPORTS)/4_place.facts.json: $(TILE_DIR)/4_place.odb flow/checks/layout_facts.tcl
-	@echo 'iex_tile: layout facts, log in $(TILE_LOGS)/4_place_facts.log'
+$(TILE_REPORTS)/4_1_global.facts.json: $(TILE_DIR)/4_1_global.odb flow/checks/layout_facts.tcl
+	@echo 'iex_tile: layout facts, log in $(TILE_LOGS)/4_1_global_facts.log'
 	@env $(TILE_ENV) IN=$< OUT=$@ \
-	  $(call run_openroad,$(TILE_LOGS)/4_place_facts.log,flow/checks/layout_facts.tcl)
+	  $(call run_openroad,$(TILE_LOGS)/4_1_global_facts.log,flow/checks/layout_facts.tcl)
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-views tile-gate tile-floorplan-check tile-early
-tile: tile-views tile-gate tile-floorplan-check
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-views
+.PHONY: tile-gate tile-floorplan-check tile-early tile-signoff
+tile: tile-views tile-gds tile-gate tile-floorplan-check
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pdn: $(TILE_DIR)/3_pdn.odb
+tile-global: $(TILE_DIR)/4_1_global.odb
 tile-place: $(TILE_DIR)/4_place.odb
+tile-cts: $(TILE_DIR)/4_cts.odb
+tile-grt: $(TILE_DIR)/5_1_grt.odb
+tile-route: $(TILE_DIR)/5_route.odb
+tile-final: $(TILE_DIR)/6_final.odb
+tile-gds: $(TILE_DIR)/6_final.gds
 tile-views: $(TILE_VIEW_FILES)
 
-tile-gate: $(TILE_DIR)/4_place.odb | $(LIBS_SS)
-	@env $(TILE_ENV) STA_CORNERS=SS IN=$< EXTRA_SDC= \
-	  $(call run_openroad,$(TILE_LOGS)/4_place_gate.log,flow/checks/gate.tcl)
+tile-signoff: $(TILE_DIR)/6_final.gds
+	signoff run signoff/iex_tile.toml --out $(TILE_DIR)/signoff
 
-tile-floorplan-check: $(TILE_REPORTS)/4_place.facts.json
+tile-gate: $(TILE_DIR)/4_1_global.odb | $(LIBS_SS)
+	@env $(TILE_ENV) STA_CORNERS=SS IN=$< EXTRA_SDC= \
+	  $(call run_openroad,$(TILE_LOGS)/4_1_global_gate.log,flow/checks/gate.tcl)
+
+tile-floorplan-check: $(TILE_REPORTS)/4_1_global.facts.json
 	$(PYTHON) flow/checks/floorplan_check.py $< --sizing $(TILE_REPORTS)/2_floorplan.json
 
-tile-early: $(TILE_DIR)/4_place.odb
+tile-early: $(TILE_DIR)/4_1_global.odb
 	signoff run signoff/iex_tile.toml --early $< --out $(BUILD)/ci/early_tile
 
 # CHECKS SEEN TO FAIL
 # Each check runs once on an input that must fail it: a constraint that matches nothing, and
 # layout facts with a pin on the wrong side, a partner out of line and a broken chain.
 .PHONY: checks-fail
-checks-fail: $(TILE_DIR)/4_place.odb | $(LIBS_SS)
+checks-fail: $(TILE_DIR)/4_1_global.odb | $(LIBS_SS)
 	@mkdir -p $(BUILD)/ci
 	@if env $(TILE_ENV) STA_CORNERS=SS IN=$< EXTRA_SDC=tests/cases/iex_tile.unmatched.sdc \
 	  $(call run_openroad,$(BUILD)/ci/gate_unmatched.log,flow/checks/gate.tcl) > /dev/null 2>&1; \

@@ -73,3 +73,59 @@ name = "rst_n"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous and enters through its two-stage synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flop takes its scan input, so rst_n reaches no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gate_enable_sync.async_in_reg", "u_count_enable_sync.async_in_reg"]
+reason = "MODE bits on hclk, each synchronized to clk by u_gate_enable_sync and u_count_enable_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cluster_ready_reg"]
+reason = "core ready into hclk through u_ahb_slave.u_core_ready_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg"]
+reason = "counter access request into clk through u_counters.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_reg"]
+reason = "counter access acknowledge into hclk through u_ahb_slave.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_select*_reg", "request_write_reg"]
+reason = "counter select and write flag, held on hclk while the request is high and taken on clk only after u_counters.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["holding*_reg"]
+reason = "holding register, held on clk while the acknowledge is high and read on hclk only after u_ahb_slave.u_acknowledge_sync"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops and its chains 4 and 5 are added in the layout, and the tile chains pass the row in shift mode only"
+
+# POWER GRID FEED POINTS
+# Bumps at a 50 um pitch on the M9 straps, as the power grid stage writes them.
+[power]
+sources.VDD = [["M9", 13.580, 13.580], ["M9", 13.580, 63.580], ["M9", 13.580, 113.580], ["M9", 13.580, 163.580], ["M9", 63.580, 13.580], ["M9", 63.580, 63.580], ["M9", 63.580, 113.580], ["M9", 63.580, 163.580], ["M9", 113.580, 13.580], ["M9", 113.580, 63.580], ["M9", 113.580, 113.580], ["M9", 113.580, 163.580], ["M9", 163.580, 13.580], ["M9", 163.580, 63.580], ["M9", 163.580, 113.580], ["M9", 163.580, 163.580], ["M9", 213.580, 13.580], ["M9", 213.580, 63.580], ["M9", 213.580, 113.580], ["M9", 213.580, 163.580], ["M9", 263.580, 13.580], ["M9", 263.580, 63.580], ["M9", 263.580, 113.580], ["M9", 263.580, 163.580], ["M9", 313.580, 13.580], ["M9", 313.580, 63.580], ["M9", 313.580, 113.580], ["M9", 313.580, 163.580], ["M9", 363.580, 13.580], ["M9", 363.580, 63.580], ["M9", 363.580, 113.580], ["M9", 363.580, 163.580], ["M9", 413.580, 13.580], ["M9", 413.580, 63.580], ["M9", 413.580, 113.580], ["M9", 413.580, 163.580]]
+sources.VSS = [["M9", 38.580, 38.580], ["M9", 38.580, 88.580], ["M9", 38.580, 138.580], ["M9", 88.580, 38.580], ["M9", 88.580, 88.580], ["M9", 88.580, 138.580], ["M9", 138.580, 38.580], ["M9", 138.580, 88.580], ["M9", 138.580, 138.580], ["M9", 188.580, 38.580], ["M9", 188.580, 88.580], ["M9", 188.580, 138.580], ["M9", 238.580, 38.580], ["M9", 238.580, 88.580], ["M9", 238.580, 138.580], ["M9", 288.580, 38.580], ["M9", 288.580, 88.580], ["M9", 288.580, 138.580], ["M9", 338.580, 38.580], ["M9", 338.580, 88.580], ["M9", 338.580, 138.580], ["M9", 388.580, 38.580], ["M9", 388.580, 88.580], ["M9", 388.580, 138.580], ["M9", 438.580, 38.580], ["M9", 438.580, 88.580], ["M9", 438.580, 138.580]]

@@ -259,3 +259,17 @@ input_ns = [-0.08, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# SCAN
+# The flow swaps every flop for its scan twin after synthesis and stitches four chains after
+# placement. Each chain ends in a lockup latch.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["w_scan", "e_scan"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each scan chain, so that the next tile takes the chain half a cycle late"

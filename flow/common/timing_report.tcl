@@ -10,8 +10,12 @@ set placed_area 0.0
 set cells 0
 set taps 0
 set flavours [dict create L 0 SL 0 R 0]
+# Filler and decap cells count neither as cells nor in the utilization.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     incr taps
@@ -38,8 +42,10 @@ set scenes [sta::scenes]
 set slow [lindex $scenes 0]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow] max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $slow] max]]
+set setup {}
 set hold {}
 foreach scene $scenes {
+  dict set setup $scene [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
   dict set hold $scene [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
 }
 
@@ -65,6 +71,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 puts "report: utilization [format %.1f $utilization]% ([format %.1f $placed_area] um2 of cells and taps in [format %.1f $core_area] um2 of core)"
 puts "report: $cells cells, $taps taps, SLVT [format %.1f $slvt_share]%"
 puts "report: setup at $slow WNS [format %.1f $setup_wns] ps, TNS [format %.1f $setup_tns] ps"
+dict for {scene slack} $setup {
+  puts "report: setup at $scene WNS [format %.1f $slack] ps"
+}
 dict for {scene slack} $hold {
   puts "report: hold at $scene WNS [format %.1f $slack] ps"
 }
@@ -83,11 +92,13 @@ puts $handle "  \"taps\": $taps,"
 puts $handle "  \"slvt_pct\": [format %.2f $slvt_share],"
 puts $handle "  \"setup_wns_ps\": [format %.2f $setup_wns],"
 puts $handle "  \"setup_tns_ps\": [format %.2f $setup_tns],"
-set hold_entries {}
-dict for {scene slack} $hold {
-  lappend hold_entries "\"$scene\": [format %.2f $slack]"
+foreach {key values} [list setup_wns_by_scene_ps $setup hold_wns_ps $hold] {
+  set entries {}
+  dict for {scene slack} $values {
+    lappend entries "\"$scene\": [format %.2f $slack]"
+  }
+  puts $handle "  \"$key\": {[join $entries {, }]},"
 }
-puts $handle "  \"hold_wns_ps\": {[join $hold_entries {, }]},"
 set path_entries {}
 foreach entry $worst {
   lassign $entry group from to slack

@@ -10,6 +10,11 @@ read_lef $::env(TILE_LEF)
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 
+# SCAN FLOPS
+# Every flop of the top becomes its scan twin before placement sizes the rows. The payload
+# memories have no scan.
+source flow/common/scan.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

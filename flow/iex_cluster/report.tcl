@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set reports $::env(REPORTS_DIR)
-set stage [file rootname [file tail $::env(OUT)]]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : [file rootname [file tail $::env(OUT)]]}]
 
 proc area {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -78,21 +78,24 @@ proc path_class {path_end} {
   return [expr {$tile_ends == 2 ? "row" : "top"}]
 }
 
-set slow [lindex $::env(STA_CORNERS) 0]
-set fast [lindex $::env(STA_CORNERS) end]
-foreach corner $::env(STA_CORNERS) {
-  puts $handle [format "%s setup: worst slack %.1f ps, total negative slack %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max]]
-  puts $handle [format "%s hold: worst slack %.1f ps, total negative slack %.1f ps" $corner \
-    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+set scenes [sta::scenes]
+set slow [lindex $scenes 0]
+set fast [lindex $scenes [expr {[llength $::env(STA_CORNERS)] - 1}]]
+foreach scene $scenes {
+  puts $handle [format "%s setup: worst slack %.1f ps, total negative slack %.1f ps" $scene \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]]]
+  puts $handle [format "%s hold: worst slack %.1f ps, total negative slack %.1f ps" $scene \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
 }
 
 set top_paths {}
-foreach corner [list $slow $fast] {
+foreach scene $scenes {
   foreach delay {max min} {
     set worst [dict create top {} row {}]
     set failing [dict create top 0 row 0]
-    foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
         -endpoint_path_count 1 -sort_by_slack] {
       set class [path_class $path_end]
       set slack [get_property $path_end slack]
@@ -103,19 +106,26 @@ foreach corner [list $slow $fast] {
         dict set worst $class [list $slack [get_full_name [get_property $path_end startpoint]] \
           [get_full_name [get_property $path_end endpoint]]]
       }
-      if {$class eq "top" && $corner eq $slow && $delay eq "max" && [llength $top_paths] < 10} {
+      if {$class eq "top" && $scene eq $slow && $delay eq "max" && [llength $top_paths] < 10} {
         lappend top_paths [list [get_property $path_end startpoint] [get_property $path_end endpoint]]
       }
+    }
+    if {$delay eq "max" && [dict get $worst top] ne ""} {
+      set ::top_setup_wns($scene) [lindex [dict get $worst top] 0]
     }
     foreach class {top row} {
       if {[dict get $worst $class] ne ""} {
         lassign [dict get $worst $class] slack from to
         puts $handle [format "%s %s, %s paths: worst slack %.1f ps (%s to %s), %d endpoints failing" \
-          $corner [expr {$delay eq "max" ? "setup" : "hold"}] $class $slack $from $to [dict get $failing $class]]
+          $scene [expr {$delay eq "max" ? "setup" : "hold"}] $class $slack $from $to [dict get $failing $class]]
       }
     }
   }
 }
+
+# SLVT SHARE
+lassign [slvt_share] cells slvt
+puts $handle [format "SLVT: %d of %d cells, %.1f%%" [llength $slvt] $cells [expr {100.0 * [llength $slvt] / $cells}]]
 close $handle
 puts [exec cat $reports/$stage.summary.txt]
 
@@ -123,15 +133,15 @@ set handle [open $reports/$stage.setup_top.txt w]
 close $handle
 foreach pair $top_paths {
   lassign $pair from to
-  report_checks -corner $slow -path_delay max -from $from -to $to -fields {slew cap fanout} -digits 1 \
+  report_checks -scenes $slow -path_delay max -from $from -to $to -fields {slew cap fanout} -digits 1 \
     >> $reports/$stage.setup_top.txt
 }
-report_checks -corner $slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+report_checks -scenes $slow -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/$stage.setup.txt
-report_checks -corner $slow -path_delay max -group_path_count 200 -sort_by_slack -format end -digits 1 \
+report_checks -scenes $slow -path_delay max -group_path_count 200 -sort_by_slack -format end -digits 1 \
   > $reports/$stage.setup_ends.txt
-foreach corner [list $slow $fast] {
-  report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
-    -digits 1 > $reports/$stage.hold_$corner.txt
+foreach scene $scenes {
+  report_checks -scenes $scene -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $reports/$stage.hold_$scene.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt

@@ -1,12 +1,13 @@
 source flow/common/libs.tcl
+source flow/common/feedthrough.tcl
 read_db $::env(IN)
-read_sdc $::env(SDC_FILE)
+read_modes
 source $::env(SETRC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Repair buffers stay LVT here, and SLVT is left to timing repair after the tree. The
-# platform bars the *x1p* and *xp* cells.
+# Repair buffers stay LVT here, and SLVT is left to timing repair. The platform bars the
+# *x1p* and *xp* cells.
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 if {$::env(MAX_FANOUT) ne ""} {
   set_max_fanout $::env(MAX_FANOUT) [current_design]
@@ -18,10 +19,33 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # SCAN CHAINS
 source flow/common/stitch.tcl
 
-# REPAIR AND LEGALIZATION
+# PORT BUFFERS
+# A crossing passes a row of tiles through an input and an output buffer in each. The larger
+# buffer drives the wire across the tile and takes the channel with little delay, so a pitch
+# costs about 50 ps at SS against 83 ps with the smallest.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+set crossing_buffer [lindex [get_lib_cells */$::env(CROSSING_BUFFER)] 0]
+set resized 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^[ew]_} $name] || [regexp {^[ew]_scan} $name] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      replace_cell [get_cells [$inst getName]] $crossing_buffer
+      incr resized
+    }
+  }
+}
+puts "ports: $resized crossing buffers are $::env(CROSSING_BUFFER)"
+
+# ELECTRICAL REPAIR
 repair_design
+
+# LEGALIZATION
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -29,7 +53,8 @@ global_connect
 
 # REPORTS
 estimate_parasitics -placement
-set stage 4_place
+set stage 4_1_global
 source flow/common/timing_report.tcl
+report_feedthroughs [lindex [sta::scenes] 0]
 
 write_db $::env(OUT)

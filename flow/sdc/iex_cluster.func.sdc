@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
+# ROW ENDS
+source flow/sdc/iex_cluster.row_ends.sdc
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -17,7 +20,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The views leave out the port drivers, which write_timing_model would count into every arc.
+if {![info exists iex_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS

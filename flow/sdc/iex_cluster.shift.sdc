@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Scan shift: every flop takes its scan input and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
 
+# ROW ENDS
+source flow/sdc/iex_cluster.row_ends.sdc
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -43,8 +43,11 @@ set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports {n_pos
 # strapped position, no hold check
 set_false_path -hold -from [get_ports {n_pos[*]}]
 
-# Scan enable is timed like a DS control in this mode and held high in shift mode.
+# Scan enable keeps the budget of a DS control.
 set_input_delay {*}$outside -max 750 [get_ports scan_en]
+# Scan enable is held low. Shift is timed in the shift mode, and capture is no mode of the
+# specification.
+set_case_analysis 0 [get_ports scan_en]
 
 # SOUTH: RESULTS
 set_output_delay {*}$outside -max [expr {$period - 150}] [get_ports {s_result[*]}]
@@ -59,8 +62,12 @@ set feedthrough 50
 # reference register's clock arrival, and up to the output delay, which then does not. The
 # mean arrival is added back (0 before the tree). The upper bound leaves the feedthrough
 # itself 50 ps. The lower bound lets it leave as early as it came in, because the tile that
-# captures the crossing assumes the same earliest arrival at its own inputs.
-set latency [mean_clock_arrival clk [lindex [sta::scenes] 0]]
+# captures the crossing assumes the same earliest arrival at its own inputs. With several
+# corners in one session, the upper bounds take the first (slow) corner's arrival and the
+# lower bounds the smallest, so that each bound is right at the corner where it binds.
+set latencies [lmap scene [sta::scenes] {mean_clock_arrival clk $scene}]
+set latency [lindex $latencies 0]
+set early_latency [tcl::mathfunc::min {*}$latencies]
 
 #        crossing   from  to  depart arrive
 foreach {crossing   from  to  depart arrive} {
@@ -82,13 +89,13 @@ foreach {crossing   from  to  depart arrive} {
   set_max_delay -ignore_clock_latency [expr {$feedthrough + $arrive + $period - $depart + $latency}] \
     -from $inputs -to $outputs
   # feedthrough lower bound, derived above
-  set_min_delay -ignore_clock_latency [expr {$earliest + $latency}] -from $inputs -to $outputs
+  set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] -from $inputs -to $outputs
 }
 
 # PATHS BETWEEN CROSSINGS
 # Carry in to sign out is a real path only in tile 1. Its setup is timed by the budgets above.
 # lower bound as for a feedthrough
-set_min_delay -ignore_clock_latency [expr {$earliest + $latency}] \
+set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
   -from [get_ports {w_add_carry[*]}] -to [get_ports {e_add_sign[*]}]
 
 # Tile 3 forms the 32-bit sign from the lookahead pairs of tiles 0 to 2. The last of them
@@ -97,15 +104,8 @@ set_min_delay -ignore_clock_latency [expr {$earliest + $latency}] \
 set_max_delay -ignore_clock_latency [expr {(430 - 280) + 520 + $period - 430 + $latency}] \
   -from [get_ports {w_look[*]}] -to [get_ports {e_word_sign[*]}]
 # lower bound as for a feedthrough
-set_min_delay -ignore_clock_latency [expr {$earliest + $latency}] \
+set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
   -from [get_ports {w_look[*]}] -to [get_ports {e_word_sign[*]}]
-
-# Operand gating (tiles 2 to 7, add, subtract and logic operations) puts the crossing sign
-# in place of an operand. The carry and narrow sign are read only from tiles 0 and 1, and the
-# shift and compare crossings only by shifts and compares, which are never gated. These
-# paths carry no value that any tile uses.
-set_false_path -from [get_ports {w_gate_sign[*]}] \
-  -to [get_ports {e_add_carry[*] e_add_sign[*] e_shamt[*] e_shift_lo[*] w_cmp[*] w_shift_hi[*]}]
 
 # SCAN CHAINS
 # The lockup latch sends the chain out in the low phase of the clock, from 556 ps, and the

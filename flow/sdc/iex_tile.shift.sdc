@@ -9,10 +9,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# SHIFT
-# Scan enable is high for the whole of shift mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 if {![info exists ::iex_views] || !$::iex_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -23,8 +19,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # PORTS
-# Every port gets the shift budget, the scan chains and the other ports alike. Hold at the
-# inputs assumes the driving tile's clock 100 ps early, as in functional mode.
+# Every port gets the shift budget, the scan chains and scan enable alike. Scan enable is left
+# free, so that its tree is timed at the shift clock and the clock gates pass the clock. Hold at
+# the inputs assumes the driving tile's clock 100 ps early, as in functional mode.
 set earliest -80
 set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min $earliest [all_inputs -no_clocks]
@@ -41,8 +38,9 @@ set_false_path -hold -from [get_ports {n_pos[*]}]
 # ROW CROSSINGS
 # A path through the tile may leave as early as it came in, because the tile that captures
 # it assumes the same earliest arrival. The bound adds back the mean clock arrival, which the
-# input delay includes after the tree (0 before it).
-set latency [mean_clock_arrival clk [lindex [sta::scenes] 0]]
+# input delay includes after the tree (0 before it). With several corners in one session,
+# the smallest arrival is taken, so that the bound is right at the fast corner.
+set latency [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {mean_clock_arrival clk $scene}]]
 foreach {from to} {
   w_add_carry  e_add_carry
   w_add_sign   e_add_sign
@@ -55,12 +53,6 @@ foreach {from to} {
   e_shift_hi   w_shift_hi
   w_add_carry  e_add_sign
   w_look       e_word_sign
-  w_gate_sign  e_add_carry
-  w_gate_sign  e_add_sign
-  w_gate_sign  e_shamt
-  w_gate_sign  e_shift_lo
-  w_gate_sign  w_cmp
-  w_gate_sign  w_shift_hi
 } {
   # lower bound of a path through the tile, derived above
   set_min_delay -ignore_clock_latency [expr {$earliest + $latency}] \

@@ -1,0 +1,3 @@
+# Held wrongly on purpose: tile 0's own shift byte, and a propagate bit at the wrong value
+set_case_analysis 0 [get_pins {u_tile1/w_shift_lo[0]}]
+set_case_analysis 0 [get_pins {u_tile0/w_look[0]}]
