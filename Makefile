@@ -13,3 +13,11 @@ ci:
 .PHONY: model
 model:
 	model/murphi/run.sh
+
+# SIGN-OFF
+# Every level from RTL to GDS, then the sign-off command on each level and the own checks.
+.PHONY: signoff
+signoff: tile cluster
+	signoff run signoff/iex_tile.toml --out build/signoff/iex_tile
+	signoff run signoff/iex_cluster.toml --out build/signoff/iex_cluster
+	$(MAKE) checks

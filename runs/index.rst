@@ -55,3 +55,21 @@ record beside this file.
      - n/a
      - n/a
      - 2182
+   * - tile_cts_a
+     - tile
+     - clock tree
+     - -137.5
+     - -23.6
+     - -53.2
+     - n/a
+     - n/a
+     - see record
+   * - cluster_cts_a
+     - top
+     - clock tree
+     - -147.5 (own paths)
+     - n/a
+     - +3.9
+     - n/a
+     - n/a
+     - see record

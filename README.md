@@ -8,13 +8,37 @@ for mode bits and replay counters. A result predicted at most 16 bits wide reach
 dependents the next cycle, any other two cycles later, and a wrong prediction replays the
 dependents. The latency from grant to result is a fixed 7 cycles.
 
-LAYOUT_PICTURE
+![The top after its clock tree: the payload memories in the north strip, eight tiles in one row, the south strip below](runs/cluster_cts_a.png)
 
-**Status: not signed off.** STATUS_PARAGRAPH
+**Status: not signed off.** The RTL, the testbench, the reference model, the Murphi models and
+the flow through the clock tree of both levels are in place; the tile and the top are routed
+next. Placed timing at SS misses 1.111 ns by about 140 ps on the row-crossing port budgets of
+the tile (`runs/tile_cts_a.rst`), and the tile's hold repair takes it over 54% utilization. No
+full `signoff run` has been made yet at either level. The figures below name the run that made
+each; `runs/index.rst` lists the runs.
 
 ## Targets and results
 
-TARGETS_TABLE
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile WNS -137.5 ps, top's own paths -147.5 ps after the tree (not met) | tile_cts_a, cluster_cts_a |
+| hold, SS and FF | 0 | tile -53.2 ps at FF (32 endpoints), top +3.9 ps | tile_cts_a, cluster_cts_a |
+| fabric clock | 500 MHz | constrained; not reported separately yet | cluster_cts_a |
+| scan shift | 100 MHz, full scan | every flop a scan flop; tile chains 4 x 424, top chains 4 and 5 stitched | tile_cts_a, cluster_cts_a |
+| grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
+| throughput | 4 per cycle | 4,000 results per 1,000 cycles | bench `workload` |
+| dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
+| cells per tile | about 24,000 | 24,158 at synthesis (`PREG_COUNT` 112) | preg_count |
+| cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
+| tile utilization | 54% | 50.4% placed, 56.3% after hold repair (not met) | tile_cts_a |
+| skew across tiles | 100 ps (target 40) | tile clock pins 3.1 ps, tile register spread 31.2 ps; flat not yet measured | cluster_cts_a, tile_cts_a |
+| channel width | at most 10 um | 4.05 um | cluster_cts_a (`make check-row-nets`) |
+| facing pins | within one track | 2,604 pairs, 0 tracks apart | cluster_cts_a (`make check-row-nets`) |
+| SLVT share | at most 28% | tile 7.3%, top below 0.1% | tile_cts_a, cluster_cts_a |
+| static IR drop | 3% per rail (tile 1%, top 2%) | not yet run | - |
+| routing layers | tile M1-M6, top M1-M7 | set in the flow; not yet routed | - |
+| RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
+| mutants | 26 of 30, 14 of 20 | passed; two survivors, listed in doc/verification.rst | signoff mutants on the bench |
 
 ## Documents
 
