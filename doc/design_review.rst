@@ -112,3 +112,21 @@ run that covers the finding, and runs/ says whether it has passed.
        and narrow add read the ungated operand, so the copied sign has no arc into their
        crossings at all.
      - placed timing of the compare and shift paths; bench ``workload`` with gating on
+
+Status of the covering tests and runs
+-------------------------------------
+
+* R1 to R5, C1 and C2: the bench runs named above pass at the commit that set the register
+  count to 112, and the Murphi models pass (doc/replay_models.rst).
+* R6: the flat timing script (``make check-flat-timing``) is written and was seen to fail on a
+  bad input; it has not yet run on routed databases. The tile's constraints carry the -80 ps
+  minimum input delays, and their hold repair takes the tile over 54% (runs/tile_cts_a.rst).
+* R7: not met. After the tile's clock tree the compare crossing (``w_cmp``) is 118 ps short of
+  its budget with SLVT on its path (runs/tile_cts_a.rst).
+* R8: not met after hold repair: 50.4% placed, 56.3% after the tree (runs/tile_cts_a.rst).
+* R9: the EX3 width flags now leave the tile from a register; the top's EX3 path has not been
+  reported on its own.
+* R10: met. 321 north pins on every second M5 track clear of the straps (runs/tile_place_b.rst).
+* C3: the arc is gone from the tile's structure (``report_checks`` from ``w_gate_sign`` to the
+  compare, shift and narrow-add outputs finds no path); placed timing of the compare and shift
+  paths is as for R7.
