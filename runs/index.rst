@@ -73,3 +73,12 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - tile_cts_b
+     - tile
+     - clock tree
+     - -129.2
+     - -27.2
+     - -51.0
+     - n/a
+     - n/a
+     - 3213
