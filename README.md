@@ -12,8 +12,9 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 
 **Status: not signed off.** The RTL, the testbench, the reference model, the Murphi models and
 the flow through the clock tree of both levels are in place; the tile and the top are routed
-next. Placed timing at SS misses 1.111 ns by about 140 ps on the row-crossing port budgets of
-the tile (`runs/tile_cts_a.rst`), and the tile's hold repair takes it over 54% utilization. No
+next. After its clock tree the tile misses 1.111 ns at SS by 129 ps on the row-crossing port budgets
+(`runs/tile_cts_b.rst`), and its hold repair takes it over 54% utilization. The routed databases
+of this session were started from an older netlist and had not finished. No
 full `signoff run` has been made yet at either level. The figures below name the run that made
 each; `runs/index.rst` lists the runs.
 
@@ -21,20 +22,20 @@ each; `runs/index.rst` lists the runs.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 1.111 ns | tile WNS -137.5 ps, top's own paths -147.5 ps after the tree (not met) | tile_cts_a, cluster_cts_a |
-| hold, SS and FF | 0 | tile -53.2 ps at FF (32 endpoints), top +3.9 ps | tile_cts_a, cluster_cts_a |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile WNS -129.2 ps after its tree; top's own paths -147.5 ps against the placed tile's views (not met) | tile_cts_b, cluster_cts_a |
+| hold, SS and FF | 0 | tile -51.0 ps at FF, top +3.9 ps (not met) | tile_cts_b, cluster_cts_a |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_cts_a |
-| scan shift | 100 MHz, full scan | every flop a scan flop; tile chains 4 x 424, top chains 4 and 5 stitched | tile_cts_a, cluster_cts_a |
+| scan shift | 100 MHz, full scan | every flop a scan flop; tile chains 4 x 392 with a lockup latch each, top chains 4 (1,993 flops) and 5 (47) | tile_cts_b, cluster_cts_a |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
 | throughput | 4 per cycle | 4,000 results per 1,000 cycles | bench `workload` |
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
 | cells per tile | about 24,000 | 24,158 at synthesis (`PREG_COUNT` 112) | preg_count |
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
-| tile utilization | 54% | 50.4% placed, 56.3% after hold repair (not met) | tile_cts_a |
-| skew across tiles | 100 ps (target 40) | tile clock pins 3.1 ps, tile register spread 31.2 ps; flat not yet measured | cluster_cts_a, tile_cts_a |
+| tile utilization | 54% | 50.9% placed, 56.7% after hold repair (not met) | tile_cts_b |
+| skew across tiles | 100 ps (target 40) | tile clock pins 3.1 ps apart, register spread in a tile 31.2 ps; flat not yet measured | cluster_cts_a, tile_cts_a |
 | channel width | at most 10 um | 4.05 um | cluster_cts_a (`make check-row-nets`) |
 | facing pins | within one track | 2,604 pairs, 0 tracks apart | cluster_cts_a (`make check-row-nets`) |
-| SLVT share | at most 28% | tile 7.3%, top below 0.1% | tile_cts_a, cluster_cts_a |
+| SLVT share | at most 28% | tile 7.9%, top below 0.1% | tile_cts_b, cluster_cts_a |
 | static IR drop | 3% per rail (tile 1%, top 2%) | not yet run | - |
 | routing layers | tile M1-M6, top M1-M7 | set in the flow; not yet routed | - |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
