@@ -239,6 +239,13 @@ Set-less-than is about 1,050 ps with its pairs on plain wires and the tile 0 tre
 about 60 ps of margin only with SLVT cells on its path (review R7). The shift crossing is about
 945 ps and the EX2 lookahead about 870 ps.
 
+Each crossing that starts in one byte (the narrow carry in byte 0, the narrow and gated signs in
+byte 1, the word sign in byte 3, the shift amount in byte 0) has its west input tied low by the
+top at that byte and at every byte below it. The starting byte ORs its own bit onto the passing
+wire, so a tile that only passes the crossing sees one gate at most, and the tile's views carry
+no arc that the function never uses. The narrow carry goes from byte 0 to byte 1 only, and the
+bytes above take a constant.
+
 One master serves all eight positions, so each crossing is constrained three ways in the tile's
 own constraints: the latest arrival at any capturing tile (input to register), the latest
 departure from the originating tile (register to output), and one pitch for the feedthrough.

@@ -53,10 +53,8 @@ module iex_tile_lane
 
   logic                           first;      // byte 0
   logic                           second;     // byte 1
-  logic                           not_second;
   logic                           upper;      // bytes 2 to 7
   logic                           word_byte;  // byte 3
-  logic                           not_word_byte;
   logic                           upper_word; // bytes 4 to 7
   logic                           top_byte;   // byte 7
 
@@ -123,10 +121,8 @@ module iex_tile_lane
   // POSITION
   assign first = position[0];
   assign second = position[1];
-  assign not_second = ~position[1];
   assign upper = ~(position[0] | position[1]);
   assign word_byte = position[3];
-  assign not_word_byte = ~position[3];
   assign upper_word = |position[7:4];
   assign top_byte = position[7];
 
@@ -209,8 +205,10 @@ module iex_tile_lane
   assign gated_a = source_a | {8{gated_ex1 & w_gate_sign[0]}};
   assign gated_b = source_b | {8{gated_ex1 & w_gate_sign[1]}};
 
-  assign e_gate_sign[0] = sign_ex1[0] | (not_second & w_gate_sign[0]);
-  assign e_gate_sign[1] = sign_ex1[1] | (not_second & w_gate_sign[1]);
+  // The top ties the west input of every crossing's starting byte low, so a passing sign needs
+  // only an OR with the starting byte's own bit, and no position select.
+  assign e_gate_sign[0] = sign_ex1[0] | w_gate_sign[0];
+  assign e_gate_sign[1] = sign_ex1[1] | w_gate_sign[1];
 
   // ADDER
   // A signed compare turns into an unsigned one by inverting both sign bits in byte 7.
@@ -233,7 +231,7 @@ module iex_tile_lane
   assign narrow_carry = carry_in | (~first & w_add_carry);
   assign narrow_sum = narrow_carry ? adder_one : adder_zero;
   assign e_add_carry = carry_in ? adder_pair[0] : adder_pair[1];
-  assign e_add_sign = (second & narrow_sum[7]) | (not_second & w_add_sign);
+  assign e_add_sign = (second & narrow_sum[7]) | w_add_sign;
   assign add_byte = ({8{upper}} & {8{w_add_sign}}) | ({8{~upper}} & narrow_sum);
 
   // COMPARE
@@ -327,7 +325,7 @@ module iex_tile_lane
   assign full_add = carry ? sum_one_ex2 : sum_zero_ex2;
 
   // Word sign
-  assign e_word_sign = (word_byte & full_add[7]) | (not_word_byte & w_word_sign);
+  assign e_word_sign = (word_byte & full_add[7]) | w_word_sign;
   assign word_add = (word_ex2 & upper_word) ? {8{w_word_sign}} : full_add;
   assign full_next = add_ex2 ? word_add : early_result;
 

@@ -40,7 +40,8 @@ module iex_tile_shift
   logic             fill;
 
   // ROW CROSSINGS
-  assign shamt = ({6{position[0]}} & own_amount) | ({6{~position[0]}} & w_shamt);
+  // Byte 0's west input is tied low by the top.
+  assign shamt = ({6{position[0]}} & own_amount) | w_shamt;
   assign e_shamt = shamt;
   assign e_shift_lo = {w_shift_lo[ROW_BYTES-2:0], operand};
   assign w_shift_hi = {e_shift_hi[ROW_BYTES-2:0], operand};

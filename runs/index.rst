@@ -82,3 +82,12 @@ record beside this file.
      - n/a
      - n/a
      - 3213
+   * - tile_place_d
+     - tile
+     - placement
+     - -164.3
+     - -10.2
+     - -80.7
+     - n/a
+     - n/a
+     - 2863
