@@ -16,7 +16,8 @@ next. After its clock tree the tile misses 1.111 ns at SS by 129 ps on the row-c
 (`runs/tile_cts_b.rst`), and its hold repair takes it over 54% utilization. The routed databases
 of this session were started from an older netlist and had not finished. No
 full `signoff run` has been made yet at either level. The figures below name the run that made
-each; `runs/index.rst` lists the runs.
+each; `runs/index.rst` lists the runs. The RTL is that of commit 44d3a78 unless a run says
+otherwise. RTL freeze has not been declared.
 
 ## Targets and results
 
