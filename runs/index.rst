@@ -91,3 +91,12 @@ record beside this file.
      - n/a
      - n/a
      - 2863
+   * - flat_a
+     - flat
+     - clock tree
+     - -505.5 (tile to tile)
+     - n/a
+     - +249.4 (tile to tile)
+     - n/a
+     - n/a
+     - n/a
