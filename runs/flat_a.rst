@@ -26,9 +26,12 @@ on, so the budget of 60 ps a pitch is missed by the select's three gates and the
 not by the wires. The OR form of tile_place_d leaves one gate on this path in every passing
 tile. The narrow add sign (tile 1 to tile 7, -85.8 ps) has the same cause.
 
-Every tile-to-tile hold path has at least 249 ps of slack: the -80 ps minimum input delays of
-review R6 are far more than the flat row needs at SS. The top's own hold miss (-225 ps at the
-result registers) comes from the tile's placed views that the top's tree was balanced to.
+Every tile-to-tile hold path has at least 249 ps of slack at SS and 126 ps at FF (the same run
+at FF: ``tile-to-tile setup 150.2 ps, hold 126.4 ps``). That slack includes the hold buffers
+that the tile's -80 ps minimum input delays (review R6) put behind its inputs, so it does not
+by itself show how much of that allowance the row needs; a flat run of a tile repaired against
+a smaller allowance would. The top's own hold miss (-225 ps at SS, -174 ps at FF, at the result
+registers) comes from the tile's placed views that the top's tree was balanced to.
 
-Not run: FF, and any routed parasitics. The top netlist is the 128-register one of
+Not run: any routed parasitics. The top netlist is the 128-register one of
 cluster_cts_a, which has the same ports.
