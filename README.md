@@ -13,7 +13,10 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 **Status: not signed off.** The RTL, the testbench, the reference model, the Murphi models and
 the flow through the clock tree of both levels are in place; the tile and the top are routed
 next. After its clock tree the tile misses 1.111 ns at SS by 129 ps on the row-crossing port budgets
-(`runs/tile_cts_b.rst`), and its hold repair takes it over 54% utilization. The routed databases
+(`runs/tile_cts_b.rst`), and its hold repair takes it over 54% utilization. The first flat run
+across the row misses by 505 ps on the shift amount, because each passing tile cost three gates
+of position select (`runs/flat_a.rst`); the row selects are now a single OR
+(`runs/tile_place_d.rst`), and the flat loop has not been timed again. The routed databases
 of this session were started from an older netlist and had not finished. No
 full `signoff run` has been made yet at either level. The figures below name the run that made
 each; `runs/index.rst` lists the runs. The RTL is that of commit 44d3a78 unless a run says
@@ -33,7 +36,8 @@ otherwise. RTL freeze has not been declared.
 | cells per tile | about 24,000 | 24,158 at synthesis (`PREG_COUNT` 112) | preg_count |
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
 | tile utilization | 54% | 50.9% placed, 56.7% after hold repair (not met) | tile_cts_b |
-| skew across tiles | 100 ps (target 40) | tile clock pins 3.1 ps apart, register spread in a tile 31.2 ps; flat not yet measured | cluster_cts_a, tile_cts_a |
+| skew across tiles | 100 ps (target 40) | tile clock pins 3.1 ps apart, register spread in a tile 31.2 ps; flat skew not yet measured | cluster_cts_a, tile_cts_a |
+| flat tile-to-tile timing | setup and hold met | SS setup -505.5 ps, hold +249.4 ps; FF setup +150.2 ps, hold +126.4 ps (not met) | flat_a |
 | channel width | at most 10 um | 4.05 um | cluster_cts_a (`make check-row-nets`) |
 | facing pins | within one track | 2,604 pairs, 0 tracks apart | cluster_cts_a (`make check-row-nets`) |
 | SLVT share | at most 28% | tile 7.9%, top below 0.1% | tile_cts_b, cluster_cts_a |
