@@ -100,3 +100,12 @@ record beside this file.
      - n/a
      - n/a
      - n/a
+   * - tile_place_d (tree)
+     - tile
+     - clock tree
+     - -160.9
+     - -21.4
+     - -53.8
+     - n/a
+     - n/a
+     - 3170

@@ -40,4 +40,11 @@ from placement noise in the tile's own budgets. The change stays because the one
 passes ``add_sign`` six times, where 60 ps a pitch outweighs the tile's own worst path, and
 only the flat timing across the row can judge the loop.
 
-Not run: the clock tree and routing of this variant.
+The same variant through its clock tree and hold repair
+(``build/tile112b/iex_tile/4_cts.odb``): WNS -160.9 ps, TNS -21.4 ns, hold -22.9 ps at SS and
+-53.8 ps at FF, 56.4% utilization, 8.0% SLVT, insertion 234.5 ps at SS. The ``add_sign``,
+``shamt`` and ``word_sign`` feedthroughs stay at 114, 135 and 118 ps, while ``gate_sign`` grew to
+184 ps with hold buffers on it. The worst path is again the signed compare's inversion into
+``e_add_carry`` (-160.9 ps), against -129.2 ps in tile_cts_b.
+
+Not run: routing of this variant, and the flat loop with it.
