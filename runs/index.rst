@@ -109,3 +109,12 @@ record beside this file.
      - n/a
      - n/a
      - 3170
+   * - flat_b
+     - flat
+     - clock tree
+     - -602.7 (tile to tile)
+     - n/a
+     - +224.6 (tile to tile)
+     - n/a
+     - n/a
+     - n/a
