@@ -16,7 +16,9 @@ next. After its clock tree the tile misses 1.111 ns at SS by 129 ps on the row-c
 (`runs/tile_cts_b.rst`), and its hold repair takes it over 54% utilization. The first flat run
 across the row misses by 505 ps on the shift amount, because each passing tile cost three gates
 of position select (`runs/flat_a.rst`); the row selects are now a single OR
-(`runs/tile_place_d.rst`), and the flat loop has not been timed again. The routed databases
+(`runs/tile_place_d.rst`). Timed again against an older top netlist (`runs/flat_b.rst`), the row
+misses by 603 ps on a path that the current top's ties remove, and every passing tile carries
+hold buffers that repair put on input nets shared with the feedthroughs. The routed databases
 of this session were started from an older netlist and had not finished. No
 full `signoff run` has been made yet at either level. The figures below name the run that made
 each; `runs/index.rst` lists the runs. The RTL is that of commit 44d3a78 unless a run says
