@@ -24,7 +24,7 @@ proc read_modes {{again 0}} {
         define_scene ${mode}_$corner -mode $mode -liberty [scene_libs $corner]
       }
     }
-    # The port budgets' helper remembers every port that has an input delay with a reference
+    # The port-budget procedure of signoff's sdc.tcl remembers every port that has an input delay with a reference
     # pin and refuses a second one, as OpenSTA can't replace it. Each mode keeps its own
     # delays, so the record is started afresh for each mode.
     if {[info exists ::clock_arrival::referenced]} {
