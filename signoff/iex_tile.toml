@@ -2,6 +2,9 @@ include = "signoff/iex_tile.limits.toml"
 design = "designs/iex_tile.json"
 patience = 2
 
+[vars]
+workload = "test=workload"         # -D workload="test=workload +gating_off" for the gating saving
+
 [files]
 synth = "build/iex_tile/1_synth.v"
 odb = "build/iex_tile/6_final.odb"
@@ -273,3 +276,7 @@ reason = "scan flops, chains and lockup latches are added by the flow after synt
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch at the end of each scan chain, so that the next tile takes the chain half a cycle late"
+
+# POWER
+[power]
+workload = "$workload"

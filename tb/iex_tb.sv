@@ -864,10 +864,17 @@ module iex_tb;
     int grants_before;
     int results_in_window;
     int grants_in_window;
+    bit error;
     planner.load_percent = 45;
     planner.recent_percent = 55;
     planner.prepare_percent = 20;
     planner.imm_percent = 35;
+    // +gating_off measures the same traffic without operand gating, for its power saving.
+    if ($test$plusargs("gating_off")) begin
+      ahb_write(A_MODE, 32'h2, error);
+      check(!error, "MODE write refused");
+      htick(4);
+    end
     traffic(100);
     window = 2000;
     first_grant = cycle;
