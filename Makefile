@@ -16,8 +16,11 @@ model:
 
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each level and the own checks.
+# Each step runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 signoff: tile cluster
-	signoff run signoff/iex_tile.toml --out build/signoff/iex_tile
-	signoff run signoff/iex_cluster.toml --out build/signoff/iex_cluster
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/iex_tile.toml --out $(BUILD)/signoff/iex_tile || status=1; \
+	signoff run signoff/iex_cluster.toml --out $(BUILD)/signoff/iex_cluster || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
