@@ -140,7 +140,10 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/resize.inputs | $(LIBS_SS) $(LIBS_FF)
 # A BUFx12 tree estimated on M5 wires. Timing repair after the tree keeps a few ps of hold
 # margin, and detailed routing starts only from a global route whose setup WNS is above the
 # floor. The north edge, with its pins and their hold buffers, overflows in global routing at
-# the platform's 25% layer adjustment, so the tile takes 5%. Fill comes in all three
+# the platform's 25% layer adjustment, so the tile takes 5%. Hold repair may use the kit's
+# delay cells, which the platform bars with the other *xp* cells: with buffers alone about
+# 2,400 hold buffers crowded the top 20 um of the tile to 80% and detailed routing stalled
+# there. Fill comes in all three
 # flavours, so that each gap gets the implant of its neighbours. Stages from here on take
 # BACKEND_THREADS.
 TILE_ROUTE_WNS_FLOOR ?= -30
@@ -149,7 +152,7 @@ TILE_BACKEND_ENV := CLOCK_WIRE_LAYER=M5 \
   CLOCK_BUFFERS=BUFx12_ASAP7_75t_L \
   HOLD_MARGIN=5 \
   'HOLD_DONT_USE=BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL' \
-  'HOLD_BUFFERS=BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R' \
+  'HOLD_BUFFERS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R' \
   ROUTING_ADJUSTMENT=0.05 \
   ROUTE_WNS_FLOOR=$(TILE_ROUTE_WNS_FLOOR) \
   'FILL_CELLS=$(foreach vt,L SL R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \

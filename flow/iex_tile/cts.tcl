@@ -46,8 +46,8 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
 speed_up_failing_paths $::env(SLVT_LIMIT) $::env(SLVT_ROUNDS)
 estimate_parasitics -placement
-# Hold buffers are the slower RVT ones, which take about a quarter fewer cells for the -80 ps
-# minimum input delays.
+# Hold padding for the -80 ps minimum input delays uses RVT delay cells and buffers, which
+# take far fewer cells than LVT buffers.
 set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
 unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
