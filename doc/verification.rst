@@ -69,6 +69,21 @@ check passed its bars. Two mutants survive, and both are listed here rather than
   three cycles, so under the specification's minimum reset of three cycles the ports cannot
   show it.
 
+The tile's own mutants are drawn in ``u_tile3``, where the bench tests the tile
+(``signoff run signoff/iex_tile.toml --only mutants``, run tile_route_a). The bars pass with
+four survivors:
+
+* ``u_regfile.g_entry[95].higher[2]`` stuck at 0, which lets write port 2 win over port 3 on
+  register 95. The collisions run writes several ports to one register, but never to 95 on
+  ports 2 and 3 together. A better test is open.
+* ``g_lane[0].u_lane.sign_b`` stuck at 0 in the upper bit of the gated pair. A gated add whose
+  two copied signs are both set and that reaches the upper half of the lookahead is not in the
+  bench. A better test is open.
+* ``position[0] | position[1]`` stuck at 0 in ``upper``. Tile 3 is an upper byte, so the mutant
+  equals the design at this position, and no test of ``u_tile3`` can show it.
+* ``g_lane[2].u_lane.gate_rr`` stuck at 0, which turns lane 2's operand gating off. Gating
+  changes no result, so only power shows it.
+
 Known gaps
 ----------
 

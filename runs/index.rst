@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. WNS, TNS and hold are at the stage reached, SS corner
 with 5% derate and the specification's uncertainties unless the record says otherwise. Hold is
-the worst of SS and FF. Area is the placed standard-cell area without taps. Each run has a
+the worst of SS and FF. Area is the placed standard-cell area with taps. Each run has a
 record beside this file.
 
 .. list-table::
@@ -118,3 +118,12 @@ record beside this file.
      - n/a
      - n/a
      - n/a
+   * - tile_route_a
+     - tile
+     - detailed route (stopped)
+     - -163.1 (global route)
+     - -37.2
+     - -57.0
+     - 0
+     - 149 (pass 8)
+     - 3065
