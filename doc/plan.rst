@@ -250,6 +250,120 @@ One master serves all eight positions, so each crossing is constrained three way
 own constraints: the latest arrival at any capturing tile (input to register), the latest
 departure from the originating tile (register to output), and one pitch for the feedthrough.
 
+We derive the three from the tile as built. The figures below were measured in run tile_grt_e
+(first variant, after the clock tree, SS) with the procedure ``report_crossing_budgets`` of the
+flow. A departure is the latest arrival at the crossing's output pins from the tile's own
+registers, and an acceptance is the latest arrival at its input pins that the registers behind
+them still take. Both are counted from the mean clock arrival and leave out the 30 ps setup
+uncertainty. A pitch is the worst input-to-output delay of the crossing in one tile with the
+5 fF output load of the constraints, which stands in for the 4 um channel and the next tile's
+input buffer. The chain runs from the starting tile to the farthest capturing tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 8 12 12 12 14 14
+
+   * - crossing
+     - path
+     - pitches
+     - departs (ps)
+     - pitch (ps)
+     - accepted (ps)
+     - margin at measured pitch (ps)
+     - margin at 60 ps (ps)
+   * - ``add_carry``
+     - tile 0 to 1
+     - 0
+     - 425
+     - none
+     - 739
+     - +279
+     - +279
+   * - ``add_sign``
+     - tile 1 to 7
+     - 5
+     - 571
+     - 119
+     - 874
+     - -328
+     - -32
+   * - ``gate_sign``
+     - tile 1 to 7
+     - 5
+     - 157
+     - 154
+     - 610
+     - -353
+     - +117
+   * - ``shamt``
+     - tile 0 to 7
+     - 6
+     - 325
+     - 132
+     - 635
+     - -517
+     - -85
+   * - ``shift_lo``
+     - tile 0 to 7
+     - 6
+     - 318
+     - 59
+     - 656
+     - -49
+     - -57
+   * - ``shift_hi``
+     - tile 7 to 0
+     - 6
+     - 321
+     - 59
+     - 722
+     - +11
+     - +7
+   * - ``cmp``
+     - tile 7 to 0
+     - 6
+     - 411
+     - 59
+     - 782
+     - -19
+     - -23
+   * - ``look``
+     - tile 0 to 7
+     - 6
+     - 157
+     - 58
+     - 580
+     - +38
+     - +29
+   * - ``word_sign``
+     - tile 3 to 7
+     - 3
+     - 578
+     - 115
+     - 682
+     - -277
+     - -111
+
+The margin is the acceptance less the departure, the pitches, 5 ps for the first channel and
+one uncertainty. It does not include the clock skew between tiles (target 40 ps). Two
+departures are set by a path through the starting tile rather than by its registers:
+
+* ``add_sign`` leaves tile 1 once the carry from tile 0 has arrived (425 + 5 ps) and passed the
+  carry-to-sign path of tile 1 (141 ps).
+* ``word_sign`` leaves tile 3 once the last lookahead pair from tile 0 has arrived two pitches
+  later (279 ps) and passed the lookahead tree and sum select of tile 3 (300 ps).
+
+The crossings with an OR in every tile (``add_sign``, ``gate_sign``, ``shamt``, ``word_sign``)
+take 115 to 154 ps a pitch, against 58 to 59 ps through port buffers only. At that rate none of
+their chains fits the period. Each tile is therefore held to 60 ps a pitch, and the OR
+crossings show the excess as feedthrough violations until the RTL changes listed below land.
+The budgets of the constraints follow from the measured departures:
+
+* the departure is the measured one plus the uncertainty, rounded up to 5 ps;
+* the arrival is the departure plus 60 ps for each pitch and 5 ps for the first channel;
+* the carry-to-sign path of tile 1 gets the difference of the two budgets less the
+  uncertainty (145 ps), and the lookahead-to-word-sign path of tile 3 gets 300 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 15 20 20 25
@@ -261,44 +375,75 @@ departure from the originating tile (register to output), and one pitch for the 
      - direction
    * - ``add_carry``
      - EX1
-     - 330
-     - 390
+     - 455
+     - 460
      - east, tile 0 to 1
    * - ``add_sign``
      - EX1
-     - 480
-     - 840
+     - 635
+     - 940
      - east, tile 1 to 7
    * - ``gate_sign``
      - EX1
-     - 150
-     - 510
+     - 190
+     - 495
      - east, tile 1 to 7
    * - ``shamt``
      - EX1
-     - 230
-     - 650
+     - 355
+     - 720
      - east, tile 0 to 7
-   * - ``shift_lo``, ``shift_hi``
+   * - ``shift_lo``
      - EX1
-     - 230
-     - 650
-     - east and west
+     - 350
+     - 715
+     - east
+   * - ``shift_hi``
+     - EX1
+     - 355
+     - 720
+     - west
    * - ``cmp``
      - EX1
-     - 330
-     - 750
+     - 445
+     - 810
      - west, tiles 7 to 0
    * - ``look``
      - EX2
-     - 100
-     - 520
+     - 190
+     - 555
      - east
    * - ``word_sign``
      - EX2
-     - 430
-     - 670
+     - 615
+     - 800
      - east, tile 3 to 7
+
+Each split pays the uncertainty twice, once in the starting tile and once in the capturing
+tile, and the second 30 ps stands in for the skew between tiles. Where a chain has no margin
+the arrival lies beyond what the capturing tile accepts, so the shortfall shows as an input
+violation of that crossing in the tile's own timing.
+
+The chains that do not fit need these RTL changes:
+
+* ``add_sign``, ``gate_sign``, ``shamt`` and ``word_sign``: the starting byte drives its own bit
+  on an output of its own, which the top joins to the next tile's west input in place of the
+  passing wire. Every passing tile then holds port buffers only, and the OR leaves the row.
+* ``add_sign``, in addition, about 35 ps from the narrow loop's own paths: the carry out of
+  byte 0 (425 ps, against 330 ps in the estimate above) or the carry-to-sign path of tile 1.
+* ``shamt``, in addition, about 85 ps in the shift slice of the capturing tile, for example by
+  sending the byte shift from tile 0 already decoded.
+* ``shift_lo`` and ``cmp``: the operand bypass leaves at about 320 ps against the 176 ps of
+  the estimate, and the shift slice and the tile 0 tree take the rest. A faster bypass (one
+  AND-OR level with SLVT cells) recovers both.
+* ``word_sign``, in addition, about 110 ps in tile 3, for example by forming the 32-bit sign
+  from the group pair of bytes 0 to 2 in a two-level tree of its own.
+
+The minimum input delay of review R6 has a cost at the capture as well. Hold repair pads only
+where setup allows, and in tiles 2 to 7 the copied sign ``w_add_sign`` reaches the one-cycle
+result registers through four gates. With ``add_sign`` arriving late, the padding of about
+50 ps at FF (over 100 ps at SS) does not fit, and these registers keep a hold miss of about
+50 ps at FF until the chain arrives earlier.
 
 Size
 ----

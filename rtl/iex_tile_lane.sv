@@ -74,13 +74,14 @@ module iex_tile_lane
   logic [CTL_BITS-1:0]            ctl_ex1;
   logic                           gated_ex1;  // operands are the sign of bit 15
   logic [1:0]                     sign_ex1;   // bit 7 of each operand in byte 1
+  logic                           flip_a_ex1; // invert bit 7 of source 1
+  logic                           flip_b_ex1; // invert bit 7 of source 2
 
   logic [1:0][7:0]                bypassed;
   logic [7:0]                     source_a;   // ungated
   logic [7:0]                     source_b;
   logic [7:0]                     gated_a;    // copied sign when gated
   logic [7:0]                     gated_b;
-  logic                           flip;
   logic [7:0]                     addend_a;
   logic [7:0]                     addend_b;
   logic [7:0]                     adder_zero;
@@ -96,6 +97,8 @@ module iex_tile_lane
   logic [1:0]                     pair;
   logic                           carry_in;
   logic                           narrow_carry;
+  logic                           sign_zero;
+  logic                           sign_one;
   logic [7:0]                     narrow_sum;
   logic [7:0]                     add_byte;
   logic [7:0][1:0]                compare_pairs;
@@ -179,6 +182,14 @@ module iex_tile_lane
     sign_ex1[1] <= second & operand_next[1][7];
   end
 
+  // The signed compare inverts both sign bits in byte 7. Its flips are registered apart from
+  // the control word, whose flops drive the whole byte, so that bit 7 of each addend meets one
+  // XOR from a lightly loaded flop.
+  always_ff @(posedge clk) begin
+    flip_a_ex1 <= top_byte & ctl_rr[CTL_SLT] & ctl_rr[CTL_SIGNED];
+    flip_b_ex1 <= (top_byte & ctl_rr[CTL_SLT] & ctl_rr[CTL_SIGNED]) ^ ctl_rr[CTL_SUB];
+  end
+
   // EX1 BYPASS
   for (genvar s = 0; s < 2; s++) begin : g_bypass
     logic [BYP_INPUTS-1:0][7:0] inputs;
@@ -211,10 +222,8 @@ module iex_tile_lane
   assign e_gate_sign[1] = sign_ex1[1] | w_gate_sign[1];
 
   // ADDER
-  // A signed compare turns into an unsigned one by inverting both sign bits in byte 7.
-  assign flip = top_byte & ctl_ex1[CTL_SLT] & ctl_ex1[CTL_SIGNED];
-  assign addend_a = {source_a[7] ^ flip, source_a[6:0]};
-  assign addend_b = {source_b[7] ^ flip, source_b[6:0]} ^ {8{ctl_ex1[CTL_SUB]}};
+  assign addend_a = {source_a[7] ^ flip_a_ex1, source_a[6:0]};
+  assign addend_b = {source_b[7] ^ flip_b_ex1, source_b[6:0] ^ {7{ctl_ex1[CTL_SUB]}}};
 
   iex_tile_prefix_add u_add (
     .a        (addend_a),
@@ -231,7 +240,13 @@ module iex_tile_lane
   assign narrow_carry = carry_in | (~first & w_add_carry);
   assign narrow_sum = narrow_carry ? adder_one : adder_zero;
   assign e_add_carry = carry_in ? adder_pair[0] : adder_pair[1];
-  assign e_add_sign = (second & narrow_sum[7]) | w_add_sign;
+
+  // Byte 1 forms both candidates of its sign before the carry from byte 0 arrives, so that the
+  // carry meets a single select on its way east. Byte 0 never sets second, which makes this
+  // the sign of narrow_sum.
+  assign sign_zero = second & adder_zero[7];
+  assign sign_one = second & adder_one[7];
+  assign e_add_sign = (w_add_carry ? sign_one : sign_zero) | w_add_sign;
   assign add_byte = ({8{upper}} & {8{w_add_sign}}) | ({8{~upper}} & narrow_sum);
 
   // COMPARE

@@ -118,3 +118,21 @@ record beside this file.
      - n/a
      - n/a
      - n/a
+   * - tile_grt_e
+     - tile
+     - global route
+     - -136.0
+     - -20.9
+     - -51.9
+     - 0
+     - n/a
+     - 3236
+   * - tile_grt_e (flat)
+     - flat
+     - clock tree
+     - -396.3 (tile to tile)
+     - n/a
+     - +118.4 (tile to tile)
+     - n/a
+     - n/a
+     - n/a

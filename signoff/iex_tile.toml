@@ -114,126 +114,126 @@ load_ff = 5
 [[timing.port]]
 name = "w_add_carry*"
 modes = ["func"]
-input_ns = [-0.08, 0.39]
+input_ns = [-0.08, 0.46]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "e_add_carry*"
 modes = ["func"]
-output_ns = [0.0, 0.781]
+output_ns = [0.0, 0.656]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "w_add_sign*"
 modes = ["func"]
-input_ns = [-0.08, 0.84]
+input_ns = [-0.08, 0.94]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "e_add_sign*"
 modes = ["func"]
-output_ns = [0.0, 0.631]
+output_ns = [0.0, 0.476]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "w_gate_sign*"
 modes = ["func"]
-input_ns = [-0.08, 0.51]
+input_ns = [-0.08, 0.495]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "e_gate_sign*"
 modes = ["func"]
-output_ns = [0.0, 0.961]
+output_ns = [0.0, 0.921]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "w_shamt*"
 modes = ["func"]
-input_ns = [-0.08, 0.65]
+input_ns = [-0.08, 0.72]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "e_shamt*"
 modes = ["func"]
-output_ns = [0.0, 0.881]
+output_ns = [0.0, 0.756]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "w_shift_lo*"
 modes = ["func"]
-input_ns = [-0.08, 0.65]
+input_ns = [-0.08, 0.715]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "e_shift_lo*"
 modes = ["func"]
-output_ns = [0.0, 0.881]
+output_ns = [0.0, 0.761]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "w_look*"
 modes = ["func"]
-input_ns = [-0.08, 0.52]
+input_ns = [-0.08, 0.555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "e_look*"
 modes = ["func"]
-output_ns = [0.0, 1.011]
+output_ns = [0.0, 0.921]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "w_word_sign*"
 modes = ["func"]
-input_ns = [-0.08, 0.67]
+input_ns = [-0.08, 0.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "e_word_sign*"
 modes = ["func"]
-output_ns = [0.0, 0.681]
+output_ns = [0.0, 0.496]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "e_cmp*"
 modes = ["func"]
-input_ns = [-0.08, 0.75]
+input_ns = [-0.08, 0.81]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "w_cmp*"
 modes = ["func"]
-output_ns = [0.0, 0.781]
+output_ns = [0.0, 0.666]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "e_shift_hi*"
 modes = ["func"]
-input_ns = [-0.08, 0.65]
+input_ns = [-0.08, 0.72]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "w_shift_hi*"
 modes = ["func"]
-output_ns = [0.0, 0.881]
+output_ns = [0.0, 0.756]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -22,7 +22,7 @@ source flow/common/stitch.tcl
 # PORT BUFFERS
 # A crossing passes a row of tiles through an input and an output buffer in each. The larger
 # buffer drives the wire across the tile and takes the channel with little delay, so a pitch
-# costs about 50 ps at SS against 83 ps with the smallest.
+# costs about 60 ps at SS against 83 ps with the smallest.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 set crossing_buffer [lindex [get_lib_cells */$::env(CROSSING_BUFFER)] 0]
@@ -41,6 +41,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "ports: $resized crossing buffers are $::env(CROSSING_BUFFER)"
+
+# FEEDTHROUGH BRANCHES
+split_feedthrough_branches $::env(BRANCH_BUFFER) [lindex [sta::scenes] 0]
 
 # ELECTRICAL REPAIR
 repair_design

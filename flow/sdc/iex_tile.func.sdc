@@ -55,13 +55,15 @@ set_output_delay {*}$outside -max [expr {$period - 150}] [get_ports {s_result[*]
 # ROW CROSSINGS
 # Budgets in ps after the clock edge: the latest arrival at any tile that captures the
 # crossing, and the departure that the tile where it starts must meet. Every position runs
-# the same master, so each crossing also passes straight through in most tiles.
-set feedthrough 50
+# the same master, so each crossing also passes straight through in most tiles. Each pitch is
+# held to the 60 ps of a crossing through port buffers only. The crossings that pass an OR in
+# every tile miss that until their RTL loses the gate.
+set pitch 60
 
 # The bounds on a feedthrough count from the input delay, which after the tree includes the
 # reference register's clock arrival, and up to the output delay, which then does not. The
 # mean arrival is added back (0 before the tree). The upper bound leaves the feedthrough
-# itself 50 ps. The lower bound lets it leave as early as it came in, because the tile that
+# itself one pitch. The lower bound lets it leave as early as it came in, because the tile that
 # captures the crossing assumes the same earliest arrival at its own inputs. With several
 # corners in one session, the upper bounds take the first (slow) corner's arrival and the
 # lower bounds the smallest, so that each bound is right at the corner where it binds.
@@ -71,22 +73,22 @@ set early_latency [tcl::mathfunc::min {*}$latencies]
 
 #        crossing   from  to  depart arrive
 foreach {crossing   from  to  depart arrive} {
-         add_carry  w     e   330    390
-         add_sign   w     e   480    840
-         gate_sign  w     e   150    510
-         shamt      w     e   230    650
-         shift_lo   w     e   230    650
-         look       w     e   100    520
-         word_sign  w     e   430    670
-         cmp        e     w   330    750
-         shift_hi   e     w   230    650
+         add_carry  w     e   455    460
+         add_sign   w     e   635    940
+         gate_sign  w     e   190    495
+         shamt      w     e   355    720
+         shift_lo   w     e   350    715
+         look       w     e   190    555
+         word_sign  w     e   615    800
+         cmp        e     w   445    810
+         shift_hi   e     w   355    720
 } {
   set inputs [get_ports ${from}_${crossing}[*]]
   set outputs [get_ports ${to}_${crossing}[*]]
   set_input_delay {*}$outside -max $arrive $inputs
   set_output_delay {*}$outside -max [expr {$period - $depart}] $outputs
   # feedthrough upper bound, derived above
-  set_max_delay -ignore_clock_latency [expr {$feedthrough + $arrive + $period - $depart + $latency}] \
+  set_max_delay -ignore_clock_latency [expr {$pitch + $arrive + $period - $depart + $latency}] \
     -from $inputs -to $outputs
   # feedthrough lower bound, derived above
   set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] -from $inputs -to $outputs
@@ -99,9 +101,10 @@ set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
   -from [get_ports {w_add_carry[*]}] -to [get_ports {e_add_sign[*]}]
 
 # Tile 3 forms the 32-bit sign from the lookahead pairs of tiles 0 to 2. The last of them
-# arrives three pitches after it leaves tile 0 (100 + 3 x 60 = 280 ps), and the sign leaves
-# at 430 ps, so the path gets 150 ps, counted from the latest look arrival as above.
-set_max_delay -ignore_clock_latency [expr {(430 - 280) + 520 + $period - 430 + $latency}] \
+# arrives two pitches and a channel after it leaves tile 0 (190 + 2 x 60 + 5 = 315 ps), and
+# the sign leaves at 615 ps, so the path gets 300 ps, counted from the latest look arrival as
+# above.
+set_max_delay -ignore_clock_latency [expr {(615 - 315) + 555 + $period - 615 + $latency}] \
   -from [get_ports {w_look[*]}] -to [get_ports {e_word_sign[*]}]
 # lower bound as for a feedthrough
 set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
