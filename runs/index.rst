@@ -127,6 +127,15 @@ record beside this file.
      - 0
      - n/a
      - 3236
+   * - tile_grt_e (E)
+     - tile
+     - global route
+     - -118.6
+     - -16.6
+     - -63.2
+     - 0
+     - n/a
+     - 3102
    * - tile_grt_e (flat)
      - flat
      - clock tree

@@ -235,10 +235,57 @@ repair pads its input. Every tile-to-tile hold path keeps 118 ps at FF and 228 p
 top's own hold misses (-95 ps at ``cancel_index[0]``) belong to a top without repair and are
 not tile-to-tile.
 
-Not done: detailed routing, the sign-off run, flat timing of D, removing the placement's repair
-buffers from the crossing paths, and utilization. The tile stays at 56.8 to 56.9%, because
-synthesis, hold repair and the branch buffers grow it by 22% against the 16% that the floorplan
-allows, so the core would need to grow with the tile's width. The benches pass with the RTL
+Variant E is D with the hold padding of main (the kit's RVT delay cells freed for hold repair,
+runs/tile_route_a.rst), merged into this branch and run from D's placement through the tree
+and global route with the same command. The delay cells take the place of most hold buffers,
+so the tile comes back to 54.5% and the DS controls lose the hold buffers that cost them setup.
+The worst path is now the shift amount into a one-cycle result register.
+
+::
+
+   report: utilization 54.5% (3102.3 um2 of cells and taps in 5690.4 um2 of core)
+   report: setup at SS WNS -118.6 ps, TNS -16611.2 ps
+   report: hold at SS WNS -38.9 ps
+   report: hold at FF WNS -63.2 ps
+   in2reg  w_shamt[9] -> early_results[14]_reg/D   -118.6 ps
+   in2out  w_shamt[5] -> e_shamt[5]                -102.7 ps
+   feedthrough: 0 hold buffers on port-to-port paths
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D, global route
+     - E, global route
+   * - SS setup WNS
+     - -136.0 ps
+     - -118.6 ps
+   * - SS setup TNS
+     - -20.9 ns
+     - -16.6 ns
+   * - hold SS / FF
+     - -30.3 / -51.9 ps
+     - -38.9 / -63.2 ps
+   * - utilization
+     - 56.9%
+     - 54.5%
+   * - cells
+     - 28,282
+     - 26,137
+   * - SLVT share
+     - 10.2%
+     - 18.1%
+   * - global route overflow
+     - 0
+     - 0
+
+The FF hold miss is the ``w_add_sign`` one described above and stays until that crossing
+arrives earlier.
+
+Not done: detailed routing, the sign-off run, flat timing of D and E, and removing the
+placement's repair buffers from the crossing paths. Without the delay cells (A to D) the tile
+stays at 56.8 to 56.9%, because synthesis, hold repair and the branch buffers grow it by 22%
+against the 16% that the floorplan allows. The benches pass with the RTL
 change (``signoff run signoff/iex_tile.toml --only lock,design,bench`` and the same for
 ``iex_cluster``). One run per variant does not separate the changes from placement noise of
 about 10 ps.
