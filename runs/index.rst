@@ -127,3 +127,30 @@ record beside this file.
      - 0
      - 149 (pass 8)
      - 3065
+   * - tile_grt_e (D)
+     - tile
+     - global route
+     - -136.0
+     - -20.9
+     - -51.9
+     - 0
+     - n/a
+     - 3236
+   * - tile_grt_e (E)
+     - tile
+     - global route
+     - -118.6
+     - -16.6
+     - -63.2
+     - 0
+     - n/a
+     - 3102
+   * - tile_grt_e (flat)
+     - flat
+     - clock tree
+     - -396.3 (tile to tile)
+     - n/a
+     - +118.4 (tile to tile)
+     - n/a
+     - n/a
+     - n/a
