@@ -25,6 +25,27 @@ CLUSTER_TILE_LIBS := $(foreach corner,$(CORNERS),$(CLUSTER_TILE_VIEWS)/iex_tile_
 PAYLOAD_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 PAYLOAD_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
 
+# Stand-in views of a tile after its clock tree let the top proceed while the tile is routed.
+# The abstract comes from the tile's own script. The timing models, one corner a session,
+# take placement estimates, since the tile has no wires yet. Their reports stay here.
+CLUSTER_STANDIN_SOURCE ?= $(TILE_DIR)/4_cts.odb
+CLUSTER_STANDIN_VIEWS := $(CLUSTER_DIR)/tile_views_cts
+CLUSTER_STANDIN_RUN = env $(TILE_ENV) $(TILE_BACKEND_ENV) REPORTS_DIR=$(CLUSTER_STANDIN_VIEWS)/reports \
+  NUM_THREADS=$(BACKEND_THREADS) IN=$(CLUSTER_STANDIN_SOURCE)
+
+$(CLUSTER_STANDIN_VIEWS)/iex_tile.lef: $(CLUSTER_STANDIN_SOURCE)
+	@mkdir -p $(@D)/reports
+	@$(CLUSTER_STANDIN_RUN) OUT=$@ $(call run_backend,$(@D)/abstract.log,flow/iex_tile/abstract.tcl)
+
+$(CLUSTER_STANDIN_VIEWS)/iex_tile_%.lib: $(CLUSTER_STANDIN_SOURCE) flow/iex_cluster/standin_model.tcl | $(LIBS_ALL)
+	@mkdir -p $(@D)/reports
+	@$(CLUSTER_STANDIN_RUN) OUT=$@ STA_CORNERS=$* STA_MODES= \
+	  $(call run_backend,$(@D)/timing_model_$*.log,flow/iex_cluster/standin_model.tcl)
+
+.PHONY: cluster-standin-views
+cluster-standin-views: $(CLUSTER_STANDIN_VIEWS)/iex_tile.lef \
+  $(foreach corner,$(CORNERS),$(CLUSTER_STANDIN_VIEWS)/iex_tile_$(corner).lib)
+
 # SYNTHESIS
 # The tile and the payload memory stay black boxes; the rest is flattened. The memory comes
 # from its Liberty view, so the port module that the simulation reads is left out.
@@ -49,7 +70,7 @@ CLUSTER_FLOORPLAN_ENV := SITE=asap7sc7p5t \
   SCAN_ENABLE=scan_en \
   CHANNEL=4.0 \
   SOUTH_STRIP=14.0 \
-  NORTH_STRIP=36.0 \
+  NORTH_STRIP=46.0 \
   SIDE_MARGIN=6.5 \
   CORE_MARGIN=1.08 \
   TILE_GRID_X=0.144 \
@@ -173,6 +194,7 @@ cluster-place: $(CLUSTER_DIR)/4_place.odb
 CLUSTER_ROUTE_WNS_FLOOR ?= -30
 CLUSTER_ALLOW_CONGESTION ?= 0
 CLUSTER_CONGESTION_ITERATIONS ?= 50
+CLUSTER_DROUTE_END_ITER ?= 64
 CLUSTER_BACKEND_ENV := CLOCK_PORT=clk \
   FABRIC_CLOCK_PORT=hclk \
   TAP_RISE=8.0 \
@@ -180,6 +202,7 @@ CLUSTER_BACKEND_ENV := CLOCK_PORT=clk \
   CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CLOCK_BUFFERS=BUFx12_ASAP7_75t_L \
   TILE_TREE_RISE=2.0 \
+  LEAF_REACH=40 \
   TILE_TRUNK_BUFFER=BUFx12_ASAP7_75t_L \
   TILE_LEAF_BUFFER=BUFx16f_ASAP7_75t_L \
   MATCH_BUFFER=BUFx6f_ASAP7_75t_L \
@@ -189,9 +212,13 @@ CLUSTER_BACKEND_ENV := CLOCK_PORT=clk \
   MATCH_STEP=15 \
   MATCH_BUFFERS_MAX=40 \
   ROUTING_ADJUSTMENT=0.1 \
+  GUARD_ROUTING_LAYER=M8 \
+  SLEW_MARGIN=30 \
+  CAP_MARGIN=20 \
   ROUTE_WNS_FLOOR=$(CLUSTER_ROUTE_WNS_FLOOR) \
   ALLOW_CONGESTION=$(CLUSTER_ALLOW_CONGESTION) \
   CONGESTION_ITERATIONS=$(CLUSTER_CONGESTION_ITERATIONS) \
+  DROUTE_END_ITER=$(CLUSTER_DROUTE_END_ITER) \
   'FILL_CELLS=DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
     DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R' \
@@ -249,6 +276,7 @@ $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/final.inputs
 # KLayout streams the DEF with the platform's layer map and puts in the kit's cells and the
 # tile's layout as instances. The payload memory has no layout and stays an empty black box.
 CLUSTER_TILE_GDS ?= $(BUILD)/iex_tile/6_final.gds
+CLUSTER_GDS_ALLOW_EMPTY ?= fakeregfile_64x64
 CLUSTER_GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_TILE_GDS) flow/iex_cluster/gds.py
@@ -257,7 +285,7 @@ $(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_TILE_GDS) flow/
 	  --output $(CLUSTER_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(PAYLOAD_LEF) $(CLUSTER_TILE_LEF) \
 	  --reference-dir $(CLUSTER_DIR)
 	@klayout -zz -rd design_name=iex_cluster -rd in_def=$(CLUSTER_DIR)/6_final.def \
-	  -rd in_files="$(CLUSTER_GDS_CELLS) $(CLUSTER_TILE_GDS)" -rd allow_empty='fakeregfile_64x64' \
+	  -rd in_files="$(CLUSTER_GDS_CELLS) $(CLUSTER_TILE_GDS)" -rd allow_empty='$(CLUSTER_GDS_ALLOW_EMPTY)' \
 	  -rd tech_file=$(CLUSTER_DIR)/klayout.lyt -rd out_file=$@.tmp.gds \
 	  -r flow/iex_cluster/gds.py > $(CLUSTER_LOGS)/6_gds.log 2>&1 || (tail $(CLUSTER_LOGS)/6_gds.log; exit 1)
 	@mv $@.tmp.gds $@
@@ -291,7 +319,8 @@ $(CLUSTER_VIEWS)/iex_cluster.v: $(CLUSTER_DIR)/6_final.odb
 # The row-end constants go into the view's SDC, which then stands alone.
 $(CLUSTER_VIEWS)/iex_cluster.sdc: $(CLUSTER_SDC)
 	@mkdir -p $(@D)
-	sed -e '/^source flow\/sdc\/iex_cluster.row_ends.sdc$$/{r flow/sdc/iex_cluster.row_ends.sdc' -e 'd}' $(CLUSTER_FUNC_SDC) > $@
+	sed -e '/^# ROW ENDS$$/d' -e '/^source flow\/sdc\/iex_cluster.row_ends.sdc$$/{r flow/sdc/iex_cluster.row_ends.sdc' -e 'd}' \
+	  $(CLUSTER_FUNC_SDC) > $@
 
 CLUSTER_VIEW_FILES := $(CLUSTER_VIEWS)/iex_cluster.lef $(CLUSTER_VIEWS)/iex_cluster.v $(CLUSTER_VIEWS)/iex_cluster.sdc \
   $(foreach corner,$(CORNERS),$(CLUSTER_VIEWS)/iex_cluster_$(corner).lib $(CLUSTER_VIEWS)/iex_cluster_$(corner).spef)

@@ -154,3 +154,12 @@ record beside this file.
      - n/a
      - n/a
      - n/a
+   * - cluster_route_a
+     - top
+     - detailed route, final
+     - -41.3 (own paths, extracted)
+     - n/a
+     - -8.8
+     - 0
+     - 2
+     - n/a

@@ -2,6 +2,10 @@ include = "signoff/iex_cluster.limits.toml"
 design = "designs/iex_cluster.json"
 patience = 4
 
+# The tile's views. A trial against stand-in views names another folder with -D.
+[vars]
+tile_views = "build/iex_tile/views"
+
 [files]
 synth = "build/iex_cluster/1_synth.v"
 odb = "build/iex_cluster/6_final.odb"
@@ -14,9 +18,9 @@ model = ["ip/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "iex_tile"
-lef = "build/iex_tile/views/iex_tile.lef"
+lef = "$tile_views/iex_tile.lef"
 gds = "build/iex_tile/6_final.gds"
-lib = { slow = "build/iex_tile/views/iex_tile_SS.lib", typical = "build/iex_tile/views/iex_tile_TT.lib", fast = "build/iex_tile/views/iex_tile_FF.lib" }
+lib = { slow = "$tile_views/iex_tile_SS.lib", typical = "$tile_views/iex_tile_TT.lib", fast = "$tile_views/iex_tile_FF.lib" }
 
 # MODES
 [[mode]]

@@ -56,16 +56,22 @@ proc register_tree_root {clock_net tile_root} {
   error "clock: no register tree on [$clock_net getName]"
 }
 
-# A tile's own insertion at a corner, from its Liberty view.
+# A tile's own insertion at a corner, from its Liberty view. The midpoint of the shortest and
+# the longest clock tree path stands for the mean over its registers, against which its port
+# budgets count. The longest alone clocked the top's registers 17 ps late at SS.
 proc tile_insertion {corner} {
   set handle [open $::env(TILE_VIEWS)/iex_tile_$corner.lib]
   set text [read $handle]
   close $handle
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"} \
-          $text -> insertion]} {
-    error "clock: no max_clock_tree_path in the tile's $corner view"
+  set bounds {}
+  foreach type {min max} {
+    set pattern {timing_type\s*:\s*TYPE_clock_tree_path\s*;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"}
+    if {![regexp [string map [list TYPE $type] $pattern] $text -> value]} {
+      error "clock: no ${type}_clock_tree_path in the tile's $corner view"
+    }
+    lappend bounds $value
   }
-  return $insertion
+  return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
 }
 
 # The clock's arrival at each tile's clock pin at a scene, in ps, midway between early and late.
@@ -123,6 +129,9 @@ proc report_clock_match {file} {
   set handle [open $file w]
   foreach scene [sta::scenes] {
     set corner [lindex [split $scene _] end]
+    if {$corner ni $::env(STA_CORNERS)} {
+      set corner [lindex $::env(STA_CORNERS) 0]
+    }
     set arrivals [tile_pin_arrivals $scene]
     set values [lmap entry $arrivals {lindex $entry 1}]
     set low [tcl::mathfunc::min {*}$values]
@@ -148,4 +157,131 @@ proc report_clock_match {file} {
   }
   close $handle
   puts [exec cat $file]
+}
+
+# Scan flops clocked below a tree buffer, found through the buffers under it.
+proc tree_registers {inst} {
+  set names {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[$load findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend names [$load getName]
+      } elseif {[$load findITerm Y] ne "NULL" && [[$load findITerm Y] getNet] ne "NULL"
+                && [string match BUF* [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $names
+}
+
+# The net that feeds the heads of the trees: the root buffer's output once it stands.
+proc clock_source_net {} {
+  set block [ord::get_db_block]
+  set root [$block findInst clock_root]
+  if {$root ne "NULL"} {
+    return [[$root findITerm Y] getNet]
+  }
+  return [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+}
+
+# The first buffer of a tree's chain of delay buffers, or its root if it has none.
+proc chain_head {root} {
+  set head $root
+  while {1} {
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_match_* [[$driver getInst] getName]]} {
+      return $head
+    }
+    set head [$driver getInst]
+  }
+}
+
+# INSERTION MATCH
+# A tile's registers are clocked at the tile pin's arrival plus the tile's own insertion, which
+# its Liberty view gives. Delay buffers go at the head of each tree that is early, until the
+# registers of both strips and of the tiles are clocked together at the slow scene. The delay
+# of one buffer is learnt from each group's last step, and a run of them is added at once.
+# The refresh script brings the parasitics up to date after each run of buffers. On global
+# routes the buffers go in through insert_buffer: added through odb, they leave repair_timing
+# unable to run on routed parasitics afterwards (EST-0104).
+proc match_insertion {roots groups scene refresh {routed 0}} {
+  set block [ord::get_db_block]
+  set clock_net [clock_source_net]
+  set internal [tile_insertion [lindex $::env(STA_CORNERS) 0]]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_match_(\d+)$} [$inst getName] -> number]} {
+      set index [expr {max($index, $number + 1)}]
+    }
+  }
+  set added 0
+  foreach group {tiles north south} {
+    set head($group) [chain_head [dict get $roots $group]]
+    set step($group) $::env(MATCH_STEP)
+    set last($group) {}
+  }
+  while {$added < $::env(MATCH_BUFFERS_MAX)} {
+    set latency(tiles) [expr {[tile_pin_mean $scene] + $internal}]
+    set latency(north) [register_mean [dict get $groups north] $scene]
+    set latency(south) [register_mean [dict get $groups south] $scene]
+    set target [tcl::mathfunc::max $latency(tiles) $latency(north) $latency(south)]
+    puts [format "clock: tile registers at %.1f ps, north registers at %.1f ps, south registers at %.1f ps, %d delay buffers added" \
+      $latency(tiles) $latency(north) $latency(south) $added]
+    set late 0
+    foreach group {tiles north south} {
+      if {$target - $latency($group) > $::env(MATCH_TOLERANCE)} {
+        set late 1
+      }
+    }
+    if {!$late} {
+      break
+    }
+    foreach group {tiles north south} {
+      set short [expr {$target - $latency($group)}]
+      if {$last($group) ne ""} {
+        lassign $last($group) previous count
+        if {$count > 0 && $latency($group) > $previous} {
+          set step($group) [expr {($latency($group) - $previous) / $count}]
+        }
+      }
+      set last($group) {}
+      if {$short <= $::env(MATCH_TOLERANCE)} {
+        continue
+      }
+      set count [expr {max(1, min($::env(MATCH_BUFFERS_MAX) - $added, int($short / $step($group))))}]
+      set early $head($group)
+      lassign [iterm_center [$early findITerm A]] x y
+      for {set buffer_index 0} {$buffer_index < $count} {incr buffer_index} {
+        set name clock_match_$index
+        if {$routed} {
+          insert_buffer -net [$clock_net getName] -buffer_cell $::env(MATCH_BUFFER) \
+            -load_pins [get_pins [$early getName]/A] -buffer_name $name -net_name ${name}_net
+          set buffer [[[[$early findITerm A] getNet] getFirstOutput] getInst]
+        } else {
+          set buffer [place_clock_buffer $name $::env(MATCH_BUFFER) $x [expr {$y - [dbu 0.27]}]]
+          set net [odb::dbNet_create $block ${name}_net]
+          $net setSigType CLOCK
+          [$early findITerm A] disconnect
+          [$early findITerm A] connect $net
+          [$buffer findITerm Y] connect $net
+          [$buffer findITerm A] connect $clock_net
+        }
+        set early $buffer
+        incr index
+        incr added
+      }
+      set head($group) $early
+      set last($group) [list $latency($group) $count]
+    }
+    uplevel #0 $refresh
+  }
+  return $added
 }

@@ -10,7 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 
 # MACRO CLOCK PINS
 # The tree builder would put the tiles and the payload memories on a macro tree of their own.
@@ -63,10 +63,45 @@ foreach iterm [$clock_net getITerms] {
 puts "clock: [llength $registers(north)] registers on the north tap, [llength $registers(south)] on the south tap"
 
 # REGISTER TREES
-# The platform estimates clock wires at 51 ohm/um, and the tree is routed on M5 at 19.
+# The platform estimates clock wires at 51 ohm/um. M5, on which the trees are estimated, has 19.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 clock_tree_synthesis -clk_nets [list [$tap_net(north) getName] [$tap_net(south) getName] $::env(FABRIC_CLOCK_PORT)] \
   -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -balance_levels
+
+# LEAF OUTLIERS
+# The builder hung a south register on a leaf 150 um away (cancel_index[22]_reg), whose clock
+# then had 138 ps of slew at TT after routing and came 60 ps after the mean. A register that
+# far from its leaf buffer moves to the nearest leaf of its own strip.
+foreach strip {north south} {
+  set leaves [dict create]
+  foreach name $registers($strip) {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict set leaves [$net getName] [list $net [iterm_center [$net getFirstOutput]]]
+  }
+  set moved 0
+  foreach name $registers($strip) {
+    set iterm [[$block findInst $name] findITerm CLK]
+    lassign [iterm_center $iterm] x y
+    set best NULL
+    set best_distance inf
+    dict for {leaf_name leaf} $leaves {
+      lassign $leaf net center
+      set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    lassign [dict get $leaves [[$iterm getNet] getName]] net center
+    set own [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
+    if {$own > [dbu $::env(LEAF_REACH)] && $best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "clock: $moved registers of the $strip strip moved to a nearer leaf"
+}
 
 # Each memory gets a buffer of its own beside its clock pins, fed at first from the net that
 # feeds the nearest leaf of the register tree. On the leaf itself, the memory's two clock pins
@@ -81,7 +116,7 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || $net eq $clock_net || [dict exists $leaf_nets [$net getName]]} {
     continue
   }
-  if {[$net getFirstOutput] ne "NULL" && [clock_domain_of $net clk]} {
+  if {[$net getFirstOutput] ne "NULL" && [clock_domain_of $net $::env(CLOCK_PORT)]} {
     dict set leaf_nets [$net getName] $net
   }
 }
@@ -119,7 +154,9 @@ dict for {name pins} $memories {
     lappend ancestors $net
   }
   set buffer [place_clock_buffer clock_payload_$index $::env(PAYLOAD_CLOCK_BUFFER) $x $y]
-  set net [odb::dbNet_create $block clock_payload_$index]
+  # A net named like an instance loses its parasitics when the SPEF is read (STA-1652), so
+  # every new net takes its driver's name with _net appended.
+  set net [odb::dbNet_create $block clock_payload_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$buffer findITerm A] connect [lindex $ancestors 0]
@@ -148,7 +185,7 @@ set index 0
 foreach leaf $leaves {
   lassign $leaf x iterm
   set buffer [place_clock_buffer clock_tile_leaf_$index $::env(TILE_LEAF_BUFFER) $x $trunk_y]
-  set net [odb::dbNet_create $block clock_tile_leaf_$index]
+  set net [odb::dbNet_create $block clock_tile_leaf_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
@@ -164,7 +201,7 @@ while {[llength $level_nodes] > 1} {
     set x [expr {($left_x + $right_x) / 2}]
     set name clock_tile_l${level}_[expr {$index / 2}]
     set buffer [place_clock_buffer $name $::env(TILE_TRUNK_BUFFER) $x $trunk_y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     [$left_buffer findITerm A] connect $net
@@ -189,14 +226,14 @@ estimate_parasitics -placement
 # the memory is clocked the lead ahead of the north registers. The gap between the memories is
 # crowded, and each input there would otherwise take about five hold buffers.
 set slow [lindex [sta::scenes] 0]
-for {set step 0} {$step < 8} {incr step} {
+for {set round 0} {$round < 8} {incr round} {
   set mean [register_mean $registers(north) $slow]
   set moved 0
   dict for {name feed} $payload_feeds {
     lassign $feed buffer ancestors level
-    set latency [pin_arrival $name/rclk $slow]
-    puts [format "clock: %s at %.1f ps, level %d, north registers at %.1f ps" $name $latency $level $mean]
-    if {$latency > $mean - $::env(PAYLOAD_CLOCK_LEAD) && $level + 1 < [llength $ancestors]} {
+    set arrival [pin_arrival $name/rclk $slow]
+    puts [format "clock: %s at %.1f ps, level %d, north registers at %.1f ps" $name $arrival $level $mean]
+    if {$arrival > $mean - $::env(PAYLOAD_CLOCK_LEAD) && $level + 1 < [llength $ancestors]} {
       incr level
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect [lindex $ancestors $level]
@@ -211,66 +248,25 @@ for {set step 0} {$step < 8} {incr step} {
 }
 
 # INSERTION MATCH
-# A tile's registers are clocked at the tile pin's arrival plus the tile's own insertion, which
-# its Liberty view gives. Delay buffers go at the root of each tree that is early, until the
-# registers of both strips and of the tiles are clocked together at the slow corner. The delay
-# of one buffer is learnt from each group's last step, and a run of them is added at once.
-set internal [tile_insertion [lindex $::env(STA_CORNERS) 0]]
-set root(tiles) $tile_root
-set root(north) $tap(north)
-set root(south) $tap(south)
-set added 0
-foreach group {tiles north south} {
-  set step($group) $::env(MATCH_STEP)
-  set last($group) {}
+set roots [dict create tiles $tile_root north $tap(north) south $tap(south)]
+set groups [dict create north $registers(north) south $registers(south)]
+match_insertion $roots $groups $slow {estimate_parasitics -placement}
+
+# CLOCK ROOT
+# The constraints drive the clock port from a BUFx2, which took 170 ps at SS, with a 390 ps
+# slew, into the heads of the three trees. A root buffer beside the port drives them instead.
+# It is common to every register, so the match above holds.
+set port_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
+set root_buffer [place_clock_buffer clock_root $::env(CLOCK_ROOT_BUFFER) \
+  [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$core yMax] - [dbu 1.0]}]]
+set root_net [odb::dbNet_create $block clock_root_net]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
 }
-while {$added < $::env(MATCH_BUFFERS_MAX)} {
-  set latency(tiles) [expr {[tile_pin_mean $slow] + $internal}]
-  set latency(north) [register_mean $registers(north) $slow]
-  set latency(south) [register_mean $registers(south) $slow]
-  set target [tcl::mathfunc::max $latency(tiles) $latency(north) $latency(south)]
-  puts [format "clock: tile registers at %.1f ps, north registers at %.1f ps, south registers at %.1f ps, %d delay buffers" \
-    $latency(tiles) $latency(north) $latency(south) $added]
-  set late 0
-  foreach group {tiles north south} {
-    if {$target - $latency($group) > $::env(MATCH_TOLERANCE)} {
-      set late 1
-    }
-  }
-  if {!$late} {
-    break
-  }
-  foreach group {tiles north south} {
-    set short [expr {$target - $latency($group)}]
-    if {$last($group) ne ""} {
-      lassign $last($group) previous count
-      if {$count > 0 && $latency($group) > $previous} {
-        set step($group) [expr {($latency($group) - $previous) / $count}]
-      }
-    }
-    set last($group) {}
-    if {$short <= $::env(MATCH_TOLERANCE)} {
-      continue
-    }
-    set count [expr {max(1, min($::env(MATCH_BUFFERS_MAX) - $added, int($short / $step($group))))}]
-    set early $root($group)
-    lassign [iterm_center [$early findITerm A]] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [place_clock_buffer clock_match_$added $::env(MATCH_BUFFER) $x [expr {$y - [dbu 0.27]}]]
-      set net [odb::dbNet_create $block clock_match_$added]
-      $net setSigType CLOCK
-      [$early findITerm A] disconnect
-      [$early findITerm A] connect $net
-      [$buffer findITerm Y] connect $net
-      [$buffer findITerm A] connect $clock_net
-      set early $buffer
-      incr added
-    }
-    set root($group) $early
-    set last($group) [list $latency($group) $count]
-  }
-  estimate_parasitics -placement
-}
+[$root_buffer findITerm A] connect $clock_net
+[$root_buffer findITerm Y] connect $root_net
 detailed_placement
 estimate_parasitics -placement
 

@@ -101,18 +101,45 @@ foreach name $tiles {
   incr index
 }
 
-# Only the straight tile-to-tile nets may use the channels. No cell is placed there, and the
-# vertical layers are obstructed, so nets between the strips cross over the tiles on M7.
+# Only the straight tile-to-tile nets may use the channels. No cell is placed there, and M1,
+# M3 and M5 are obstructed, so nets between the strips cross the row on M7, which stays open
+# over the channels too (closed there, it left nets over the middle channel without a track).
+# The tiles' west inputs that the top ties low face the channels, and their tie cells stand in
+# the south strip. M3 and M5 therefore stay open in each channel up to just above its highest
+# tied pin. M3 carries the tie nets, and M5 lets a via stack pass, because global routing does
+# not see vias and sends nets from M7 down to M3 there.
+proc tied_pin_top {inst} {
+  set top -1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match w_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      set top [expr {max($top, [[$iterm getBBox] yMax])}]
+    }
+  }
+  return $top
+}
+
+set tie_clearance [dbu 1.0]
 set vertical_layers {}
-foreach layer {M1 M3 M5 M7} {
+foreach layer {M1 M3 M5} {
   lappend vertical_layers [[ord::get_db_tech] findLayer $layer]
 }
 for {set index 0} {$index < 7} {incr index} {
   set x [expr {$row_x + $index * $tile_pitch + $tile_width}]
-  create_blockage -region [list [microns $x] [microns $row_y] \
-    [microns [expr {$x + $channel}]] [microns [expr {$row_y + $tile_height}]]]
+  set row_top [expr {$row_y + $tile_height}]
+  create_blockage -region [list [microns $x] [microns $row_y] [microns [expr {$x + $channel}]] [microns $row_top]]
+  set tied_top [tied_pin_top [$block findInst [lindex $tiles [expr {$index + 1}]]]]
   foreach layer $vertical_layers {
-    odb::dbObstruction_create $block $layer $x $row_y [expr {$x + $channel}] [expr {$row_y + $tile_height}]
+    set bottom $row_y
+    if {[$layer getName] in {M3 M5} && $tied_top >= 0} {
+      set bottom [expr {$tied_top + $tie_clearance}]
+      puts "channel $index: [$layer getName] open up to [microns $bottom] um for tied inputs"
+    }
+    odb::dbObstruction_create $block $layer $x $bottom [expr {$x + $channel}] $row_top
   }
 }
 

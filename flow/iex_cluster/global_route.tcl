@@ -7,8 +7,12 @@ set ::clock_tree_built 1
 read_modes
 source $::env(SETRC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The router kept the nets that cross the tile row off its top layer, M7, and put them on M3
+# and M5, which the tiles block (20,000 gcells of overflow). Given the next layer up at no
+# capacity, it uses M7 like any other layer, and no guide lands on the layer above.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GUARD_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(GUARD_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(GUARD_ROUTING_LAYER) 1.0
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 set reports $::env(REPORTS_DIR)
 
@@ -17,25 +21,50 @@ set reports $::env(REPORTS_DIR)
 # is given on make's command line to land a routed database all the same.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 pin_access
-# The stock router assigned the nets that cross the tile row to M3 and M5, which the tiles
-# block, instead of M7 over them, and ended with 20,000 gcells of overflow there. CUGR routes
-# in three dimensions and takes M7 over the tiles.
 set congestion [expr {$::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-global_route -use_cugr -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$congestion \
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$congestion \
   -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Extracted after detailed routing, the long nets' slews came out up to 30% over their
+# estimate on the global routes, and 107 pins broke the 320 ps limit at SS. Electrical repair
+# keeps that margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 
-# Taking the tiles' row inputs off their nets for the repair would leave the routed parasitics
-# inconsistent (EST-0104), so timing repair works on placement estimates.
+# INSERTION MATCH ON ROUTED PARASITICS
+# The register trees came out about 60 ps slower on their routes than on the M5 estimate,
+# against the tiles' tree, and the top's paths into and out of the tiles failed setup and hold
+# by as much. The delay buffers at the tree heads are matched again on the routes.
+set block [ord::get_db_block]
+set tile_level 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tile_l(\d+)_0$} [$inst getName] -> level]} {
+    set tile_level [expr {max($tile_level, $level)}]
+  }
+}
+set roots [dict create tiles [$block findInst clock_tile_l${tile_level}_0] \
+  north [$block findInst clock_tap_north] south [$block findInst clock_tap_south]]
+set groups [dict create north [tree_registers [dict get $roots north]] south [tree_registers [dict get $roots south]]]
+proc refresh_routes {} {
+  detailed_placement
+  global_route -end_incremental {*}$::congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+estimate_parasitics -global_routing
 global_route -start_incremental
-estimate_parasitics -placement
-repair_top_timing setup hold
+set added [match_insertion $roots $groups [lindex [sta::scenes] 0] refresh_routes 1]
+detailed_placement
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/5_1_grt_congestion_clock.rpt
+puts "global route: $added delay buffers added on the routes"
+
+# TIMING REPAIR ON ROUTED PARASITICS
+repair_top_timing routed setup hold
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 global_connect

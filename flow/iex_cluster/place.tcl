@@ -22,14 +22,20 @@ insert_buffer -net [$scan_enable getName] -buffer_cell $::env(PORT_BUFFER) -buff
 
 # ELECTRICAL REPAIR
 # repair_design passes over nets that a scene holds constant, and scan_en spans the whole row,
-# so its case analysis is lifted for the repair and the constraints are read again after it.
+# so its case analysis is lifted for the repair and set again after it. Reading the SDC a second
+# time in the session would let the functional bound on rst_n apply in the shift mode too.
 estimate_parasitics -placement
-foreach mode [lmap {mode sdc} $::env(STA_MODES) {set mode}] {
+set scan_modes {func 0 shift 1}
+dict for {mode value} $scan_modes {
   set_mode $mode
   unset_case_analysis [get_ports scan_en]
 }
 repair_design
-read_modes 1
+dict for {mode value} $scan_modes {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
+set_mode func
 
 # TIMING REPAIR
 source flow/iex_cluster/repair.tcl

@@ -37,11 +37,19 @@ proc attach_row_inputs {detached} {
 }
 
 # TIMING REPAIR
-# SLVT is free for the repair and held to its share of the top's cells afterwards.
+# SLVT is free for the repair and held to its share of the top's cells afterwards. On global
+# routes the row inputs stay on their nets, since an edit through odb leaves repair_timing
+# unable to run on routed parasitics (EST-0104). It then walks through the failing row
+# endpoints first, and reaches the top's own only while they are fewer than about a thousand.
 proc repair_top_timing {args} {
-  set detached [detach_row_inputs]
-  puts "repair: [llength $detached] tile row inputs off their nets for the repair"
-  estimate_parasitics -placement
+  if {"routed" in $args} {
+    estimate_parasitics -global_routing
+    set detached {}
+  } else {
+    set detached [detach_row_inputs]
+    puts "repair: [llength $detached] tile row inputs off their nets for the repair"
+    estimate_parasitics -placement
+  }
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
   if {"setup" in $args} {
@@ -53,6 +61,8 @@ proc repair_top_timing {args} {
   }
   limit_slvt $::env(SLVT_LIMIT)
   set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
-  attach_row_inputs $detached
-  estimate_parasitics -placement
+  if {"routed" ni $args} {
+    attach_row_inputs $detached
+    estimate_parasitics -placement
+  }
 }

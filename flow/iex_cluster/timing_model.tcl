@@ -25,7 +25,9 @@ read_sdc $::env(SDC_FILE)
 source flow/common/slvt.tcl
 source flow/iex_cluster/clock.tcl
 set ::env(STA_MODES) [list func $::env(SDC_FILE)]
-report_clock_match $::env(REPORTS_DIR)/6_final_${corner}_clock.rpt
+if {[catch {report_clock_match $::env(REPORTS_DIR)/6_final_${corner}_clock.rpt} message]} {
+  puts "clock: no report at $corner: $message"
+}
 source flow/iex_cluster/report.tcl
 
 # TIMING MODEL
