@@ -11,42 +11,44 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 ![The top after its clock tree: the payload memories in the north strip, eight tiles in one row, the south strip below](runs/cluster_cts_a.png)
 
 **Status: not signed off.** The RTL, the testbench, the reference model, the Murphi models and
-the flow through the clock tree of both levels are in place; the tile and the top are routed
-next. After its clock tree the tile misses 1.111 ns at SS by 129 ps on the row-crossing port budgets
-(`runs/tile_cts_b.rst`), and its hold repair takes it over 54% utilization. The first flat run
-across the row misses by 505 ps on the shift amount, because each passing tile cost three gates
-of position select (`runs/flat_a.rst`); the row selects are now a single OR
-(`runs/tile_place_d.rst`). Timed again against an older top netlist (`runs/flat_b.rst`), the row
-misses by 603 ps on a path that the current top's ties remove, and every passing tile carries
-hold buffers that repair put on input nets shared with the feedthroughs. The routed databases
-of this session were started from an older netlist and had not finished. No
-full `signoff run` has been made yet at either level. The figures below name the run that made
-each; `runs/index.rst` lists the runs. The RTL is that of commit 44d3a78 unless a run says
-otherwise. RTL freeze has not been declared.
+the flow of both levels through detailed routing are in place. The top is routed, against
+stand-in views of the placed tile, with two router violations left
+(`runs/cluster_route_a.rst`). The tile's detailed routing was stopped at 149 violations in its
+ninth pass (`runs/tile_route_a.rst`), so neither level has GDS, hand-off views of a routed tile
+or a full `signoff run` yet, and `signoff/pending` lists every check that has not passed with
+its figure or reason. At global route the tile misses 1.111 ns at SS by 118.6 ps
+(`runs/tile_grt_e.rst`). Four row crossings (`add_sign`, `gate_sign`, `shamt`, `word_sign`)
+pass an OR in every tile, at 110 to 145 ps a pitch against 60 ps for a plain crossing, and
+five crossing chains cannot fit the period as the tile is built. doc/plan.rst (section
+Budgets) names the RTL change that each needs: the byte where a crossing starts drives it on
+an output of its own, so that passing tiles keep only port buffers. That change, and RTL freeze
+after it, are the next work. The figures below name the run that made each, and
+`runs/index.rst` lists the runs. The tile's RTL is that of the commit that merges the measured
+budgets (variant E of tile_grt_e); the routed runs used the RTL before it.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 1.111 ns | tile WNS -129.2 ps after its tree; top's own paths -147.5 ps against the placed tile's views (not met) | tile_cts_b, cluster_cts_a |
-| hold, SS and FF | 0 | tile -51.0 ps at FF, top +3.9 ps (not met) | tile_cts_b, cluster_cts_a |
-| fabric clock | 500 MHz | constrained; not reported separately yet | cluster_cts_a |
-| scan shift | 100 MHz, full scan | every flop a scan flop; tile chains 4 x 392 with a lockup latch each, top chains 4 (1,993 flops) and 5 (47) | tile_cts_b, cluster_cts_a |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile WNS -118.6 ps at global route (not met); top's own paths -41.3 ps extracted against stand-in tile views (within 5% of the period, not met) | tile_grt_e (E), cluster_route_a |
+| hold, SS and FF | 0 | tile -63.2 ps at FF on `w_add_sign`; top's own paths -8.8 ps at FF (not met) | tile_grt_e (E), cluster_route_a |
+| fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
+| scan shift | 100 MHz, full scan | every flop a scan flop; tile chains 4 x 392 with a lockup latch each, top chains 4 (1,993 flops) and 5 (47); not yet shifted in a netlist simulation of a routed design | tile_cts_b, cluster_cts_a |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
 | throughput | 4 per cycle | 4,000 results per 1,000 cycles | bench `workload` |
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
-| cells per tile | about 24,000 | 24,158 at synthesis (`PREG_COUNT` 112) | preg_count |
+| cells per tile | about 24,000 | 23,966 at synthesis (`PREG_COUNT` 112) | signoff size on the tile at commit 730bd71 |
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
-| tile utilization | 54% | 50.9% placed, 56.7% after hold repair (not met) | tile_cts_b |
-| skew across tiles | 100 ps (target 40) | tile clock pins 3.1 ps apart, register spread in a tile 31.2 ps; flat skew not yet measured | cluster_cts_a, tile_cts_a |
-| flat tile-to-tile timing | setup and hold met | SS setup -505.5 ps, hold +249.4 ps; FF setup +150.2 ps, hold +126.4 ps (not met) | flat_a |
-| channel width | at most 10 um | 4.05 um | cluster_cts_a (`make check-row-nets`) |
+| tile utilization | 54% | 54.5% after global route with delay-cell hold padding; not measured after routing | tile_grt_e (E) |
+| skew across tiles | 100 ps (target 40) | tile clock pins 16.9 ps apart at SS, extracted; flat skew not yet measured | cluster_route_a |
+| flat tile-to-tile timing | setup and hold met | SS setup -396.3 ps, hold +228.1 ps; FF setup +224.0 ps, hold +118.4 ps, placement estimates (not met) | tile_grt_e (flat) |
+| channel width | at most 10 um | 4.068 um | cluster_route_a |
 | facing pins | within one track | 2,604 pairs, 0 tracks apart | cluster_cts_a (`make check-row-nets`) |
-| SLVT share | at most 28% | tile 7.9%, top below 0.1% | tile_cts_b, cluster_cts_a |
+| SLVT share | at most 28% | tile 18.1% at global route, top 7.1% | tile_grt_e (E), cluster_route_a |
 | static IR drop | 3% per rail (tile 1%, top 2%) | not yet run | - |
-| routing layers | tile M1-M6, top M1-M7 | set in the flow; not yet routed | - |
+| routing layers | tile M1-M6, top M1-M7 | top routed on M2 to M7; tile not routed to the end | cluster_route_a, tile_route_a |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
-| mutants | 26 of 30, 14 of 20 | passed; two survivors, listed in doc/verification.rst | signoff mutants on the bench |
+| mutants | 26 of 30, 14 of 20 | passed at both levels; survivors listed in doc/verification.rst | signoff mutants on the bench |
 
 ## Documents
 
@@ -71,7 +73,7 @@ under `$FLOW_HOME/platforms/asap7`, and, for `make model` only, the Debian packa
 | --- | --- |
 | `make ci` | the test command; `.ci/run` installs what it needs and calls it |
 | `make tile`, `make cluster` | each level from RTL to GDS and hand-off views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks; every step runs, and the target fails if any did |
 | `make checks` | the own checks (flat timing, skew, row nets, utilization, SLVT, IR split, X after reset, scan shift, bench figures) |
 | `make model` | the Murphi models of the replay protocol and pipeline (outside CI) |
 
