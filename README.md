@@ -23,8 +23,9 @@ five crossing chains cannot fit the period as the tile is built. doc/plan.rst (s
 Budgets) names the RTL change that each needs: the byte where a crossing starts drives it on
 an output of its own, so that passing tiles keep only port buffers. That change, and RTL freeze
 after it, are the next work. The figures below name the run that made each, and
-`runs/index.rst` lists the runs. The tile's RTL is that of the commit that merges the measured
-budgets (variant E of tile_grt_e); the routed runs used the RTL before it.
+`runs/index.rst` lists the runs. The RTL is that of commit 7c35dc7, which merged the measured budgets
+and the compare and sign retiming (variant E of tile_grt_e); the routed runs used the RTL
+before it (commit 730bd71).
 
 ## Targets and results
 
