@@ -105,6 +105,30 @@ made. Global routing had M2 and M3 at 55% and M6 at 3% with the tile's 5% layer 
 which does not show how crowded M2 and M3 are in detailed routing. A trial global route from
 the same tree with 0.45, 0.35, 0.15, 0.15 and 0.05 on M2 to M6 overflowed by 665 gcells, most
 of it on M3 and M5 at the north edge, so the next run needs a smaller adjustment on M4 and M5
-than on M2 and M3, and a pass limit on detailed routing like the top's.
+than on M2 and M3, and a pass limit on detailed routing like the top's. Two more trials from
+the tree of tile_grt_e (variant E), global route alone, 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustment M2 / M3 / M4 / M5 / M6
+     - overflow
+     - demand M2 / M3 / M4 / M5 / M6 (thousands)
+     - wire length
+   * - 0.05 on all (the flow, tile_grt_e E)
+     - 0
+     - 100 / 131 / 54 / 49 / 3
+     - not reported
+   * - 0.30 / 0.25 / 0.05 / 0.05 / 0.05
+     - 0
+     - 82 / 114 / 72 / 67 / 7
+     - 249,364 um
+   * - 0.25 / 0.15 / 0 / 0 / 0
+     - 0
+     - 85 / 120 / 68 / 61 / 4
+     - 247,689 um
+
+The first of the two moves about a sixth of the M2 and M3 demand up to M4 and M5 without
+overflow and is the setting for the next detailed route, which was not run.
 
 Not run: final database, GDS, views and sign-off of the routed tile.

@@ -44,7 +44,8 @@ before it (commit 730bd71).
 | skew across tiles | 100 ps (target 40) | tile clock pins 16.9 ps apart at SS, extracted; flat skew not yet measured | cluster_route_a |
 | flat tile-to-tile timing | setup and hold met | SS setup -396.3 ps, hold +228.1 ps; FF setup +224.0 ps, hold +118.4 ps, placement estimates (not met) | tile_grt_e (flat) |
 | channel width | at most 10 um | 4.068 um | cluster_route_a |
-| facing pins | within one track | 2,604 pairs, 0 tracks apart | cluster_cts_a (`make check-row-nets`) |
+| facing pins and channels | within one track, each net in its own channel | 2,604 pairs 0 tracks apart; 2,556 tile-to-tile nets routed, each in its own channel | cluster_route_a (`make check-row-nets` on the routed top) |
+| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist | `make check-x-reset`, top synthesis of cluster_route_a |
 | SLVT share | at most 28% | tile 18.1% at global route, top 7.1% | tile_grt_e (E), cluster_route_a |
 | static IR drop | 3% per rail (tile 1%, top 2%) | not yet run | - |
 | routing layers | tile M1-M6, top M1-M7 | top routed on M2 to M7; tile not routed to the end | cluster_route_a, tile_route_a |
