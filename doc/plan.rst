@@ -195,6 +195,15 @@ and the run records in runs/ give the measured values.
   south pins.
 * Die about 465 x 190 um.
 
+As measured, the tile of commit 730bd71 is 48.492 x 119.610 um (5,619.7 um2 of core), and its
+cells and taps fill 54.5% of it after global route with delay-cell hold padding
+(runs/tile_route_a.rst). The row then has a pitch of 52.560 um with 4.068 um channels, and the
+die is 429.660 x 184.140 um (runs/cluster_route_a.rst). The retimed tile of commit 7c35dc7
+synthesizes slightly larger and gets 5,690.4 um2 of core at the same 54.5%
+(runs/tile_grt_e.rst, variant E), which widens the die by about 2.5 um. RTL freeze is not
+declared yet: the crossing change named under Budgets comes first, and the die outline that
+its tile gives then joins the limits.
+
 Power grid and IR drop
 ----------------------
 
