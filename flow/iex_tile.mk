@@ -141,21 +141,24 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/resize.inputs | $(LIBS_SS) $(LIBS_FF)
 # A BUFx12 tree estimated on M5 wires. Timing repair after the tree keeps a few ps of hold
 # margin, and detailed routing starts only from a global route whose setup WNS is above the
 # floor. The north edge, with its pins and their hold buffers, overflows in global routing at
-# the platform's 25% layer adjustment, so the tile takes 5%. Hold repair may use the kit's
-# delay cells, which the platform bars with the other *xp* cells: with buffers alone about
-# 2,400 hold buffers crowded the top 20 um of the tile to 80% and detailed routing stalled
-# there. Fill comes in all three
-# flavours, so that each gap gets the implant of its neighbours. Stages from here on take
-# BACKEND_THREADS.
+# the platform's 25% layer adjustment on every layer. M2 and M3 read 55% full at 5% but were
+# the crowded layers of detailed routing, so they take 30% and 25%, which moves a sixth of
+# their demand up, and M4 to M6 take 5%. Detailed routing stops after a limited number of
+# passes. Hold repair may use the kit's delay cells, which the platform bars with the other
+# *xp* cells: with buffers alone about 2,400 hold buffers crowded the top 20 um of the tile to
+# 80%. Fill comes in all three flavours, so that each gap gets the implant of its neighbours.
+# Stages from here on take BACKEND_THREADS.
 TILE_ROUTE_WNS_FLOOR ?= -30
+TILE_DROUTE_END_ITER ?= 30
 TILE_BACKEND_ENV := CLOCK_WIRE_LAYER=M5 \
   CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CLOCK_BUFFERS=BUFx12_ASAP7_75t_L \
   HOLD_MARGIN=5 \
   'HOLD_DONT_USE=BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL' \
   'HOLD_BUFFERS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R' \
-  ROUTING_ADJUSTMENT=0.05 \
+  'ROUTING_ADJUSTMENTS=M2 0.30 M3 0.25 M4 0.05 M5 0.05 M6 0.05' \
   ROUTE_WNS_FLOOR=$(TILE_ROUTE_WNS_FLOOR) \
+  DROUTE_END_ITER=$(TILE_DROUTE_END_ITER) \
   'FILL_CELLS=$(foreach vt,L SL R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
     DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))' \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules

@@ -129,6 +129,10 @@ the tree of tile_grt_e (variant E), global route alone, 3 threads:
      - 247,689 um
 
 The first of the two moves about a sixth of the M2 and M3 demand up to M4 and M5 without
-overflow and is the setting for the next detailed route, which was not run.
+overflow and is now the tile flow's setting, with detailed routing limited to 30 passes. A
+clean rebuild of the merged tile from synthesis through global route with it
+(``make BUILD=build/gr_test tile-grt``, 6 threads) reproduced variant E's tree exactly and
+gave, after repair on the routes, WNS -119.8 ps (E at 5%: -118.6 ps), TNS -16.8 ns, hold -38.7
+ps at SS and -63.0 ps at FF, 54.5% and no overflow. Detailed routing with it was not run.
 
 Not run: final database, GDS, views and sign-off of the routed tile.

@@ -11,7 +11,8 @@ check_placement -verbose
 # DETAILED ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(DROUTE_END_ITER)
 
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {
