@@ -132,4 +132,4 @@ reason = "the top's scan flops and its chains 4 and 5 are added in the layout, a
 # Bumps at a 50 um pitch on the M9 straps, as the power grid stage writes them.
 [power]
 sources.VDD = [["M9", 13.580, 13.580], ["M9", 13.580, 63.580], ["M9", 13.580, 113.580], ["M9", 13.580, 163.580], ["M9", 63.580, 13.580], ["M9", 63.580, 63.580], ["M9", 63.580, 113.580], ["M9", 63.580, 163.580], ["M9", 113.580, 13.580], ["M9", 113.580, 63.580], ["M9", 113.580, 113.580], ["M9", 113.580, 163.580], ["M9", 163.580, 13.580], ["M9", 163.580, 63.580], ["M9", 163.580, 113.580], ["M9", 163.580, 163.580], ["M9", 213.580, 13.580], ["M9", 213.580, 63.580], ["M9", 213.580, 113.580], ["M9", 213.580, 163.580], ["M9", 263.580, 13.580], ["M9", 263.580, 63.580], ["M9", 263.580, 113.580], ["M9", 263.580, 163.580], ["M9", 313.580, 13.580], ["M9", 313.580, 63.580], ["M9", 313.580, 113.580], ["M9", 313.580, 163.580], ["M9", 363.580, 13.580], ["M9", 363.580, 63.580], ["M9", 363.580, 113.580], ["M9", 363.580, 163.580], ["M9", 413.580, 13.580], ["M9", 413.580, 63.580], ["M9", 413.580, 113.580], ["M9", 413.580, 163.580]]
-sources.VSS = [["M9", 38.580, 38.580], ["M9", 38.580, 88.580], ["M9", 38.580, 138.580], ["M9", 88.580, 38.580], ["M9", 88.580, 88.580], ["M9", 88.580, 138.580], ["M9", 138.580, 38.580], ["M9", 138.580, 88.580], ["M9", 138.580, 138.580], ["M9", 188.580, 38.580], ["M9", 188.580, 88.580], ["M9", 188.580, 138.580], ["M9", 238.580, 38.580], ["M9", 238.580, 88.580], ["M9", 238.580, 138.580], ["M9", 288.580, 38.580], ["M9", 288.580, 88.580], ["M9", 288.580, 138.580], ["M9", 338.580, 38.580], ["M9", 338.580, 88.580], ["M9", 338.580, 138.580], ["M9", 388.580, 38.580], ["M9", 388.580, 88.580], ["M9", 388.580, 138.580], ["M9", 438.580, 38.580], ["M9", 438.580, 88.580], ["M9", 438.580, 138.580]]
+sources.VSS = [["M9", 38.580, 38.580], ["M9", 38.580, 88.580], ["M9", 38.580, 138.580], ["M9", 88.580, 38.580], ["M9", 88.580, 88.580], ["M9", 88.580, 138.580], ["M9", 138.580, 38.580], ["M9", 138.580, 88.580], ["M9", 138.580, 138.580], ["M9", 188.580, 38.580], ["M9", 188.580, 88.580], ["M9", 188.580, 138.580], ["M9", 238.580, 38.580], ["M9", 238.580, 88.580], ["M9", 238.580, 138.580], ["M9", 288.580, 38.580], ["M9", 288.580, 88.580], ["M9", 288.580, 138.580], ["M9", 338.580, 38.580], ["M9", 338.580, 88.580], ["M9", 338.580, 138.580], ["M9", 388.580, 38.580], ["M9", 388.580, 88.580], ["M9", 388.580, 138.580]]
