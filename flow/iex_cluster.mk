@@ -353,4 +353,4 @@ cluster-early: $(CLUSTER_DIR)/1_synth.v
 	signoff run signoff/iex_cluster.toml --early $< --out $(BUILD)/ci/early_cluster
 
 cluster-signoff: $(CLUSTER_DIR)/6_final.gds $(CLUSTER_VIEW_FILES)
-	signoff run signoff/iex_cluster.toml --out $(CLUSTER_DIR)/signoff
+	signoff run signoff/iex_cluster.toml -D build=$(BUILD) -D tile_views=$(CLUSTER_TILE_VIEWS) --out $(CLUSTER_DIR)/signoff

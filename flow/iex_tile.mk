@@ -271,7 +271,7 @@ tile-gds: $(TILE_DIR)/6_final.gds
 tile-views: $(TILE_VIEW_FILES)
 
 tile-signoff: $(TILE_DIR)/6_final.gds
-	signoff run signoff/iex_tile.toml --out $(TILE_DIR)/signoff
+	signoff run signoff/iex_tile.toml -D build=$(BUILD) --out $(TILE_DIR)/signoff
 
 tile-gate: $(TILE_DIR)/4_1_global.odb | $(LIBS_SS)
 	@env $(TILE_ENV) STA_CORNERS=SS IN=$< EXTRA_SDC= \

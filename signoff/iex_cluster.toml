@@ -4,12 +4,13 @@ patience = 4
 
 # The tile's views. A trial against stand-in views names another folder with -D.
 [vars]
+build = "build"                    # -D build=FOLDER judges a build made with make BUILD=FOLDER
 tile_views = "build/iex_tile/views"
 
 [files]
-synth = "build/iex_cluster/1_synth.v"
-odb = "build/iex_cluster/6_final.odb"
-gds = "build/iex_cluster/6_final.gds"
+synth = "$build/iex_cluster/1_synth.v"
+odb = "$build/iex_cluster/6_final.odb"
+gds = "$build/iex_cluster/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -19,7 +20,7 @@ model = ["ip/fakeregfile_64x64.v"]
 [[macro]]
 name = "iex_tile"
 lef = "$tile_views/iex_tile.lef"
-gds = "build/iex_tile/6_final.gds"
+gds = "$build/iex_tile/6_final.gds"
 lib = { slow = "$tile_views/iex_tile_SS.lib", typical = "$tile_views/iex_tile_TT.lib", fast = "$tile_views/iex_tile_FF.lib" }
 
 # MODES

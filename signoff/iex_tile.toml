@@ -3,12 +3,13 @@ design = "designs/iex_tile.json"
 patience = 2
 
 [vars]
+build = "build"                    # -D build=FOLDER judges a build made with make BUILD=FOLDER
 workload = "test=workload"         # -D workload="test=workload +gating_off" for the gating saving
 
 [files]
-synth = "build/iex_tile/1_synth.v"
-odb = "build/iex_tile/6_final.odb"
-gds = "build/iex_tile/6_final.gds"
+synth = "$build/iex_tile/1_synth.v"
+odb = "$build/iex_tile/6_final.odb"
+gds = "$build/iex_tile/6_final.gds"
 
 # MODES
 [[mode]]
