@@ -276,58 +276,45 @@ module iex_cluster
   end
 
   // ROW CROSSINGS, INDEXED BY TILE
-  logic [TILES-1:0][LANES-1:0]                            w_add_carry;
-  logic [TILES-1:0][LANES-1:0]                            e_add_carry;
-  logic [TILES-1:0][LANES-1:0]                            w_add_sign;
-  logic [TILES-1:0][LANES-1:0]                            e_add_sign;
-  logic [TILES-1:0][LANES-1:0][1:0]                       w_gate_sign;
-  logic [TILES-1:0][LANES-1:0][1:0]                       e_gate_sign;
-  logic [TILES-1:0][SHIFT_LANES-1:0][5:0]                 w_shamt;
-  logic [TILES-1:0][SHIFT_LANES-1:0][5:0]                 e_shamt;
-  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]  w_shift_lo;
-  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]  e_shift_lo;
-  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]        w_look;
-  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]        e_look;
-  logic [TILES-1:0][LANES-1:0]                            w_word_sign;
-  logic [TILES-1:0][LANES-1:0]                            e_word_sign;
-  logic [TILES-1:0][SCAN_CHAINS-1:0]                      w_scan;
-  logic [TILES-1:0][SCAN_CHAINS-1:0]                      e_scan;
-  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]        e_cmp;
-  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]        w_cmp;
-  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]  e_shift_hi;
-  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]  w_shift_hi;
+  logic [TILES-1:0][LANES-1:0]                             w_add_carry;
+  logic [TILES-1:0][LANES-1:0]                             e_add_carry;
+  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0]              w_add_sign;
+  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0]              e_add_sign;
+  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0][1:0]         w_gate_sign;
+  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0][1:0]         e_gate_sign;
+  logic [TILES-1:0][SHIFT_LANES-1:0][SHAMT_HOPS-1:0][5:0]  w_shamt;
+  logic [TILES-1:0][SHIFT_LANES-1:0][SHAMT_HOPS-1:0][5:0]  e_shamt;
+  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]   w_shift_lo;
+  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]   e_shift_lo;
+  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]         w_look;
+  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]         e_look;
+  logic [TILES-1:0][LANES-1:0][WORD_HOPS-1:0]              w_word_sign;
+  logic [TILES-1:0][LANES-1:0][WORD_HOPS-1:0]              e_word_sign;
+  logic [TILES-1:0][SCAN_CHAINS-1:0]                       w_scan;
+  logic [TILES-1:0][SCAN_CHAINS-1:0]                       e_scan;
+  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]         e_cmp;
+  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]         w_cmp;
+  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]   e_shift_hi;
+  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]   w_shift_hi;
 
   for (genvar k = 0; k < TILES - 1; k++) begin : gen_row
+    assign w_add_sign[k + 1] = e_add_sign[k];
+    assign w_gate_sign[k + 1] = e_gate_sign[k];
     assign w_shamt[k + 1] = e_shamt[k];
     assign w_shift_lo[k + 1] = e_shift_lo[k];
     assign w_look[k + 1] = e_look[k];
+    assign w_word_sign[k + 1] = e_word_sign[k];
     assign w_scan[k + 1] = e_scan[k];
     assign e_cmp[k] = w_cmp[k + 1];
     assign e_shift_hi[k] = w_shift_hi[k + 1];
   end
 
-  // NARROW CARRY, SIGNS
-  // Each of these starts in one byte (the carry in byte 0, the narrow and gated signs in byte 1,
-  // the word sign in byte 3), and that byte ignores its west input. The tiles up to the starting
-  // byte get a constant in place of the row, so the tile's view has no arc that the function
-  // never uses.
+  // NARROW CARRY
+  // The carry goes from byte 0 to byte 1 only. The bytes above get a constant in place of the
+  // row, so the tile's view has no arc that the function never uses.
   assign w_add_carry[1] = e_add_carry[0];
   for (genvar k = 2; k < TILES; k++) begin : gen_carry_end
     assign w_add_carry[k] = '0;
-  end
-
-  assign w_add_sign[1] = '0;
-  assign w_gate_sign[1] = '0;
-  for (genvar k = 2; k < TILES; k++) begin : gen_sign_row
-    assign w_add_sign[k] = e_add_sign[k - 1];
-    assign w_gate_sign[k] = e_gate_sign[k - 1];
-  end
-
-  for (genvar k = 1; k <= 3; k++) begin : gen_word_sign_start
-    assign w_word_sign[k] = '0;
-  end
-  for (genvar k = 4; k < TILES; k++) begin : gen_word_sign_row
-    assign w_word_sign[k] = e_word_sign[k - 1];
   end
 
   // ROW ENDS

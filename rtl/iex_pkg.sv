@@ -18,6 +18,11 @@ package iex_pkg;
   // ROW CROSSINGS
   localparam int ROW_PAIRS = TILES - 1;             // generate and propagate pairs that a tile passes on
   localparam int ROW_BYTES = TILES - 1;             // shift operand bytes that a tile passes on
+  localparam int SIGN_BYTE = 1;                     // byte that forms the narrow and gated signs
+  localparam int WORD_BYTE = 3;                     // byte that forms bit 31 of a 32-bit sum
+  localparam int SIGN_HOPS = TILES - 1 - SIGN_BYTE; // hops from the sign byte to byte 7
+  localparam int SHAMT_HOPS = TILES - 1;            // hops from byte 0 to byte 7
+  localparam int WORD_HOPS = TILES - 1 - WORD_BYTE; // hops from the word byte to byte 7
 
   // EX1 BYPASS SELECT, ONE-HOT
   localparam int BYP_EARLY = 0;                     // bits 0-3: one-cycle result of lane n

@@ -31,18 +31,18 @@ module iex_tile_lane
   // EASTWARD CROSSINGS
   input  logic                              w_add_carry,
   output logic                              e_add_carry,
-  input  logic                              w_add_sign,
-  output logic                              e_add_sign,
-  input  logic [1:0]                        w_gate_sign,
-  output logic [1:0]                        e_gate_sign,
-  input  logic [5:0]                        w_shamt,
-  output logic [5:0]                        e_shamt,
+  input  logic [SIGN_HOPS-1:0]              w_add_sign,
+  output logic [SIGN_HOPS-1:0]              e_add_sign,
+  input  logic [SIGN_HOPS-1:0][1:0]         w_gate_sign,
+  output logic [SIGN_HOPS-1:0][1:0]         e_gate_sign,
+  input  logic [SHAMT_HOPS-1:0][5:0]        w_shamt,
+  output logic [SHAMT_HOPS-1:0][5:0]        e_shamt,
   input  logic [ROW_BYTES-1:0][7:0]         w_shift_lo,
   output logic [ROW_BYTES-1:0][7:0]         e_shift_lo,
   input  logic [ROW_PAIRS-1:0][1:0]         w_look,
   output logic [ROW_PAIRS-1:0][1:0]         e_look,
-  input  logic                              w_word_sign,
-  output logic                              e_word_sign,
+  input  logic [WORD_HOPS-1:0]              w_word_sign,
+  output logic [WORD_HOPS-1:0]              e_word_sign,
 
   // WESTWARD CROSSINGS
   input  logic [ROW_PAIRS-1:0][1:0]         e_cmp,
@@ -54,9 +54,12 @@ module iex_tile_lane
   logic                           first;      // byte 0
   logic                           second;     // byte 1
   logic                           upper;      // bytes 2 to 7
-  logic                           word_byte;  // byte 3
   logic                           upper_word; // bytes 4 to 7
   logic                           top_byte;   // byte 7
+
+  logic                           add_sign;   // bit 15 of byte 1's narrow sum
+  logic [1:0]                     gate_sign;  // bit 15 of each operand in byte 1
+  logic                           word_sign;  // bit 31 of the 32-bit sum
 
   logic [1:0][LANES-1:0]          rr_sel_rr;
   logic                           imm_sel_rr;
@@ -125,9 +128,27 @@ module iex_tile_lane
   assign first = position[0];
   assign second = position[1];
   assign upper = ~(position[0] | position[1]);
-  assign word_byte = position[3];
   assign upper_word = |position[7:4];
   assign top_byte = position[7];
+
+  // SIGNS FROM THE ROW
+  // Hop h of a west bus comes from byte pos-1-h, so the hop from the starting byte is picked
+  // by position alone. Bytes up to the starting byte pick none and never use the sign.
+  always_comb begin
+    add_sign = 1'b0;
+    gate_sign = 2'b00;
+    for (int h = 0; h < SIGN_HOPS; h++) begin
+      add_sign = add_sign | (position[SIGN_BYTE+1+h] & w_add_sign[h]);
+      gate_sign = gate_sign | ({2{position[SIGN_BYTE+1+h]}} & w_gate_sign[h]);
+    end
+  end
+
+  always_comb begin
+    word_sign = 1'b0;
+    for (int h = 0; h < WORD_HOPS; h++) begin
+      word_sign = word_sign | (position[WORD_BYTE+1+h] & w_word_sign[h]);
+    end
+  end
 
   // DS REGISTERS
   always_ff @(posedge clk) begin
@@ -175,8 +196,9 @@ module iex_tile_lane
     gated_ex1 <= gate_rr & upper;
   end
 
-  // Byte 1 never gates its operands, so a plain flop holds the sign it sends east. It is
-  // kept apart from the operand register to leave the crossing one gate and a light load.
+  // Byte 1 never gates its operands, so a plain flop holds the sign it sends east, apart from
+  // the operand register so that it drives the port alone. Other bytes send zero and keep the
+  // bus quiet.
   always_ff @(posedge clk) begin
     sign_ex1[0] <= second & operand_next[0][7];
     sign_ex1[1] <= second & operand_next[1][7];
@@ -213,13 +235,10 @@ module iex_tile_lane
   // OPERAND GATING
   // Only the logic unit and the dual sums see the copied sign. Compares, shifts and the narrow
   // add never run gated, so the sign is kept off every crossing that they drive.
-  assign gated_a = source_a | {8{gated_ex1 & w_gate_sign[0]}};
-  assign gated_b = source_b | {8{gated_ex1 & w_gate_sign[1]}};
+  assign gated_a = source_a | {8{gated_ex1 & gate_sign[0]}};
+  assign gated_b = source_b | {8{gated_ex1 & gate_sign[1]}};
 
-  // The top ties the west input of every crossing's starting byte low, so a passing sign needs
-  // only an OR with the starting byte's own bit, and no position select.
-  assign e_gate_sign[0] = sign_ex1[0] | w_gate_sign[0];
-  assign e_gate_sign[1] = sign_ex1[1] | w_gate_sign[1];
+  assign e_gate_sign = {w_gate_sign[SIGN_HOPS-2:0], sign_ex1};
 
   // ADDER
   assign addend_a = {source_a[7] ^ flip_a_ex1, source_a[6:0]};
@@ -243,11 +262,11 @@ module iex_tile_lane
 
   // Byte 1 forms both candidates of its sign before the carry from byte 0 arrives, so that the
   // carry meets a single select on its way east. Byte 0 never sets second, which makes this
-  // the sign of narrow_sum.
+  // the sign of narrow_sum. Other bytes send zero.
   assign sign_zero = second & adder_zero[7];
   assign sign_one = second & adder_one[7];
-  assign e_add_sign = (w_add_carry ? sign_one : sign_zero) | w_add_sign;
-  assign add_byte = ({8{upper}} & {8{w_add_sign}}) | ({8{~upper}} & narrow_sum);
+  assign e_add_sign = {w_add_sign[SIGN_HOPS-2:0], w_add_carry ? sign_one : sign_zero};
+  assign add_byte = ({8{upper}} & {8{add_sign}}) | ({8{~upper}} & narrow_sum);
 
   // COMPARE
   // The pairs of the higher bytes pass through on plain wires, and byte 0 combines all eight.
@@ -291,8 +310,8 @@ module iex_tile_lane
 
   // DUAL SUMS
   // A gated add sums two sign bytes, so its sums and pair follow from the copied signs alone.
-  assign sign_a = w_gate_sign[0];
-  assign sign_b = w_gate_sign[1] ^ ctl_ex1[CTL_SUB];
+  assign sign_a = gate_sign[0];
+  assign sign_b = gate_sign[1] ^ ctl_ex1[CTL_SUB];
   assign gated_zero = {{7{sign_a | sign_b}}, sign_a ^ sign_b};
   assign gated_one = {{7{sign_a & sign_b}}, ~(sign_a ^ sign_b)};
   assign gated_pair = {sign_a & sign_b, sign_a | sign_b};
@@ -339,9 +358,11 @@ module iex_tile_lane
   assign carry = look_all[1];
   assign full_add = carry ? sum_one_ex2 : sum_zero_ex2;
 
-  // Word sign
-  assign e_word_sign = (word_byte & full_add[7]) | w_word_sign;
-  assign word_add = (word_ex2 & upper_word) ? {8{w_word_sign}} : full_add;
+  // WORD SIGN
+  // Every byte sends its own bit 7, and only the hop from byte 3 is picked, so the sign leaves
+  // byte 3 without a gate after the select.
+  assign e_word_sign = {w_word_sign[WORD_HOPS-2:0], full_add[7]};
+  assign word_add = (word_ex2 & upper_word) ? {8{word_sign}} : full_add;
   assign full_next = add_ex2 ? word_add : early_result;
 
   // FULL RESULT

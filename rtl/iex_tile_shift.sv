@@ -13,8 +13,8 @@ module iex_tile_shift
   output logic [7:0]                 result,
 
   // ROW CROSSINGS
-  input  logic [5:0]                 w_shamt,
-  output logic [5:0]                 e_shamt,
+  input  logic [SHAMT_HOPS-1:0][5:0] w_shamt,     // amount of byte pos-1-h at hop h
+  output logic [SHAMT_HOPS-1:0][5:0] e_shamt,
   input  logic [ROW_BYTES-1:0][7:0]  w_shift_lo,
   output logic [ROW_BYTES-1:0][7:0]  e_shift_lo,
   input  logic [ROW_BYTES-1:0][7:0]  e_shift_hi,
@@ -22,6 +22,7 @@ module iex_tile_shift
 );
 
   logic [5:0]       shamt;
+  logic [5:0]       row_amount;    // byte 0's amount, picked from the row
   logic [5:0]       amount;
   logic [2:0]       byte_shift;
   logic [2:0]       bit_shift;
@@ -40,9 +41,16 @@ module iex_tile_shift
   logic             fill;
 
   // ROW CROSSINGS
-  // Byte 0's west input is tied low by the top.
-  assign shamt = ({6{position[0]}} & own_amount) | w_shamt;
-  assign e_shamt = shamt;
+  // Every byte sends its own amount, and the hop from byte 0 is picked by position.
+  always_comb begin
+    row_amount = '0;
+    for (int h = 0; h < SHAMT_HOPS; h++) begin
+      row_amount = row_amount | ({6{position[1+h]}} & w_shamt[h]);
+    end
+  end
+
+  assign shamt = ({6{position[0]}} & own_amount) | row_amount;
+  assign e_shamt = {w_shamt[SHAMT_HOPS-2:0], own_amount};
   assign e_shift_lo = {w_shift_lo[ROW_BYTES-2:0], operand};
   assign w_shift_hi = {e_shift_hi[ROW_BYTES-2:0], operand};
 
