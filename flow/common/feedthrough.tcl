@@ -1,5 +1,6 @@
 # CROSSINGS
-# Each crossing by name, with the edge it enters and the edge it leaves by.
+# Each crossing by name, with the edge it enters and the edge it leaves by. Every crossing
+# passes its west or east hop h on as hop h + 1 with port buffers only.
 set crossings {
   add_carry w e  add_sign w e  gate_sign w e  shamt w e  shift_lo w e
   look w e  word_sign w e  cmp e w  shift_hi e w
@@ -8,6 +9,13 @@ set crossings {
 # Tile 1's carry in to its sign out is a real path through the tile and gets its own branch.
 set through_paths {
   w_add_carry e_add_sign
+}
+
+# Paths through the starting tile that set a crossing's departure: tile 1's carry to its
+# narrow sign, and tile 3's lookahead pairs to its word sign.
+set departure_paths {
+  w_add_carry e_add_sign
+  w_look e_word_sign
 }
 
 # Pins of the paths from one group of input ports to one group of output ports.
@@ -154,7 +162,7 @@ proc report_crossing_budgets {scene} {
     }
     puts "budget: $crossing departs by $departure ps, accepted until $latest ps"
   }
-  foreach {input output} $::through_paths {
+  foreach {input output} $::departure_paths {
     set worst none
     foreach path_end [find_timing_paths -from [get_ports ${input}[*]] -to [get_ports ${output}[*]] \
                         -path_delay max -scenes $scene -group_path_count 1] {

@@ -189,7 +189,9 @@ puts "pins: [llength $south] south pins"
 
 # EAST AND WEST
 # Every crossing x has w_x and e_x at the same height, so facing pins line up across the
-# channel. Lane by lane from the bottom of the band, the scan chains lowest.
+# channel. Lane by lane from the bottom of the band, the scan chains lowest. A bus keeps its
+# hops in order, nearest first, so a feedthrough from hop h to hop h + 1 climbs by the width of
+# one hop.
 set crossings {add_carry add_sign gate_sign shamt shift_lo shift_hi look cmp word_sign}
 set shift_crossings {shamt shift_lo shift_hi}
 set shift_lanes 2

@@ -53,12 +53,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_output_delay {*}$outside -max [expr {$period - 150}] [get_ports {s_result[*]}]
 
 # ROW CROSSINGS
-# Budgets in ps after the clock edge: the latest arrival at any tile that captures the
-# crossing, and the departure that the tile where it starts must meet. Every position runs
-# the same master, so each crossing also passes straight through in most tiles. Each pitch is
-# held to the 60 ps of a crossing through port buffers only. The crossings that pass an OR in
-# every tile miss that until their RTL loses the gate.
+# Budgets in ps after the clock edge: the departure that the tile where a crossing starts
+# must meet, and the latest arrival at any tile that captures it. Every position runs the same
+# master, so each crossing also passes straight through, from hop h to hop h + 1, in every tile
+# between. Each tile passed costs one pitch of 60 ps through the port buffers, and the first
+# channel 5 ps. The arrival is that of the farthest capture, and every hop of a bus takes it,
+# because one master serves all positions.
 set pitch 60
+set channel 5
 
 # The bounds on a feedthrough count from the input delay, which after the tree includes the
 # reference register's clock arrival, and up to the output delay, which then does not. The
@@ -71,18 +73,19 @@ set latencies [lmap scene [sta::scenes] {mean_clock_arrival clk $scene}]
 set latency [lindex $latencies 0]
 set early_latency [tcl::mathfunc::min {*}$latencies]
 
-#        crossing   from  to  depart arrive
-foreach {crossing   from  to  depart arrive} {
-         add_carry  w     e   455    460
-         add_sign   w     e   635    940
-         gate_sign  w     e   190    495
-         shamt      w     e   355    720
-         shift_lo   w     e   350    715
-         look       w     e   190    555
-         word_sign  w     e   615    800
-         cmp        e     w   445    810
-         shift_hi   e     w   355    720
+#        crossing   from  to  depart passed
+foreach {crossing   from  to  depart passed} {
+         add_carry  w     e   455    0
+         add_sign   w     e   635    5
+         gate_sign  w     e   190    5
+         shamt      w     e   355    6
+         shift_lo   w     e   350    6
+         look       w     e   190    6
+         word_sign  w     e   615    3
+         cmp        e     w   445    6
+         shift_hi   e     w   355    6
 } {
+  set arrive [expr {$depart + $passed * $pitch + $channel}]
   set inputs [get_ports ${from}_${crossing}[*]]
   set outputs [get_ports ${to}_${crossing}[*]]
   set_input_delay {*}$outside -max $arrive $inputs
