@@ -118,16 +118,16 @@ Status of the covering tests and runs
 
 * R1 to R5, C1 and C2: the bench runs named above pass at the commit that set the register
   count to 112, and the Murphi models pass (doc/replay_models.rst).
-* R6: flat hold between tiles keeps +118.4 ps at FF and +228.1 ps at SS at placement
-  (runs/tile_grt_e.rst); not yet run on routed databases. The tile's -80 ps minimum input
+* R6: flat hold between tiles keeps +123.3 ps at FF and +222.0 ps at SS at placement
+  (runs/tile_grt_f.rst); not yet run on routed databases. The tile's -80 ps minimum input
   delays are padded with delay cells, which brings the tile back to 54.5% (runs/tile_route_a.rst).
-  Inside the tile, ``w_add_sign`` into the one-cycle result registers keeps -63 ps of hold at
-  FF, because its late arrival leaves no setup room for padding.
-* R7: not met. After the tile's tree the compare chain from tile 7 to tile 0 is 23 ps short at
+  Inside the tile, ``e_cmp``, ``w_add_sign`` and ``w_word_sign`` into the result registers keep
+  -36 to -48 ps of hold at FF, because their late arrival leaves no setup room for padding.
+* R7: not met. At global route the compare chain from tile 7 to tile 0 is 45 ps short at
   60 ps a pitch, because the compare leaves its tile late; doc/plan.rst (section Budgets)
-  names the bypass change that it needs (runs/tile_grt_e.rst, variant A).
-* R8: 54.5% after global route with delay-cell hold padding (runs/tile_grt_e.rst, variant E);
-  not yet measured after routing.
+  names the bypass change that it needs (runs/tile_grt_f.rst).
+* R8: 55.3% after global route with delay-cell hold padding (runs/tile_grt_f.rst); not yet
+  measured after routing.
 * R9: the EX3 width flags now leave the tile from a register; the top's EX3 path has not been
   reported on its own.
 * R10: met. 321 north pins on every second M5 track clear of the straps (runs/tile_place_b.rst).

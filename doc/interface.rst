@@ -448,3 +448,85 @@ With ``scan_en`` high every register of the cluster shifts on its chain, and eve
 open. Chains 0 to 3 enter at tile 0 and leave at tile 7, chain 4 holds the top's ``clk``
 registers and chain 5 its ``hclk`` registers. Scan shift runs at 100 MHz on both clocks. Chains
 are stitched in the layout, so their lengths and order are those of the placed netlist.
+
+Tile row crossings
+------------------
+
+The eight tiles are one master (``iex_tile``), and its position in the row comes from the strap
+``n_pos`` (0 for byte 0, west, to 7). Tile k's ``e_`` port of every crossing connects to tile
+k+1's ``w_`` port of the same name, so the top's row is a plain loop. Widths are per tile port,
+lanes first, then hops, then bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 54
+
+   * - crossing
+     - stage
+     - way
+     - bits
+     - contents
+   * - ``add_carry``
+     - EX1
+     - east
+     - 4
+     - carry out of byte 0's narrow add, taken by byte 1 only
+   * - ``add_sign``
+     - EX1
+     - east
+     - 4 x 6
+     - bit 15 of the narrow sum, from byte 1
+   * - ``gate_sign``
+     - EX1
+     - east
+     - 4 x 6 x 2
+     - bit 15 of each operand, from byte 1
+   * - ``shamt``
+     - EX1
+     - east
+     - 2 x 7 x 6
+     - shift amount B[5:0], from byte 0
+   * - ``shift_lo``
+     - EX1
+     - east
+     - 2 x 7 x 8
+     - shift operand bytes of the lower tiles
+   * - ``cmp``
+     - EX1
+     - west
+     - 4 x 7 x 2
+     - compare generate and propagate of the higher bytes
+   * - ``shift_hi``
+     - EX1
+     - west
+     - 2 x 7 x 8
+     - shift operand bytes of the higher tiles
+   * - ``look``
+     - EX2
+     - east
+     - 4 x 7 x 2
+     - lookahead generate and propagate of the lower bytes
+   * - ``word_sign``
+     - EX2
+     - east
+     - 4 x 4
+     - bit 31 of the 32-bit sum, from byte 3
+   * - ``scan``
+     - shift
+     - east
+     - 4
+     - scan chains 0 to 3
+
+Every crossing except ``add_carry`` and ``scan`` is a bus of hops, nearest first. A tile drives
+its own value on hop 0 of its outgoing bus and passes incoming hop h on as outgoing hop h + 1
+with no logic, and the last hop is dropped. Hop h of ``w_x`` in tile k therefore holds the value
+of byte k - 1 - h, and hop h of ``e_cmp`` or ``e_shift_hi`` that of byte k + 1 + h. A bus that
+starts in one byte has as many hops as that byte needs to reach byte 7 (6 from byte 1, 7 from
+byte 0, 4 from byte 3), and each tile above the starting byte takes hop k - 1 - s, where s is
+the starting byte, selected by its decoded position. Only byte 1 drives the two signs, and the
+other bytes send zero there. Every byte drives its own shift amount and its own bit 31 on hop 0,
+and only those of bytes 0 and 3 are ever selected.
+
+At the ends of the row the top ties tile 0's west inputs and tile 7's east inputs low, except
+the lookahead pairs that tile 0 is given, which are generate 0 and propagate 1. The carry goes
+from byte 0 to byte 1 only, and the top ties ``w_add_carry`` of tiles 2 to 7 low.

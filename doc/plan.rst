@@ -184,8 +184,9 @@ and the run records in runs/ give the measured values.
   slice and result registers form a band across the lower part at the height of the east and
   west pins, so results leave by the south edge and crossings run straight through the band.
 * Tile pins: about 320 north pins on every second M5 track of the 53 um edge (0.096 um apart,
-  about 550 sites less the straps), 32 south pins, and about 370 pins on each of the east and
-  west edges on M4, each ``e_`` pin at the height of its ``w_`` partner.
+  about 550 sites less the straps), 32 south pins, and 516 pins on each of the east and west
+  edges on every second M4 track, each ``e_`` pin at the height of its ``w_`` partner. They
+  fill about 50 um of the edge from its bottom.
 * Row: eight tiles in R0, byte 0 west, with 4 um channels (limit 10 um) that hold only the
   straight tile-to-tile nets. Row width 8 x 53 + 7 x 4 = 452 um.
 * North strip, about 36 um: the four payload memories near the middle, pins facing the decode
@@ -200,9 +201,11 @@ cells and taps fill 54.5% of it after global route with delay-cell hold padding
 (runs/tile_route_a.rst). The row then has a pitch of 52.560 um with 4.068 um channels, and the
 die is 429.660 x 184.140 um (runs/cluster_route_a.rst). The retimed tile of commit 7c35dc7
 synthesizes slightly larger and gets 5,690.4 um2 of core at the same 54.5%
-(runs/tile_grt_e.rst, variant E), which widens the die by about 2.5 um. RTL freeze is not
-declared yet: the crossing change named under Budgets comes first, and the die outline that
-its tile gives then joins the limits.
+(runs/tile_grt_e.rst, variant E), which widens the die by about 2.5 um. The tile with the
+crossing buses (commit 5c4d028) keeps that core, 48.762 x 120.420 um of die, and fills 55.3% of
+it after global route (runs/tile_grt_f.rst). RTL freeze is not declared yet: the crossing
+changes still named under Budgets come first, and the die outline that their tile gives then
+joins the limits.
 
 Power grid and IR drop
 ----------------------
@@ -248,25 +251,27 @@ Set-less-than is about 1,050 ps with its pairs on plain wires and the tile 0 tre
 about 60 ps of margin only with SLVT cells on its path (review R7). The shift crossing is about
 945 ps and the EX2 lookahead about 870 ps.
 
-Each crossing that starts in one byte (the narrow carry in byte 0, the narrow and gated signs in
-byte 1, the word sign in byte 3, the shift amount in byte 0) has its west input tied low by the
-top at that byte and at every byte below it. The starting byte ORs its own bit onto the passing
-wire, so a tile that only passes the crossing sees one gate at most, and the tile's views carry
-no arc that the function never uses. The narrow carry goes from byte 0 to byte 1 only, and the
-bytes above take a constant.
+Each crossing that starts in one byte travels on a bus of its own, nearest byte first, as the
+shift operand and the lookahead pairs do: the narrow and gated signs from byte 1, the shift
+amount from byte 0 and the word sign from byte 3. Each tile drives its own bit on hop 0 and
+passes hop h on as hop h + 1 with port buffers only, and the capturing tile picks the hop from
+the starting byte by its decoded position. The interface specification gives the buses and
+the hop rule (section Tile row crossings). A tile that only passes a crossing holds an input
+and an output buffer, and the select is paid once, in the capturing tile. The narrow carry goes
+from byte 0 to byte 1 only, and the bytes above take a constant.
 
 One master serves all eight positions, so each crossing is constrained three ways in the tile's
 own constraints: the latest arrival at any capturing tile (input to register), the latest
 departure from the originating tile (register to output), and one pitch for the feedthrough.
 
-We derive the three from the tile as built. The figures below were measured in run tile_grt_e
-(first variant, after the clock tree, SS) with the procedure ``report_crossing_budgets`` of the
-flow. A departure is the latest arrival at the crossing's output pins from the tile's own
-registers, and an acceptance is the latest arrival at its input pins that the registers behind
-them still take. Both are counted from the mean clock arrival and leave out the 30 ps setup
-uncertainty. A pitch is the worst input-to-output delay of the crossing in one tile with the
-5 fF output load of the constraints, which stands in for the 4 um channel and the next tile's
-input buffer. The chain runs from the starting tile to the farthest capturing tile.
+We derive the three from the tile as built. A departure is the latest arrival at the crossing's
+output pins from the tile's own registers, and an acceptance is the latest arrival at its input
+pins that the registers behind them still take. Both are counted from the mean clock arrival
+and leave out the 30 ps setup uncertainty. A pitch is the worst input-to-output delay of the
+crossing in one tile with the 5 fF output load of the constraints, which stands in for the 4 um
+channel and the next tile's input buffer. The chain runs from the starting tile to the farthest
+capturing tile. The figures below were measured in run tile_grt_f (after global route, SS) with
+the procedure ``report_crossing_budgets`` of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +279,7 @@ input buffer. The chain runs from the starting tile to the farthest capturing ti
 
    * - crossing
      - path
-     - pitches
+     - tiles passed
      - departs (ps)
      - pitch (ps)
      - accepted (ps)
@@ -283,147 +288,180 @@ input buffer. The chain runs from the starting tile to the farthest capturing ti
    * - ``add_carry``
      - tile 0 to 1
      - 0
-     - 425
+     - 466
      - none
-     - 739
-     - +279
-     - +279
+     - 730
+     - +229
+     - +229
    * - ``add_sign``
      - tile 1 to 7
      - 5
-     - 571
-     - 119
-     - 874
-     - -328
-     - -32
+     - 614
+     - 64
+     - 799
+     - -171
+     - -150
    * - ``gate_sign``
      - tile 1 to 7
      - 5
-     - 157
-     - 154
-     - 610
-     - -353
-     - +117
+     - 174
+     - 65
+     - 424
+     - -109
+     - -84
    * - ``shamt``
      - tile 0 to 7
      - 6
-     - 325
-     - 132
-     - 635
-     - -517
-     - -85
+     - 329
+     - 66
+     - 548
+     - -212
+     - -176
    * - ``shift_lo``
      - tile 0 to 7
      - 6
-     - 318
-     - 59
-     - 656
-     - -49
-     - -57
+     - 337
+     - 65
+     - 597
+     - -166
+     - -136
    * - ``shift_hi``
      - tile 7 to 0
      - 6
-     - 321
-     - 59
-     - 722
-     - +11
-     - +7
+     - 343
+     - 65
+     - 707
+     - -63
+     - -31
    * - ``cmp``
      - tile 7 to 0
      - 6
-     - 411
-     - 59
-     - 782
-     - -19
-     - -23
+     - 449
+     - 63
+     - 800
+     - -63
+     - -45
    * - ``look``
      - tile 0 to 7
      - 6
-     - 157
-     - 58
-     - 580
-     - +38
-     - +29
+     - 151
+     - 62
+     - 611
+     - +53
+     - +65
    * - ``word_sign``
      - tile 3 to 7
      - 3
-     - 578
-     - 115
-     - 682
-     - -277
-     - -111
+     - 577
+     - 61
+     - 741
+     - -55
+     - -52
 
-The margin is the acceptance less the departure, the pitches, 5 ps for the first channel and
-one uncertainty. It does not include the clock skew between tiles (target 40 ps). Two
-departures are set by a path through the starting tile rather than by its registers:
+The margin is the acceptance less the departure, the tiles passed at the pitch, 5 ps for the
+first channel and one uncertainty. It does not include the clock skew between tiles (target
+40 ps). Two departures are set by a path through the starting tile rather than by its
+registers:
 
-* ``add_sign`` leaves tile 1 once the carry from tile 0 has arrived (425 + 5 ps) and passed the
-  carry-to-sign path of tile 1 (141 ps).
+* ``add_sign`` leaves tile 1 once the carry from tile 0 has arrived (466 + 5 ps) and passed the
+  carry-to-sign path of tile 1 (143 ps).
 * ``word_sign`` leaves tile 3 once the last lookahead pair from tile 0 has arrived two pitches
-  later (279 ps) and passed the lookahead tree and sum select of tile 3 (300 ps).
+  later (280 ps) and passed the lookahead tree and sum select of tile 3 (297 ps).
 
-The crossings with an OR in every tile (``add_sign``, ``gate_sign``, ``shamt``, ``word_sign``)
-take 115 to 154 ps a pitch, against 58 to 59 ps through port buffers only. At that rate none of
-their chains fits the period. Each tile is therefore held to 60 ps a pitch, and the OR
-crossings show the excess as feedthrough violations until the RTL changes listed below land.
-The budgets of the constraints follow from the measured departures:
+Against run tile_grt_e, which measured the crossings with an OR in every tile after the clock
+tree, the buses changed these figures:
+
+* ``add_sign``, ``gate_sign``, ``shamt`` and ``word_sign`` cost 61 to 66 ps a pitch, as the
+  plain crossings do, against 115 to 154 ps. At the measured pitch their chains gain 157 to
+  305 ps.
+* The hop select in the capturing tile (an AND-OR of six or seven inputs behind the branch
+  buffer) costs 75 to 90 ps: ``add_sign`` is accepted until 799 ps against 874 ps, and
+  ``shamt`` until 548 ps against 635 ps. At the 60 ps pitch of the budgets these two chains
+  therefore lose margin, and ``word_sign`` gains 59 ps.
+* ``gate_sign`` is accepted until 424 ps against 610 ps. Hold repair padded the input of its
+  last hop, which passes nowhere and so is not one of the crossing nets that the flow keeps
+  from repair, with two RVT delay cells of about 120 ps each at SS.
+* The crossings whose RTL did not change moved by -59 to +31 ps in acceptance and by -6 to +41 ps
+  in departure. The east and west pins now fill 50 um of the edge instead of 36 um, and the
+  one-cycle result registers sit 47 ps early in the tile's tree.
+
+The row timed as a whole shows the gain that the tile's own budgets hide. With the method of
+run tile_grt_e (eight copies of the tile after its tree, placement-estimated parasitics, the
+top's synthesized netlist with an ideal clock), the worst tile-to-tile path at SS went from
+-396.3 ps to -35.9 ps. It is still the shift amount from tile 0 into tile 7, now of lane 1.
+Tile 1 to tile 7 went from -144.2 ps to +76.6 ps.
+
+The budgets of the constraints keep the departures measured in run tile_grt_e, so that the
+runs compare:
 
 * the departure is the measured one plus the uncertainty, rounded up to 5 ps;
-* the arrival is the departure plus 60 ps for each pitch and 5 ps for the first channel;
+* the arrival is the departure plus 60 ps for each tile passed and 5 ps for the first channel;
+* every hop of a bus takes the arrival of its farthest capture, because the sign-off port
+  budgets name each port once and one master serves all positions;
 * the carry-to-sign path of tile 1 gets the difference of the two budgets less the
   uncertainty (145 ps), and the lookahead-to-word-sign path of tile 3 gets 300 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 20 20 25
+   :widths: 18 10 12 16 16 28
 
    * - crossing
      - stage
+     - tiles passed
      - departs by (ps)
      - arrives by (ps)
      - direction
    * - ``add_carry``
      - EX1
+     - 0
      - 455
      - 460
      - east, tile 0 to 1
    * - ``add_sign``
      - EX1
+     - 5
      - 635
      - 940
      - east, tile 1 to 7
    * - ``gate_sign``
      - EX1
+     - 5
      - 190
      - 495
      - east, tile 1 to 7
    * - ``shamt``
      - EX1
+     - 6
      - 355
      - 720
      - east, tile 0 to 7
    * - ``shift_lo``
      - EX1
+     - 6
      - 350
      - 715
      - east
    * - ``shift_hi``
      - EX1
+     - 6
      - 355
      - 720
      - west
    * - ``cmp``
      - EX1
+     - 6
      - 445
      - 810
      - west, tiles 7 to 0
    * - ``look``
      - EX2
+     - 6
      - 190
      - 555
      - east
    * - ``word_sign``
      - EX2
+     - 3
      - 615
      - 800
      - east, tile 3 to 7
@@ -431,28 +469,32 @@ The budgets of the constraints follow from the measured departures:
 Each split pays the uncertainty twice, once in the starting tile and once in the capturing
 tile, and the second 30 ps stands in for the skew between tiles. Where a chain has no margin
 the arrival lies beyond what the capturing tile accepts, so the shortfall shows as an input
-violation of that crossing in the tile's own timing.
+violation of that crossing in the tile's own timing. The departures of run tile_grt_f lie up
+to 41 ps above these (``add_carry`` 466 ps against 425 ps). A new split would only move the
+violations from the capturing tile to the starting one, so it waits for the RTL changes below.
 
 The chains that do not fit need these RTL changes:
 
-* ``add_sign``, ``gate_sign``, ``shamt`` and ``word_sign``: the starting byte drives its own bit
-  on an output of its own, which the top joins to the next tile's west input in place of the
-  passing wire. Every passing tile then holds port buffers only, and the OR leaves the row.
-* ``add_sign``, in addition, about 35 ps from the narrow loop's own paths: the carry out of
-  byte 0 (425 ps, against 330 ps in the estimate above) or the carry-to-sign path of tile 1.
-* ``shamt``, in addition, about 85 ps in the shift slice of the capturing tile, for example by
-  sending the byte shift from tile 0 already decoded.
-* ``shift_lo`` and ``cmp``: the operand bypass leaves at about 320 ps against the 176 ps of
+* ``shamt``: about 175 ps. The capturing shift slice decodes the late amount itself and fans
+  each bit out behind two buffers. Byte 0 can send the amount already decoded (the byte shift
+  and the bit shift one-hot), so that the capture selects on one-hot lines.
+* ``add_sign``: about 150 ps, from the carry out of byte 0 (466 ps, against 330 ps in the
+  estimate above), the carry-to-sign path of tile 1 and the select in front of the one-cycle
+  result.
+* ``gate_sign``: about 85 ps, most of it the hold padding on its last hop, which must move to
+  the branches into the sum registers.
+* ``shift_lo`` and ``cmp``: the operand bypass leaves at about 340 ps against the 176 ps of
   the estimate, and the shift slice and the tile 0 tree take the rest. A faster bypass (one
   AND-OR level with SLVT cells) recovers both.
-* ``word_sign``, in addition, about 110 ps in tile 3, for example by forming the 32-bit sign
-  from the group pair of bytes 0 to 2 in a two-level tree of its own.
+* ``word_sign``: about 50 ps in tile 3, for example by forming the 32-bit sign from the group
+  pair of bytes 0 to 2 in a two-level tree of its own.
 
 The minimum input delay of review R6 has a cost at the capture as well. Hold repair pads only
-where setup allows, and in tiles 2 to 7 the copied sign ``w_add_sign`` reaches the one-cycle
-result registers through four gates. With ``add_sign`` arriving late, the padding of about
-50 ps at FF (over 100 ps at SS) does not fit, and these registers keep a hold miss of about
-50 ps at FF until the chain arrives earlier.
+where setup allows, and a late crossing that reaches the one-cycle result registers through a
+few gates cannot take the padding. Before the buses this was ``w_add_sign`` in tiles 2 to 7
+(-63.2 ps at FF in run tile_grt_e). Its hop select adds some delay, and in run tile_grt_f it
+misses by -36.4 ps, ``w_word_sign`` by -36.3 ps and ``e_cmp`` by -47.5 ps, each into the result
+registers, until these chains arrive earlier.
 
 Size
 ----

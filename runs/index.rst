@@ -163,3 +163,21 @@ record beside this file.
      - 0
      - 2
      - n/a
+   * - tile_grt_f
+     - tile
+     - global route
+     - -222.8
+     - -32.7
+     - -47.5
+     - 0
+     - n/a
+     - 3144
+   * - tile_grt_f (flat)
+     - flat
+     - clock tree
+     - -35.9 (tile to tile)
+     - n/a
+     - +123.3 (tile to tile)
+     - n/a
+     - n/a
+     - n/a
