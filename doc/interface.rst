@@ -484,9 +484,8 @@ lanes first, then hops, then bits.
    * - ``shamt``
      - EX1
      - east
-     - 2 x 7 x 16
-     - shift amount from byte 0, B[5:3] one-hot in bits 15:8 and B[2:0] one-hot in bits 7:0,
-       with B[5] cleared for the 32-bit forms
+     - 2 x 7 x 6
+     - shift amount B[5:0], from byte 0
    * - ``shift_lo``
      - EX1
      - east

@@ -276,26 +276,26 @@ module iex_cluster
   end
 
   // ROW CROSSINGS, INDEXED BY TILE
-  logic [TILES-1:0][LANES-1:0]                                        w_add_carry;
-  logic [TILES-1:0][LANES-1:0]                                        e_add_carry;
-  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0]                         w_add_sign;
-  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0]                         e_add_sign;
-  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0][1:0]                    w_gate_sign;
-  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0][1:0]                    e_gate_sign;
-  logic [TILES-1:0][SHIFT_LANES-1:0][SHAMT_HOPS-1:0][SHAMT_BITS-1:0]  w_shamt;
-  logic [TILES-1:0][SHIFT_LANES-1:0][SHAMT_HOPS-1:0][SHAMT_BITS-1:0]  e_shamt;
-  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]              w_shift_lo;
-  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]              e_shift_lo;
-  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]                    w_look;
-  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]                    e_look;
-  logic [TILES-1:0][LANES-1:0][WORD_HOPS-1:0]                         w_word_sign;
-  logic [TILES-1:0][LANES-1:0][WORD_HOPS-1:0]                         e_word_sign;
-  logic [TILES-1:0][SCAN_CHAINS-1:0]                                  w_scan;
-  logic [TILES-1:0][SCAN_CHAINS-1:0]                                  e_scan;
-  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]                    e_cmp;
-  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]                    w_cmp;
-  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]              e_shift_hi;
-  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]              w_shift_hi;
+  logic [TILES-1:0][LANES-1:0]                             w_add_carry;
+  logic [TILES-1:0][LANES-1:0]                             e_add_carry;
+  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0]              w_add_sign;
+  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0]              e_add_sign;
+  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0][1:0]         w_gate_sign;
+  logic [TILES-1:0][LANES-1:0][SIGN_HOPS-1:0][1:0]         e_gate_sign;
+  logic [TILES-1:0][SHIFT_LANES-1:0][SHAMT_HOPS-1:0][5:0]  w_shamt;
+  logic [TILES-1:0][SHIFT_LANES-1:0][SHAMT_HOPS-1:0][5:0]  e_shamt;
+  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]   w_shift_lo;
+  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]   e_shift_lo;
+  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]         w_look;
+  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]         e_look;
+  logic [TILES-1:0][LANES-1:0][WORD_HOPS-1:0]              w_word_sign;
+  logic [TILES-1:0][LANES-1:0][WORD_HOPS-1:0]              e_word_sign;
+  logic [TILES-1:0][SCAN_CHAINS-1:0]                       w_scan;
+  logic [TILES-1:0][SCAN_CHAINS-1:0]                       e_scan;
+  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]         e_cmp;
+  logic [TILES-1:0][LANES-1:0][ROW_PAIRS-1:0][1:0]         w_cmp;
+  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]   e_shift_hi;
+  logic [TILES-1:0][SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0]   w_shift_hi;
 
   for (genvar k = 0; k < TILES - 1; k++) begin : gen_row
     assign w_add_sign[k + 1] = e_add_sign[k];

@@ -22,7 +22,6 @@ package iex_pkg;
   localparam int WORD_BYTE = 3;                     // byte that forms bit 31 of a 32-bit sum
   localparam int SIGN_HOPS = TILES - 1 - SIGN_BYTE; // hops from the sign byte to byte 7
   localparam int SHAMT_HOPS = TILES - 1;            // hops from byte 0 to byte 7
-  localparam int SHAMT_BITS = 16;                   // shift amount, byte and bit shift one-hot
   localparam int WORD_HOPS = TILES - 1 - WORD_BYTE; // hops from the word byte to byte 7
 
   // EX1 BYPASS SELECT, ONE-HOT

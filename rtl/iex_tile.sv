@@ -32,8 +32,8 @@ module iex_tile
   output logic [LANES-1:0][SIGN_HOPS-1:0]        e_add_sign,
   input  logic [LANES-1:0][SIGN_HOPS-1:0][1:0]   w_gate_sign,  // EX1 bit 15 of each operand, nearest first
   output logic [LANES-1:0][SIGN_HOPS-1:0][1:0]   e_gate_sign,
-  input  logic [SHIFT_LANES-1:0][SHAMT_HOPS-1:0][SHAMT_BITS-1:0] w_shamt, // EX1 decoded shift amount of lower tiles, nearest first
-  output logic [SHIFT_LANES-1:0][SHAMT_HOPS-1:0][SHAMT_BITS-1:0] e_shamt,
+  input  logic [SHIFT_LANES-1:0][SHAMT_HOPS-1:0][5:0] w_shamt, // EX1 shift amount of lower tiles, nearest first
+  output logic [SHIFT_LANES-1:0][SHAMT_HOPS-1:0][5:0] e_shamt,
   input  logic [SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0] w_shift_lo, // EX1 operand bytes of lower tiles, nearest first
   output logic [SHIFT_LANES-1:0][ROW_BYTES-1:0][7:0] e_shift_lo,
   input  logic [LANES-1:0][ROW_PAIRS-1:0][1:0]   w_look,       // EX2 {generate, propagate} of lower bytes, nearest first
@@ -61,8 +61,8 @@ module iex_tile
   logic [LANES-1:0][7:0]                  south_results;
   logic [TILES-1:0]                       position;
 
-  logic [LANES-1:0][SHAMT_HOPS-1:0][SHAMT_BITS-1:0] lane_w_shamt;
-  logic [LANES-1:0][SHAMT_HOPS-1:0][SHAMT_BITS-1:0] lane_e_shamt;
+  logic [LANES-1:0][SHAMT_HOPS-1:0][5:0]  lane_w_shamt;
+  logic [LANES-1:0][SHAMT_HOPS-1:0][5:0]  lane_e_shamt;
   logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_w_shift_lo;
   logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_e_shift_lo;
   logic [LANES-1:0][ROW_BYTES-1:0][7:0]   lane_e_shift_hi;

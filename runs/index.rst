@@ -181,3 +181,12 @@ record beside this file.
      - n/a
      - n/a
      - n/a
+   * - tile_grt_g
+     - tile
+     - global route
+     - -183.7
+     - -34.3
+     - -63.6
+     - 0
+     - n/a
+     - 3222

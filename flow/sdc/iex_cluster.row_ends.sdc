@@ -26,7 +26,7 @@ for {set tile 0} {$tile < $row_tiles} {incr tile} {
   set east_first [expr {$row_tiles - 1 - $tile}]
   row_strap strap_zero $tile $tile w_add_sign $row_lanes 6 1
   row_strap strap_zero $tile $tile w_gate_sign $row_lanes 6 2
-  row_strap strap_zero $tile $tile w_shamt $row_shift_lanes 7 16
+  row_strap strap_zero $tile $tile w_shamt $row_shift_lanes 7 6
   row_strap strap_zero $tile $tile w_shift_lo $row_shift_lanes 7 8
   row_strap strap_zero $tile $tile w_word_sign $row_lanes 4 1
   row_strap strap_zero $tile $east_first e_cmp $row_lanes 7 2
