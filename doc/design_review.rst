@@ -118,15 +118,15 @@ Status of the covering tests and runs
 
 * R1 to R5, C1 and C2: the bench runs named above pass at the commit that set the register
   count to 112, and the Murphi models pass (doc/replay_models.rst).
-* R6: flat hold between tiles keeps +123.3 ps at FF and +222.0 ps at SS at placement
-  (runs/tile_grt_f.rst); not yet run on routed databases. The tile's -80 ps minimum input
+* R6: flat hold between tiles keeps +132.6 ps at FF and +244.3 ps at SS at placement
+  (runs/tile_grt_h.rst); not yet run on routed databases. The tile's -80 ps minimum input
   delays are padded with delay cells, which brings the tile back to 54.5% (runs/tile_route_a.rst).
   Inside the tile, ``e_cmp``, ``w_add_sign`` and ``w_word_sign`` into the result registers keep
-  -36 to -48 ps of hold at FF, because their late arrival leaves no setup room for padding.
+  -36 to -53 ps of hold at FF, because their late arrival leaves no setup room for padding.
 * R7: not met. At global route the compare chain from tile 7 to tile 0 is 45 ps short at
   60 ps a pitch, because the compare leaves its tile late; doc/plan.rst (section Budgets)
   names the bypass change that it needs (runs/tile_grt_f.rst).
-* R8: 55.3% after global route with delay-cell hold padding (runs/tile_grt_f.rst); not yet
+* R8: 55.2% after global route with delay-cell hold padding (runs/tile_grt_h.rst); not yet
   measured after routing.
 * R9: the EX3 width flags now leave the tile from a register; the top's EX3 path has not been
   reported on its own.

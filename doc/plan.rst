@@ -476,8 +476,11 @@ violations from the capturing tile to the starting one, so it waits for the RTL 
 The chains that do not fit need these RTL changes:
 
 * ``shamt``: about 175 ps. The capturing shift slice decodes the late amount itself and fans
-  each bit out behind two buffers. Byte 0 can send the amount already decoded (the byte shift
-  and the bit shift one-hot), so that the capture selects on one-hot lines.
+  each bit out behind two buffers. Sending the amount decoded from byte 0 (the byte shift and
+  the bit shift one-hot, 16 lines a hop) lost 22 ps in run tile_grt_g, because byte 0's decoder
+  waits behind the fanout buffers of its bypass output and each one-hot line still needs
+  buffers at the capture. A decode that gains must work on the bypass candidates, ahead of that
+  fanout.
 * ``add_sign``: about 150 ps, from the carry out of byte 0 (466 ps, against 330 ps in the
   estimate above), the carry-to-sign path of tile 1 and the select in front of the one-cycle
   result.
@@ -486,8 +489,9 @@ The chains that do not fit need these RTL changes:
 * ``shift_lo`` and ``cmp``: the operand bypass leaves at about 340 ps against the 176 ps of
   the estimate, and the shift slice and the tile 0 tree take the rest. A faster bypass (one
   AND-OR level with SLVT cells) recovers both.
-* ``word_sign``: about 50 ps in tile 3, for example by forming the 32-bit sign from the group
-  pair of bytes 0 to 2 in a two-level tree of its own.
+* ``word_sign``: tile 3 now forms the carry of its 32-bit sign from the pairs of bytes 0 to 2
+  and the carry in, in a two-level tree of its own. That path is 43 ps shorter than through the
+  eight-pair tree, and the chain misses by about 13 ps (run tile_grt_h).
 
 The minimum input delay of review R6 has a cost at the capture as well. Hold repair pads only
 where setup allows, and a late crossing that reaches the one-cycle result registers through a

@@ -120,6 +120,9 @@ module iex_tile_lane
   logic [7:0][1:0]                look_pairs;
   logic [1:0]                     look_all;
   logic                           carry;
+  logic [1:0]                     near_pair;  // bytes pos-1 and pos-2 joined
+  logic                           near_carry; // carry out of byte pos-3, carry in below it
+  logic                           word_carry; // carry into byte 3, valid in byte 3 only
   logic [7:0]                     full_add;
   logic [7:0]                     word_add;
   logic [7:0]                     full_next;
@@ -359,9 +362,14 @@ module iex_tile_lane
   assign full_add = carry ? sum_one_ex2 : sum_zero_ex2;
 
   // WORD SIGN
-  // Every byte sends its own bit 7, and only the hop from byte 3 is picked, so the sign leaves
-  // byte 3 without a gate after the select.
-  assign e_word_sign = {w_word_sign[WORD_HOPS-2:0], full_add[7]};
+  // Byte 3 has only three lower bytes, so its carry is the group of their pairs and the carry
+  // in, joined in two levels apart from the eight-pair tree. Every byte sends the bit 7 that
+  // this carry selects, and only the hop from byte 3 is picked.
+  assign near_pair[1] = w_look[0][1] | (w_look[0][0] & w_look[1][1]);
+  assign near_pair[0] = w_look[0][1] | (w_look[0][0] & w_look[1][0]);
+  assign near_carry = w_look[2][1] | (w_look[2][0] & carry_in_ex2);
+  assign word_carry = near_pair[1] | (near_pair[0] & near_carry);
+  assign e_word_sign = {w_word_sign[WORD_HOPS-2:0], word_carry ? sum_one_ex2[7] : sum_zero_ex2[7]};
   assign word_add = (word_ex2 & upper_word) ? {8{word_sign}} : full_add;
   assign full_next = add_ex2 ? word_add : early_result;
 

@@ -190,3 +190,21 @@ record beside this file.
      - 0
      - n/a
      - 3222
+   * - tile_grt_h
+     - tile
+     - global route
+     - -195.4
+     - -20.8
+     - -53.0
+     - 0
+     - n/a
+     - 3144
+   * - tile_grt_h (flat)
+     - flat
+     - clock tree
+     - -3.0 (tile to tile)
+     - n/a
+     - +132.6 (tile to tile)
+     - n/a
+     - n/a
+     - n/a

@@ -18,9 +18,10 @@ ninth pass (`runs/tile_route_a.rst`), so neither level has GDS, hand-off views o
 or a full `signoff run` yet, and `signoff/pending` lists every check that has not passed with
 its figure or reason. The four row crossings that start in one byte (`add_sign`, `gate_sign`,
 `shamt`, `word_sign`) now travel on nearest-first buses, so a passing tile holds port buffers
-only and every pitch costs 61 to 66 ps (`runs/tile_grt_f.rst`). The row timed flat misses
-1.111 ns at SS by 35.9 ps between tiles 0 and 7, against 396.3 ps before. The tile's own timing
-at global route misses by 222.8 ps, because every capture now selects its hop and the tile's
+only and every pitch costs 61 to 66 ps (`runs/tile_grt_f.rst`), and tile 3 forms the word sign
+from a carry of its own (`runs/tile_grt_h.rst`). The row timed flat misses 1.111 ns at SS by
+3.0 ps between tiles 0 and 7, against 396.3 ps before the buses. The tile's own timing at
+global route misses by 195.4 ps, because every capture now selects its hop and the tile's
 budgets hold each pitch to 60 ps. doc/plan.rst (section Budgets) names the RTL changes that
 remain. They, and RTL freeze after them, are the next work. The figures below name the run
 that made each, and `runs/index.rst` lists the runs. The RTL is that of commit 5c4d028, and
@@ -30,8 +31,8 @@ the routed runs used an earlier RTL (commit 730bd71).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 1.111 ns | tile WNS -222.8 ps at global route (not met); top's own paths -41.3 ps extracted against stand-in tile views (within 5% of the period, not met) | tile_grt_f, cluster_route_a |
-| hold, SS and FF | 0 | tile -47.5 ps at FF on `e_cmp`; top's own paths -8.8 ps at FF (not met) | tile_grt_f, cluster_route_a |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile WNS -195.4 ps at global route (not met); top's own paths -41.3 ps extracted against stand-in tile views (within 5% of the period, not met) | tile_grt_h, cluster_route_a |
+| hold, SS and FF | 0 | tile -53.0 ps at FF on `e_cmp`; top's own paths -8.8 ps at FF (not met) | tile_grt_h, cluster_route_a |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
 | scan shift | 100 MHz, full scan | every flop a scan flop; tile chains 4 x 392 with a lockup latch each, top chains 4 (1,993 flops) and 5 (47); not yet shifted in a netlist simulation of a routed design | tile_cts_b, cluster_cts_a |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
@@ -39,13 +40,13 @@ the routed runs used an earlier RTL (commit 730bd71).
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
 | cells per tile | about 24,000 | 23,966 at synthesis (`PREG_COUNT` 112) | signoff size on the tile at commit 730bd71 |
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
-| tile utilization | 54% | 55.3% after global route with delay-cell hold padding; not measured after routing | tile_grt_f |
+| tile utilization | 54% | 55.2% after global route with delay-cell hold padding; not measured after routing | tile_grt_h |
 | skew across tiles | 100 ps (target 40) | tile clock pins 16.9 ps apart at SS, extracted; flat skew not yet measured | cluster_route_a |
-| flat tile-to-tile timing | setup and hold met | SS setup -35.9 ps, hold +222.0 ps; FF setup +441.1 ps, hold +123.3 ps, placement estimates (not met) | tile_grt_f (flat) |
+| flat tile-to-tile timing | setup and hold met | SS setup -3.0 ps, hold +244.3 ps; FF setup +456.3 ps, hold +132.6 ps, placement estimates (not met) | tile_grt_h (flat) |
 | channel width | at most 10 um | 4.068 um | cluster_route_a |
 | facing pins and channels | within one track, each net in its own channel | 2,604 pairs 0 tracks apart; 2,556 tile-to-tile nets routed, each in its own channel | cluster_route_a (`make check-row-nets` on the routed top) |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist | `make check-x-reset`, top synthesis of cluster_route_a |
-| SLVT share | at most 28% | tile 22.1% at global route, top 7.1% | tile_grt_f, cluster_route_a |
+| SLVT share | at most 28% | tile 17.9% at global route, top 7.1% | tile_grt_h, cluster_route_a |
 | static IR drop | 3% per rail (tile 1%, top 2%) | not yet run | - |
 | routing layers | tile M1-M6, top M1-M7 | top routed on M2 to M7; tile not routed to the end | cluster_route_a, tile_route_a |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
