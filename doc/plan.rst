@@ -378,9 +378,9 @@ tree, the buses changed these figures:
   buffer) costs 75 to 90 ps: ``add_sign`` is accepted until 799 ps against 874 ps, and
   ``shamt`` until 548 ps against 635 ps. At the 60 ps pitch of the budgets these two chains
   therefore lose margin, and ``word_sign`` gains 59 ps.
-* ``gate_sign`` is accepted until 424 ps against 610 ps. Hold repair padded the input of its
-  last hop, which passes nowhere and so is not one of the crossing nets that the flow keeps
-  from repair, with two RVT delay cells of about 120 ps each at SS.
+* ``gate_sign`` is accepted until 424 ps against 610 ps. Its last hop passes nowhere, so it is
+  not one of the crossing nets that the flow keeps from repair, and hold repair put an RVT
+  delay cell on its input and another behind the select, about 120 ps each at SS.
 * The crossings whose RTL did not change moved by -59 to +31 ps in acceptance and by -6 to +41 ps
   in departure. The east and west pins now fill 50 um of the edge instead of 36 um, and the
   one-cycle result registers sit 47 ps early in the tile's tree.
@@ -390,6 +390,10 @@ run tile_grt_e (eight copies of the tile after its tree, placement-estimated par
 top's synthesized netlist with an ideal clock), the worst tile-to-tile path at SS went from
 -396.3 ps to -35.9 ps. It is still the shift amount from tile 0 into tile 7, now of lane 1.
 Tile 1 to tile 7 went from -144.2 ps to +76.6 ps.
+
+Note that one run does not separate a change of 50 ps from noise. Run tile_grt_h changed only
+tile 3's word sign, and the crossings that it left alone moved by up to 80 ps in acceptance,
+mostly with where hold repair put its delay cells.
 
 The budgets of the constraints keep the departures measured in run tile_grt_e, so that the
 runs compare:
