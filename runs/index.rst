@@ -163,3 +163,48 @@ record beside this file.
      - 0
      - 2
      - n/a
+   * - tile_grt_f
+     - tile
+     - global route
+     - -222.8
+     - -32.7
+     - -47.5
+     - 0
+     - n/a
+     - 3144
+   * - tile_grt_f (flat)
+     - flat
+     - clock tree
+     - -35.9 (tile to tile)
+     - n/a
+     - +123.3 (tile to tile)
+     - n/a
+     - n/a
+     - n/a
+   * - tile_grt_g
+     - tile
+     - global route
+     - -183.7
+     - -34.3
+     - -63.6
+     - 0
+     - n/a
+     - 3222
+   * - tile_grt_h
+     - tile
+     - global route
+     - -195.4
+     - -20.8
+     - -53.0
+     - 0
+     - n/a
+     - 3144
+   * - tile_grt_h (flat)
+     - flat
+     - clock tree
+     - -3.0 (tile to tile)
+     - n/a
+     - +132.6 (tile to tile)
+     - n/a
+     - n/a
+     - n/a
