@@ -55,6 +55,15 @@ Every run prints ``COVER replay <case> <count>`` for the replay cases it saw (di
 misprediction, cancelled producer at distances 1 to 4, poison, cancel of a replay, grant in the
 cancel's cycle), and ``make check-bench-figures`` requires each to be seen.
 
+Timing exceptions
+-----------------
+
+The tile's constraints bound every path from ``n_pos`` by two periods (one in shift mode) and
+check no hold on it, because the top ties each tile's position to a constant and one master
+serves all eight. The bench checks at every clock edge that tile k's ``n_pos`` is k. On a copy
+of the RTL with tile 2 strapped to 3, the ``chain`` run fails on its first cycle with
+``tile 2 position strap is not 2``.
+
 Coverage and mutants
 --------------------
 
