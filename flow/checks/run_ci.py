@@ -10,12 +10,13 @@ MAKE = ["make", f"NUM_THREADS={os.environ.get('NUM_THREADS', '4')}"]
 
 # STEPS
 # Two streams run side by side: the sign-off function checks, and the flow steps, which run in
-# order because each needs the one before it. Mutants joined CI with the first passing bench.
+# order because each needs the one before it. Mutants joined CI with the first passing bench,
+# coverage with the crossing buses.
 FUNCTION_STEPS = [
     ("sign-off lock, design and bench: tile",
      ["signoff", "run", "signoff/iex_tile.toml", "--only", "lock,design,bench", "--out", f"{BUILD}/ci/so_tile"]),
-    ("sign-off lock, design, bench and mutants: cluster",
-     ["signoff", "run", "signoff/iex_cluster.toml", "--only", "lock,design,bench,mutants", "--out", f"{BUILD}/ci/so_cluster"]),
+    ("sign-off lock, design, bench, mutants and coverage: cluster",
+     ["signoff", "run", "signoff/iex_cluster.toml", "--only", "lock,design,bench,mutants,coverage", "--out", f"{BUILD}/ci/so_cluster"]),
     ("reference model tests",
      [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"]),
 ]
