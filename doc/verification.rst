@@ -60,9 +60,10 @@ Timing exceptions
 
 The tile's constraints bound every path from ``n_pos`` by two periods (one in shift mode) and
 check no hold on it, because the top ties each tile's position to a constant and one master
-serves all eight. The bench checks at every clock edge that tile k's ``n_pos`` is k. On a copy
-of the RTL with tile 2 strapped to 3, the ``chain`` run fails on its first cycle with
-``tile 2 position strap is not 2``.
+serves all eight. The top's row-end constraints hold each tile's ``n_pos`` at its index, and
+``make cluster-row-ends`` (in CI) finds every held value at the tile's gates in the flat netlist
+of the top and the tile: 1,996 held pins, none wrong. Its bad input holds tile 2's ``n_pos[0]``
+at 1 with two other wrong pins, and the check reports all three.
 
 Coverage and mutants
 --------------------

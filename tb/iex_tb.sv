@@ -390,20 +390,6 @@ module iex_tb;
     hresetn = value;
   endtask
 
-  // POSITION STRAPS
-  // The tile's constraints bound paths from n_pos by two periods and check no hold on them,
-  // which holds only while each tile's strap is the constant of its position.
-  always @(posedge clk) begin
-    check(dut.u_tile0.n_pos === 3'd0, "tile 0 position strap is not 0");
-    check(dut.u_tile1.n_pos === 3'd1, "tile 1 position strap is not 1");
-    check(dut.u_tile2.n_pos === 3'd2, "tile 2 position strap is not 2");
-    check(dut.u_tile3.n_pos === 3'd3, "tile 3 position strap is not 3");
-    check(dut.u_tile4.n_pos === 3'd4, "tile 4 position strap is not 4");
-    check(dut.u_tile5.n_pos === 3'd5, "tile 5 position strap is not 5");
-    check(dut.u_tile6.n_pos === 3'd6, "tile 6 position strap is not 6");
-    check(dut.u_tile7.n_pos === 3'd7, "tile 7 position strap is not 7");
-  end
-
   // AHB MASTER, FABRIC AND DEFAULT SLAVE
   // The fabric decodes address bit 12 to the cluster (0) or to a default slave
   // with wait states (1) and muxes the data-phase slave's HREADYOUT onto HREADY.

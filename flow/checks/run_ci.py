@@ -33,6 +33,8 @@ FLOW_STEPS = [
      ["signoff", "run", "signoff/iex_tile.toml", "--early", f"{BUILD}/iex_tile/4_1_global.odb", "--out", f"{BUILD}/ci/early_tile"]),
     ("cluster synthesis",
      MAKE + [f"{BUILD}/iex_cluster/1_synth.v"]),
+    ("row-end and position straps against the flat netlist",
+     MAKE + ["cluster-row-ends"]),
     ("sign-off early: cluster netlist",
      ["signoff", "run", "signoff/iex_cluster.toml", "--early", f"{BUILD}/iex_cluster/1_synth.v", "--out", f"{BUILD}/ci/early_cluster"]),
 ]

@@ -41,7 +41,21 @@ for {set tile 0} {$tile < $row_tiles} {incr tile} {
   }
 }
 
-# Propagate bits of the lookahead pairs that tile 0 is given
+# POSITION STRAPS
+# Each tile's n_pos is tied to its index. The tile's own constraints bound its paths by two
+# periods and check no hold on them, and the row-end check holds these values against the
+# netlist.
+for {set tile 0} {$tile < $row_tiles} {incr tile} {
+  for {set bit 0} {$bit < 3} {incr bit} {
+    if {($tile >> $bit) & 1} {
+      lappend strap_one "u_tile$tile/n_pos\[$bit\]"
+    } else {
+      lappend strap_zero "u_tile$tile/n_pos\[$bit\]"
+    }
+  }
+}
+
+# Propagate bits of the lookahead pairs that tile 0 is given, and position bits set
 set_case_analysis 1 [get_pins $strap_one]
-# Generate bits of those pairs, and the signs, shift amounts, shift bytes and compare pairs from beyond either end
+# Generate bits of those pairs, position bits clear, and the signs, shift amounts, shift bytes and compare pairs from beyond either end
 set_case_analysis 0 [get_pins $strap_zero]

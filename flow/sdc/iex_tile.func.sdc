@@ -36,8 +36,8 @@ set_output_delay {*}$outside -max [expr {$period - 200}] [get_ports {n_flags[*]}
 
 # The position is strapped to a constant by the top. Case analysis would fix one position
 # for a master that serves all eight, so its paths get a loose bound of two periods instead
-# (less the output delay where they end at a port), and no hold check. The bench checks every
-# tile's strap against its position at each clock edge.
+# (less the output delay where they end at a port), and no hold check. The top's row-end
+# check holds every tile's strap against its netlist.
 set_input_delay {*}$outside -max 0 [get_ports {n_pos[*]}]
 # strapped position, bounded by two periods
 set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports {n_pos[*]}]

@@ -30,7 +30,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # The position is strapped to a constant by the top, and the master serves all positions,
 # so its paths get a loose bound of one period instead of case analysis, and no hold check.
-# The bench checks every tile's strap against its position at each clock edge.
+# The top's row-end check holds every tile's strap against its netlist.
 # strapped position, bounded by one period
 set_max_delay -ignore_clock_latency $period -from [get_ports {n_pos[*]}]
 # strapped position, no hold check
