@@ -80,8 +80,8 @@ check passed its bars. Two mutants survive, and both are listed here rather than
   show it.
 
 The tile's own mutants are drawn in ``u_tile3``, where the bench tests the tile
-(``signoff run signoff/iex_tile.toml --only mutants``, run tile_route_a). The bars pass with
-four survivors:
+(``signoff run signoff/iex_tile.toml --only mutants``, on the RTL with the crossing buses,
+commit 9370fa3). The bars pass with five survivors:
 
 * ``u_regfile.g_entry[95].higher[2]`` stuck at 0, which lets write port 2 win over port 3 on
   register 95. The collisions run writes several ports to one register, but never to 95 on
@@ -91,6 +91,9 @@ four survivors:
   bench. A better test is open.
 * ``position[0] | position[1]`` stuck at 0 in ``upper``. Tile 3 is an upper byte, so the mutant
   equals the design at this position, and no test of ``u_tile3`` can show it.
+* ``position[7]`` stuck at 1 in the hop select of the shift amount (``iex_tile_shift``), which
+  adds hop 6 of ``w_shamt`` to the amount. In tile 3 that hop comes from beyond the row end and
+  is tied low, so the mutant equals the design at this position.
 * ``g_lane[2].u_lane.gate_rr`` stuck at 0, which turns lane 2's operand gating off. Gating
   changes no result, so only power shows it.
 
