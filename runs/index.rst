@@ -208,3 +208,21 @@ record beside this file.
      - n/a
      - n/a
      - n/a
+   * - tile_route_b
+     - tile
+     - routed, extracted (sign-off)
+     - -113.3
+     - -17.3
+     - -64.1
+     - 0
+     - 0 router; deck clean on 36 of 65 windows
+     - 3102
+   * - cluster_route_b
+     - top
+     - routed, extracted (sign-off)
+     - -390.1 (row), -47.2 (own paths)
+     - n/a
+     - -15.0 (own paths)
+     - 0
+     - 0 router
+     - see record

@@ -264,6 +264,12 @@ output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# POSITION STRAP
+[[crossing]]
+scheme = "static"
+from = ["n_pos"]
+reason = "position strap, tied to the tile's index by the top; make cluster-row-ends finds each value in the flat netlist"
+
 # SCAN
 # The flow swaps every flop for its scan twin after synthesis and stitches four chains after
 # placement. Each chain ends in a lockup latch.

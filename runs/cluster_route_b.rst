@@ -1,0 +1,69 @@
+cluster_route_b: the top routed to zero violations against the stand-in views of tile_route_b
+=============================================================================================
+
+Flow: ``make BUILD=build/gr_test cluster-standin-views`` and ``cluster-route`` with
+``CLUSTER_STANDIN_SOURCE`` set to a copy of the tile's ``4_cts.odb`` of run tile_route_b,
+``CLUSTER_TILE_VIEWS=build/gr_test/iex_cluster/tile_views_cts`` and
+``CLUSTER_ROUTE_WNS_FLOOR=-1000``, then ``cluster-final`` and ``cluster-views``, 6 backend
+threads, commit 04e433c (RTL of commit 849d3b6, before the crossing buses). The stand-in views
+are the tile's abstract and one timing model a corner with placement estimates, as in
+cluster_route_a. The floor was lowered so that the first full pass reaches a routed top
+although the row paths through the stand-in views miss by about 380 ps.
+
+The tile of this run is 48.762 x 120.420 um (cluster_route_a: 48.492 x 119.610 um), so the
+floorplan moved by a few tracks:
+
+::
+
+   outline: tile 48.762 x 120.420 um, pitch 52.848 um, channel 4.086 um
+   outline: die 431.946 x 184.950 um
+
+Global routing had no overflow. Detailed routing, with the stock limit of 64 passes, reached
+zero violations in its 53rd pass after 2 h 56 min, at 21.0 GB:
+
+::
+
+   passes 0 to 8:   19,223  5,862  5,213  644  141  45  32  23  23
+   passes 9 to 52:  between 12 and 1, down to 0 in pass 52
+   route: 0 violations left
+
+The last 44 passes each reworked the same few places for 2 to 3 minutes. cluster_route_a,
+limited to 30 passes, had stopped at 2 shorts on M5 in channel 3; M5 is now open above the
+tied pins there, and this run ends with none.
+
+Extracted timing of the final database, against the stand-in views (the view stage, one corner
+a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, top's own paths
+     - setup, row paths
+     - hold, top's own paths
+     - tile clock pins
+   * - SS
+     - -47.2 ps (``ldwb_valid[0]`` to ``u_tile7/n_ld_valid[0]``), 62 endpoints
+     - -382.2 ps (``shamt``, tile 0 to tile 7)
+     - +4.6 ps
+     - 308.2 to 323.9 ps, 15.6 ps apart
+   * - TT
+     - +84.7 ps
+     - +15.3 ps
+     - -2.8 ps, 1 endpoint
+     - 239.5 to 252.9 ps
+   * - FF
+     - +118.7 ps
+     - +236.8 ps
+     - -15.0 ps (``u_replay.stage_index``), 18 endpoints
+     - 200.0 to 212.5 ps
+
+The FF hold misses are between the top's own registers, after hold repair at global route
+left +5.0 ps there. They are for an ECO on the routed database. The SS setup miss is the
+load-writeback broadcast from the north edge to the far tiles, as in cluster_route_a
+(-41.3 ps). The row paths are the OR crossings that the nearest-first buses replace in the RTL
+after this run.
+
+Not checked in this run: the top's GDS (it needs the tile's layout of tile_route_b), the
+sign-off run and the own checks, which are recorded in runs/signoff.csv and in the runs table
+once they have run against the tile's own views.

@@ -10,29 +10,34 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 
 ![The top after its clock tree: the payload memories in the north strip, eight tiles in one row, the south strip below](runs/cluster_cts_a.png)
 
-**Status: not signed off.** The RTL, the testbench, the reference model, the Murphi models and
-the flow of both levels through detailed routing are in place. The top is routed, against
-stand-in views of the placed tile, with two router violations left
-(`runs/cluster_route_a.rst`). The tile's detailed routing was stopped at 149 violations in its
-ninth pass (`runs/tile_route_a.rst`), so neither level has GDS, hand-off views of a routed tile
-or a full `signoff run` yet, and `signoff/pending` lists every check that has not passed with
-its figure or reason. The four row crossings that start in one byte (`add_sign`, `gate_sign`,
-`shamt`, `word_sign`) now travel on nearest-first buses, so a passing tile holds port buffers
-only and every pitch costs 61 to 66 ps (`runs/tile_grt_f.rst`), and tile 3 forms the word sign
-from a carry of its own (`runs/tile_grt_h.rst`). The row timed flat misses 1.111 ns at SS by
-3.0 ps between tiles 0 and 7, against 396.3 ps before the buses. The tile's own timing at
-global route misses by 195.4 ps, because every capture now selects its hop and the tile's
-budgets hold each pitch to 60 ps. doc/plan.rst (section Budgets) names the RTL changes that
-remain. They, and RTL freeze after them, are the next work. The figures below name the run
-that made each, and `runs/index.rst` lists the runs. The RTL is that of commit 5c4d028, and
-the routed runs used an earlier RTL (commit 730bd71).
+**Status: not signed off.** Both levels have been routed to zero router violations, with GDS,
+hand-off views and a full `signoff run` each, on the RTL of commit 849d3b6
+(`runs/tile_route_b.rst`, `runs/cluster_route_b.rst`; figures in `runs/signoff.csv`). The
+tile's run passes gatesim, DRC, LVS (connectivity traced from the GDS, since the kit has no
+LVS deck), routing, grid, power (10.6 mW), IR drop (0.53%), clocks and the constraint checks, and fails on timing
+(setup -113.3 ps at SS, hold -64.1 ps at FF), 26 slew pins, and a fault of the flow's port
+buffering: two output ports that share one driver end up with one of them on an internal
+inverter, so the final netlist differs from the RTL in six outputs. The top was routed against
+stand-in views of the placed tile, so its GDS carries the stand-in abstract and its LVS fails
+on that cell. `signoff/pending` lists every miss with its figure.
+
+Since those runs the four row crossings that start in one byte (`add_sign`, `gate_sign`,
+`shamt`, `word_sign`) travel on nearest-first buses, so a passing tile holds port buffers
+only and every pitch costs 61 to 66 ps instead of 103 to 163 ps (`runs/tile_grt_f.rst`), and
+tile 3 forms the word sign from a carry of its own (`runs/tile_grt_h.rst`). The row timed flat
+at placement misses 1.111 ns at SS by 3.0 ps, against 396.3 ps before the buses, while the
+tile's own timing at global route misses by 195.4 ps, because every capture selects its hop
+and the budgets still hold each pitch to 60 ps. RTL freeze is not declared: the hop selects,
+the register file's write address and the operand bypass still need RTL work (doc/plan.rst,
+section Budgets). The current RTL is that of commit 7cc89c1. The figures below name the run
+that made each, and `runs/index.rst` lists the runs.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 1.111 ns | tile WNS -195.4 ps at global route (not met); top's own paths -41.3 ps extracted against stand-in tile views (within 5% of the period, not met) | tile_grt_h, cluster_route_a |
-| hold, SS and FF | 0 | tile -53.0 ps at FF on `e_cmp`; top's own paths -8.8 ps at FF (not met) | tile_grt_h, cluster_route_a |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile -113.3 ps routed and extracted (sign-off), -195.4 ps at global route with the crossing buses; top's own paths -47.2 ps against stand-in views (not met) | tile_route_b, tile_grt_h, cluster_route_b |
+| hold, SS and FF | 0 | tile -64.1 ps at FF on `e_cmp` (sign-off); top's own paths -15.0 ps at FF on 18 endpoints (not met) | tile_route_b, cluster_route_b |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
 | scan shift | 100 MHz, full scan | every flop a scan flop; tile chains 4 x 392 with a lockup latch each, top chains 4 (1,993 flops) and 5 (47); not yet shifted in a netlist simulation of a routed design | tile_cts_b, cluster_cts_a |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
@@ -40,15 +45,16 @@ the routed runs used an earlier RTL (commit 730bd71).
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
 | cells per tile | about 24,000 | 23,966 at synthesis (`PREG_COUNT` 112) | signoff size on the tile at commit 730bd71 |
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
-| tile utilization | 54% | 55.2% after global route with delay-cell hold padding; not measured after routing | tile_grt_h |
-| skew across tiles | 100 ps (target 40) | tile clock pins 16.9 ps apart at SS, extracted; flat skew not yet measured | cluster_route_a |
+| tile utilization | 54% | 54.52% after routing (not met by 0.5 points); 55.2% at global route with the buses | tile_route_b (`make check-utilization`), tile_grt_h |
+| skew across tiles | 100 ps (target 40) | tile clock pins 15.6 ps apart at SS, extracted; flat skew not finished | cluster_route_b |
 | flat tile-to-tile timing | setup and hold met | SS setup -3.0 ps, hold +244.3 ps; FF setup +456.3 ps, hold +132.6 ps, placement estimates (not met) | tile_grt_h (flat) |
-| channel width | at most 10 um | 4.068 um | cluster_route_a |
-| facing pins and channels | within one track, each net in its own channel | 2,604 pairs 0 tracks apart; 2,556 tile-to-tile nets routed, each in its own channel | cluster_route_a (`make check-row-nets` on the routed top) |
+| channel width | at most 10 um | 4.086 um | cluster_route_b (`make check-row-nets`) |
+| facing pins and channels | within one track, each net in its own channel | 2,604 pairs 0 tracks apart; 2,556 tile-to-tile nets routed, each in its own channel | cluster_route_b (`make check-row-nets` on the routed top) |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist | `make check-x-reset`, top synthesis of cluster_route_a |
-| SLVT share | at most 28% | tile 17.9% at global route, top 7.1% | tile_grt_h, cluster_route_a |
-| static IR drop | 3% per rail (tile 1%, top 2%) | not yet run | - |
-| routing layers | tile M1-M6, top M1-M7 | top routed on M2 to M7; tile not routed to the end | cluster_route_a, tile_route_a |
+| SLVT share | at most 28% | tile 18.6%, top 2.8%, flat 17.3% of cells | tile_route_b, cluster_route_b (`make check-slvt`) |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.53% (3.7 mV) by sign-off; top and the split check not finished | tile_route_b |
+| power | from the workload, with the gating saving | tile 10.63 mW on the workload run (sign-off); the run with gating off not made | tile_route_b |
+| routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations | tile_route_b, cluster_route_b |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
 | mutants | 26 of 30, 14 of 20 | passed at both levels; survivors listed in doc/verification.rst | signoff mutants on the bench |
 
