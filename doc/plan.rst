@@ -497,6 +497,13 @@ The chains that do not fit need these RTL changes:
   and the carry in, in a two-level tree of its own. That path is 43 ps shorter than through the
   eight-pair tree, and the chain misses by about 13 ps (run tile_grt_h).
 
+One path outside the row crossings binds once the tile is routed. In run tile_route_b the
+register file's write address (``n_wr_dest``, budget 400 ps) reaches an entry's data input
+through the write decode and misses by 113 ps at SS. The top drives it from a register in the
+north strip, so either that budget comes down to the top's measured departure, or the
+address arrives predecoded by lane into the entry groups. The choice needs the top's path
+measured against the routed tile's views.
+
 The minimum input delay of review R6 has a cost at the capture as well. Hold repair pads only
 where setup allows, and a late crossing that reaches the one-cycle result registers through a
 few gates cannot take the padding. Before the buses this was ``w_add_sign`` in tiles 2 to 7
