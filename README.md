@@ -52,7 +52,7 @@ that made each, and `runs/index.rst` lists the runs.
 | facing pins and channels | within one track, each net in its own channel | 2,604 pairs 0 tracks apart; 2,556 tile-to-tile nets routed, each in its own channel | cluster_route_b (`make check-row-nets` on the routed top) |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist | `make check-x-reset`, top synthesis of cluster_route_a |
 | SLVT share | at most 28% | tile 18.6%, top 2.8%, flat 17.3% of cells | tile_route_b, cluster_route_b (`make check-slvt`) |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.53% (3.7 mV) by sign-off; top and the split check not finished | tile_route_b |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.53% (3.7 mV); top VDD 7.32% and VSS 190.9%, a weakly joined part of the top's VSS grid (not met); the split check not run | tile_route_b, cluster_route_b |
 | power | from the workload, with the gating saving | tile 10.63 mW on the workload run (sign-off); the run with gating off not made | tile_route_b |
 | routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations | tile_route_b, cluster_route_b |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
