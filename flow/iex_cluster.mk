@@ -264,12 +264,27 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_1_grt.odb OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_route.log,flow/iex_cluster/route.tcl)
 
-$(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_route.odb FORCE
+# ECO
+# One round of hold repair on the extracted routes, at every corner, before the final database.
+$(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) flow/iex_cluster/extract.tcl flow/iex_cluster/eco.tcl \
+	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV)" \
+	  --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
+	@echo 'iex_cluster: extraction of the routes, log in $(CLUSTER_LOGS)/5_2_eco_extract.log'
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef \
+	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/iex_cluster/extract.tcl)
+	@echo 'iex_cluster: hold repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco.log'
+	@$(CLUSTER_BACKEND_RUN) 'STA_CORNERS=$(CORNERS)' IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef \
+	  OUT=$@ $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
+
+$(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_2_eco.odb FORCE
 	@$(STAMP) $@ $< flow/iex_cluster/final.tcl --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/final.inputs
 	@echo 'iex_cluster: final database, DEF and netlists, log in $(CLUSTER_LOGS)/6_final.log'
-	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_route.odb OUT=$@ \
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_2_eco.odb OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/6_final.log,flow/iex_cluster/final.tcl)
 
 # GDS
@@ -340,11 +355,12 @@ cluster-row-ends: $(CLUSTER_DIR)/1_synth.v | $(LIBS_SS)
 	  then echo "row ends: the check passed pins held wrongly"; exit 1; \
 	  else grep '^row ends' $(CLUSTER_LOGS)/row_ends_bad.log | tail -1; fi
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-views cluster-row-ends
+.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-gds cluster-views cluster-row-ends
 .PHONY: cluster-early cluster-signoff
 cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-grt: $(CLUSTER_DIR)/5_1_grt.odb
 cluster-route: $(CLUSTER_DIR)/5_route.odb
+cluster-eco: $(CLUSTER_DIR)/5_2_eco.odb
 cluster-final: $(CLUSTER_DIR)/6_final.odb
 cluster-gds: $(CLUSTER_DIR)/6_final.gds
 cluster-views: $(CLUSTER_VIEW_FILES)
