@@ -3,7 +3,7 @@ source flow/common/slvt.tcl
 read_db $::env(IN)
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-set stage [file rootname [file tail $::env(OUT)]]
+set eco_stage [file rootname [file tail $::env(OUT)]]
 set ::clock_tree_built 1
 set iex_views 1
 
@@ -15,7 +15,7 @@ set iex_views 1
 # delays of the first reading beside the new ones (shift mode read -2146 ps on rst_n).
 read_spef $::env(SPEF)
 read_modes
-set ::env(STAGE) ${stage}_before
+set ::env(STAGE) ${eco_stage}_before
 source flow/iex_cluster/report.tcl
 
 # SNAPSHOT
@@ -78,6 +78,8 @@ foreach inst $locked {
 }
 
 # CHANGED NETS
+# repair_timing already drops the wires of the nets that it edits (126 of 126 in
+# cluster_eco_a). Nets of cells that moved or changed master lose theirs here.
 set changed [dict create]
 set added 0
 set resized 0
@@ -118,7 +120,7 @@ proc destroy_wires {nets} {
 
 set destroyed [destroy_wires [dict values $changed]]
 puts "eco: $added cells added, $resized resized, [dict size $changed] nets changed, $destroyed of them still wired"
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_stage}_congestion.rpt
 
 # FILL
 # As in the route stage, fill goes in before detailed routing, because the decaps' M1 would
@@ -133,7 +135,7 @@ check_placement -verbose
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  if {![catch {detailed_route -output_drc $reports/${eco_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1 \
       -droute_end_iter $::env(DROUTE_END_ITER)} message]} {
     break
   }
@@ -157,8 +159,8 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 set violations 0
-if {[file exists $reports/${stage}_drc.rpt]} {
-  set handle [open $reports/${stage}_drc.rpt]
+if {[file exists $reports/${eco_stage}_drc.rpt]} {
+  set handle [open $reports/${eco_stage}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
@@ -175,5 +177,5 @@ write_spef [file rootname $::env(OUT)].spef
 foreach scene [sta::scenes] {
   read_spef -corner $scene [file rootname $::env(OUT)].spef
 }
-set ::env(STAGE) $stage
+set ::env(STAGE) $eco_stage
 source flow/iex_cluster/report.tcl
