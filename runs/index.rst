@@ -208,3 +208,12 @@ record beside this file.
      - n/a
      - n/a
      - n/a
+   * - cluster_eco_a
+     - top
+     - ECO after detailed route
+     - -44.5 (own paths, extracted)
+     - n/a
+     - +4.3
+     - n/a
+     - 0
+     - n/a

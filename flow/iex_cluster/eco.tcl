@@ -11,8 +11,8 @@ set iex_views 1
 # Extraction drops the router's patches from the database, so the routed top is extracted in a
 # session of its own ahead of this one. The kit has one set of extraction rules, so every
 # scene takes the same SPEF. It is read before the constraints, so that the port budgets count
-# from the extracted trees. Read a second time in one session, the constraints keep the input
-# delays of the first reading beside the new ones (shift mode read -2146 ps on rst_n).
+# from the extracted trees. Read a second time in the session, as the other stages do after
+# the clock tree, they gave other budgets (shift mode -2146 ps of setup on rst_n).
 read_spef $::env(SPEF)
 read_modes
 set ::env(STAGE) ${eco_stage}_before
