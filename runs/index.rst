@@ -226,3 +226,12 @@ record beside this file.
      - 0
      - 0 router
      - see record
+   * - cluster_eco_a
+     - top
+     - ECO after detailed route
+     - -44.5 (own paths, extracted)
+     - n/a
+     - +4.3
+     - n/a
+     - 0
+     - n/a
