@@ -37,7 +37,7 @@ that made each, and `runs/index.rst` lists the runs.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, SS 0.63 V 100 C | 1.111 ns | tile -113.3 ps routed and extracted (sign-off), -195.4 ps at global route with the crossing buses; top's own paths -47.2 ps against stand-in views (not met) | tile_route_b, tile_grt_h, cluster_route_b |
-| hold, SS and FF | 0 | tile -64.1 ps at FF on `e_cmp` (sign-off); top's own paths -15.0 ps at FF on 18 endpoints (not met) | tile_route_b, cluster_route_b |
+| hold, SS and FF | 0 | tile -64.1 ps at FF on `e_cmp` (sign-off); top's own paths -15.0 ps at FF on 18 endpoints, +4.3 ps after the ECO stage on a copy (not yet signed off) | tile_route_b, cluster_route_b, cluster_eco_a |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
 | scan shift | 100 MHz, full scan | every flop a scan flop; tile chains 4 x 392 with a lockup latch each, top chains 4 (1,993 flops) and 5 (47); not yet shifted in a netlist simulation of a routed design | tile_cts_b, cluster_cts_a |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
