@@ -39,7 +39,7 @@ that made each, and `runs/index.rst` lists the runs.
 | core clock, SS 0.63 V 100 C | 1.111 ns | tile -113.3 ps routed and extracted (sign-off), -195.4 ps at global route with the crossing buses; top's own paths -47.2 ps against stand-in views (not met) | tile_route_b, tile_grt_h, cluster_route_b |
 | hold, SS and FF | 0 | tile -64.1 ps at FF on `e_cmp` (sign-off); top's own paths -15.0 ps at FF on 18 endpoints, +4.3 ps after the ECO stage on a copy (not yet signed off) | tile_route_b, cluster_route_b, cluster_eco_a |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
-| scan shift | 100 MHz, full scan | every flop a scan flop; tile chains 4 x 392 with a lockup latch each, top chains 4 (1,993 flops) and 5 (47); not yet shifted in a netlist simulation of a routed design | tile_cts_b, cluster_cts_a |
+| scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 clean, top chain 5 (hclk) reads X at `scan_out[5]` from the port-buffering fault (not met) | tile_route_b, cluster_route_b (`make check-scan`) |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
 | throughput | 4 per cycle | 4,000 results per 1,000 cycles | bench `workload` |
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
@@ -47,7 +47,7 @@ that made each, and `runs/index.rst` lists the runs.
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
 | tile utilization | 54% | 54.52% after routing (not met by 0.5 points); 55.2% at global route with the buses | tile_route_b (`make check-utilization`), tile_grt_h |
 | skew across tiles | 100 ps (target 40) | tile clock pins 15.6 ps apart at SS, extracted; flat skew not finished | cluster_route_b |
-| flat tile-to-tile timing | setup and hold met | SS setup -3.0 ps, hold +244.3 ps; FF setup +456.3 ps, hold +132.6 ps, placement estimates (not met) | tile_grt_h (flat) |
+| flat tile-to-tile timing | setup and hold met | routed and extracted, before the buses: SS setup -401.0 ps, hold +142.4 ps, FF hold +74.5 ps; at placement with the buses: SS setup -3.0 ps (not met) | tile_route_b with cluster_route_b (`make check-flat-timing`), tile_grt_h (flat) |
 | channel width | at most 10 um | 4.086 um | cluster_route_b (`make check-row-nets`) |
 | facing pins and channels | within one track, each net in its own channel | 2,604 pairs 0 tracks apart; 2,556 tile-to-tile nets routed, each in its own channel | cluster_route_b (`make check-row-nets` on the routed top) |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist | `make check-x-reset`, top synthesis of cluster_route_a |
