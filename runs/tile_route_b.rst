@@ -137,5 +137,15 @@ a second driver belongs in the flow's gate. The n_pos crossing now has a ``stati
 the tile's configuration, which this run did not read.
 
 The figures went to runs/signoff.csv. The own checks on the final netlists: row nets, SLVT
-share and X after reset passed, utilization failed (54.52% against 54%); scan shift, flat
-timing and skew had not finished when this record was written.
+share and X after reset passed, utilization failed (54.52% against 54%). Scan shift through
+the final netlists is clean in the tile's four chains (256 bits) and reads X at the top's
+``scan_out[5]``, one of the two ports with fighting drivers. Flat timing of both final
+netlists with each copy's SPEF (cluster_route_b):
+
+::
+
+   flat-timing SS: tile-to-tile setup -401.0 ps, hold 142.4 ps over 23 pairs of tiles
+   flat-timing FF: tile-to-tile setup 220.2 ps, hold 74.5 ps over 22 pairs of tiles
+   FF overall hold -15.0 ps at u_replay.stage_index[60]_reg/D
+
+Skew across the tiles had not finished when this record was written.
