@@ -19,7 +19,7 @@ LVS deck), routing, grid, power (10.6 mW), IR drop (0.53%), clocks and the const
 buffering: two output ports that share one driver end up with one of them on an internal
 inverter, so the final netlist differs from the RTL in six outputs. The top was routed against
 stand-in views of the placed tile, so its GDS carries the stand-in abstract and its LVS fails
-on that cell. `signoff/pending` lists every miss with its figure.
+on that cell, and its DRC finds about 11,000 M4 markers near the clock trunk of the north strip. `signoff/pending` lists every miss with its figure.
 
 Since those runs the four row crossings that start in one byte (`add_sign`, `gate_sign`,
 `shamt`, `word_sign`) travel on nearest-first buses, so a passing tile holds port buffers
@@ -53,7 +53,7 @@ that made each, and `runs/index.rst` lists the runs.
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist | `make check-x-reset`, top synthesis of cluster_route_a |
 | SLVT share | at most 28% | tile 18.6%, top 2.8%, flat 17.3% of cells | tile_route_b, cluster_route_b (`make check-slvt`) |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.53% (3.7 mV); top VDD 7.32% and VSS 190.9%, a weakly joined part of the top's VSS grid (not met); the split check not run | tile_route_b, cluster_route_b |
-| power | from the workload, with the gating saving | tile 10.63 mW on the workload run (sign-off); the run with gating off not made | tile_route_b |
+| power | from the workload, with the gating saving | tile 10.63 mW, top 40.89 mW with the tiles and memories as their Liberty gives them, on the workload run (sign-off); the run with gating off not made | tile_route_b, cluster_route_b |
 | routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations | tile_route_b, cluster_route_b |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
 | mutants | 26 of 30, 14 of 20 | passed at both levels; survivors listed in doc/verification.rst | signoff mutants on the bench |
