@@ -64,6 +64,24 @@ load-writeback broadcast from the north edge to the far tiles, as in cluster_rou
 (-41.3 ps). The row paths are the OR crossings that the nearest-first buses replace in the RTL
 after this run.
 
-Not checked in this run: the top's GDS (it needs the tile's layout of tile_route_b), the
-sign-off run and the own checks, which are recorded in runs/signoff.csv and in the runs table
-once they have run against the tile's own views.
+GDS and sign-off. The top's GDS was streamed with the routed tile's layout
+(tile_route_b) and the stand-in abstract. ``signoff run signoff/iex_cluster.toml -D
+build=build/gr_test -D tile_views=build/gr_test/iex_tile/views --record`` at commit 04e433c,
+against the routed tile's own views, took 36 minutes, most of it DRC. Passed: lock, design,
+bench, coverage, mutants, size, placement, grid, macros, routing, gatesim, equiv, rtl, power
+(40.89 mW), parasitics, corners, clocks and the constraint checks. Failed:
+
+::
+
+   slack       setup/func/SS -0.390 ns, u_tile0/e_shamt[5] to u_tile7/w_shamt[5]; 141 of 8272 endpoints
+               hold/func/FF -0.015 ns, u_replay.stage_index[36]_reg/QN to u_replay.stage_index[60]_reg/D; 18 endpoints
+   ir          drop/VDD 7.321 % (at most 2), drop/VSS 190.94 % at clock_tile_l4_0 (216.486, 139.86)
+   drc         M4.AUX.3 1126, M4.S.1 3502, M4.W.3 6600 near (240 to 252, 136) um; M4.S.2 2
+   lvs         iex_tile is not drawn as in its library (the stand-in abstract)
+   structure   31 unread inputs; scan_out[4], scan_out[5] with drivers that can fight
+   crossings   rst_n matches no crossing entry
+   electrical  4 pins over the slew limit at SS, worst 0.326 ns
+
+The DRC markers lie where the tile clock trunk runs at y 139.7 um, and the VSS figure points
+at a part of the grid fed only through a weak path. Neither cause has been found yet. The
+own checks of this run are in the record of tile_route_b.
