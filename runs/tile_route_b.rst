@@ -148,4 +148,7 @@ netlists with each copy's SPEF (cluster_route_b):
    flat-timing FF: tile-to-tile setup 220.2 ps, hold 74.5 ps over 22 pairs of tiles
    FF overall hold -15.0 ps at u_replay.stage_index[60]_reg/D
 
-Skew across the tiles had not finished when this record was written.
+Skew, flat, at SS: 159.3 ps over 14,429 registers against the limit of 100 ps, with the tiles'
+mean insertions between 543.8 and 560.5 ps and the top's own registers at 493.0 ps. The tiles
+agree within 17 ps, and the top's tree, balanced against the stand-in views, runs about 55 ps
+early.
