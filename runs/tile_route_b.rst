@@ -131,9 +131,14 @@ The structure and rtl failures are one fault of the flow. In the RTL, ``e_shift_
 buffer of ``w_shift_hi[1]`` drives a renamed net, and the port itself sits on the output of
 an internal inverter (``_24278_``) that the tile's own logic reads, so the port carries the
 wrong value and the netlist holds a loop. The bench of the tile in place did not show it:
-gatesim passed, with the netlist at ``u_tile3`` only. The fix belongs in synthesis or port
-buffering (each output port driven by a buffer of its own), and a check that no port net has
-a second driver belongs in the flow's gate. The n_pos crossing now has a ``static`` entry in
+gatesim passed, with the netlist at ``u_tile3`` only. The database itself is right: the port
+sits on the output buffer's net, but the floorplan's removal of synthesis buffers had put 307
+port pairs on shared nets, and port buffering left the name ``w_shift_hi[1]`` on the internal
+net, which write_verilog then wrote as the port. The floorplan now keeps the synthesis buffers
+that drive output ports, and the place stage removes them once every port has its own port
+buffer (533 removed; feedthroughs still 68.5 to 70.1 ps a pitch at placement). The flow's gate
+(``make tile-gate``, in CI) fails a port that shares its net or whose name another net carries:
+on this run's placed database it reports ``w_shift_hi[1]``, and on the current flow none. The n_pos crossing now has a ``static`` entry in
 the tile's configuration, which this run did not read.
 
 The figures went to runs/signoff.csv. The own checks on the final netlists: row nets, SLVT

@@ -85,6 +85,23 @@ foreach net [$block getNets] {
   verdict "power grid [$net getName]" [expr {!$error}] [expr {$error ? $result : "connected"}]
 }
 
+# PORT NETS
+# A port must sit on its own net, and no other net may carry its name. Where two ports shared
+# a net, port buffering left the port's name on the internal net, and write_verilog then put
+# the port on the internal driver.
+set shared_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set namesake [$block findNet [$bterm getName]]
+  if {[llength [$net getBTerms]] > 1 || ($namesake ne "NULL" && $namesake ne $net)} {
+    lappend shared_ports [$bterm getName]
+  }
+}
+verdict "port nets" [expr {[llength $shared_ports] == 0}] "[llength $shared_ports] ports share their net or their name [lrange $shared_ports 0 4]"
+
 puts "gate: [expr {$failures ? {FAIL} : {PASS}}] with $failures failures"
 if {$failures} {
   exit 1

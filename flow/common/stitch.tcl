@@ -74,14 +74,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $block $inst QN scan_${chain}_[$inst getName]]
   }
 
-  # Lockup latch and chain output. The output port loses the tie cell that the RTL gave it.
+  # Lockup latch and chain output. The output port loses the tie cell that the RTL gave it,
+  # or the synthesis buffer from that tie cell, which the floorplan keeps for output ports.
   set out_bterm [$block findBTerm $::env(SCAN_OUT)\[$chain\]]
   set tied [$out_bterm getNet]
   if {$tied ne "NULL"} {
     $out_bterm disconnect
     set iterms [$tied getITerms]
     if {[llength $iterms] == 1 && [llength [$tied getBTerms]] == 0
-        && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        && [regexp {^(TIE|BUF)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       odb::dbInst_destroy [[lindex $iterms 0] getInst]
       odb::dbNet_destroy $tied
     }

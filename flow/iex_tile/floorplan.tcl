@@ -24,7 +24,29 @@ source flow/common/scan.tcl
 # SYNTHESIS BUFFERS
 # ABC buffers for fanout without knowing where the loads will be, and puts crossings behind
 # its fanout trees. Repair after global placement buffers again with the loads placed.
-remove_buffers
+# Buffers that drive an output port stay. Without them two outputs of one signal (hop 0 of
+# e_shift_lo and w_shift_hi) share a net, and port buffering later leaves one of them on the
+# internal net. remove_buffers with no instance would strip every buffer.
+set removable {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set drives_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]]} {
+      set drives_port 1
+    }
+  }
+  if {!$drives_port} {
+    lappend removable [$inst getName]
+  }
+}
+if {[llength $removable]} {
+  remove_buffers {*}$removable
+}
+puts "floorplan: [llength $removable] synthesis buffers removed, those driving output ports kept"
 
 # OUTLINE
 # Width and height are rounded up to whole sites and rows, so the core is never smaller than sized.

@@ -25,6 +25,30 @@ source flow/common/stitch.tcl
 # costs about 60 ps at SS against 83 ps with the smallest.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# The synthesis buffers that the floorplan kept for output ports now feed only a port buffer
+# each, and come out, so that a crossing keeps two buffers a tile.
+set port_feeds {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(input|output)} $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [[$load getInst] getName] : [continue]}}]
+    if {[llength $loads] && [llength [lsearch -all -inline -not -regexp $loads {^output}]] == 0} {
+      lappend port_feeds $name
+    }
+  }
+}
+if {[llength $port_feeds]} {
+  remove_buffers {*}$port_feeds
+}
+puts "ports: [llength $port_feeds] synthesis buffers in front of output buffers removed"
 set crossing_buffer [lindex [get_lib_cells */$::env(CROSSING_BUFFER)] 0]
 set resized 0
 foreach bterm [[ord::get_db_block] getBTerms] {
