@@ -53,7 +53,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # A tile's supply pins are its M6 straps, joined where the M7 straps cross them.
-define_pdn_grid -name tile -macro -cells iex_tile -voltage_domains CORE -halo $::env(MACRO_HALO)
+# The tile grid's halo stops half a row short of the placement halo. The placement halo ends
+# on the VSS rails above and below the tile row, and pdngen drops every via that touches a
+# grid's halo, so those two rails were fed only from the side margins.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set tile_halo [expr {$::env(MACRO_HALO) - $row_height / 2}]
+define_pdn_grid -name tile -macro -cells iex_tile -voltage_domains CORE -halo $tile_halo
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # PAYLOAD MEMORIES
