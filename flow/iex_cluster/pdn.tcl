@@ -47,7 +47,7 @@ foreach center [list [expr {([$core xMin] + $west_edge) / 2}] [expr {($east_edge
 
 # Cut pitches keep the via arrays between wide straps at the spacing that the rule deck wants.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
