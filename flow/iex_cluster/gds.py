@@ -18,6 +18,13 @@ for cell in layout.each_cell():
         cell.clear()
         cell.ghost_cell = True
 
+# The DEF's via cells take the design's name as a prefix. pdngen names a via by its cuts alone,
+# so the tile's layout holds cells of the same names with other metal, and the top's definition,
+# read first, would be drawn in every tile.
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{design_name}_{cell.name}"
+
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for name in in_files.split():
