@@ -125,17 +125,33 @@ foreach {chain clock} $::env(TOP_SCAN_CHAINS) {
     set previous [stitch_output_net $inst]
   }
 
-  # The output port loses the tie cell that the RTL gave it.
+  # The output port loses the tie cell that the RTL gave it, with the synthesis port buffer
+  # in front of it. A driver left on the old net would keep the port's name, and the final
+  # netlist would then drive the port twice.
   set out_bterm [$block findBTerm $::env(SCAN_OUT)\[$chain\]]
   set tied [$out_bterm getNet]
   if {$tied ne "NULL"} {
     $out_bterm disconnect
+  }
+  set port_net $tied
+  while {$tied ne "NULL"} {
     set iterms [$tied getITerms]
-    if {[llength $iterms] == 1 && [llength [$tied getBTerms]] == 0
-        && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    if {![llength $iterms] && ![llength [$tied getBTerms]]} {
       odb::dbNet_destroy $tied
+      break
     }
+    set driver [[lindex $iterms 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[llength $iterms] != 1 || [llength [$tied getBTerms]] || ![regexp {^(TIE|BUF)} $master]} {
+      if {$tied eq $port_net} {
+        error "stitch: $::env(SCAN_OUT)\[$chain\] is driven by more than a tie cell and its buffers"
+      }
+      break
+    }
+    set input [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $input
   }
   $out_bterm connect $previous
 
