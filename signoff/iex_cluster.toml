@@ -80,17 +80,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # CLOCK-DOMAIN CROSSINGS
+# The shift mode needs no entry for rst_n. Its SDC drives rst_n from clk like any other input,
+# and sign-off searches that mode for no crossing, so an entry of its own matches nothing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asynchronous and enters through its two-stage synchronizer u_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flop takes its scan input, so rst_n reaches no register"
+reason = "the core reset is asynchronous and reaches only the first stage of u_reset_sync.u_sync, two flops on clk with no reset of their own, so assertion and release are both synchronized"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -121,6 +117,17 @@ reason = "counter select and write flag, held on hclk while the request is high 
 scheme = "qualified"
 from = ["holding*_reg"]
 reason = "holding register, held on clk while the acknowledge is high and read on hclk only after u_ahb_slave.u_acknowledge_sync"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes an address phase on ahb_htrans[1] alone, so NONSEQ and SEQ are treated alike and IDLE and BUSY are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "MODE holds bits 1:0 only, STATUS is read-only and a counter write clears the counter whatever the data, so write data bits 31:2 reach no register"
 
 # SCAN
 [[inserted]]
