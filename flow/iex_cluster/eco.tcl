@@ -179,3 +179,8 @@ foreach scene [sta::scenes] {
 }
 set ::env(STAGE) $eco_stage
 source flow/iex_cluster/report.tcl
+
+# The insertion match is made on global-route estimates. On the extracted routes of
+# cluster_route_b it had the top's clk registers 50 ps ahead of the tiles' registers at SS.
+source flow/iex_cluster/clock.tcl
+report_clock_match $reports/${eco_stage}_clock.rpt
