@@ -9,6 +9,17 @@ all: tile cluster
 ci:
 	$(PYTHON) flow/checks/run_ci.py
 
+# GENERATED SIGN-OFF ENTRIES
+# The budget of every farther hop of the tile's row crossings, from the table in its constraints.
+.PHONY: signoff-hops signoff-hops-check
+signoff-hops:
+	$(PYTHON) flow/common/hop_budgets.py $(TILE_FUNC_SDC) signoff/iex_tile.hops.toml
+
+signoff-hops-check:
+	@mkdir -p $(BUILD)
+	$(PYTHON) flow/common/hop_budgets.py $(TILE_FUNC_SDC) $(BUILD)/iex_tile.hops.toml
+	cmp signoff/iex_tile.hops.toml $(BUILD)/iex_tile.hops.toml
+
 # MODEL CHECKING (needs the Debian package rumur; not part of CI)
 .PHONY: model
 model:

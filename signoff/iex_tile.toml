@@ -1,4 +1,4 @@
-include = "signoff/iex_tile.limits.toml"
+include = ["signoff/iex_tile.limits.toml", "signoff/iex_tile.hops.toml"]
 design = "designs/iex_tile.json"
 patience = 2
 
@@ -32,42 +32,42 @@ load_ff = 5
 [[timing.port]]
 name = "n_rs*"
 modes = ["func"]
-input_ns = [-0.08, 0.5]
+input_ns = [-0.04, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "n_rr_sel*"
 modes = ["func"]
-input_ns = [-0.08, 0.75]
+input_ns = [-0.04, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "n_imm*"
 modes = ["func"]
-input_ns = [-0.08, 0.75]
+input_ns = [-0.04, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "n_ex_sel*"
 modes = ["func"]
-input_ns = [-0.08, 0.75]
+input_ns = [-0.04, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "n_ctl*"
 modes = ["func"]
-input_ns = [-0.08, 0.75]
+input_ns = [-0.04, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "n_gate*"
 modes = ["func"]
-input_ns = [-0.08, 0.75]
+input_ns = [-0.04, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -81,14 +81,14 @@ load_ff = 5
 [[timing.port]]
 name = "n_wr_*"
 modes = ["func"]
-input_ns = [-0.08, 0.4]
+input_ns = [-0.04, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "n_ld_*"
 modes = ["func"]
-input_ns = [-0.08, 0.66]
+input_ns = [-0.04, 0.66]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -110,30 +110,32 @@ load_ff = 5
 [[timing.port]]
 name = "s_result*"
 modes = ["func"]
-output_ns = [0.0, 0.961]
+output_ns = [0.0, 0.711]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # ROW CROSSINGS
+# Each entry gives hop 0 of a bus. The farther hops arrive a pitch apart and are listed in
+# signoff/iex_tile.hops.toml, which make signoff-hops writes from the constraints.
 [[timing.port]]
 name = "w_add_carry*"
 modes = ["func"]
-input_ns = [-0.08, 0.46]
-driver = "BUFx2_ASAP7_75t_R"
+input_ns = [-0.08, 0.475]
+driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "e_add_carry*"
 modes = ["func"]
-output_ns = [0.0, 0.656]
+output_ns = [0.0, 0.641]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 13
 
 [[timing.port]]
 name = "w_add_sign*"
 modes = ["func"]
-input_ns = [-0.08, 0.94]
-driver = "BUFx2_ASAP7_75t_R"
+input_ns = [-0.08, 0.64]
+driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
@@ -141,13 +143,13 @@ name = "e_add_sign*"
 modes = ["func"]
 output_ns = [0.0, 0.476]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 13
 
 [[timing.port]]
 name = "w_gate_sign*"
 modes = ["func"]
-input_ns = [-0.08, 0.495]
-driver = "BUFx2_ASAP7_75t_R"
+input_ns = [-0.08, 0.195]
+driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
@@ -155,41 +157,41 @@ name = "e_gate_sign*"
 modes = ["func"]
 output_ns = [0.0, 0.921]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 13
 
 [[timing.port]]
 name = "w_shamt*"
 modes = ["func"]
-input_ns = [-0.08, 0.72]
-driver = "BUFx2_ASAP7_75t_R"
+input_ns = [-0.08, 0.34]
+driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "e_shamt*"
 modes = ["func"]
-output_ns = [0.0, 0.756]
+output_ns = [0.0, 0.776]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 13
 
 [[timing.port]]
 name = "w_shift_lo*"
 modes = ["func"]
-input_ns = [-0.08, 0.715]
-driver = "BUFx2_ASAP7_75t_R"
+input_ns = [-0.08, 0.345]
+driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "e_shift_lo*"
 modes = ["func"]
-output_ns = [0.0, 0.761]
+output_ns = [0.0, 0.771]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 13
 
 [[timing.port]]
 name = "w_look*"
 modes = ["func"]
-input_ns = [-0.08, 0.555]
-driver = "BUFx2_ASAP7_75t_R"
+input_ns = [-0.08, 0.195]
+driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
@@ -197,49 +199,49 @@ name = "e_look*"
 modes = ["func"]
 output_ns = [0.0, 0.921]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 13
 
 [[timing.port]]
 name = "w_word_sign*"
 modes = ["func"]
-input_ns = [-0.08, 0.8]
-driver = "BUFx2_ASAP7_75t_R"
+input_ns = [-0.08, 0.515]
+driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "e_word_sign*"
 modes = ["func"]
-output_ns = [0.0, 0.496]
+output_ns = [0.0, 0.601]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 13
 
 [[timing.port]]
 name = "e_cmp*"
 modes = ["func"]
-input_ns = [-0.08, 0.81]
-driver = "BUFx2_ASAP7_75t_R"
+input_ns = [-0.08, 0.465]
+driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "w_cmp*"
 modes = ["func"]
-output_ns = [0.0, 0.666]
+output_ns = [0.0, 0.651]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 13
 
 [[timing.port]]
 name = "e_shift_hi*"
 modes = ["func"]
-input_ns = [-0.08, 0.72]
-driver = "BUFx2_ASAP7_75t_R"
+input_ns = [-0.08, 0.345]
+driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "w_shift_hi*"
 modes = ["func"]
-output_ns = [0.0, 0.756]
+output_ns = [0.0, 0.771]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 13
 
 [[timing.port]]
 name = "w_scan*"

@@ -21,6 +21,8 @@ FUNCTION_STEPS = [
      [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"]),
 ]
 FLOW_STEPS = [
+    ("generated hop budgets against the tile's constraints",
+     MAKE + ["signoff-hops-check"]),
     ("tile flow through global placement",
      MAKE + ["tile-global"]),
     ("tile constraints, placement and supply",

@@ -30,6 +30,13 @@ proc feedthrough_pins {inputs outputs scene} {
   return $pins
 }
 
+proc driver_net {driver} {
+  if {[sta::object_type $driver] eq "Port"} {
+    return [get_nets [get_full_name $driver]]
+  }
+  return [get_nets -of_objects $driver]
+}
+
 # FEEDTHROUGH BRANCHES
 # A net on a crossing's way from its input pin to its output pin that also loads the tile's
 # own logic hands those loads to a branch buffer. Hold repair pads the first driver that has
@@ -48,11 +55,14 @@ proc split_feedthrough_branches {buffer scene} {
     set path_pins [dict merge $path_pins $pins]
   }
 
+  # A passing hop without an input buffer starts at its port, which drives the branch as well.
   set drivers {}
   dict for {name unused} $path_pins {
     set pin [get_pins -quiet $name]
     if {$pin ne "" && [get_property $pin direction] eq "output"} {
       lappend drivers $pin
+    } elseif {$pin eq "" && [get_ports -quiet $name] ne "" && [get_property [get_ports $name] direction] eq "input"} {
+      lappend drivers [get_ports $name]
     }
   }
 
@@ -62,7 +72,7 @@ proc split_feedthrough_branches {buffer scene} {
   set split 0
   set moved 0
   foreach driver $drivers {
-    set net [get_nets -of_objects $driver]
+    set net [driver_net $driver]
     set branch {}
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       if {![dict exists $path_pins [get_full_name $load]]} {
@@ -83,6 +93,9 @@ proc split_feedthrough_branches {buffer scene} {
   # the branch is off, so a single-drive gate goes to its double-drive twin.
   set sized 0
   foreach driver $drivers {
+    if {[sta::object_type $driver] eq "Port"} {
+      continue
+    }
     set master [get_property [get_cells -of_objects $driver] ref_name]
     if {[string match BUF* $master] || ![regexp {^(.*)x1_(ASAP7_75t_.*)$} $master -> base flavour]} {
       continue
@@ -98,7 +111,7 @@ proc split_feedthrough_branches {buffer scene} {
 
   # Electrical repair would otherwise buffer these nets again and hang the crossing behind the
   # branch, and hold repair could pad them.
-  set nets [lsort -unique [lmap driver $drivers {get_full_name [get_nets -of_objects $driver]}]]
+  set nets [lsort -unique [lmap driver $drivers {get_full_name [driver_net $driver]}]]
   set_dont_touch [get_nets $nets]
   puts "feedthrough: [llength $nets] crossing nets kept from repair"
 }
@@ -154,13 +167,16 @@ proc report_crossing_budgets {scene} {
                         -path_delay max -scenes $scene -group_path_count 1] {
       set departure [format %.1f [expr {[get_property [lindex [get_property $path_end points] end] arrival] - $latency}]]
     }
+    # Each hop has an arrival of its own, so the pin with the least slack is named with it.
     set latest none
+    set worst ""
     foreach path_end [find_timing_paths -from [get_ports ${from}_${crossing}[*]] -to [all_registers -data_pins] \
                         -path_delay max -scenes $scene -group_path_count 1] {
       set start [get_property [lindex [get_property $path_end points] 0] arrival]
       set latest [format %.1f [expr {$start - $latency + [get_property $path_end slack] + $uncertainty}]]
+      set worst [format " at %s, slack %.1f ps" [get_full_name [get_property $path_end startpoint]] [get_property $path_end slack]]
     }
-    puts "budget: $crossing departs by $departure ps, accepted until $latest ps"
+    puts "budget: $crossing departs by $departure ps, accepted until $latest ps$worst"
   }
   foreach {input output} $::departure_paths {
     set worst none

@@ -20,14 +20,34 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source flow/common/stitch.tcl
 
 # PORT BUFFERS
-# A crossing passes a row of tiles through an input and an output buffer in each. The larger
-# buffer drives the wire across the tile and takes the channel with little delay, so a pitch
-# costs about 60 ps at SS against 83 ps with the smallest.
+# Every port gets a buffer. The larger buffer on crossings drives the wire across the tile and
+# takes the channel with little delay.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# Buffers come out by hand, because remove_buffers weighs each removal against the loads and
+# keeps some of those named, and leaves the buffers of ports in place. The loads of the
+# buffer's output net move to its input net.
+proc bypass_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 # The synthesis buffers that the floorplan kept for output ports now feed only a port buffer
-# each, and come out, so that a crossing keeps two buffers a tile.
+# each, and come out.
 set port_feeds {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -45,8 +65,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-if {[llength $port_feeds]} {
-  remove_buffers {*}$port_feeds
+foreach name $port_feeds {
+  bypass_buffer [[ord::get_db_block] findInst $name]
 }
 puts "ports: [llength $port_feeds] synthesis buffers in front of output buffers removed"
 set crossing_buffer [lindex [get_lib_cells */$::env(CROSSING_BUFFER)] 0]
@@ -65,6 +85,71 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "ports: $resized crossing buffers are $::env(CROSSING_BUFFER)"
+
+# PASSING HOPS
+# A hop that passes the tile keeps its output buffer alone, which drives the channel and the
+# next tile's wire up to its own output buffer. One buffer a pitch instead of two takes about a
+# third off the pitch. Every buffer between the input pin and the output buffer comes out,
+# with those that placement added, and the loads on the way move to the input pin's net.
+proc drives_output_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc reaches_output_buffer {inst depth} {
+  if {![string match BUF* [[$inst getMaster] getName]] || $depth > 8} {
+    return 0
+  }
+  if {[drives_output_port $inst]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [reaches_output_buffer [$load getInst] [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set passing 0
+set removed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  set port_net [$bterm getNet]
+  if {![regexp {^[ew]_} $name] || [regexp {^[ew]_scan} $name] || [$bterm getIoType] ne "INPUT"
+      || $port_net eq "NULL"} {
+    continue
+  }
+  set found 1
+  set hops 0
+  while {$found} {
+    set found 0
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![drives_output_port $inst] && [reaches_output_buffer $inst 0]} {
+        bypass_buffer $inst
+        incr removed
+        set found 1
+        set hops 1
+        break
+      }
+    }
+  }
+  incr passing $hops
+}
+puts "ports: $removed buffers removed on $passing passing hops"
 
 # FEEDTHROUGH BRANCHES
 split_feedthrough_branches $::env(BRANCH_BUFFER) [lindex [sta::scenes] 0]

@@ -12,19 +12,35 @@ set_timing_derate -late 1.05
 # DRIVERS AND LOADS
 # The abstract views are written with iex_views set, without driving cells, because
 # write_timing_model would count the clock port's driver into every arc.
+# A hop that passes a tile keeps only its output buffer, so a crossing input is driven by the
+# neighbour's crossing buffer, and a crossing output drives the channel and the next tile's wire
+# to its buffer: 61 um of M4 or M5 at 0.19 fF/um, and two buffer pins.
+set crossing_inputs [get_ports {w_add_carry[*] w_add_sign[*] w_gate_sign[*] w_shamt[*] w_shift_lo[*]
+  w_look[*] w_word_sign[*] e_cmp[*] e_shift_hi[*]}]
+set crossing_outputs [get_ports {e_add_carry[*] e_add_sign[*] e_gate_sign[*] e_shamt[*] e_shift_lo[*]
+  e_look[*] e_word_sign[*] w_cmp[*] w_shift_hi[*]}]
 if {![info exists ::iex_views] || !$::iex_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx6f_ASAP7_75t_L -pin Y $crossing_inputs
 }
 set_load 5 [all_outputs]
+set_load 13 $crossing_outputs
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # HOLD AT EVERY INPUT
-# Each input assumes the driving tile's clock 100 ps early, against a fastest launch of
-# 20 ps, so that hold between tiles is fixed inside the tile.
+# Each input from another tile assumes the driving tile's clock 100 ps early, against a fastest
+# launch of 20 ps, so that hold between tiles is fixed inside the tile. The north inputs come
+# from the top's registers and memories, whose earliest arrival at FF was 45 ps ahead of the
+# tile's mean in run cluster_route_b, with the top's registers clocked 50 ps early. The top's
+# match now aims them level with the tiles, so these inputs assume 40 ps, and the top's own
+# hold check through the tile's views holds the rest.
 set earliest -80
-set_input_delay {*}$outside -min $earliest [all_inputs -no_clocks]
+set north [get_ports {n_rs1[*] n_rs2[*] n_rr_sel[*] n_imm_sel[*] n_imm[*] n_ex_sel[*] n_ctl[*] n_gate[*]
+  n_wr_valid[*] n_wr_dest[*] n_ld_valid[*] n_ld_dest[*] n_ld_data[*]}]
+set_input_delay {*}$outside -min -40 $north
+set_input_delay {*}$outside -min $earliest [concat $crossing_inputs [get_ports {n_pos[*] scan_en w_scan[*]}]]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # NORTH: DS CONTROLS, WRITES AND LOADS
@@ -51,51 +67,72 @@ set_input_delay {*}$outside -max 750 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 # SOUTH: RESULTS
-set_output_delay {*}$outside -max [expr {$period - 150}] [get_ports {s_result[*]}]
+# The top's south strip takes the results with about 800 ps to spare (run cluster_route_b),
+# so a result may leave by 400 ps.
+set_output_delay {*}$outside -max [expr {$period - 400}] [get_ports {s_result[*]}]
 
 # ROW CROSSINGS
 # Budgets in ps after the clock edge: the departure that the tile where a crossing starts
-# must meet, and the latest arrival at any tile that captures it. Every position runs the same
-# master, so each crossing also passes straight through, from hop h to hop h + 1, in every tile
-# between. Each tile passed costs one pitch of 60 ps through the port buffers, and the first
-# channel 5 ps. The arrival is that of the farthest capture, and every hop of a bus takes it,
-# because one master serves all positions.
-set pitch 60
+# must meet, and the arrival of each hop. Hop h of an incoming bus left its tile h + 1 pitches
+# away, so it arrives after h tiles passed at 40 ps a pitch and the first channel of 5 ps. The
+# hop that a tile takes follows from its strapped position, so timing each hop at its own
+# arrival covers every position. Bits are numbered lane first, then hop, then bit.
+# A pitch is one output buffer driving the channel and the next tile's wire, pin to pin. Inside
+# the tile the same path also carries the driving cell of the input, about 15 ps, so a
+# feedthrough may take the pitch and 20 ps for that driver.
+set pitch 40
+set driver 20
 set channel 5
 
 # The bounds on a feedthrough count from the input delay, which after the tree includes the
 # reference register's clock arrival, and up to the output delay, which then does not. The
 # mean arrival is added back (0 before the tree). The upper bound leaves the feedthrough
-# itself one pitch. The lower bound lets it leave as early as it came in, because the tile that
-# captures the crossing assumes the same earliest arrival at its own inputs. With several
-# corners in one session, the upper bounds take the first (slow) corner's arrival and the
-# lower bounds the smallest, so that each bound is right at the corner where it binds.
+# itself one pitch and the driver allowance. The lower bound lets it leave as early as it came
+# in, because the tile that captures the crossing assumes the same earliest arrival at its own
+# inputs. With several corners in one session, the upper bounds take the first (slow) corner's
+# arrival and the lower bounds the smallest, so that each bound is right at the corner where it
+# binds.
 set latencies [lmap scene [sta::scenes] {mean_clock_arrival clk $scene}]
 set latency [lindex $latencies 0]
 set early_latency [tcl::mathfunc::min {*}$latencies]
 
-#        crossing   from  to  depart passed
-foreach {crossing   from  to  depart passed} {
-         add_carry  w     e   455    0
-         add_sign   w     e   635    5
-         gate_sign  w     e   190    5
-         shamt      w     e   355    6
-         shift_lo   w     e   350    6
-         look       w     e   190    6
-         word_sign  w     e   615    3
-         cmp        e     w   445    6
-         shift_hi   e     w   355    6
+proc hop_ports {port lanes hops width hop} {
+  set names {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend names "${port}\[[expr {($lane * $hops + $hop) * $width + $bit}]\]"
+    }
+  }
+  return [get_ports $names]
+}
+
+#        crossing   from  to  depart lanes hops width
+foreach {crossing   from  to  depart lanes hops width} {
+         add_carry  w     e   470    4     1    1
+         add_sign   w     e   635    4     6    1
+         gate_sign  w     e   190    4     6    2
+         shamt      w     e   335    2     7    6
+         shift_lo   w     e   340    2     7    8
+         look       w     e   190    4     7    2
+         word_sign  w     e   510    4     4    1
+         cmp        e     w   460    4     7    2
+         shift_hi   e     w   340    2     7    8
 } {
-  set arrive [expr {$depart + $passed * $pitch + $channel}]
-  set inputs [get_ports ${from}_${crossing}[*]]
   set outputs [get_ports ${to}_${crossing}[*]]
-  set_input_delay {*}$outside -max $arrive $inputs
   set_output_delay {*}$outside -max [expr {$period - $depart}] $outputs
-  # feedthrough upper bound, derived above
-  set_max_delay -ignore_clock_latency [expr {$pitch + $arrive + $period - $depart + $latency}] \
-    -from $inputs -to $outputs
-  # feedthrough lower bound, derived above
-  set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] -from $inputs -to $outputs
+  for {set hop 0} {$hop < $hops} {incr hop} {
+    set arrive [expr {$depart + $hop * $pitch + $channel}]
+    set inputs [hop_ports ${from}_${crossing} $lanes $hops $width $hop]
+    set_input_delay {*}$outside -max $arrive $inputs
+    if {$hop == $hops - 1} {
+      continue
+    }
+    # feedthrough upper bound, derived above
+    set_max_delay -ignore_clock_latency [expr {$pitch + $driver + $arrive + $period - $depart + $latency}] \
+      -from $inputs -to $outputs
+    # feedthrough lower bound, derived above
+    set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] -from $inputs -to $outputs
+  }
 }
 
 # PATHS BETWEEN CROSSINGS
@@ -104,12 +141,17 @@ foreach {crossing   from  to  depart passed} {
 set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
   -from [get_ports {w_add_carry[*]}] -to [get_ports {e_add_sign[*]}]
 
-# Tile 3 forms the 32-bit sign from the lookahead pairs of tiles 0 to 2. The last of them
-# arrives two pitches and a channel after it leaves tile 0 (190 + 2 x 60 + 5 = 315 ps), and
-# the sign leaves at 615 ps, so the path gets 300 ps, counted from the latest look arrival as
-# above.
-set_max_delay -ignore_clock_latency [expr {(615 - 315) + 555 + $period - 615 + $latency}] \
-  -from [get_ports {w_look[*]}] -to [get_ports {e_word_sign[*]}]
+# Tile 3 forms the 32-bit sign from the lookahead pairs of bytes 0 to 2 (hops 0 to 2) and must
+# send it by its departure of 510 ps. Each hop is bounded from its own arrival. The hops beyond
+# reach no byte that uses the sign and take the bound of hop 2, 235 ps.
+for {set hop 0} {$hop < 7} {incr hop} {
+  set arrive [expr {190 + $hop * $pitch + $channel}]
+  set allowed [expr {max(510 - $arrive, 235)}]
+  set inputs [hop_ports w_look 4 7 2 $hop]
+  # look to word sign, derived above
+  set_max_delay -ignore_clock_latency [expr {$allowed + $arrive + $period - 510 + $latency}] \
+    -from $inputs -to [get_ports {e_word_sign[*]}]
+}
 # lower bound as for a feedthrough
 set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
   -from [get_ports {w_look[*]}] -to [get_ports {e_word_sign[*]}]
