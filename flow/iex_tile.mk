@@ -146,7 +146,10 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/resize.inputs | $(LIBS_SS) $(LIBS_FF)
 # their demand up, and M4 to M6 take 5%. Detailed routing stops after a limited number of
 # passes. Hold repair may use the kit's delay cells, which the platform bars with the other
 # *xp* cells: with buffers alone about 2,400 hold buffers crowded the top 20 um of the tile to
-# 80%. Fill comes in all three flavours, so that each gap gets the implant of its neighbours.
+# 80%. After the last hold repair, delay cells on failing setup paths go down to the fastest
+# hold cell that keeps 15 ps of hold slack, because repair pads shared branches for the worst
+# of their endpoints and the padding costs three times as much at the slow corner. Fill comes
+# in all three flavours, so that each gap gets the implant of its neighbours.
 # Stages from here on take BACKEND_THREADS.
 TILE_ROUTE_WNS_FLOOR ?= -30
 TILE_DROUTE_END_ITER ?= 30
@@ -156,6 +159,8 @@ TILE_BACKEND_ENV := CLOCK_WIRE_LAYER=M5 \
   HOLD_MARGIN=5 \
   'HOLD_DONT_USE=BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL' \
   'HOLD_BUFFERS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R' \
+  'HOLD_TRIM_CELLS=BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' \
+  HOLD_TRIM_MARGIN=15 \
   'ROUTING_ADJUSTMENTS=M2 0.30 M3 0.25 M4 0.05 M5 0.05 M6 0.05' \
   ROUTE_WNS_FLOOR=$(TILE_ROUTE_WNS_FLOOR) \
   DROUTE_END_ITER=$(TILE_DROUTE_END_ITER) \
@@ -165,7 +170,7 @@ TILE_BACKEND_ENV := CLOCK_WIRE_LAYER=M5 \
 BACKEND_SETTINGS := FLOW_HOME=$(FLOW_HOME) BACKEND_THREADS=$(BACKEND_THREADS)
 TILE_BACKEND_RUN = env $(TILE_ENV) $(TILE_BACKEND_ENV) NUM_THREADS=$(BACKEND_THREADS)
 TILE_STAGE_SCRIPTS := flow/common/libs.tcl flow/common/timing_report.tcl flow/common/slvt.tcl flow/common/feedthrough.tcl \
-  flow/common/clock_spread.tcl
+  flow/common/clock_spread.tcl flow/common/hold_trim.tcl
 
 $(TILE_DIR)/cts.inputs: $(TILE_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ $< flow/iex_tile/cts.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC) $(TILE_FLOW_SDC) \

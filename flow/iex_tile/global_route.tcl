@@ -1,6 +1,7 @@
 source flow/common/libs.tcl
 source flow/common/slvt.tcl
 source flow/common/feedthrough.tcl
+source flow/common/hold_trim.tcl
 read_db $::env(IN)
 source $::env(SETRC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -41,6 +42,7 @@ estimate_parasitics -global_routing
 set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
 unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+trim_hold_padding $::env(HOLD_TRIM_CELLS) $::env(HOLD_TRIM_MARGIN)
 limit_slvt $::env(SLVT_LIMIT)
 global_route -start_incremental
 detailed_placement
