@@ -37,7 +37,7 @@ signoff: CLUSTER_ROUTE_WNS_FLOOR = -1000
 signoff: tile cluster
 	@status=0; \
 	signoff run signoff/iex_tile.toml -D build=$(BUILD) --out build/signoff/iex_tile || status=1; \
-	signoff run signoff/iex_cluster.toml -D build=$(BUILD) -D tile_views=$(CLUSTER_TILE_VIEWS) \
+	signoff run signoff/iex_cluster.toml -D build=$(BUILD) -D tile_views=$(CLUSTER_FINAL_TILE_VIEWS) \
 	  --out build/signoff/iex_cluster || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -46,6 +46,24 @@ $(CLUSTER_STANDIN_VIEWS)/iex_tile_%.lib: $(CLUSTER_STANDIN_SOURCE) flow/iex_clus
 cluster-standin-views: $(CLUSTER_STANDIN_VIEWS)/iex_tile.lef \
   $(foreach corner,$(CORNERS),$(CLUSTER_STANDIN_VIEWS)/iex_tile_$(corner).lib)
 
+# A top placed and routed against the stand-in views takes the routed tile's views from its
+# ECO stage on (CLUSTER_FINAL_TILE_VIEWS): hold repair on the extracted routes, the final
+# database, GDS, its own views and sign-off all see the routed tile. That holds only where
+# both abstracts agree in outline, pins and obstructions, which the check below proves, and
+# which it is seen to deny once, on a copy of the final abstract with one pin moved by 96 nm.
+CLUSTER_FINAL_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
+CLUSTER_FINAL_TILE_LEF := $(CLUSTER_FINAL_TILE_VIEWS)/iex_tile.lef
+CLUSTER_FINAL_TILE_LIBS := $(foreach corner,$(CORNERS),$(CLUSTER_FINAL_TILE_VIEWS)/iex_tile_$(corner).lib)
+
+$(CLUSTER_DIR)/tile_abstract.check: $(CLUSTER_TILE_LEF) $(CLUSTER_FINAL_TILE_LEF) flow/iex_cluster/same_abstract.py
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/iex_cluster/same_abstract.py $(CLUSTER_TILE_LEF) $(CLUSTER_FINAL_TILE_LEF) iex_tile > $@.tmp \
+	  || (cat $@.tmp; exit 1)
+	@awk '/^  PIN /&&!done{pin=1} pin && /^ *RECT /{$$2=$$2+0.096; pin=0; done=1} {print}' $(CLUSTER_FINAL_TILE_LEF) > $(@D)/tile_abstract_moved.lef
+	@if $(PYTHON) flow/iex_cluster/same_abstract.py $(CLUSTER_TILE_LEF) $(@D)/tile_abstract_moved.lef iex_tile \
+	  >> $@.tmp; then echo "same abstract: the check passed a moved pin"; exit 1; fi
+	@cat $@.tmp; mv $@.tmp $@
+
 # SYNTHESIS
 # The tile and the payload memory stay black boxes; the rest is flattened. The memory comes
 # from its Liberty view, so the port module that the simulation reads is left out.
@@ -209,6 +227,7 @@ CLUSTER_BACKEND_ENV := CLOCK_PORT=clk \
   PAYLOAD_CLOCK_BUFFER=BUFx4f_ASAP7_75t_L \
   PAYLOAD_CLOCK_LEAD=50 \
   MATCH_TOLERANCE=8 \
+  MATCH_LEAD=45 \
   MATCH_STEP=15 \
   MATCH_BUFFERS_MAX=40 \
   ROUTING_ADJUSTMENT=0.1 \
@@ -266,8 +285,8 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 
 # ECO
 # One round of hold repair on the extracted routes, at every corner, before the final database.
-$(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) flow/iex_cluster/extract.tcl flow/iex_cluster/eco.tcl \
+$(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check FORCE
+	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/iex_cluster/extract.tcl flow/iex_cluster/eco.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV)" \
 	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
@@ -276,8 +295,8 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/iex_cluster/extract.tcl)
 	@echo 'iex_cluster: hold repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco.log'
-	@$(CLUSTER_BACKEND_RUN) 'STA_CORNERS=$(CORNERS)' IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef \
-	  OUT=$@ $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
+	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' \
+	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$@ $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
 
 $(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_2_eco.odb FORCE
 	@$(STAMP) $@ $< flow/iex_cluster/final.tcl --set "$(CLUSTER_BACKEND_SETTINGS)"
@@ -297,7 +316,7 @@ CLUSTER_GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt
 $(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_TILE_GDS) flow/iex_cluster/gds.py
 	@echo 'iex_cluster: GDS, log in $(CLUSTER_LOGS)/6_gds.log'
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(CLUSTER_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(PAYLOAD_LEF) $(CLUSTER_TILE_LEF) \
+	  --output $(CLUSTER_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(PAYLOAD_LEF) $(CLUSTER_FINAL_TILE_LEF) \
 	  --reference-dir $(CLUSTER_DIR)
 	@klayout -zz -rd design_name=iex_cluster -rd in_def=$(CLUSTER_DIR)/6_final.def \
 	  -rd in_files="$(CLUSTER_GDS_CELLS) $(CLUSTER_TILE_GDS)" -rd allow_empty='$(CLUSTER_GDS_ALLOW_EMPTY)' \
@@ -311,7 +330,7 @@ $(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_TILE_GDS) flow/
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 
 $(CLUSTER_DIR)/views.inputs: $(CLUSTER_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ $< $(CLUSTER_TILE_LIBS) flow/iex_cluster/abstract.tcl flow/iex_cluster/timing_model.tcl \
+	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/iex_cluster/abstract.tcl flow/iex_cluster/timing_model.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_BACKEND_ENV)" --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_VIEWS)/iex_cluster.lef: $(CLUSTER_DIR)/views.inputs
@@ -323,7 +342,7 @@ $(CLUSTER_VIEWS)/iex_cluster.lef: $(CLUSTER_DIR)/views.inputs
 $(CLUSTER_VIEWS)/iex_cluster_%.lib $(CLUSTER_VIEWS)/iex_cluster_%.spef: $(CLUSTER_DIR)/views.inputs | $(LIBS_ALL)
 	@mkdir -p $(@D)
 	@echo 'iex_cluster: $* parasitics and timing model, log in $(CLUSTER_LOGS)/7_timing_model_$*.log'
-	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/6_final.odb OUT=$(CLUSTER_VIEWS)/iex_cluster_$*.lib \
+	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) IN=$(CLUSTER_DIR)/6_final.odb OUT=$(CLUSTER_VIEWS)/iex_cluster_$*.lib \
 	  SPEF=$(CLUSTER_VIEWS)/iex_cluster_$*.spef STA_CORNERS=$* STAGE=6_final_$* \
 	  $(call run_backend,$(CLUSTER_LOGS)/7_timing_model_$*.log,flow/iex_cluster/timing_model.tcl)
 
@@ -343,7 +362,7 @@ CLUSTER_VIEW_FILES := $(CLUSTER_VIEWS)/iex_cluster.lef $(CLUSTER_VIEWS)/iex_clus
 # CHECKS
 # The row-end case analysis of the SDC, held against the flat netlist of the top and the tile.
 # The check runs once on a file that holds two pins wrongly and must fail there.
-CLUSTER_TILE_NETLIST ?= $(firstword $(wildcard $(CLUSTER_TILE_VIEWS)/iex_tile.v) $(BUILD)/iex_tile/1_synth.v)
+CLUSTER_TILE_NETLIST ?= $(firstword $(wildcard $(CLUSTER_FINAL_TILE_VIEWS)/iex_tile.v) $(BUILD)/iex_tile/1_synth.v)
 row_ends_check = env TILE_NETLIST=$(CLUSTER_TILE_NETLIST) NETLIST=$(CLUSTER_DIR)/1_synth.v PAYLOAD_LIB=$(PAYLOAD_LIB) \
   ROW_ENDS_SDC=$(1) sta -no_init -no_splash -exit flow/iex_cluster/row_ends_check.tcl > $(2) 2>&1
 
@@ -369,4 +388,4 @@ cluster-early: $(CLUSTER_DIR)/1_synth.v
 	signoff run signoff/iex_cluster.toml --early $< --out $(BUILD)/ci/early_cluster
 
 cluster-signoff: $(CLUSTER_DIR)/6_final.gds $(CLUSTER_VIEW_FILES)
-	signoff run signoff/iex_cluster.toml -D build=$(BUILD) -D tile_views=$(CLUSTER_TILE_VIEWS) --out $(CLUSTER_DIR)/signoff
+	signoff run signoff/iex_cluster.toml -D build=$(BUILD) -D tile_views=$(CLUSTER_FINAL_TILE_VIEWS) --out $(CLUSTER_DIR)/signoff
