@@ -217,6 +217,33 @@ record beside this file.
      - 0
      - 0 router; deck clean on 36 of 65 windows
      - 3102
+   * - tile_grt_i (A)
+     - tile
+     - global route
+     - -169.3
+     - -14.8
+     - -56.0
+     - 0
+     - n/a
+     - 3136
+   * - tile_grt_i (B)
+     - tile
+     - global route
+     - -48.7
+     - -4.1
+     - -44.2
+     - 0
+     - n/a
+     - 3068
+   * - tile_route_c
+     - tile
+     - routed, extracted (sign-off)
+     - -42.5
+     - -0.529
+     - -54.7
+     - 0
+     - 0 router; deck clean on 36 of 65 windows
+     - 3049
    * - cluster_route_b
      - top
      - routed, extracted (sign-off)

@@ -282,6 +282,11 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
 
 [[allow]]
+what = "unread_input"
+names = ["n_ctl[28]", "n_ctl[29]", "n_ctl[38]", "n_ctl[39]"]
+reason = "the SLL and SRL bits of lanes 2 and 3: only lanes 0 and 1 shift (SHIFT_LANES), and the scheduler never issues a shift to the others"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch at the end of each scan chain, so that the next tile takes the chain half a cycle late"
