@@ -166,9 +166,10 @@ Clocks and resets
 Hold between tiles
 ------------------
 
-Tile-to-tile paths are mostly combinational crossings. Each tile input carries a minimum input
-delay that assumes the driving clock arrives 100 ps early, so hold is fixed inside the tile
-(review R6). The 100 ps covers the 40 ps skew target, 5% derate on about 250 ps of unshared
+Tile-to-tile paths are mostly combinational crossings. Each tile input from another tile
+carries a minimum input delay that assumes the driving clock arrives 100 ps early, so hold is
+fixed inside the tile (review R6). The north inputs, which the top drives, assume 40 ps, and the
+top's hold check holds the rest (section Budgets). The 100 ps covers the 40 ps skew target, 5% derate on about 250 ps of unshared
 insertion at each end (25 ps), and margin. Flat hold across the row is run at SS and FF from
 the first placement on.
 
@@ -196,16 +197,12 @@ and the run records in runs/ give the measured values.
   south pins.
 * Die about 465 x 190 um.
 
-As measured, the tile of commit 730bd71 is 48.492 x 119.610 um (5,619.7 um2 of core), and its
-cells and taps fill 54.5% of it after global route with delay-cell hold padding
-(runs/tile_route_a.rst). The row then has a pitch of 52.560 um with 4.068 um channels, and the
-die is 429.660 x 184.140 um (runs/cluster_route_a.rst). The retimed tile of commit 7c35dc7
-synthesizes slightly larger and gets 5,690.4 um2 of core at the same 54.5%
-(runs/tile_grt_e.rst, variant E), which widens the die by about 2.5 um. The tile with the
-crossing buses (commit 5c4d028) keeps that core, 48.762 x 120.420 um of die, and fills 55.3% of
-it after global route (runs/tile_grt_f.rst). RTL freeze is not declared yet: the crossing
-changes still named under Budgets come first, and the die outline that their tile gives then
-joins the limits.
+RTL freeze is declared on the RTL of commit 7cc89c1, which the tile and top of runs
+tile_route_c and cluster_route_c are built from. Later RTL changes need a reason from a report,
+a review or a failing test. The frozen tile synthesizes to the core of the crossing buses,
+48.816 x 120.420 um of die and 5,696.8 um2 of core, and its cells and taps fill 53.5% of it after
+global route (run tile_route_c), so the outline stays. The row then has a pitch of 52.848 um
+with 4.032 um channels, and the die is 432.000 x 184.950 um.
 
 Power grid and IR drop
 ----------------------
@@ -254,262 +251,131 @@ about 60 ps of margin only with SLVT cells on its path (review R7). The shift cr
 Each crossing that starts in one byte travels on a bus of its own, nearest byte first, as the
 shift operand and the lookahead pairs do: the narrow and gated signs from byte 1, the shift
 amount from byte 0 and the word sign from byte 3. Each tile drives its own bit on hop 0 and
-passes hop h on as hop h + 1 with port buffers only, and the capturing tile picks the hop from
-the starting byte by its decoded position. The interface specification gives the buses and
-the hop rule (section Tile row crossings). A tile that only passes a crossing holds an input
-and an output buffer, and the select is paid once, in the capturing tile. The narrow carry goes
-from byte 0 to byte 1 only, and the bytes above take a constant.
+passes hop h on as hop h + 1, and the capturing tile picks the hop from the starting byte by its
+decoded position. The interface specification gives the buses and the hop rule (section Tile
+row crossings). The narrow carry goes from byte 0 to byte 1 only, and the bytes above take a
+constant.
 
-One master serves all eight positions, so each crossing is constrained three ways in the tile's
-own constraints: the latest arrival at any capturing tile (input to register), the latest
-departure from the originating tile (register to output), and one pitch for the feedthrough.
+A hop that only passes a tile holds a single buffer, at its output. That buffer drives the 4 um
+channel and the next tile's wire up to the next output buffer, about 61 um of M4 or M5, which
+with two buffer pins is a 13 fF load. At SS this costs about 35 ps, and we budget 40 ps a
+pitch. In the tile's own timing the same path also carries the driving cell of the input (the
+neighbour's BUFx6f, about 15 ps), so a feedthrough is bounded at the pitch and 20 ps for that
+driver. Until run tile_grt_i a hop passed each tile through an input and an output buffer, at
+about 60 ps a pitch.
 
-We derive the three from the tile as built. A departure is the latest arrival at the crossing's
-output pins from the tile's own registers, and an acceptance is the latest arrival at its input
-pins that the registers behind them still take. Both are counted from the mean clock arrival
-and leave out the 30 ps setup uncertainty. A pitch is the worst input-to-output delay of the
-crossing in one tile with the 5 fF output load of the constraints, which stands in for the 4 um
-channel and the next tile's input buffer. The chain runs from the starting tile to the farthest
-capturing tile. The figures below were measured in run tile_grt_f (after global route, SS) with
-the procedure ``report_crossing_budgets`` of the flow.
+One master serves all eight positions. Hop h of an incoming bus always comes from the tile h + 1
+places away, so each hop has an arrival of its own: the departure, 40 ps for each tile passed
+and 5 ps for the first channel. The hop that a tile takes follows from its strap, so timing each
+hop at its own arrival covers every position at once. Timing each strap as a mode of its own
+gave the same worst paths (run tile_grt_i), so the flow and sign-off keep a free strap. The
+sign-off configuration lists the farther hops in a file that ``make signoff-hops`` writes from
+the constraints.
+
+A departure is the latest arrival at the crossing's output pins, counted from the mean clock
+arrival without the setup uncertainty. We take each departure from run tile_grt_i (variant B,
+global route, SS) and round it up by 10 to 30 ps. The farthest arrival is that of the last hop
+that any tile takes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 8 12 12 12 14 14
+   :widths: 16 16 10 18 16 16
 
    * - crossing
      - path
      - tiles passed
-     - departs (ps)
-     - pitch (ps)
-     - accepted (ps)
-     - margin at measured pitch (ps)
-     - margin at 60 ps (ps)
+     - measured departure (ps)
+     - budget departure (ps)
+     - farthest arrival (ps)
    * - ``add_carry``
      - tile 0 to 1
      - 0
-     - 466
-     - none
-     - 730
-     - +229
-     - +229
+     - 456
+     - 470
+     - 475
    * - ``add_sign``
      - tile 1 to 7
      - 5
-     - 614
-     - 64
-     - 799
-     - -171
-     - -150
+     - 616
+     - 635
+     - 840
    * - ``gate_sign``
      - tile 1 to 7
      - 5
-     - 174
-     - 65
-     - 424
-     - -109
-     - -84
+     - 159
+     - 190
+     - 395
    * - ``shamt``
      - tile 0 to 7
      - 6
-     - 329
-     - 66
-     - 548
-     - -212
-     - -176
+     - 322
+     - 335
+     - 580
    * - ``shift_lo``
-     - tile 0 to 7
+     - east, 6 at most
      - 6
-     - 337
-     - 65
-     - 597
-     - -166
-     - -136
+     - 328
+     - 340
+     - 585
    * - ``shift_hi``
-     - tile 7 to 0
+     - west, 6 at most
      - 6
-     - 343
-     - 65
-     - 707
-     - -63
-     - -31
+     - 327
+     - 340
+     - 585
    * - ``cmp``
      - tile 7 to 0
      - 6
-     - 449
-     - 63
-     - 800
-     - -63
-     - -45
+     - 448
+     - 460
+     - 705
    * - ``look``
      - tile 0 to 7
      - 6
-     - 151
-     - 62
-     - 611
-     - +53
-     - +65
+     - 165
+     - 190
+     - 435
    * - ``word_sign``
      - tile 3 to 7
      - 3
-     - 577
-     - 61
-     - 741
-     - -55
-     - -52
-
-The margin is the acceptance less the departure, the tiles passed at the pitch, 5 ps for the
-first channel and one uncertainty. It does not include the clock skew between tiles (target
-40 ps). Two departures are set by a path through the starting tile rather than by its
-registers:
-
-* ``add_sign`` leaves tile 1 once the carry from tile 0 has arrived (466 + 5 ps) and passed the
-  carry-to-sign path of tile 1 (143 ps).
-* ``word_sign`` leaves tile 3 once the last lookahead pair from tile 0 has arrived two pitches
-  later (280 ps) and passed the lookahead tree and sum select of tile 3 (297 ps).
-
-Against run tile_grt_e, which measured the crossings with an OR in every tile after the clock
-tree, the buses changed these figures:
-
-* ``add_sign``, ``gate_sign``, ``shamt`` and ``word_sign`` cost 61 to 66 ps a pitch, as the
-  plain crossings do, against 115 to 154 ps. At the measured pitch their chains gain 157 to
-  305 ps.
-* The hop select in the capturing tile (an AND-OR of six or seven inputs behind the branch
-  buffer) costs 75 to 90 ps: ``add_sign`` is accepted until 799 ps against 874 ps, and
-  ``shamt`` until 548 ps against 635 ps. At the 60 ps pitch of the budgets these two chains
-  therefore lose margin, and ``word_sign`` gains 59 ps.
-* ``gate_sign`` is accepted until 424 ps against 610 ps. Its last hop passes nowhere, so it is
-  not one of the crossing nets that the flow keeps from repair, and hold repair put an RVT
-  delay cell on its input and another behind the select, about 120 ps each at SS.
-* The crossings whose RTL did not change moved by -59 to +31 ps in acceptance and by -6 to +41 ps
-  in departure. The east and west pins now fill 50 um of the edge instead of 36 um, and the
-  one-cycle result registers sit 47 ps early in the tile's tree.
-
-The row timed as a whole shows the gain that the tile's own budgets hide. With the method of
-run tile_grt_e (eight copies of the tile after its tree, placement-estimated parasitics, the
-top's synthesized netlist with an ideal clock), the worst tile-to-tile path at SS went from
--396.3 ps to -35.9 ps. It is still the shift amount from tile 0 into tile 7, now of lane 1.
-Tile 1 to tile 7 went from -144.2 ps to +76.6 ps.
-
-Note that one run does not separate a change of 50 ps from noise. Run tile_grt_h changed only
-tile 3's word sign, and the crossings that it left alone moved by up to 80 ps in acceptance,
-mostly with where hold repair put its delay cells.
-
-The budgets of the constraints keep the departures measured in run tile_grt_e, so that the
-runs compare:
-
-* the departure is the measured one plus the uncertainty, rounded up to 5 ps;
-* the arrival is the departure plus 60 ps for each tile passed and 5 ps for the first channel;
-* every hop of a bus takes the arrival of its farthest capture, because the sign-off port
-  budgets name each port once and one master serves all positions;
-* the carry-to-sign path of tile 1 gets the difference of the two budgets less the
-  uncertainty (145 ps), and the lookahead-to-word-sign path of tile 3 gets 300 ps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 10 12 16 16 28
-
-   * - crossing
-     - stage
-     - tiles passed
-     - departs by (ps)
-     - arrives by (ps)
-     - direction
-   * - ``add_carry``
-     - EX1
-     - 0
-     - 455
-     - 460
-     - east, tile 0 to 1
-   * - ``add_sign``
-     - EX1
-     - 5
+     - 497
+     - 510
      - 635
-     - 940
-     - east, tile 1 to 7
-   * - ``gate_sign``
-     - EX1
-     - 5
-     - 190
-     - 495
-     - east, tile 1 to 7
-   * - ``shamt``
-     - EX1
-     - 6
-     - 355
-     - 720
-     - east, tile 0 to 7
-   * - ``shift_lo``
-     - EX1
-     - 6
-     - 350
-     - 715
-     - east
-   * - ``shift_hi``
-     - EX1
-     - 6
-     - 355
-     - 720
-     - west
-   * - ``cmp``
-     - EX1
-     - 6
-     - 445
-     - 810
-     - west, tiles 7 to 0
-   * - ``look``
-     - EX2
-     - 6
-     - 190
-     - 555
-     - east
-   * - ``word_sign``
-     - EX2
-     - 3
-     - 615
-     - 800
-     - east, tile 3 to 7
 
-Each split pays the uncertainty twice, once in the starting tile and once in the capturing
-tile, and the second 30 ps stands in for the skew between tiles. Where a chain has no margin
-the arrival lies beyond what the capturing tile accepts, so the shortfall shows as an input
-violation of that crossing in the tile's own timing. The departures of run tile_grt_f lie up
-to 41 ps above these (``add_carry`` 466 ps against 425 ps). A new split would only move the
-violations from the capturing tile to the starting one, so it waits for the RTL changes below.
+Two departures are set by a path through the starting tile rather than by its registers:
 
-The chains that do not fit need these RTL changes:
+* ``add_sign`` leaves tile 1 once the carry from tile 0 has arrived (470 + 5 ps) and passed
+  the carry-to-sign path of tile 1 (141 ps). The constraints time that path through the two
+  budgets.
+* ``word_sign`` leaves tile 3 once the last lookahead pair from tile 0 has arrived two pitches
+  later (275 ps) and passed tile 3's own two-level carry and sum select (222 ps). Each hop of
+  ``w_look`` is bounded from its own arrival to the word sign's departure.
 
-* ``shamt``: about 175 ps. The capturing shift slice decodes the late amount itself and fans
-  each bit out behind two buffers. Sending the amount decoded from byte 0 (the byte shift and
-  the bit shift one-hot, 16 lines a hop) lost 22 ps in run tile_grt_g, because byte 0's decoder
-  waits behind the fanout buffers of its bypass output and each one-hot line still needs
-  buffers at the capture. A decode that gains must work on the bypass candidates, ahead of that
-  fanout.
-* ``add_sign``: about 150 ps, from the carry out of byte 0 (466 ps, against 330 ps in the
-  estimate above), the carry-to-sign path of tile 1 and the select in front of the one-cycle
-  result.
-* ``gate_sign``: about 85 ps, most of it the hold padding on its last hop, which must move to
-  the branches into the sum registers.
-* ``shift_lo`` and ``cmp``: the operand bypass leaves at about 340 ps against the 176 ps of
-  the estimate, and the shift slice and the tile 0 tree take the rest. A faster bypass (one
-  AND-OR level with SLVT cells) recovers both.
-* ``word_sign``: tile 3 now forms the carry of its 32-bit sign from the pairs of bytes 0 to 2
-  and the carry in, in a two-level tree of its own. That path is 43 ps shorter than through the
-  eight-pair tree, and the chain misses by about 13 ps (run tile_grt_h).
+Each split pays the setup uncertainty twice, once in the starting tile and once in the
+capturing tile, and the second 30 ps stands in for the skew between tiles.
 
-One path outside the row crossings binds once the tile is routed. In run tile_route_b the
-register file's write address (``n_wr_dest``, budget 400 ps) reaches an entry's data input
-through the write decode and misses by 113 ps at SS. The top drives it from a register in the
-north strip, so either that budget comes down to the top's measured departure, or the
-address arrives predecoded by lane into the entry groups. The choice needs the top's path
-measured against the routed tile's views.
+The north inputs come from the top's registers and payload memories. Their earliest arrival at
+FF was 45 ps ahead of the tile's mean clock in run cluster_route_b, when the top's registers
+were clocked about 50 ps early. The top's clock match now aims its registers level with the
+tiles, so the north inputs assume -40 ps for hold instead of the -80 ps of the row crossings,
+and the top's own hold check through the tile's views covers the rest. The top's south strip
+took the tile's results with about 800 ps to spare in the same run, so a result may leave the
+tile by 400 ps instead of 150 ps.
 
-The minimum input delay of review R6 has a cost at the capture as well. Hold repair pads only
-where setup allows, and a late crossing that reaches the one-cycle result registers through a
-few gates cannot take the padding. Before the buses this was ``w_add_sign`` in tiles 2 to 7
-(-63.2 ps at FF in run tile_grt_e). Its hop select adds some delay, and in run tile_grt_f it
-misses by -36.4 ps, ``w_word_sign`` by -36.3 ps and ``e_cmp`` by -47.5 ps, each into the result
-registers, until these chains arrive earlier.
+Hold repair pads shared branches for the worst of their endpoints, on estimated parasitics. In
+the routed tile of run tile_route_b the write address reached a register-file entry through
+three HB4xp67 delay cells (457 ps at SS) while the fast corner kept 31 to 159 ps of hold slack
+through them. After the last hold repair the flow therefore swaps every delay cell on a failing
+setup path for the fastest hold cell that keeps 15 ps of hold slack at every scene.
+
+At these budgets the tile misses 1.111 ns by 37.2 ps at global route (run tile_route_c),
+within 5% of the period. What is left: hop 5 of ``add_sign`` (-37.2 ps), hop 6 of ``shamt``
+(-30.3 ps) and ``cmp`` (-14.0 ps) into the one-cycle results, the departure of ``add_carry``
+(-10.3 ps) and three feedthroughs (-10.2 ps). The ``add_sign`` chain is held by its departure
+of 635 ps, while tile 1 now sends the sign by 599 ps (470 + 5 + 124 ps), so that budget can
+come down by about 30 ps. The RTL changes that the runs before tile_grt_i called for (the shift
+amount decoded ahead of the bypass fanout, a one-level operand bypass for ``shift_lo`` and
+``cmp``, a predecoded write address) are not needed at these pitches and were not made.
 
 Size
 ----

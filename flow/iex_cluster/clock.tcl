@@ -209,9 +209,11 @@ proc chain_head {root} {
 # its Liberty view gives. Delay buffers go at the head of each tree that is early, until the
 # registers of both strips and of the tiles are clocked together at the slow scene. The delay
 # of one buffer is learnt from each group's last step, and a run of them is added at once.
-# The refresh script brings the parasitics up to date after each run of buffers. On global
-# routes the buffers go in through insert_buffer: added through odb, they leave repair_timing
-# unable to run on routed parasitics afterwards (EST-0104).
+# The tiles are aimed MATCH_LEAD later than the strips, because the extracted routes move the
+# two apart against the global-route estimate that the match works on (46 ps in run
+# cluster_route_b). The refresh script brings the parasitics up to date after each run. On
+# global routes the buffers go in through insert_buffer: added through odb, they leave
+# repair_timing unable to run on routed parasitics afterwards (EST-0104).
 proc match_insertion {roots groups scene refresh {routed 0}} {
   set block [ord::get_db_block]
   set clock_net [clock_source_net]
@@ -229,7 +231,7 @@ proc match_insertion {roots groups scene refresh {routed 0}} {
     set last($group) {}
   }
   while {$added < $::env(MATCH_BUFFERS_MAX)} {
-    set latency(tiles) [expr {[tile_pin_mean $scene] + $internal}]
+    set latency(tiles) [expr {[tile_pin_mean $scene] + $internal + $::env(MATCH_LEAD)}]
     set latency(north) [register_mean [dict get $groups north] $scene]
     set latency(south) [register_mean [dict get $groups south] $scene]
     set target [tcl::mathfunc::max $latency(tiles) $latency(north) $latency(south)]
