@@ -262,3 +262,12 @@ record beside this file.
      - n/a
      - 0
      - n/a
+   * - cluster_route_c
+     - top
+     - global route (stand-in tile views)
+     - -24.2 (own paths), +101.1 (row)
+     - -0.161
+     - +5.0
+     - 0
+     - n/a
+     - see record
