@@ -27,6 +27,10 @@ Sign-off verdict, ``SIGNOFF FAIL iex_tile (not signed off): 20 passed``:
   electrical (35 pins over the 0.32 ns slew limit, worst 0.361 ns), record (figures of
   tile_route_b, now replaced in ``runs/signoff.csv`` by these).
 
+Own check: ``make check-utilization`` passes, routed 53.52% against 54%. Its placed figure
+(50.38%) comes from a database placed again with four threads after this run, not from the
+placement that was routed.
+
 What it decided: the per-hop budgets and one output buffer a passing hop bring the routed tile
 from -113.3 ps (tile_route_b) to -42.5 ps of setup at SS. The tile still needs an ECO stage on
 its routed database for hold and slew, and the add_sign and cmp crossings need about 45 ps.

@@ -37,7 +37,7 @@ each, and `runs/index.rst` lists the runs.
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
 | cells per tile | about 24,000 | 23,966 at synthesis (`PREG_COUNT` 112) | signoff size on the tile at commit 730bd71 |
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
-| tile utilization | 54% | 53.52% after routing | tile_route_c (final database report) |
+| tile utilization | 54% | 53.52% after routing (met) | tile_route_c (`make check-utilization`) |
 | skew across tiles | 100 ps (target 40) | flat at SS 159.3 ps over all registers (not met): tile means 543.8 to 560.5 ps, the top's own registers 493.0 ps; tile clock pins 15.6 ps apart | tile_route_b with cluster_route_b (`make check-skew`) |
 | flat tile-to-tile timing | setup and hold met | routed and extracted, before the buses: SS setup -401.0 ps, hold +142.4 ps, FF hold +74.5 ps; at placement with the buses: SS setup -3.0 ps (not met) | tile_route_b with cluster_route_b (`make check-flat-timing`), tile_grt_h (flat) |
 | channel width | at most 10 um | 4.086 um | cluster_route_b (`make check-row-nets`) |
