@@ -5,6 +5,10 @@ Command: ``make tile BACKEND_THREADS=8 NUM_THREADS=8 TILE_ROUTE_WNS_FLOOR=-1000`
 commit 7cc89c1 and the flow of commit d1362e7, then
 ``signoff run signoff/iex_tile.toml -D build=build --out build/signoff/iex_tile`` (signoff 1.6d).
 
+The routed tile (``runs/tile_route_c.png``, drawn by ``flow/common/layout_picture.py`` from
+``6_final.def``; north at the top): the row crossings run east-west on M4 in the lower half,
+where the 516 east and west pin pairs lie, and the register file fills the upper half.
+
 Flow reports (stage logs and ``reports/6_final_*.json``):
 
 - global route: setup WNS -37.2 ps, TNS -2.77 ns at SS; hold -10.6 ps at SS, -57.7 ps at FF;
