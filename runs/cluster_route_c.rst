@@ -17,6 +17,14 @@ Global route (``logs/5_1_grt.log``):
 - cells of the top 20,595, taps 4,817, 12 macros; SLVT 5.5%; core utilization with the
   macros 64.5%.
 
-Detailed routing was under way when this record was written: 25 violations at the 12th pass.
-The ECO stage, final database, GDS and sign-off of this run, on the routed tile's views, have
-not been recorded here.
+Detailed routing was stopped at the 15th pass, 3 h 25 min in, because it no longer converged:
+25 violations after the 12th pass, 19 after the 13th and the 14th (23 minutes a pass, 30 GB).
+The 19 (``reports/5_route_drc.rpt-15.rpt``) are all on M3 in the north strip, y 143 to 177 um:
+15 shorts and 4 spacing errors between signal wires and VDD or VSS. A count of the supply vias
+in ``3_pdn.odb`` over x 200 to 260 um, y 143 to 150 um shows why: every M2 rail has a via
+stack up to each M7 strap it crosses, 286 stacks in that window, and each stack's V2 and V3
+arrays (seven cuts at the 78 nm pitch of ``-cut_pitch 0.078`` on the M2 to M7 connect) leave
+a 0.50 um bar of M3 across about 14 vertical M3 tracks. Next: fewer cuts below M6 on that
+connect (``-max_columns``), keeping the 78 nm pitch for V6 alone, and judge it at global
+route by the M3 congestion of the north strip. The ECO stage, final database, GDS and sign-off
+of this run were not reached.

@@ -264,7 +264,7 @@ record beside this file.
      - n/a
    * - cluster_route_c
      - top
-     - global route (stand-in tile views)
+     - global route (stand-in tile views); detailed route stopped at 19 M3 shorts
      - -24.2 (own paths), +101.1 (row)
      - -0.161
      - +5.0

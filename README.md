@@ -17,10 +17,12 @@ row crossings, is routed to zero router violations with GDS, hand-off views and 
 `signoff run` (`runs/tile_route_c.rst`): it passes gatesim, equivalence, DRC, LVS
 (connectivity traced from the GDS, since the kit has no LVS deck), routing, grid, power
 (10.297 mW), IR drop, clocks, crossings and the constraint checks, and misses setup by 42.5 ps
-at SS, hold by 54.7 ps at FF on the scan inputs, and the slew limit on 35 pins. The top is
-being routed against stand-in views of that tile after its clock tree (run cluster_route_c,
-own paths -24.2 ps at global route, hold met), and takes the routed tile's views from its ECO
-stage on; its last full sign-off run is cluster_route_b, on the views of tile_route_b.
+at SS, hold by 54.7 ps at FF on the scan inputs, and the slew limit on 35 pins. The top,
+placed against stand-in views of that tile after its clock tree (run cluster_route_c), meets
+hold and misses its own setup by 24.2 ps at global route, but its detailed route stopped
+converging at 19 shorts on M3 against the supply via stacks of the north strip
+(`runs/cluster_route_c.rst`); its last full sign-off run is still cluster_route_b, on the views
+of tile_route_b.
 `signoff/pending` lists every miss with its figure. The figures below name the run that made
 each, and `runs/index.rst` lists the runs.
 
