@@ -21,10 +21,12 @@ Detailed routing was stopped at the 15th pass, 3 h 25 min in, because it no long
 25 violations after the 12th pass, 19 after the 13th and the 14th (23 minutes a pass, 30 GB).
 The 19 (``reports/5_route_drc.rpt-15.rpt``) are all on M3 in the north strip, y 143 to 177 um:
 15 shorts and 4 spacing errors between signal wires and VDD or VSS. A count of the supply vias
-in ``3_pdn.odb`` over x 200 to 260 um, y 143 to 150 um shows why: every M2 rail has a via
-stack up to each M7 strap it crosses, 286 stacks in that window, and each stack's V2 and V3
-arrays (seven cuts at the 78 nm pitch of ``-cut_pitch 0.078`` on the M2 to M7 connect) leave
-a 0.50 um bar of M3 across about 14 vertical M3 tracks. Next: fewer cuts below M6 on that
-connect (``-max_columns``), keeping the 78 nm pitch for V6 alone, and judge it at global
-route by the M3 congestion of the north strip. The ECO stage, final database, GDS and sign-off
+in ``3_pdn.odb`` over x 200 to 260 um, y 143 to 150 um finds a via stack from every M2 rail
+to each M7 strap it crosses, 286 in that window, each leaving a 0.50 um bar of M3 across about
+14 vertical M3 tracks (seven V2 cuts at the 78 nm pitch of ``-cut_pitch 0.078``). The same
+connect without the cut pitch, as in cluster_route_b which routed clean, leaves bars of
+0.53 um (fifteen cuts), so the bars alone do not explain the shorts; which pins the shorted
+nets fail to reach beside them has not been read yet. Candidates for the next run: fewer cuts
+below M6 on that connect (``-max_columns``), or a placement blockage beside each stack in the
+north strip, judged at global route by the M3 congestion there. The ECO stage, final database, GDS and sign-off
 of this run were not reached.
