@@ -25,8 +25,11 @@ in ``3_pdn.odb`` over x 200 to 260 um, y 143 to 150 um finds a via stack from ev
 to each M7 strap it crosses, 286 in that window, each leaving a 0.50 um bar of M3 across about
 14 vertical M3 tracks (seven V2 cuts at the 78 nm pitch of ``-cut_pitch 0.078``). The same
 connect without the cut pitch, as in cluster_route_b which routed clean, leaves bars of
-0.53 um (fifteen cuts), so the bars alone do not explain the shorts; which pins the shorted
-nets fail to reach beside them has not been read yet. Candidates for the next run: fewer cuts
+0.53 um (fifteen cuts), so the bars alone do not explain the shorts; one short was read on the
+global-route database: net ``_09529_`` crosses the VDD rail at y 144.99 um on M3 at x 223.88 um,
+where it drops to the A1 pin of the AO221x1 ``_23677_`` (x 223.78 to 224.32 um) in the row
+just below, so the router has to cross a stack bar to reach a pin under it. The other 18 were
+not read. Candidates for the next run: fewer cuts
 below M6 on that connect (``-max_columns``), or a placement blockage beside each stack in the
 north strip, judged at global route by the M3 congestion there. The ECO stage, final database, GDS and sign-off
 of this run were not reached.
