@@ -24,8 +24,8 @@ Sign-off verdict, ``SIGNOFF FAIL iex_tile (not signed off): 20 passed``:
   clocks, constrained, exceptions, sdc, power (10.297 mW), ir.
 - failed only on pending rows that no longer fail (crossings, equiv, rtl): the port-buffering
   fault of tile_route_b is gone, and the rows are removed.
-- open: structure (4 unread ``n_ctl`` bits, now listed under ``[[allow]]``, not yet run),
-  slack (setup -42.5 ps at SS on ``w_add_sign[17]`` to ``early_results[17]``, 36 endpoints;
+- open: structure (4 unread ``n_ctl`` bits; listed under ``[[allow]]`` since, and
+  ``signoff run --only structure`` on the same database then passed, 7 of 7), slack (setup -42.5 ps at SS on ``w_add_sign[17]`` to ``early_results[17]``, 36 endpoints;
   output setup -13.4 ps on ``w_cmp[29]``, 401 endpoints; hold -54.7 ps at FF on
   ``w_scan[2]`` to ``read_index[6]`` SI, 52 endpoints; hold -32.8 ps at TT on ``e_cmp[53]``),
   electrical (35 pins over the 0.32 ns slew limit, worst 0.361 ns), record (figures of
