@@ -104,16 +104,23 @@ CLUSTER_FLOORPLAN_ENV := SITE=asap7sc7p5t \
   PIN_DEPTH=0.096
 
 # POWER GRID
+# The payload memories were the worst static drop of cluster_route_b (VDD 7.32% at lane 1's
+# memory). On the placed top, with power estimated at 10% input activity and the tiles at
+# their own run's 10.3 mW, OpenROAD's grid analysis gave 2.18% at the memories against at most
+# 0.74% at any cell. M8 carries no signals, so its straps go to half the pitch, which shortens
+# the M7 run to them (1.52%); M5 straps over the memory at half the pitch and M5 and M6 straps
+# of twice the width join its M4 pins more often (0.95%). These figures are estimates of that
+# analysis, not sign-off's.
 CLUSTER_PDN_ENV := PDN_M7_WIDTH=0.544 \
   PDN_M7_PITCH=5.4 \
   PDN_MESH_WIDTH=1.6 \
-  PDN_M8_PITCH=25.0 \
+  PDN_M8_PITCH=12.5 \
   PDN_M9_PITCH=50.0 \
   BUMP_PITCH=50.0 \
-  PAYLOAD_M5_WIDTH=0.12 \
-  PAYLOAD_M5_PITCH=2.0 \
-  PAYLOAD_M6_WIDTH=0.288 \
-  PAYLOAD_M6_PITCH=5.4
+  PAYLOAD_M5_WIDTH=0.216 \
+  PAYLOAD_M5_PITCH=1.0 \
+  PAYLOAD_M6_WIDTH=0.576 \
+  PAYLOAD_M6_PITCH=2.7
 
 # PLACEMENT
 # Both modes are timed at both corners. SLVT is left to timing repair and held to its share.

@@ -46,8 +46,12 @@ foreach center [list [expr {([$core xMin] + $west_edge) / 2}] [expr {($east_edge
 }
 
 # Cut pitches keep the via arrays between wide straps at the spacing that the rule deck wants.
+# A stack from a rail to a 0.544 um M7 strap as wide as the strap left a bar across 14 M3
+# tracks at every rail under every strap, and the north strip's pins under those bars could
+# not be reached without an M3 short (cluster_route_c). Two cuts a column give bars about as
+# wide as the tile's stacks to its 0.120 um M5 straps, which route clean.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
