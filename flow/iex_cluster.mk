@@ -291,17 +291,18 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 	  $(call run_backend,$(CLUSTER_LOGS)/5_route.log,flow/iex_cluster/route.tcl)
 
 # ECO
-# One round of hold repair on the extracted routes, at every corner, before the final database.
+# Electrical, setup and hold repair on the extracted routes, at every corner, before the final
+# database. Only new and changed cells move, and only changed nets are routed again.
 $(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check FORCE
-	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/iex_cluster/extract.tcl flow/iex_cluster/eco.tcl \
+	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/common/extract.tcl flow/common/eco.tcl flow/iex_cluster/eco.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV)" \
 	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	@echo 'iex_cluster: extraction of the routes, log in $(CLUSTER_LOGS)/5_2_eco_extract.log'
 	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef \
-	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/iex_cluster/extract.tcl)
-	@echo 'iex_cluster: hold repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco.log'
+	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/common/extract.tcl)
+	@echo 'iex_cluster: repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' \
 	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$@ $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
 

@@ -198,12 +198,31 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
 	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/5_1_grt.odb OUT=$@ \
 	  $(call run_backend,$(TILE_LOGS)/5_route.log,flow/iex_tile/route.tcl)
 
-$(TILE_DIR)/final.inputs: $(TILE_DIR)/5_route.odb FORCE
+# ECO
+# Electrical, setup and hold repair on the extracted routes, timed as sign-off times the tile:
+# both modes at every corner. Only new and changed cells move, only changed nets are routed
+# again. Extraction runs in a session of its own, since it drops the router's patches.
+TILE_ECO_ENV := 'STA_MODES=func $(TILE_FUNC_SDC) shift $(TILE_SHIFT_SDC)' 'STA_CORNERS=$(CORNERS)'
+
+$(TILE_DIR)/eco.inputs: $(TILE_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/eco.tcl flow/iex_tile/eco.tcl $(TILE_STAGE_SCRIPTS) \
+	  $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) --set "$(TILE_PLACE_ENV) $(TILE_BACKEND_ENV) $(TILE_ECO_ENV)" \
+	  --set "$(BACKEND_SETTINGS)"
+
+$(TILE_DIR)/5_2_eco.odb: $(TILE_DIR)/eco.inputs | $(LIBS_ALL)
+	@echo 'iex_tile: extraction of the routes, log in $(TILE_LOGS)/5_2_eco_extract.log'
+	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/5_route.odb SPEF=$(TILE_DIR)/5_route.spef \
+	  $(call run_backend,$(TILE_LOGS)/5_2_eco_extract.log,flow/common/extract.tcl)
+	@echo 'iex_tile: repair on the routes, log in $(TILE_LOGS)/5_2_eco.log'
+	@$(TILE_BACKEND_RUN) $(TILE_ECO_ENV) IN=$(TILE_DIR)/5_route.odb SPEF=$(TILE_DIR)/5_route.spef OUT=$@ \
+	  $(call run_backend,$(TILE_LOGS)/5_2_eco.log,flow/iex_tile/eco.tcl)
+
+$(TILE_DIR)/final.inputs: $(TILE_DIR)/5_2_eco.odb FORCE
 	@$(STAMP) $@ $< flow/iex_tile/final.tcl --set "$(BACKEND_SETTINGS)"
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/final.inputs
 	@echo 'iex_tile: final database, DEF and netlists, log in $(TILE_LOGS)/6_final.log'
-	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/5_route.odb OUT=$@ \
+	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/5_2_eco.odb OUT=$@ \
 	  $(call run_backend,$(TILE_LOGS)/6_final.log,flow/iex_tile/final.tcl)
 
 # GDS
@@ -260,7 +279,7 @@ $(TILE_REPORTS)/4_1_global.facts.json: $(TILE_DIR)/4_1_global.odb flow/checks/la
 	@env $(TILE_ENV) IN=$< OUT=$@ \
 	  $(call run_openroad,$(TILE_LOGS)/4_1_global_facts.log,flow/checks/layout_facts.tcl)
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-views
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views
 .PHONY: tile-gate tile-floorplan-check tile-early tile-signoff
 tile: tile-views tile-gds tile-gate tile-floorplan-check
 tile-synth: $(TILE_DIR)/1_synth.v
@@ -271,6 +290,7 @@ tile-place: $(TILE_DIR)/4_place.odb
 tile-cts: $(TILE_DIR)/4_cts.odb
 tile-grt: $(TILE_DIR)/5_1_grt.odb
 tile-route: $(TILE_DIR)/5_route.odb
+tile-eco: $(TILE_DIR)/5_2_eco.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 tile-views: $(TILE_VIEW_FILES)

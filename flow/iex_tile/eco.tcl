@@ -1,0 +1,69 @@
+source flow/common/libs.tcl
+source flow/common/slvt.tcl
+source flow/common/feedthrough.tcl
+source flow/common/eco.tcl
+read_db $::env(IN)
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set ::clock_tree_built 1
+
+# SCENES
+# Repair sees what sign-off times: the functional and the shift constraints, each at every
+# corner, on the extracted routes. The route stage timed the flow constraints at SS and FF
+# only, and the routed tile of tile_route_c missed hold at TT on e_cmp into the one-cycle
+# results. The port-budget procedure of the sign-off SDC library refuses a second input delay
+# with a reference pin on one port, so its record starts afresh for each mode.
+read_spef $::env(SPEF)
+foreach {mode sdc} $::env(STA_MODES) {
+  set_mode $mode
+  foreach corner $::env(STA_CORNERS) {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(LIBS_$corner)
+  }
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  read_sdc $sdc
+}
+set_mode [lindex $::env(STA_MODES) 0]
+# Layer RC for the wires of new and changed nets, once every scene exists.
+source $::env(SETRC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set stage 5_2_eco_before
+source flow/common/timing_report.tcl
+
+eco_begin
+
+# ELECTRICAL REPAIR
+# Slew limits on the extracted routes: tile_route_c had 35 pins over the library's 320 ps at
+# SS, on nets whose estimated wires had been shorter.
+set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+repair_design
+
+# SETUP REPAIR
+# Sizing and SLVT on the extracted routes, for the last setup misses of the one-cycle results
+# (tile_route_c: -42.5 ps at SS, w_add_sign[17] to early_results[17]), with SLVT held to its
+# share afterwards.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+limit_slvt $::env(SLVT_LIMIT)
+
+# HOLD REPAIR
+# With the cells of the route stage's hold repair. The crossing nets stay untouched, as
+# they were marked in placement, so padding goes on the branches behind their buffers.
+set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
+unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+limit_slvt $::env(SLVT_LIMIT)
+set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+
+eco_finish 5_2_eco $reports $::env(FILL_CELLS) $::env(DROUTE_END_ITER)
+
+# Written before extraction, which drops the router's patches.
+write_db $::env(OUT)
+
+# REPORTS
+eco_extract [file rootname $::env(OUT)].spef
+set stage 5_2_eco
+source flow/common/timing_report.tcl
+report_feedthroughs [lindex [sta::scenes] 0]
