@@ -392,6 +392,16 @@ cluster-final: $(CLUSTER_DIR)/6_final.odb
 cluster-gds: $(CLUSTER_DIR)/6_final.gds
 cluster-views: $(CLUSTER_VIEW_FILES)
 
+# GRID ESTIMATE
+# OpenROAD's static drop analysis of the placed top with the grid it has (an estimate for
+# comparing grids, not the sign-off figure; see the script).
+.PHONY: cluster-grid-estimate
+cluster-grid-estimate: | $(LIBS_TT)
+	@mkdir -p $(CLUSTER_REPORTS)/grid_estimate
+	@env $(CLUSTER_FILES_ENV) IN=$(CLUSTER_DIR)/4_place.odb OUT_PREFIX=$(CLUSTER_REPORTS)/grid_estimate/place \
+	  $(call run_openroad,$(CLUSTER_LOGS)/grid_estimate.log,flow/iex_cluster/grid_estimate.tcl)
+	@grep -A8 '^Net' $(CLUSTER_LOGS)/grid_estimate.log | grep 'Net\|Worstcase IR\|Percentage'
+
 cluster-early: $(CLUSTER_DIR)/1_synth.v
 	signoff run signoff/iex_cluster.toml --early $< --out $(BUILD)/ci/early_cluster
 
