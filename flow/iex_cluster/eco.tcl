@@ -29,21 +29,30 @@ eco_begin
 # Slew on the extracted routes, then sizing, buffering and SLVT on the top's own paths that
 # still miss setup. At the global route of the current grid the worst were the load
 # write-back inputs to the far tiles, on long branches with 340 ps of slew at the tile pin.
-set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
-repair_design
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-limit_slvt $::env(SLVT_LIMIT)
+# ECO_REPAIRS names the repairs to run, as in the tile's ECO stage, whose notes say why the
+# flow runs hold repair only.
+set repairs $::env(ECO_REPAIRS)
+if {"design" in $repairs} {
+  set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+  repair_design
+}
+if {"setup" in $repairs} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  limit_slvt $::env(SLVT_LIMIT)
+}
 
 # HOLD REPAIR
 # The hold buffers come from the cells that the global-route repair allows, SLVT included.
 # The setup margin keeps the repair off paths that are near their setup limit.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-limit_slvt $::env(SLVT_LIMIT)
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  limit_slvt $::env(SLVT_LIMIT)
+}
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 
 eco_finish $eco_stage $reports $::env(FILL_CELLS) $::env(DROUTE_END_ITER)

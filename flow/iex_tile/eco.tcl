@@ -33,29 +33,44 @@ source flow/common/timing_report.tcl
 
 eco_begin
 
+# REPAIRS
+# ECO_REPAIRS names the repairs to run, of design (slew), setup and hold. The resizer has no
+# parasitics of its own for the nets that it edits here and falls back to wire-load models,
+# so sizing and buffering are judged without their wires: with all three, run tile_eco_a took
+# setup at SS from -44.9 to -248.0 ps on the extracted result (upsized loads behind hold delay
+# cells) and utilization from 53.5% to 54.8%. Until the repairs see routed parasitics, the
+# flow runs hold repair only, which adds delay cells on branches and sizes nothing.
+
 # ELECTRICAL REPAIR
 # Slew limits on the extracted routes: tile_route_c had 35 pins over the library's 320 ps at
 # SS, on nets whose estimated wires had been shorter.
-set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
-repair_design
+set repairs $::env(ECO_REPAIRS)
+if {"design" in $repairs} {
+  set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+  repair_design
+}
 
 # SETUP REPAIR
 # Sizing and SLVT on the extracted routes, for the last setup misses of the one-cycle results
 # (tile_route_c: -42.5 ps at SS, w_add_sign[17] to early_results[17]), with SLVT held to its
 # share afterwards.
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-limit_slvt $::env(SLVT_LIMIT)
+if {"setup" in $repairs} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  limit_slvt $::env(SLVT_LIMIT)
+}
 
 # HOLD REPAIR
 # With the cells of the route stage's hold repair. The crossing nets stay untouched, as
 # they were marked in placement, so padding goes on the branches behind their buffers.
-set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
-unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-limit_slvt $::env(SLVT_LIMIT)
-set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+if {"hold" in $repairs} {
+  set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
+  unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  limit_slvt $::env(SLVT_LIMIT)
+  set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+}
 
 eco_finish 5_2_eco $reports $::env(FILL_CELLS) $::env(DROUTE_END_ITER)
 
