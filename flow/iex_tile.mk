@@ -200,10 +200,10 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
 
 # ECO
 # Repair on the extracted routes, timed as sign-off times the tile: both modes at every
-# corner. TILE_ECO_REPAIRS picks the repairs of design, setup and hold; hold alone by default
-# (flow/iex_tile/eco.tcl says why). Only new and changed cells move, only changed nets are routed
-# again. Extraction runs in a session of its own, since it drops the router's patches.
-TILE_ECO_REPAIRS ?= hold
+# corner. TILE_ECO_REPAIRS picks the repairs of design, setup and hold; none by default
+# (flow/iex_tile/eco.tcl says why). Only new and changed cells move, only changed nets are
+# routed again. Extraction runs in a session of its own, since it drops the router's patches.
+TILE_ECO_REPAIRS ?=
 TILE_ECO_ENV := 'STA_MODES=func $(TILE_FUNC_SDC) shift $(TILE_SHIFT_SDC)' 'STA_CORNERS=$(CORNERS)' \
   'ECO_REPAIRS=$(TILE_ECO_REPAIRS)'
 

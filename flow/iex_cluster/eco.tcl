@@ -29,8 +29,9 @@ eco_begin
 # Slew on the extracted routes, then sizing, buffering and SLVT on the top's own paths that
 # still miss setup. At the global route of the current grid the worst were the load
 # write-back inputs to the far tiles, on long branches with 340 ps of slew at the tile pin.
-# ECO_REPAIRS names the repairs to run, as in the tile's ECO stage, whose notes say why the
-# flow runs hold repair only.
+# ECO_REPAIRS names the repairs to run, as in the tile's ECO stage, whose notes say why
+# sizing and buffering wait for routed parasitics. The top runs hold repair, which took
+# cluster_eco_a's FF hold from -15.0 to +4.3 ps.
 set repairs $::env(ECO_REPAIRS)
 if {"design" in $repairs} {
   set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]

@@ -38,8 +38,11 @@ eco_begin
 # parasitics of its own for the nets that it edits here and falls back to wire-load models,
 # so sizing and buffering are judged without their wires: with all three, run tile_eco_a took
 # setup at SS from -44.9 to -248.0 ps on the extracted result (upsized loads behind hold delay
-# cells) and utilization from 53.5% to 54.8%. Until the repairs see routed parasitics, the
-# flow runs hold repair only, which adds delay cells on branches and sizes nothing.
+# cells) and utilization from 53.5% to 54.8%. Hold repair alone (run tile_eco_b) put in 181
+# delay cells, halved the hold TNS and left the worst endpoint as it was, and the incremental
+# global route then stopped on congestion (GRT-0116). The tile flow therefore runs no repair
+# here by default (TILE_ECO_REPAIRS in flow/iex_tile.mk) until the repairs see routed
+# parasitics and the global route the flow's layer adjustments.
 
 # ELECTRICAL REPAIR
 # Slew limits on the extracted routes: tile_route_c had 35 pins over the library's 320 ps at
