@@ -23,7 +23,11 @@ source flow/iex_cluster/report.tcl
 source $::env(SETRC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-eco_begin
+# With no repair named, the routed database goes on as it is.
+set repairs $::env(ECO_REPAIRS)
+if {[llength $repairs] > 0} {
+  eco_begin
+}
 
 # ELECTRICAL AND SETUP REPAIR
 # Slew on the extracted routes, then sizing, buffering and SLVT on the top's own paths that
@@ -32,7 +36,6 @@ eco_begin
 # ECO_REPAIRS names the repairs to run, as in the tile's ECO stage, whose notes say why
 # sizing and buffering wait for routed parasitics. The top runs hold repair, which took
 # cluster_eco_a's FF hold from -15.0 to +4.3 ps.
-set repairs $::env(ECO_REPAIRS)
 if {"design" in $repairs} {
   set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
   repair_design
@@ -56,7 +59,9 @@ if {"hold" in $repairs} {
 }
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 
-eco_finish $eco_stage $reports $::env(FILL_CELLS) $::env(DROUTE_END_ITER)
+if {[llength $repairs] > 0} {
+  eco_finish $eco_stage $reports $::env(FILL_CELLS) $::env(DROUTE_END_ITER)
+}
 
 # Written before extraction, which drops the router's patches.
 write_db $::env(OUT)

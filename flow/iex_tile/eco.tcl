@@ -31,7 +31,12 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set stage 5_2_eco_before
 source flow/common/timing_report.tcl
 
-eco_begin
+# With no repair named, the routed database goes on as it is: taking the fill out and putting
+# it back made the router find 274 violations in a tile it had left clean.
+set repairs $::env(ECO_REPAIRS)
+if {[llength $repairs] > 0} {
+  eco_begin
+}
 
 # REPAIRS
 # ECO_REPAIRS names the repairs to run, of design (slew), setup and hold. The resizer has no
@@ -47,7 +52,6 @@ eco_begin
 # ELECTRICAL REPAIR
 # Slew limits on the extracted routes: tile_route_c had 35 pins over the library's 320 ps at
 # SS, on nets whose estimated wires had been shorter.
-set repairs $::env(ECO_REPAIRS)
 if {"design" in $repairs} {
   set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
   repair_design
@@ -75,7 +79,9 @@ if {"hold" in $repairs} {
   set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 }
 
-eco_finish 5_2_eco $reports $::env(FILL_CELLS) $::env(DROUTE_END_ITER)
+if {[llength $repairs] > 0} {
+  eco_finish 5_2_eco $reports $::env(FILL_CELLS) $::env(DROUTE_END_ITER)
+}
 
 # Written before extraction, which drops the router's patches.
 write_db $::env(OUT)
