@@ -271,3 +271,30 @@ record beside this file.
      - 0
      - n/a
      - see record
+   * - cluster_grt_d
+     - top
+     - global route (stand-in tile views); two-cut rail stacks only
+     - -5.8 (own paths)
+     - n/a
+     - +4.8
+     - 0
+     - n/a
+     - see cluster_route_d
+   * - tile_route_d
+     - tile
+     - routed, extracted (sign-off); ECO trials tile_eco_a and tile_eco_b in its record
+     - -43.4
+     - -0.542
+     - -53.8
+     - 0
+     - 0 router; deck clean on 36 of 65 windows
+     - 3017
+   * - cluster_route_d
+     - top
+     - detailed route (stand-in tile views), then ECO and sign-off against tile_route_d
+     - -62.3 (own paths, global route)
+     - -0.797
+     - +4.8
+     - 0
+     - 0 router
+     - see record
