@@ -213,6 +213,16 @@ adds M7 straps that land on the tiles' M6 straps and an M8 and M9 mesh fed at a 
 Each payload memory is counted at 2 mW, an estimate, since its model is a typical-only
 abstract.
 
+The top's grid as built in run cluster_route_d: M1 and M2 rails, joined to M7 straps of
+0.544 um at a 5.4 um pair pitch by via stacks of two cut columns, so that a stack leaves short
+bars on M3 to M6 and the cells under the straps keep their pin access; M8 straps of 1.6 um at
+12.5 um (M8 carries no signals); M9 straps of 1.6 um at 50 um, with bumps every 50 um. Over
+each payload memory, M5 straps of 0.216 um at 1.0 um and M6 straps of 0.576 um at 2.7 um join
+its M4 supply pins to M7. OpenROAD's grid analysis of the placed top estimates the worst drop
+at the memories at 0.95% (``make cluster-grid-estimate``; runs/cluster_route_d.rst gives the
+settings compared). The denser payload straps came with a top clock about 140 ps slower at
+global route, so the next grid keeps them at their former pitch (1.21% in the same estimate).
+
 Budgets
 -------
 
