@@ -12,17 +12,16 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 
 **Status: not signed off.** RTL freeze is declared on the RTL of commit 7cc89c1 (doc/plan.rst,
 section Floorplan): the tile's outline of 48.816 x 120.420 um holds at 53.5% utilization, and
-the die of the row is 432.000 x 184.950 um. The tile of that RTL, with per-hop budgets on its
-row crossings, is routed to zero router violations with GDS, hand-off views and a full
-`signoff run` (`runs/tile_route_c.rst`): it passes gatesim, equivalence, DRC, LVS
-(connectivity traced from the GDS, since the kit has no LVS deck), routing, grid, power
-(10.297 mW), IR drop, clocks, crossings and the constraint checks, and misses setup by 42.5 ps
-at SS, hold by 54.7 ps at FF on the scan inputs, and the slew limit on 35 pins. The top,
-placed against stand-in views of that tile after its clock tree (run cluster_route_c), meets
-hold and misses its own setup by 24.2 ps at global route, but its detailed route stopped
-converging at 19 shorts on M3 against the supply via stacks of the north strip
-(`runs/cluster_route_c.rst`); its last full sign-off run is still cluster_route_b, on the views
-of tile_route_b.
+the die of the row is 432.000 x 184.950 um. The tile of that RTL is routed to zero router
+violations with GDS, hand-off views and a full `signoff run` (`runs/tile_route_d.rst`):
+SIGNOFF OPEN with 25 checks passed, among them gatesim, equivalence, DRC, LVS (connectivity
+traced from the GDS, since the kit has no LVS deck), routing, grid, power (10.294 mW), IR drop
+(0.559%), clocks, crossings and the constraint checks; it misses setup by 43.4 ps at SS, hold
+by 53.8 ps at FF on input ports, and the slew limit on 35 pins. Its ECO stage runs no repair:
+the repairs tried on the routed tile made it worse or stopped its global route (same record).
+The top with two-cut rail stacks and a stronger grid at the payload memories is routed to zero
+violations against stand-in views of that tile (`runs/cluster_route_d.rst`); its ECO, final
+database, GDS and sign-off against the routed tile's views follow in that record.
 `signoff/pending` lists every miss with its figure. The figures below name the run that made
 each, and `runs/index.rst` lists the runs.
 
@@ -30,8 +29,8 @@ each, and `runs/index.rst` lists the runs.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 1.111 ns | tile -42.5 ps routed and extracted (sign-off); top's own paths -24.2 ps at global route against stand-in views (not met) | tile_route_c, cluster_route_c |
-| hold, SS and FF | 0 | tile -54.7 ps at FF on the scan inputs, -32.8 ps at TT on `e_cmp` (sign-off); top's own paths +5.0 ps at FF at global route | tile_route_c, cluster_route_c |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile -43.4 ps routed and extracted (sign-off); top's own paths -62.3 ps at global route against stand-in views (not met) | tile_route_d, cluster_route_d |
+| hold, SS and FF | 0 | tile -53.8 ps at FF on the scan inputs, -32.9 ps at TT on `e_cmp` (sign-off); top's own paths +4.8 ps at FF at global route | tile_route_d, cluster_route_d |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
 | scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 clean, top chain 5 (hclk) reads X at `scan_out[5]` from the port-buffering fault (not met) | tile_route_b, cluster_route_b (`make check-scan`) |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
@@ -39,15 +38,15 @@ each, and `runs/index.rst` lists the runs.
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
 | cells per tile | about 24,000 | 23,966 at synthesis (`PREG_COUNT` 112) | signoff size on the tile at commit 730bd71 |
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
-| tile utilization | 54% | 53.52% after routing (met) | tile_route_c (`make check-utilization`) |
+| tile utilization | 54% | 53.52% after routing (met) | tile_route_d (`make check-utilization`) |
 | skew across tiles | 100 ps (target 40) | flat at SS 159.3 ps over all registers (not met): tile means 543.8 to 560.5 ps, the top's own registers 493.0 ps; tile clock pins 15.6 ps apart | tile_route_b with cluster_route_b (`make check-skew`) |
 | flat tile-to-tile timing | setup and hold met | routed and extracted, before the buses: SS setup -401.0 ps, hold +142.4 ps, FF hold +74.5 ps; at placement with the buses: SS setup -3.0 ps (not met) | tile_route_b with cluster_route_b (`make check-flat-timing`), tile_grt_h (flat) |
 | channel width | at most 10 um | 4.086 um | cluster_route_b (`make check-row-nets`) |
 | facing pins and channels | within one track, each net in its own channel | 2,604 pairs 0 tracks apart; 2,556 tile-to-tile nets routed, each in its own channel | cluster_route_b (`make check-row-nets` on the routed top) |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist | `make check-x-reset`, top synthesis of cluster_route_a |
-| SLVT share | at most 28% | tile 6.9%, top 5.5% at global route | tile_route_c, cluster_route_c |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile within its limit (tile_route_c sign-off, ir passed), 0.53% (3.7 mV) in tile_route_b; top VDD 7.32% and VSS 190.9%, a weakly joined part of the top's VSS grid (not met); the split check not run | tile_route_b, cluster_route_b |
-| power | from the workload, with the gating saving | tile 10.297 mW (tile_route_c), 10.63 mW (tile_route_b), top 40.89 mW with the tiles and memories as their Liberty gives them, on the workload run (sign-off); the run with gating off not made | tile_route_b, cluster_route_b |
+| SLVT share | at most 28% | tile 6.9% routed, top 7.2% at global route | tile_route_d, cluster_route_d |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.559% (3.91 mV, sign-off); top VDD 7.32% and VSS 190.9% in cluster_route_b sign-off (not met); the grid of cluster_route_d estimated at 0.95% by OpenROAD's analysis of the placed top (not the sign-off figure); the split check not run on it | tile_route_d, cluster_route_b, cluster_route_d |
+| power | from the workload, with the gating saving | tile 10.294 mW over 2,386 ns (24.562 nJ) with gating, 10.274 mW over 2,398 ns (24.641 nJ) with `+gating_off`: the gating saves 0.3% of the energy; top 40.89 mW in cluster_route_b (sign-off) | tile_route_d, cluster_route_b |
 | routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations | tile_route_b, cluster_route_b |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
 | mutants | 26 of 30, 14 of 20 | passed at both levels; survivors listed in doc/verification.rst | signoff mutants on the bench |
