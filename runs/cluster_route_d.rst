@@ -82,3 +82,52 @@ Detailed route
 Zero violations after the 10th pass (17,315 after the first, 62 after the 8th and 9th), 56
 minutes, peak 17.1 GB, against cluster_route_c's 19 shorts on M3 that would not clear. The
 two-cut stacks removed them.
+
+ECO, final database and GDS
+---------------------------
+
+``make ... cluster-gds cluster-views`` with the same variables, after the tile of run
+tile_route_d was copied to ``build/tile_routed`` (its views and GDS). The abstract check found
+the stand-in and the routed abstracts equal (1,387 pins and obstructions) and denied the copy
+with one pin moved. The ECO stage (hold repair, flow of commit d1a5ab9), against the routed
+tile's views at SS, FF and TT: 31 hold buffers, 62 nets routed again, zero violations after the
+6th pass (21 minutes, peak 19.1 GB); extracted: own paths setup -58.0 ps at SS (28 endpoints),
+row paths -1.7 ps (1 endpoint), hold met at every corner (worst +5.2 ps at FF); clock match on
+the extracted routes: tile registers at 626.5 ps, the top's clk registers at 621.5 ps at SS.
+The first GDS attempt stopped because KLayout read the abstract check's moved-pin copy beside
+the DEF as a second ``iex_tile``; the copy now sits in a folder of its own.
+
+The routed top (``runs/cluster_route_d.png``, drawn by ``flow/common/layout_picture.py`` from
+``6_final.def`` with the tile's abstract; north at the top): the four payload memories on the
+north edge, the eight tiles in the row, and the north and south strips.
+
+Sign-off
+--------
+
+``signoff run signoff/iex_cluster.toml -D build=build -D tile_views=build/tile_routed --out
+build/signoff/iex_cluster`` (signoff 1.6d): ``SIGNOFF FAIL iex_cluster (not signed off): 21
+passed; failed: structure, crossings, drc, lvs; open: ir, slack, electrical, levels, record``.
+
+- passed: lock, placement, size, grid, equiv, design, rtl, parasitics, corners, macros, bench,
+  coverage, gatesim, power (123.9 mW, of which 110.3 mW in the tiles and memories), routing,
+  clocks, constrained, exceptions, sdc, mutants, goals.
+- failed only on pending rows under which nothing fails any more: structure (the 31 unread AHB
+  inputs are now listed), crossings, drc (deck on 168 of 836 windows, no violation judged;
+  175,569 markers in rules that stock blocks break too) and lvs (connectivity traced from the
+  GDS, the tile traced to its pins); the rows are removed.
+- open: slack, own paths setup -71.5 ps at SS (``ldwb_valid[1]`` to ``u_tile0/n_ld_valid[1]``,
+  36 endpoints), hold +5.2 ps at FF; electrical, 1 pin (``wire4789/A``, 0.493 ns); ir, VDD
+  3.67% (25.7 mV) and VSS 6.51% (45.6 mV), both at ``clock_payload_1`` (246.5, 181) um beside
+  the lane 2 memory on the north edge (7.32% and 190.9% in cluster_route_b); levels (the tile's
+  run is OPEN); record (figures of cluster_route_b; renewed with ``--record``).
+
+Own checks (``make checks``): flat-timing passes (tile to tile at SS setup +23.1 ps, hold
++206.9 ps; at FF hold +96.4 ps); row-nets passes (3,588 tile-to-tile nets, 3,612 facing pairs 0
+tracks apart, channels 4.032 um); utilization, SLVT (tile 6.91%, top 6.87%) and X after reset
+pass; skew fails, 128.0 ps at SS and 101.2 ps at FF against 100 ps, with tile means 668.3 to
+692.4 ps and the top's own registers at 672.7 ps; ir-split fails, 0.559% plus 6.514% against
+3%.
+
+What it decided: the two-cut stacks fix the top's routing. The remaining top misses are the
+load write-back inputs to the far tiles (setup), a weak rail segment beside the payload
+memories (IR) and the spread of clock arrival between the west and east tiles (skew).
