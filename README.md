@@ -20,8 +20,12 @@ traced from the GDS, since the kit has no LVS deck), routing, grid, power (10.29
 by 53.8 ps at FF on input ports, and the slew limit on 35 pins. Its ECO stage runs no repair:
 the repairs tried on the routed tile made it worse or stopped its global route (same record).
 The top with two-cut rail stacks and a stronger grid at the payload memories is routed to zero
-violations against stand-in views of that tile (`runs/cluster_route_d.rst`); its ECO, final
-database, GDS and sign-off against the routed tile's views follow in that record.
+violations against stand-in views of that tile, and its ECO stage, final database, GDS and full
+`signoff run` use the routed tile's views (`runs/cluster_route_d.rst`): 21 checks pass, among
+them LVS, DRC, routing, equivalence, gatesim and power (123.9 mW); it misses its own setup by
+71.5 ps at SS on the load write-back inputs, the 2% drop limit (VDD 3.67%, VSS 6.51% beside a
+payload memory) and the slew limit on one pin, and its levels check waits for the tile. Flat
+tile-to-tile timing passes; flat skew is 128.0 ps against 100 ps.
 `signoff/pending` lists every miss with its figure. The figures below name the run that made
 each, and `runs/index.rst` lists the runs.
 
@@ -29,8 +33,8 @@ each, and `runs/index.rst` lists the runs.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 1.111 ns | tile -43.4 ps routed and extracted (sign-off); top's own paths -62.3 ps at global route against stand-in views (not met) | tile_route_d, cluster_route_d |
-| hold, SS and FF | 0 | tile -53.8 ps at FF on the scan inputs, -32.9 ps at TT on `e_cmp` (sign-off); top's own paths +4.8 ps at FF at global route | tile_route_d, cluster_route_d |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile -43.4 ps routed and extracted (sign-off); top's own paths -71.5 ps routed and extracted against the routed tile's views (sign-off; not met) | tile_route_d, cluster_route_d |
+| hold, SS and FF | 0 | tile -53.8 ps at FF on the scan inputs, -32.9 ps at TT on `e_cmp` (sign-off); top +5.2 ps at FF (sign-off, met) | tile_route_d, cluster_route_d |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
 | scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 clean, top chain 5 (hclk) reads X at `scan_out[5]` from the port-buffering fault (not met) | tile_route_b, cluster_route_b (`make check-scan`) |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
@@ -39,15 +43,15 @@ each, and `runs/index.rst` lists the runs.
 | cells per tile | about 24,000 | 23,966 at synthesis (`PREG_COUNT` 112) | signoff size on the tile at commit 730bd71 |
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
 | tile utilization | 54% | 53.52% after routing (met) | tile_route_d (`make check-utilization`) |
-| skew across tiles | 100 ps (target 40) | flat at SS 159.3 ps over all registers (not met): tile means 543.8 to 560.5 ps, the top's own registers 493.0 ps; tile clock pins 15.6 ps apart | tile_route_b with cluster_route_b (`make check-skew`) |
-| flat tile-to-tile timing | setup and hold met | routed and extracted, before the buses: SS setup -401.0 ps, hold +142.4 ps, FF hold +74.5 ps; at placement with the buses: SS setup -3.0 ps (not met) | tile_route_b with cluster_route_b (`make check-flat-timing`), tile_grt_h (flat) |
-| channel width | at most 10 um | 4.086 um | cluster_route_b (`make check-row-nets`) |
-| facing pins and channels | within one track, each net in its own channel | 2,604 pairs 0 tracks apart; 2,556 tile-to-tile nets routed, each in its own channel | cluster_route_b (`make check-row-nets` on the routed top) |
+| skew across tiles | 100 ps (target 40) | flat 128.0 ps at SS, 101.2 ps at FF over all registers (not met): tile means 668.3 to 692.4 ps, the top's own registers 672.7 ps | tile_route_d with cluster_route_d (`make check-skew`) |
+| flat tile-to-tile timing | setup and hold met | routed and extracted: SS setup +23.1 ps, hold +206.9 ps; FF hold +96.4 ps (met) | tile_route_d with cluster_route_d (`make check-flat-timing`) |
+| channel width | at most 10 um | 4.032 um | cluster_route_d (`make check-row-nets`) |
+| facing pins and channels | within one track, each net in its own channel | 3,612 pairs 0 tracks apart; 3,588 tile-to-tile nets routed, each in its own channel | cluster_route_d (`make check-row-nets` on the routed top) |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist | `make check-x-reset`, top synthesis of cluster_route_a |
-| SLVT share | at most 28% | tile 6.9% routed, top 7.2% at global route | tile_route_d, cluster_route_d |
-| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.559% (3.91 mV, sign-off); top VDD 7.32% and VSS 190.9% in cluster_route_b sign-off (not met); the grid of cluster_route_d estimated at 0.95% by OpenROAD's analysis of the placed top (not the sign-off figure); the split check not run on it | tile_route_d, cluster_route_b, cluster_route_d |
-| power | from the workload, with the gating saving | tile 10.294 mW over 2,386 ns (24.562 nJ) with gating, 10.274 mW over 2,398 ns (24.641 nJ) with `+gating_off`: the gating saves 0.3% of the energy; top 40.89 mW in cluster_route_b (sign-off) | tile_route_d, cluster_route_b |
-| routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations | tile_route_b, cluster_route_b |
+| SLVT share | at most 28% | tile 6.91%, top 6.87%, all levels 6.91% (final netlists) | tile_route_d, cluster_route_d (`make check-slvt`) |
+| static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.559% (3.91 mV); top VDD 3.67% and VSS 6.51% at a clock buffer beside the lane 2 payload memory (not met); split 7.073% against 3% (not met) | tile_route_d, cluster_route_d (sign-off, `make check-ir-split`) |
+| power | from the workload, with the gating saving | tile 10.294 mW over 2,386 ns (24.562 nJ) with gating, 10.274 mW over 2,398 ns (24.641 nJ) with `+gating_off`: the gating saves 0.3% of the energy; top 123.9 mW with the tiles and memories (sign-off) | tile_route_d, cluster_route_d |
+| routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations | tile_route_d, cluster_route_d |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
 | mutants | 26 of 30, 14 of 20 | passed at both levels; survivors listed in doc/verification.rst | signoff mutants on the bench |
 
