@@ -8,7 +8,7 @@ for mode bits and replay counters. A result predicted at most 16 bits wide reach
 dependents the next cycle, any other two cycles later, and a wrong prediction replays the
 dependents. The latency from grant to result is a fixed 7 cycles.
 
-![The top after its clock tree: the payload memories in the north strip, eight tiles in one row, the south strip below](runs/cluster_cts_a.png)
+![The routed top of run cluster_route_d: the four payload memories on the north edge, the eight tiles in one row, the north and south strips](runs/cluster_route_d.png)
 
 **Status: not signed off.** RTL freeze is declared on the RTL of commit 7cc89c1 (doc/plan.rst,
 section Floorplan): the tile's outline of 48.816 x 120.420 um holds at 53.5% utilization, and
