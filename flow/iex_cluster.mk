@@ -51,6 +51,7 @@ cluster-standin-views: $(CLUSTER_STANDIN_VIEWS)/iex_tile.lef \
 # database, GDS, its own views and sign-off all see the routed tile. That holds only where
 # both abstracts agree in outline, pins and obstructions, which the check below proves, and
 # which it is seen to deny once, on a copy of the final abstract with one pin moved by 96 nm.
+# The copy is kept in a folder of its own: KLayout reads every LEF beside the DEF it streams.
 CLUSTER_FINAL_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
 CLUSTER_FINAL_TILE_LEF := $(CLUSTER_FINAL_TILE_VIEWS)/iex_tile.lef
 CLUSTER_FINAL_TILE_LIBS := $(foreach corner,$(CORNERS),$(CLUSTER_FINAL_TILE_VIEWS)/iex_tile_$(corner).lib)
@@ -59,8 +60,10 @@ $(CLUSTER_DIR)/tile_abstract.check: $(CLUSTER_TILE_LEF) $(CLUSTER_FINAL_TILE_LEF
 	@mkdir -p $(@D)
 	@$(PYTHON) flow/iex_cluster/same_abstract.py $(CLUSTER_TILE_LEF) $(CLUSTER_FINAL_TILE_LEF) iex_tile > $@.tmp \
 	  || (cat $@.tmp; exit 1)
-	@awk '/^  PIN /&&!done{pin=1} pin && /^ *RECT /{$$2=$$2+0.096; pin=0; done=1} {print}' $(CLUSTER_FINAL_TILE_LEF) > $(@D)/tile_abstract_moved.lef
-	@if $(PYTHON) flow/iex_cluster/same_abstract.py $(CLUSTER_TILE_LEF) $(@D)/tile_abstract_moved.lef iex_tile \
+	@mkdir -p $(@D)/abstract_check
+	@awk '/^  PIN /&&!done{pin=1} pin && /^ *RECT /{$$2=$$2+0.096; pin=0; done=1} {print}' $(CLUSTER_FINAL_TILE_LEF) \
+	  > $(@D)/abstract_check/tile_abstract_moved.lef
+	@if $(PYTHON) flow/iex_cluster/same_abstract.py $(CLUSTER_TILE_LEF) $(@D)/abstract_check/tile_abstract_moved.lef iex_tile \
 	  >> $@.tmp; then echo "same abstract: the check passed a moved pin"; exit 1; fi
 	@cat $@.tmp; mv $@.tmp $@
 

@@ -41,6 +41,21 @@ proc eco_destroy_wires {nets} {
   return $destroyed
 }
 
+# Electrical repair, then setup repair by sizing and SLVT with SLVT held to its share, each
+# where the list of repairs names it ("design", "setup").
+proc eco_design_and_setup {repairs} {
+  if {"design" in $repairs} {
+    set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+    repair_design
+  }
+  if {"setup" in $repairs} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    limit_slvt $::env(SLVT_LIMIT)
+  }
+}
+
 # Fill comes out, so that new cells find room, and global routing starts its incremental mode.
 proc eco_begin {} {
   remove_fillers

@@ -36,16 +36,7 @@ if {[llength $repairs] > 0} {
 # ECO_REPAIRS names the repairs to run, as in the tile's ECO stage, whose notes say why
 # sizing and buffering wait for routed parasitics. The top runs hold repair, which took
 # cluster_eco_a's FF hold from -15.0 to +4.3 ps.
-if {"design" in $repairs} {
-  set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
-  repair_design
-}
-if {"setup" in $repairs} {
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  limit_slvt $::env(SLVT_LIMIT)
-}
+eco_design_and_setup $repairs
 
 # HOLD REPAIR
 # The hold buffers come from the cells that the global-route repair allows, SLVT included.

@@ -49,24 +49,12 @@ if {[llength $repairs] > 0} {
 # here by default (TILE_ECO_REPAIRS in flow/iex_tile.mk) until the repairs see routed
 # parasitics and the global route the flow's layer adjustments.
 
-# ELECTRICAL REPAIR
-# Slew limits on the extracted routes: tile_route_c had 35 pins over the library's 320 ps at
-# SS, on nets whose estimated wires had been shorter.
-if {"design" in $repairs} {
-  set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
-  repair_design
-}
-
-# SETUP REPAIR
-# Sizing and SLVT on the extracted routes, for the last setup misses of the one-cycle results
-# (tile_route_c: -42.5 ps at SS, w_add_sign[17] to early_results[17]), with SLVT held to its
-# share afterwards.
-if {"setup" in $repairs} {
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  limit_slvt $::env(SLVT_LIMIT)
-}
+# ELECTRICAL AND SETUP REPAIR
+# Slew limits on the extracted routes (tile_route_c had 35 pins over the library's 320 ps at
+# SS, on nets whose estimated wires had been shorter), then sizing and SLVT for the last setup
+# misses of the one-cycle results (tile_route_c: -42.5 ps at SS, w_add_sign[17] to
+# early_results[17]).
+eco_design_and_setup $repairs
 
 # HOLD REPAIR
 # With the cells of the route stage's hold repair. The crossing nets stay untouched, as
