@@ -131,3 +131,9 @@ pass; skew fails, 128.0 ps at SS and 101.2 ps at FF against 100 ps, with tile me
 What it decided: the two-cut stacks fix the top's routing. The remaining top misses are the
 load write-back inputs to the far tiles (setup), a weak rail segment beside the payload
 memories (IR) and the spread of clock arrival between the west and east tiles (skew).
+
+``make check-scan`` on the final netlists passes: the tile's four chains (393 and 394 flops and
+a lockup latch each, 256 bits, 0 errors) and the top's six (chains 0 to 3 through the eight
+tiles, 3,144 to 3,152 flops; chain 4 on clk, 1,961 flops; chain 5 on hclk, 47 flops; 384 bits,
+0 errors), where cluster_route_b read X at ``scan_out[5]``. ``make check-bench-figures`` passes
+on this run's sign-off report (4,000 results per 1,000 cycles, latency 7, all 8 replay cases).

@@ -36,7 +36,7 @@ each, and `runs/index.rst` lists the runs.
 | core clock, SS 0.63 V 100 C | 1.111 ns | tile -43.4 ps routed and extracted (sign-off); top's own paths -71.5 ps routed and extracted against the routed tile's views (sign-off; not met) | tile_route_d, cluster_route_d |
 | hold, SS and FF | 0 | tile -53.8 ps at FF on the scan inputs, -32.9 ps at TT on `e_cmp` (sign-off); top +5.2 ps at FF (sign-off, met) | tile_route_d, cluster_route_d |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
-| scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 clean, top chain 5 (hclk) reads X at `scan_out[5]` from the port-buffering fault (not met) | tile_route_b, cluster_route_b (`make check-scan`) |
+| scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 flops, 256 bits, 0 errors; top chains 0 to 3 through the eight tiles (3,144 to 3,152 flops), chain 4 (1,961 flops, clk) and chain 5 (47 flops, hclk), 384 bits, 0 errors (met) | tile_route_d, cluster_route_d (`make check-scan`) |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
 | throughput | 4 per cycle | 4,000 results per 1,000 cycles | bench `workload` |
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
