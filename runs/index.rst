@@ -291,10 +291,10 @@ record beside this file.
      - 3017
    * - cluster_route_d
      - top
-     - detailed route (stand-in tile views), then ECO and sign-off against tile_route_d
-     - -62.3 (own paths, global route)
-     - -0.797
-     - +4.8
+     - routed, ECO, extracted (sign-off against the views of tile_route_d)
+     - -71.5 (own paths), +23.1 (flat tile to tile)
+     - -1.196
+     - +5.2
      - 0
-     - 0 router
-     - see record
+     - 0 router; deck clean on 168 of 836 windows
+     - 2617
