@@ -298,3 +298,12 @@ record beside this file.
      - 0
      - 0 router; deck clean on 168 of 836 windows
      - 2617
+   * - cluster_grt_e
+     - top
+     - global route (stand-in tile views); payload straps at their former pitch
+     - -44.6 (own paths)
+     - -0.135
+     - +4.7
+     - 0
+     - n/a
+     - see record
