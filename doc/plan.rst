@@ -217,11 +217,14 @@ The top's grid as built in run cluster_route_d: M1 and M2 rails, joined to M7 st
 0.544 um at a 5.4 um pair pitch by via stacks of two cut columns, so that a stack leaves short
 bars on M3 to M6 and the cells under the straps keep their pin access; M8 straps of 1.6 um at
 12.5 um (M8 carries no signals); M9 straps of 1.6 um at 50 um, with bumps every 50 um. Over
-each payload memory, M5 straps of 0.216 um at 1.0 um and M6 straps of 0.576 um at 2.7 um join
+each payload memory, M5 straps of 0.216 um at 1.0 um and M6 straps of 0.576 um at 2.7 um joined
 its M4 supply pins to M7. OpenROAD's grid analysis of the placed top estimates the worst drop
 at the memories at 0.95% (``make cluster-grid-estimate``; runs/cluster_route_d.rst gives the
 settings compared). The denser payload straps came with a top clock about 140 ps slower at
-global route, so the next grid keeps them at their former pitch (1.21% in the same estimate).
+global route, so the flow now keeps them at their former pitch of 2.0 um and 5.4 um with the
+doubled widths (1.21% in the same estimate; the clock as before, run cluster_grt_e). Sign-off
+found the worst drop of cluster_route_d not at the memories but at a clock buffer beside them
+(VDD 3.67%, VSS 6.51%), which the estimate did not show.
 
 Budgets
 -------

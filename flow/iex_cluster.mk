@@ -111,8 +111,10 @@ CLUSTER_FLOORPLAN_ENV := SITE=asap7sc7p5t \
 # memory). On the placed top, with power estimated at 10% input activity and the tiles at
 # their own run's 10.3 mW, OpenROAD's grid analysis gave 2.18% at the memories against at most
 # 0.74% at any cell. M8 carries no signals, so its straps go to half the pitch, which shortens
-# the M7 run to them (1.52%); M5 straps over the memory at half the pitch and M5 and M6 straps
-# of twice the width join its M4 pins more often (0.95%). These figures are estimates of that
+# the M7 run to them (1.52%); M5 and M6 straps of twice the width over the memory join its M4
+# pins with less resistance (1.21%). At half the pitch as well (0.95%, run cluster_route_d) they
+# left so little of M5 and M6 over the memories that the top's clock, rooted between them, came
+# out 140 ps slower at global route (cluster_grt_e). These figures are estimates of that
 # analysis, not sign-off's.
 CLUSTER_PDN_ENV := PDN_M7_WIDTH=0.544 \
   PDN_M7_PITCH=5.4 \
@@ -121,9 +123,9 @@ CLUSTER_PDN_ENV := PDN_M7_WIDTH=0.544 \
   PDN_M9_PITCH=50.0 \
   BUMP_PITCH=50.0 \
   PAYLOAD_M5_WIDTH=0.216 \
-  PAYLOAD_M5_PITCH=1.0 \
+  PAYLOAD_M5_PITCH=2.0 \
   PAYLOAD_M6_WIDTH=0.576 \
-  PAYLOAD_M6_PITCH=2.7
+  PAYLOAD_M6_PITCH=5.4
 
 # PLACEMENT
 # Both modes are timed at both corners. SLVT is left to timing repair and held to its share.
