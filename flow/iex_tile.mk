@@ -200,12 +200,17 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
 
 # ECO
 # Repair on the extracted routes, timed as sign-off times the tile: both modes at every
-# corner. TILE_ECO_REPAIRS picks the repairs of design, setup and hold; none by default
-# (flow/iex_tile/eco.tcl says why). Only new and changed cells move, only changed nets are
-# routed again. Extraction runs in a session of its own, since it drops the router's patches.
-TILE_ECO_REPAIRS ?=
+# corner. TILE_ECO_REPAIRS picks the repairs of design, setup and hold (flow/iex_tile/eco.tcl
+# says what each does). Only new and changed cells move, only changed nets are routed again.
+# Extraction runs in a session of its own, since it drops the router's patches. Slew is
+# repaired 15% inside the library's limit, since sign-off read 35 pins over it where the
+# resizer read 3 (tile_route_d). Hold padding keeps 8 ps, the margin between the flow's
+# extraction and sign-off's being under 1 ps on tile_route_d (-53.9 against -53.8 ps).
+TILE_ECO_REPAIRS ?= design setup hold
 TILE_ECO_ENV := 'STA_MODES=func $(TILE_FUNC_SDC) shift $(TILE_SHIFT_SDC)' 'STA_CORNERS=$(CORNERS)' \
-  'ECO_REPAIRS=$(TILE_ECO_REPAIRS)'
+  'ECO_REPAIRS=$(TILE_ECO_REPAIRS)' ECO_SLEW_MARGIN=15 \
+  'HOLD_PAD_CELLS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' \
+  HOLD_PAD_MARGIN=8 HOLD_PAD_SETUP_FACTOR=2.3 HOLD_PAD_SETUP_FLOOR=20 HOLD_PAD_ROUNDS=4
 
 $(TILE_DIR)/eco.inputs: $(TILE_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/eco.tcl flow/iex_tile/eco.tcl $(TILE_STAGE_SCRIPTS) \

@@ -42,25 +42,38 @@ proc eco_destroy_wires {nets} {
 }
 
 # Electrical repair, then setup repair by sizing and SLVT with SLVT held to its share, each
-# where the list of repairs names it ("design", "setup").
+# where the list of repairs names it ("design", "setup"). Setup repair neither buffers nor
+# clones: a new net has no extracted parasitics here, so the resizer would judge it without
+# its wire (run tile_eco_a), whereas a resized cell keeps its nets' extracted parasitics.
 proc eco_design_and_setup {repairs} {
   if {"design" in $repairs} {
     set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
-    repair_design
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   }
   if {"setup" in $repairs} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning
     limit_slvt $::env(SLVT_LIMIT)
   }
 }
 
 # Fill comes out, so that new cells find room, and global routing starts its incremental mode.
+# The global router gets the layer adjustments of the level's global route stage, where there
+# are any: without them the incremental route of run tile_eco_b stopped on congestion
+# (GRT-0116) after 181 delay cells. Overflow left to the detailed router is reported, not
+# refused, since only the nets that changed are routed again.
 proc eco_begin {} {
   remove_fillers
   set ::eco_cells_before [eco_cell_state]
   set ::eco_pins_before [eco_net_pins]
+  if {[info exists ::env(ROUTING_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
 }
 
@@ -110,7 +123,7 @@ proc eco_finish {stage reports fill_cells droute_end_iter} {
   }
   set destroyed [eco_destroy_wires [dict values $changed]]
   puts "eco: $added cells added, $resized resized, [dict size $changed] nets changed, $destroyed of them still wired"
-  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
 
   # As in the route stage, fill goes in before detailed routing, because the decaps' M1 would
   # break spacing to wires that were routed without them.
@@ -164,4 +177,141 @@ proc eco_extract {spef} {
   foreach scene [sta::scenes] {
     read_spef -corner $scene $spef
   }
+}
+
+# HOLD PADDING ALONG THE FAILING PATHS
+# repair_timing -hold leaves endpoints that it cannot mend (RSZ-0064): on the routed tile of
+# tile_route_d it inserted 181 cells and left the worst endpoint as it was. Here each endpoint
+# still short of the margin at any scene gets a delay cell in front of the earliest load pin
+# on its worst hold path whose setup slack (worst over all scenes) can pay for it, so that
+# padding near a port serves every endpoint behind it. The library's HB1xp67 to HB4xp67 take
+# 1.9 to 2.0 times as long at SS as at FF, and the derates add 10%, so a pin qualifies with at
+# least setup_factor times the missing hold, and never less than setup_floor. Cells go up the
+# ladder (fastest first) until the pin holds the margin, or one rung back where setup would
+# fall under the floor. Crossing nets and the clock network are left alone. Every endpoint
+# left short after the last round is listed. The new nets have no extracted parasitics in this
+# session; the cells sit beside their loads, so their wires are short.
+# The input pins along a path, by name, taken at once: a path object does not outlive the
+# next edit of the netlist.
+proc eco_path_inputs {path_end} {
+  set names {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "input"} {
+      lappend names [string map {\\ ""} [get_full_name $pin]]
+    }
+  }
+  return $names
+}
+
+proc eco_pin {name} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
+
+proc eco_hold_pad {cells margin setup_factor setup_floor rounds} {
+  set ladder {}
+  foreach name $cells {
+    lappend ladder [get_full_name [lindex [get_lib_cells */$name] 0]]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set unmended [dict create]
+    # The worst hold path to each endpoint over all scenes.
+    set worst [dict create]
+    foreach scene [sta::scenes] {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        set end [get_full_name [get_property $path_end endpoint]]
+        set slack [get_property $path_end slack]
+        if {![dict exists $worst $end] || $slack < [lindex [dict get $worst $end] 0]} {
+          dict set worst $end [list $slack [eco_path_inputs $path_end]]
+        }
+      }
+    }
+    puts "hold pad: round $round, [dict size $worst] endpoints under [format %.1f $margin] ps"
+    if {[dict size $worst] == 0} {
+      break
+    }
+    set padded_pins [dict create]
+    set placed 0
+    dict for {end entry} $worst {
+      lassign $entry slack names
+      set need [expr {$margin - $slack}]
+      set want [expr {max($setup_floor, $setup_factor * $need)}]
+      set target ""
+      foreach name $names {
+        if {[dict exists $padded_pins $name]} {
+          set target skip
+          break
+        }
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"
+            || [[$iterm getInst] isDoNotTouch]} {
+          continue
+        }
+        set pin [eco_pin $name]
+        if {$pin eq ""} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $want} {
+          continue
+        }
+        set target $name
+        break
+      }
+      if {$target eq "skip"} {
+        continue
+      }
+      if {$target eq ""} {
+        dict set unmended $end [format "%.1f ps, no load pin on the path with %.1f ps of setup slack" $slack $want]
+        continue
+      }
+      set name $target
+      set target [eco_pin $name]
+      dict set padded_pins $name 1
+      set iterm [$block findITerm $name]
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      incr inserted
+      insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $target \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_${inserted}_net
+      # The new cell is the driver of the load pin's net (the name given is a stem).
+      set buffer ""
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [get_cells [string map {[ \\[ ] \\]} [[$driver getInst] getName]]]
+        }
+      }
+      if {$buffer eq ""} {
+        error "hold pad: no delay cell in front of $name"
+      }
+      set output [get_pins -of_objects $buffer -filter "direction == output"]
+      set rung 0
+      while {$rung + 1 < [llength $ladder] && [get_property $target slack_min] < $margin} {
+        replace_cell $buffer [lindex $ladder [expr {$rung + 1}]]
+        if {[get_property $output slack_max] < $setup_floor} {
+          replace_cell $buffer [lindex $ladder $rung]
+          break
+        }
+        incr rung
+      }
+      incr placed
+    }
+    puts "hold pad: round $round, $placed delay cells inserted"
+    if {$placed == 0} {
+      break
+    }
+  }
+  dict for {end reason} $unmended {
+    puts "hold pad: left $end, $reason"
+  }
+  puts "hold pad: $inserted delay cells in all, [dict size $unmended] endpoints left"
 }

@@ -63,6 +63,8 @@ if {"hold" in $repairs} {
   set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
   unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  eco_hold_pad $::env(HOLD_PAD_CELLS) $::env(HOLD_PAD_MARGIN) $::env(HOLD_PAD_SETUP_FACTOR) \
+    $::env(HOLD_PAD_SETUP_FLOOR) $::env(HOLD_PAD_ROUNDS)
   limit_slvt $::env(SLVT_LIMIT)
   set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 }
