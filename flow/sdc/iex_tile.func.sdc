@@ -40,14 +40,18 @@ set earliest -80
 set north [get_ports {n_rs1[*] n_rs2[*] n_rr_sel[*] n_imm_sel[*] n_imm[*] n_ex_sel[*] n_ctl[*] n_gate[*]
   n_wr_valid[*] n_wr_dest[*] n_ld_valid[*] n_ld_dest[*] n_ld_data[*]}]
 set_input_delay {*}$outside -min -40 $north
-set_input_delay {*}$outside -min $earliest [concat $crossing_inputs [get_ports {n_pos[*] scan_en w_scan[*]}]]
+set_input_delay {*}$outside -min $earliest [concat $crossing_inputs [get_ports {n_pos[*] scan_en}]]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # NORTH: DS CONTROLS, WRITES AND LOADS
 set_input_delay {*}$outside -max 500 [get_ports {n_rs1[*] n_rs2[*]}]
 set_input_delay {*}$outside -max 750 [get_ports {n_rr_sel[*] n_imm_sel[*] n_imm[*] n_ex_sel[*] n_ctl[*] n_gate[*]}]
 set_input_delay {*}$outside -max 400 [get_ports {n_wr_valid[*] n_wr_dest[*]}]
-set_input_delay {*}$outside -max 660 [get_ports {n_ld_valid[*] n_ld_dest[*] n_ld_data[*]}]
+# The load write-back ports reach the top at 560 ps, and the top's wires to the end tiles of
+# the row took 161 ps at SS in run cluster_route_d, where these inputs took 660 ps and the top
+# missed setup into tile 0 by 58 ps: the tile had spent its slack on three hold cells. They
+# take 760 ps, so that the tile keeps that time for the top.
+set_input_delay {*}$outside -max 760 [get_ports {n_ld_valid[*] n_ld_dest[*] n_ld_data[*]}]
 set_output_delay {*}$outside -max [expr {$period - 200}] [get_ports {n_flags[*]}]
 
 # The position is strapped to a constant by the top. Case analysis would fix one position
@@ -158,6 +162,11 @@ set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
 
 # SCAN CHAINS
 # The lockup latch sends the chain out in the low phase of the clock, from 556 ps, and the
-# next tile takes it one pitch later. Shift mode times the chains at 10 ns.
+# next tile takes it one pitch later. Shift mode times the chains at 10 ns. The latch is shut
+# in the high phase, so the earliest arrival counts from the falling edge, with the driving
+# tile's clock 100 ps early as at the other inputs. Until run tile_route_d these inputs took
+# -80 ps from the rising edge, and the scan input of read_index[6] missed hold by 53.8 ps at
+# FF; flat timing (make check-flat-timing) times the latch to the next tile's scan flop.
+set_input_delay {*}$outside -min [expr {$period / 2 + $earliest}] [get_ports {w_scan[*]}]
 set_input_delay {*}$outside -max 760 [get_ports {w_scan[*]}]
 set_output_delay {*}$outside -max [expr {$period - 700}] [get_ports {e_scan[*]}]

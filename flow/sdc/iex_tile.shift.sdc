@@ -21,10 +21,29 @@ set outside [at_mean_arrival clk]
 # PORTS
 # Every port gets the shift budget, the scan chains and scan enable alike. Scan enable is left
 # free, so that its tree is timed at the shift clock and the clock gates pass the clock. Hold at
-# the inputs assumes the driving tile's clock 100 ps early, as in functional mode.
+# the inputs takes the earliest arrivals of functional mode, since the same trees launch them:
+# the driving tile's clock 100 ps early, the top's registers and memories 40 ps early at the
+# north inputs, and the neighbour's lockup latch, which opens on the falling edge, at the scan
+# inputs. Until run tile_route_d the north inputs took -80 ps here, and 542 endpoints behind
+# them missed hold at FF in this mode alone (n_wr_dest into the register file, -26.1 ps).
 set earliest -80
+set north [get_ports {n_rs1[*] n_rs2[*] n_rr_sel[*] n_imm_sel[*] n_imm[*] n_ex_sel[*] n_ctl[*] n_gate[*]
+  n_wr_valid[*] n_wr_dest[*] n_ld_valid[*] n_ld_dest[*] n_ld_data[*]}]
+set scan_inputs [get_ports {w_scan[*]}]
 set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min $earliest [all_inputs -no_clocks]
+set_input_delay {*}$outside -min -40 $north
+set_input_delay {*}$outside -min [expr {$period / 2 + $earliest}] $scan_inputs
+set named [dict create]
+foreach port [concat $north $scan_inputs] {
+  dict set named [get_full_name $port] 1
+}
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![dict exists $named [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set_input_delay {*}$outside -min $earliest $other_inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
