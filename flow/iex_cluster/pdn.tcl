@@ -30,8 +30,26 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+# BUMP ROWS
+# The bumps sit on a checkerboard at the bump pitch: rows of VDD and VSS bumps alternate half a
+# pitch apart, centred on the core, so that both nets get as many rows. Each bump lands where
+# its net's M8 strap crosses its M9 strap, over the via array. In cluster_route_d the rows of
+# both nets stood 3 um off their M8 straps and VSS had a row fewer; sign-off's static analysis
+# of that routed top then sent each bump's current along 3 to 9 um of 0.4 ohm/sq M9 (6.51% on
+# VSS). The same database fed on the M8 crossings read 2.20% on VSS and 2.46% on VDD. The M8
+# pitch is 10 um, the largest below the former 12.5 um at which half the bump pitch is an odd
+# number of half M8 pitches, so that the rows of both nets fall on straps of their own net.
+set bump_pitch_um $::env(BUMP_PITCH)
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set half_rows [expr {int(floor($core_height / ($bump_pitch_um / 2)))}]
+set first_bump_row [expr {$core_bottom + ($core_height - $half_rows * $bump_pitch_um / 2) / 2}]
+if {fmod($bump_pitch_um / 2, $m8_pitch / 2) > 1e-6 || int(round($bump_pitch_um / $m8_pitch)) % 2 == 0} {
+  error "pdn: half the bump pitch ($bump_pitch_um / 2 um) is not an odd number of half M8 pitches ($m8_pitch / 2 um)"
+}
+set m8_offset [expr {fmod($first_bump_row - $core_bottom, $m8_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2 - $mesh_width}] \
-  -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+  -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$m9_pitch / 2 - $mesh_width}] \
   -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 
@@ -79,23 +97,38 @@ add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # FEED POINTS
-# Bumps of each net sit on a square grid at the bump pitch, on the net's M9 straps, with the
-# VSS grid half a pitch from the VDD grid in both directions. The list is written in the form
-# of the sign-off configuration's power sources.
-set bump_pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
+# A bump of each net on every one of the net's M9 straps in each of the net's bump rows: VDD
+# rows from the first bump row, VSS rows half a bump pitch later. Each feed point must fall on
+# an M8 strap of its own net, or the stage stops. The list is written in the form of the
+# sign-off configuration's power sources ([power] in signoff/iex_cluster.toml is a copy).
+set bump_pitch [expr {round($bump_pitch_um * $dbu)}]
 set sources [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
   set columns {}
+  set rows {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend columns [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {[$wire isVia]} {
+        continue
+      }
+      switch [[$wire getTechLayer] getName] {
+        M9 {lappend columns [expr {([$wire xMin] + [$wire xMax]) / 2}]}
+        M8 {lappend rows [list [$wire yMin] [$wire yMax]]}
       }
     }
   }
-  set first_row [expr {[$core yMin] + $bump_pitch / 4 + ($net eq "VSS" ? $bump_pitch / 2 : 0)}]
+  set first_row [expr {round($first_bump_row * $dbu) + ($net eq "VSS" ? $bump_pitch / 2 : 0)}]
   foreach x [lsort -integer -unique $columns] {
     for {set y $first_row} {$y < [$core yMax]} {incr y $bump_pitch} {
+      set on_strap 0
+      foreach row $rows {
+        if {$y >= [lindex $row 0] && $y <= [lindex $row 1]} {
+          set on_strap 1
+        }
+      }
+      if {!$on_strap} {
+        error "pdn: $net feed point ([microns $x], [microns $y]) is on no M8 strap of $net"
+      }
       dict lappend sources $net "\[\"M9\", [microns $x], [microns $y]\]"
     }
   }
