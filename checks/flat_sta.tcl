@@ -193,6 +193,20 @@ if {$task eq "skew"} {
                     $name [llength $arrivals] [ps $mean] [ps $least] [ps $most] [ps [expr {$most - $least}]]]
     lappend summary "$name [ps $mean]"
     set all [concat $all $arrivals]
+    # The top's earliest and latest registers, by name, for the reader of the report.
+    if {$index == $tiles} {
+      set named {}
+      foreach pin $pins($index) {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          lappend named [list $arrival [get_full_name $pin]]
+        }
+      }
+      set named [lsort -real -index 0 $named]
+      foreach entry [concat [lrange $named 0 9] [lrange $named end-9 end]] {
+        puts $report [format "  top register %-60s %7s ps" [lindex $entry 1] [ps [lindex $entry 0]]]
+      }
+    }
   }
   set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
   puts $report "all registers of clk: [llength $all], skew [ps $skew] ps; $unclocked without an arrival"
