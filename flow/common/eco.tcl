@@ -49,6 +49,7 @@ proc eco_design_and_setup {repairs} {
   if {"design" in $repairs} {
     set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    eco_fix_slew 6
   }
   if {"setup" in $repairs} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -56,6 +57,99 @@ proc eco_design_and_setup {repairs} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning
     limit_slvt $::env(SLVT_LIMIT)
   }
+}
+
+# SLEW BY DRIVER SIZING
+# repair_design judges nets by wire-load models here (EST-0027) and found 3 of the 56 pins
+# that the extracted routes put over the slew limit on tile_route_d. Each driver of a net
+# with a pin over the limit, as the timer reports it on the extracted parasitics, takes the
+# next drive strength of its own cell and flavour, which keeps the net and its parasitics.
+# Pins whose driver has no stronger size are listed.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+      if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} {
+        dict set pins $pin $slack
+      }
+    }
+  }
+  return $pins
+}
+
+proc eco_stronger_cell {master} {
+  if {![regexp {^(.*x)([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> base drive suffix flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach cell [get_lib_cells -quiet */${base}*_$flavour] {
+    set name [get_name $cell]
+    if {[regexp {^(.*x)([0-9]+)(f?)_} $name -> other other_drive] && $other eq $base
+        && ($other_drive > $drive || ($other_drive == $drive && $suffix eq "" && [string match *f_* $name]))
+        && $other_drive < $best_drive && ![string match *x1p* $name] && ![string match *xp* $name]} {
+      set best $name
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+proc eco_fix_slew {rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violators [eco_slew_violators]
+    puts "slew: round $round, [dict size $violators] pins over the limit"
+    if {[dict size $violators] == 0} {
+      return
+    }
+    set drivers [dict create]
+    set stuck {}
+    dict for {pin slack} $violators {
+      set name [string map {\\ ""} $pin]
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        lappend stuck $name
+        continue
+      }
+      set driver ""
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+      if {$driver eq "" || [$driver isDoNotTouch]} {
+        lappend stuck $name
+        continue
+      }
+      dict set drivers [$driver getName] $driver
+    }
+    set resized 0
+    dict for {name driver} $drivers {
+      set stronger [eco_stronger_cell [[$driver getMaster] getName]]
+      if {$stronger eq ""} {
+        lappend stuck $name
+        continue
+      }
+      replace_cell [get_cells [string map {[ \[ ] \]} $name]] [lindex [get_lib_cells */$stronger] 0]
+      incr resized
+    }
+    puts "slew: round $round, $resized drivers resized"
+    if {$resized == 0} {
+      break
+    }
+  }
+  foreach name [lsort -unique $stuck] {
+    puts "slew: left $name, no stronger driver"
+  }
+  puts "slew: [dict size [eco_slew_violators]] pins over the limit after sizing"
 }
 
 # Fill comes out, so that new cells find room, and global routing starts its incremental mode.
@@ -205,7 +299,7 @@ proc eco_path_inputs {path_end} {
 }
 
 proc eco_pin {name} {
-  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  return [get_pins -quiet [string map {[ \[ ] \]} $name]]
 }
 
 proc eco_hold_pad {cells margin setup_factor setup_floor rounds} {
@@ -287,7 +381,7 @@ proc eco_hold_pad {cells margin setup_factor setup_floor rounds} {
       set buffer ""
       foreach driver [[$iterm getNet] getITerms] {
         if {[$driver isOutputSignal]} {
-          set buffer [get_cells [string map {[ \\[ ] \\]} [[$driver getInst] getName]]]
+          set buffer [get_cells [string map {[ \[ ] \]} [[$driver getInst] getName]]]
         }
       }
       if {$buffer eq ""} {
