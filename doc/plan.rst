@@ -213,18 +213,24 @@ adds M7 straps that land on the tiles' M6 straps and an M8 and M9 mesh fed at a 
 Each payload memory is counted at 2 mW, an estimate, since its model is a typical-only
 abstract.
 
-The top's grid as built in run cluster_route_d: M1 and M2 rails, joined to M7 straps of
+The top's grid as built in run cluster_route_f: M1 and M2 rails, joined to M7 straps of
 0.544 um at a 5.4 um pair pitch by via stacks of two cut columns, so that a stack leaves short
 bars on M3 to M6 and the cells under the straps keep their pin access; M8 straps of 1.6 um at
-12.5 um (M8 carries no signals); M9 straps of 1.6 um at 50 um, with bumps every 50 um. Over
-each payload memory, M5 straps of 0.216 um at 1.0 um and M6 straps of 0.576 um at 2.7 um joined
-its M4 supply pins to M7. OpenROAD's grid analysis of the placed top estimates the worst drop
-at the memories at 0.95% (``make cluster-grid-estimate``; runs/cluster_route_d.rst gives the
-settings compared). The denser payload straps came with a top clock about 140 ps slower at
-global route, so the flow now keeps them at their former pitch of 2.0 um and 5.4 um with the
-doubled widths (1.21% in the same estimate; the clock as before, run cluster_grt_e). Sign-off
-found the worst drop of cluster_route_d not at the memories but at a clock buffer beside them
-(VDD 3.67%, VSS 6.51%), which the estimate did not show.
+10 um (M8 carries no signals); M9 straps of 1.6 um at 50 um. Over each payload memory, M5
+straps of 0.216 um at 2.0 um and M6 straps of 0.576 um at 5.4 um join its M4 supply pins to M7.
+
+The bumps sit on a staggered array, 50 um apart for each net, with the rows of VDD and VSS
+alternating 25 um apart and centred on the core, so that both nets have four rows. Every bump
+lands where an M8 strap of its own net crosses its M9 strap, over the via array, which needs an
+M8 pitch at which half the bump pitch is an odd number of half pitches (10 um here). In run
+cluster_route_d the bumps stood 3 um off their M8 straps and VSS had a row fewer, and the
+current of each bump ran along 0.4 ohm/sq M9 before it reached a via: sign-off read VDD 3.67%
+and VSS 6.51%. With the bumps on the crossings (run cluster_route_f) it reads VDD 3.56% and
+VSS 2.13%, the worst of both beside the payload memories on the north edge.
+
+The sign-off configuration adds the 2 mW of each payload memory that the specification assumes
+to the memory's own Liberty power on the workload (4.98 mW), so its drop analysis counts 6.98 mW
+a memory. signoff/pending lists this under iex_cluster:ir.
 
 Budgets
 -------
