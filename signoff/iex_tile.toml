@@ -88,7 +88,7 @@ load_ff = 5
 [[timing.port]]
 name = "n_ld_*"
 modes = ["func"]
-input_ns = [-0.04, 0.66]
+input_ns = [-0.04, 0.76]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -243,10 +243,11 @@ output_ns = [0.0, 0.771]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 
+# The neighbour's lockup latch opens on the falling edge
 [[timing.port]]
 name = "w_scan*"
 modes = ["func"]
-input_ns = [-0.08, 0.76]
+input_ns = [0.475, 0.76]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -258,6 +259,21 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # SCAN SHIFT
+# The earliest arrivals are those of functional mode, since the same trees launch them.
+[[timing.port]]
+name = "w_scan*"
+modes = ["shift"]
+input_ns = [4.92, 5.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "n_*"
+modes = ["shift"]
+input_ns = [-0.04, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -30,9 +30,6 @@ set earliest -80
 set north [get_ports {n_rs1[*] n_rs2[*] n_rr_sel[*] n_imm_sel[*] n_imm[*] n_ex_sel[*] n_ctl[*] n_gate[*]
   n_wr_valid[*] n_wr_dest[*] n_ld_valid[*] n_ld_dest[*] n_ld_data[*]}]
 set scan_inputs [get_ports {w_scan[*]}]
-set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min -40 $north
-set_input_delay {*}$outside -min [expr {$period / 2 + $earliest}] $scan_inputs
 set named [dict create]
 foreach port [concat $north $scan_inputs] {
   dict set named [get_full_name $port] 1
@@ -43,7 +40,13 @@ foreach port [all_inputs -no_clocks] {
     lappend other_inputs $port
   }
 }
+set_input_delay {*}$outside -max 2500 [concat $north $other_inputs]
+set_input_delay {*}$outside -min -40 $north
 set_input_delay {*}$outside -min $earliest $other_inputs
+
+# The lockup latch sends the chain on from the falling edge, within 204 ps as in functional mode
+set_input_delay {*}$outside -min [expr {$period / 2 + $earliest}] $scan_inputs
+set_input_delay {*}$outside -max [expr {$period / 2 + 204}] $scan_inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
