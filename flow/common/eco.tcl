@@ -253,14 +253,32 @@ proc eco_finish {stage reports fill_cells droute_end_iter} {
     puts "eco: DRT-1231, wires of [eco_destroy_wires $blocked] more nets destroyed"
   }
 
-  set violations 0
-  if {[file exists $reports/${stage}_drc.rpt]} {
-    set handle [open $reports/${stage}_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
+  # The router stopped with 28 violations after seven passes on the tile of tile_route_e, in
+  # the crowded register file. The nets named in the report lose their wires and are routed
+  # again, twice at most.
+  for {set pass 1} {1} {incr pass} {
+    set violations 0
+    set nets {}
+    if {[file exists $reports/${stage}_drc.rpt]} {
+      set handle [open $reports/${stage}_drc.rpt]
+      set text [read $handle]
+      close $handle
+      set violations [regexp -all -line {^\s*violation type:} $text]
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet [string map {\\ ""} $name]]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+    }
+    puts "eco: $violations violations left"
+    if {$violations == 0 || $pass > 2} {
+      return $violations
+    }
+    puts "eco: wires of [eco_destroy_wires [lsort -unique $nets]] nets in violations destroyed, routed again"
+    detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $droute_end_iter
   }
-  puts "eco: $violations violations left"
-  return $violations
 }
 
 # The kit has one set of extraction rules, so every scene takes the same SPEF.
