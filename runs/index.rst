@@ -307,3 +307,12 @@ record beside this file.
      - 0
      - n/a
      - see record
+   * - tile_route_e
+     - tile
+     - routed, ECO (slew and setup), extracted (sign-off)
+     - -17.4
+     - -1.395
+     - -46.0
+     - 0
+     - 0 router; deck passed
+     - 3067
