@@ -316,3 +316,12 @@ record beside this file.
      - 0
      - 0 router; deck passed
      - 3067
+   * - cluster_route_f
+     - top
+     - routed, ECO, extracted (sign-off against the views of tile_route_e); bumps on the M8 crossings
+     - -12.9 (own paths), +52.6 (flat tile to tile)
+     - -0.015
+     - +2.3 (sign-off), -8.4 (flat)
+     - 0
+     - 0 router; deck passed
+     - 2559
