@@ -30,11 +30,9 @@ if {[llength $repairs] > 0} {
 }
 
 # ELECTRICAL AND SETUP REPAIR
-# Slew on the extracted routes, then sizing, buffering and SLVT on the top's own paths that
-# still miss setup. At the global route of the current grid the worst were the load
-# write-back inputs to the far tiles, on long branches with 340 ps of slew at the tile pin.
-# ECO_REPAIRS names the repairs to run, as in the tile's ECO stage, whose notes say why
-# sizing and buffering wait for routed parasitics. The top runs hold repair, which took
+# Slew by repair_design and driver sizing on the extracted routes, then sizing and SLVT on the top's own paths
+# that still miss setup. ECO_REPAIRS names the repairs to run, as in the tile's ECO stage,
+# whose notes say why neither buffers. The top runs hold repair as well, which took
 # cluster_eco_a's FF hold from -15.0 to +4.3 ps.
 eco_design_and_setup $repairs
 

@@ -40,14 +40,12 @@ if {[llength $repairs] > 0} {
 
 # REPAIRS
 # ECO_REPAIRS names the repairs to run, of design (slew), setup and hold. The resizer has no
-# parasitics of its own for the nets that it edits here and falls back to wire-load models,
-# so sizing and buffering are judged without their wires: with all three, run tile_eco_a took
-# setup at SS from -44.9 to -248.0 ps on the extracted result (upsized loads behind hold delay
-# cells) and utilization from 53.5% to 54.8%. Hold repair alone (run tile_eco_b) put in 181
-# delay cells, halved the hold TNS and left the worst endpoint as it was, and the incremental
-# global route then stopped on congestion (GRT-0116). The tile flow therefore runs no repair
-# here by default (TILE_ECO_REPAIRS in flow/iex_tile.mk) until the repairs see routed
-# parasitics and the global route the flow's layer adjustments.
+# parasitics of its own for the nets that it adds here and falls back to wire-load models, so
+# slew is repaired by repair_design and then by sizing the drivers that the extracted timing
+# still finds over the limit, and setup by sizing alone, which keeps each net and its
+# extracted parasitics (flow/common/eco.tcl). Buffering and hold delay cells are judged without
+# their wires: run tile_eco_a took setup at SS from -44.9 to -248.0 ps, and the first ECO of
+# tile_route_e from -38.4 to -51.6 ps. TILE_ECO_REPAIRS in flow/iex_tile.mk picks the default.
 
 # ELECTRICAL AND SETUP REPAIR
 # Slew limits on the extracted routes (tile_route_c had 35 pins over the library's 320 ps at
