@@ -118,9 +118,10 @@ Status of the covering tests and runs
 
 * R1 to R5, C1 and C2: the bench runs named above pass at the commit that set the register
   count to 112, and the Murphi models pass (doc/replay_models.rst).
-* R6: flat hold between tiles on the routed and extracted databases is +96.4 ps at FF and
-  +206.9 ps at SS, and flat tile-to-tile setup +23.1 ps at SS (``make check-flat-timing`` on
-  tile_route_d with cluster_route_d; runs/cluster_route_d.rst); at placement it was +132.6 ps at
+* R6: flat hold between tiles on the routed and extracted databases is +112.9 ps at FF and
+  +227.8 ps at SS, and flat tile-to-tile setup +52.6 ps at SS (``make check-flat-timing`` on
+  tile_route_e with cluster_route_f; runs/cluster_route_f.rst; the same check fails on a top
+  register behind a tile output, -8.4 ps at FF); at placement it was +132.6 ps at
   FF (runs/tile_grt_h.rst). The tile's -80 ps minimum input
   delays are padded with delay cells, which brings the tile back to 54.5% (runs/tile_route_a.rst).
   Inside the tile, ``e_cmp``, ``w_add_sign`` and ``w_word_sign`` into the result registers keep
@@ -128,8 +129,9 @@ Status of the covering tests and runs
 * R7: not met. At global route the compare chain from tile 7 to tile 0 is 45 ps short at
   60 ps a pitch, because the compare leaves its tile late; doc/plan.rst (section Budgets)
   names the bypass change that it needs (runs/tile_grt_f.rst).
-* R8: met. 53.52% after routing against 54% (``make check-utilization`` on tile_route_d);
-  55.2% after global route in the earlier run tile_grt_h.
+* R8: not met. 54.40% after the ECO's setup sizing against 54% (``make check-utilization``
+  on tile_route_e); 53.52% after routing in tile_route_d, 55.2% after global route in the
+  earlier run tile_grt_h.
 * R9: the EX3 width flags now leave the tile from a register; the top's EX3 path has not been
   reported on its own.
 * R10: met. 321 north pins on every second M5 track clear of the straps (runs/tile_place_b.rst).
