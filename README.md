@@ -35,7 +35,7 @@ each, and `runs/index.rst` lists the runs.
 | core clock, SS 0.63 V 100 C | 1.111 ns | tile -17.4 ps routed and extracted (sign-off, row feedthroughs; -16.8 ps into the early results); top's own paths -12.9 ps against the routed tile's views (sign-off; not met) | tile_route_e, cluster_route_f |
 | hold, SS and FF | 0 | tile -46.0 ps at FF at the early results (sign-off); top +2.3 ps at FF (sign-off, met); flat -8.4 ps at FF behind a tile output (not met) | tile_route_e, cluster_route_f (`make check-flat-timing`) |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
-| scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 flops, 256 bits, 0 errors; top chains 0 to 3 through the eight tiles (3,144 to 3,152 flops), chain 4 (1,961 flops, clk) and chain 5 (47 flops, hclk), 384 bits, 0 errors (met) | tile_route_d, cluster_route_d (`make check-scan`) |
+| scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 flops, 256 bits, 0 errors; top chains 0 to 3 through the eight tiles (3,144 to 3,152 flops), chain 4 (1,961 flops, clk) and chain 5 (47 flops, hclk), 384 bits, 0 errors (met) | tile_route_e, cluster_route_f (`make check-scan`) |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
 | throughput | 4 per cycle | 4,000 results per 1,000 cycles | bench `workload` |
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
