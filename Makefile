@@ -10,14 +10,15 @@ ci:
 	$(PYTHON) flow/checks/run_ci.py
 
 # GENERATED SIGN-OFF ENTRIES
-# The budget of every farther hop of the tile's row crossings, from the table in its constraints.
+# The budget of every farther hop of the tile's row crossings in both modes, from the table in its
+# constraints.
 .PHONY: signoff-hops signoff-hops-check
 signoff-hops:
-	$(PYTHON) flow/common/hop_budgets.py $(TILE_FUNC_SDC) signoff/iex_tile.hops.toml
+	$(PYTHON) flow/common/hop_budgets.py $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) signoff/iex_tile.hops.toml
 
 signoff-hops-check:
 	@mkdir -p $(BUILD)
-	$(PYTHON) flow/common/hop_budgets.py $(TILE_FUNC_SDC) $(BUILD)/iex_tile.hops.toml
+	$(PYTHON) flow/common/hop_budgets.py $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(BUILD)/iex_tile.hops.toml
 	cmp signoff/iex_tile.hops.toml $(BUILD)/iex_tile.hops.toml
 
 # MODEL CHECKING (needs the Debian package rumur; not part of CI)

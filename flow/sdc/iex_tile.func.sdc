@@ -29,18 +29,57 @@ set_load 13 $crossing_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The input delays count from the reference register's clock arrival, late for setup and
+# early for hold, derates included. Bounds through the tile add the same arrival back, so that
+# they hold pin to pin. Until run tile_route_e they added the mean arrival, which at SS lies
+# 18.5 ps before the reference register's late arrival, and the feedthroughs had 41.5 ps of
+# their 60. Before the tree both are 0.
+proc reference_arrival {outside side scene} {
+  set at [lsearch -exact $outside -reference_pin]
+  if {$at < 0} {
+    return 0.0
+  }
+  set vertex [lindex [[lindex $outside [expr {$at + 1}]] vertices] 0]
+  set times [dict create]
+  dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+    lassign $key clock corner
+    if {$clock eq "clk"} {
+      dict set times $corner $time
+    }
+  }
+  if {[dict exists $times $scene]} {
+    return [sta::time_sta_ui [dict get $times $scene]]
+  }
+  if {[dict size $times] == 1} {
+    return [sta::time_sta_ui [lindex [dict values $times] 0]]
+  }
+  error "reference_arrival: no $side clock arrival at $scene, only at [dict keys $times]"
+}
+# With several corners in one session, the upper bounds take the first (slow) corner's late
+# arrival and the lower bounds the smallest early arrival, so that each bound is right at the
+# corner where it binds.
+set latency [reference_arrival $outside max [lindex [sta::scenes] 0]]
+set early_latency [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {reference_arrival $outside min $scene}]]
+
 # HOLD AT EVERY INPUT
 # Each input from another tile assumes the driving tile's clock 100 ps early, against a fastest
-# launch of 20 ps, so that hold between tiles is fixed inside the tile. The north inputs come
+# launch of 20 ps, so that hold between tiles is fixed inside the tile. Hop h of a row crossing
+# has passed h tiles, each of which holds its feedthrough to at least hop_floor pin to pin at
+# every corner (the lower bound below), so it arrives no earlier than -80 + h * hop_floor. Until
+# run tile_route_e every hop took -80 ps, and hop 5 of the add sign had no window: its latest
+# arrival (840 ps) left 181 ps to the early results at SS, while hold at FF asked more than
+# 105 ps of the same gates. The fastest feedthrough of tile_route_e took 19.0 ps at FF. The north inputs come
 # from the top's registers and memories, whose earliest arrival at FF was 45 ps ahead of the
 # tile's mean in run cluster_route_b, with the top's registers clocked 50 ps early. The top's
 # match now aims them level with the tiles, so these inputs assume 40 ps, and the top's own
 # hold check through the tile's views holds the rest.
 set earliest -80
+set hop_floor 10
 set north [get_ports {n_rs1[*] n_rs2[*] n_rr_sel[*] n_imm_sel[*] n_imm[*] n_ex_sel[*] n_ctl[*] n_gate[*]
   n_wr_valid[*] n_wr_dest[*] n_ld_valid[*] n_ld_dest[*] n_ld_data[*]}]
 set_input_delay {*}$outside -min -40 $north
-set_input_delay {*}$outside -min $earliest [concat $crossing_inputs [get_ports {n_pos[*] scan_en}]]
+set_input_delay {*}$outside -min $earliest [get_ports {n_pos[*] scan_en}]
+# The crossing inputs take their minimum hop by hop, under ROW CROSSINGS.
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # NORTH: DS CONTROLS, WRITES AND LOADS
@@ -89,16 +128,11 @@ set driver 20
 set channel 5
 
 # The bounds on a feedthrough count from the input delay, which after the tree includes the
-# reference register's clock arrival, and up to the output delay, which then does not. The
-# mean arrival is added back (0 before the tree). The upper bound leaves the feedthrough
-# itself one pitch and the driver allowance. The lower bound lets it leave as early as it came
-# in, because the tile that captures the crossing assumes the same earliest arrival at its own
-# inputs. With several corners in one session, the upper bounds take the first (slow) corner's
-# arrival and the lower bounds the smallest, so that each bound is right at the corner where it
-# binds.
-set latencies [lmap scene [sta::scenes] {mean_clock_arrival clk $scene}]
-set latency [lindex $latencies 0]
-set early_latency [tcl::mathfunc::min {*}$latencies]
+# reference register's clock arrival, and up to the output delay, which then does not. That
+# arrival is added back (latency and early_latency, above). The upper bound leaves the
+# feedthrough itself one pitch and the driver allowance. The lower bound holds it to hop_floor,
+# so that it leaves no earlier than the next hop's minimum input delay in the tile that captures
+# it.
 
 proc hop_ports {port lanes hops width hop} {
   set names {}
@@ -128,6 +162,7 @@ foreach {crossing   from  to  depart lanes hops width} {
     set arrive [expr {$depart + $hop * $pitch + $channel}]
     set inputs [hop_ports ${from}_${crossing} $lanes $hops $width $hop]
     set_input_delay {*}$outside -max $arrive $inputs
+    set_input_delay {*}$outside -min [expr {$earliest + $hop * $hop_floor}] $inputs
     if {$hop == $hops - 1} {
       continue
     }
@@ -135,13 +170,14 @@ foreach {crossing   from  to  depart lanes hops width} {
     set_max_delay -ignore_clock_latency [expr {$pitch + $driver + $arrive + $period - $depart + $latency}] \
       -from $inputs -to $outputs
     # feedthrough lower bound, derived above
-    set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] -from $inputs -to $outputs
+    set_min_delay -ignore_clock_latency [expr {$earliest + ($hop + 1) * $hop_floor + $early_latency}] \
+      -from $inputs -to $outputs
   }
 }
 
 # PATHS BETWEEN CROSSINGS
 # Carry in to sign out is a real path only in tile 1. Its setup is timed by the budgets above.
-# lower bound as for a feedthrough
+# lower bound: the sign leaves no earlier than the carry came in
 set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
   -from [get_ports {w_add_carry[*]}] -to [get_ports {e_add_sign[*]}]
 
@@ -156,7 +192,7 @@ for {set hop 0} {$hop < 7} {incr hop} {
   set_max_delay -ignore_clock_latency [expr {$allowed + $arrive + $period - 510 + $latency}] \
     -from $inputs -to [get_ports {e_word_sign[*]}]
 }
-# lower bound as for a feedthrough
+# lower bound: the word sign leaves no earlier than the first lookahead hop came in
 set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
   -from [get_ports {w_look[*]}] -to [get_ports {e_word_sign[*]}]
 

@@ -18,6 +18,32 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The reference register's earliest clock arrival, derates included (0 before the tree), for the
+# lower bounds under ROW CROSSINGS. It is read before any delay is set, while the clock's
+# arrivals are up to date.
+proc reference_arrival {outside side scene} {
+  set at [lsearch -exact $outside -reference_pin]
+  if {$at < 0} {
+    return 0.0
+  }
+  set vertex [lindex [[lindex $outside [expr {$at + 1}]] vertices] 0]
+  set times [dict create]
+  dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+    lassign $key clock corner
+    if {$clock eq "clk"} {
+      dict set times $corner $time
+    }
+  }
+  if {[dict exists $times $scene]} {
+    return [sta::time_sta_ui [dict get $times $scene]]
+  }
+  if {[dict size $times] == 1} {
+    return [sta::time_sta_ui [lindex [dict values $times] 0]]
+  }
+  error "reference_arrival: no $side clock arrival at $scene, only at [dict keys $times]"
+}
+set early_latency [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {reference_arrival $outside min $scene}]]
+
 # PORTS
 # Every port gets the shift budget, the scan chains and scan enable alike. Scan enable is left
 # free, so that its tree is timed at the shift clock and the clock gates pass the clock. Hold at
@@ -59,25 +85,53 @@ set_max_delay -ignore_clock_latency $period -from [get_ports {n_pos[*]}]
 set_false_path -hold -from [get_ports {n_pos[*]}]
 
 # ROW CROSSINGS
-# A path through the tile may leave as early as it came in, because the tile that captures
-# it assumes the same earliest arrival. The bound adds back the mean clock arrival, which the
-# input delay includes after the tree (0 before it). With several corners in one session,
-# the smallest arrival is taken, so that the bound is right at the fast corner.
-set latency [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {mean_clock_arrival clk $scene}]]
-foreach {from to} {
-  w_add_carry  e_add_carry
-  w_add_sign   e_add_sign
-  w_gate_sign  e_gate_sign
-  w_shamt      e_shamt
-  w_shift_lo   e_shift_lo
-  w_look       e_look
-  w_word_sign  e_word_sign
-  e_cmp        w_cmp
-  e_shift_hi   w_shift_hi
-  w_add_carry  e_add_sign
-  w_look       e_word_sign
-} {
-  # lower bound of a path through the tile, derived above
-  set_min_delay -ignore_clock_latency [expr {$earliest + $latency}] \
-    -from [get_ports ${from}[*]] -to [get_ports ${to}[*]]
+# As in functional mode: hop h of a row crossing has passed h tiles, each of which holds its
+# feedthrough to at least hop_floor pin to pin, so it arrives no earlier than
+# -80 + h * hop_floor, and a feedthrough leaves no earlier than the next hop's minimum. The
+# other paths through the tile leave no earlier than their first input came in. The input
+# delays count from the reference register's early clock arrival, derates included, and the
+# bounds add it back (0 before the tree); with several corners in one session the smallest is
+# taken, so that the bounds are right at the fast corner. Until run tile_route_e every hop took
+# -80 ps and the bounds added the mean arrival.
+set hop_floor 10
+
+proc hop_ports {port lanes hops width hop} {
+  set names {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend names "${port}\[[expr {($lane * $hops + $hop) * $width + $bit}]\]"
+    }
+  }
+  return [get_ports $names]
 }
+
+#        crossing   from  to  lanes hops width
+foreach {crossing   from  to  lanes hops width} {
+         add_carry  w     e   4     1    1
+         add_sign   w     e   4     6    1
+         gate_sign  w     e   4     6    2
+         shamt      w     e   2     7    6
+         shift_lo   w     e   2     7    8
+         look       w     e   4     7    2
+         word_sign  w     e   4     4    1
+         cmp        e     w   4     7    2
+         shift_hi   e     w   2     7    8
+} {
+  set outputs [get_ports ${to}_${crossing}[*]]
+  for {set hop 0} {$hop < $hops} {incr hop} {
+    set inputs [hop_ports ${from}_${crossing} $lanes $hops $width $hop]
+    set_input_delay {*}$outside -min [expr {$earliest + $hop * $hop_floor}] $inputs
+    if {$hop == $hops - 1} {
+      continue
+    }
+    # feedthrough lower bound, derived above
+    set_min_delay -ignore_clock_latency [expr {$earliest + ($hop + 1) * $hop_floor + $early_latency}] \
+      -from $inputs -to $outputs
+  }
+}
+# lower bound: the sign leaves no earlier than the carry came in
+set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
+  -from [get_ports {w_add_carry[*]}] -to [get_ports {e_add_sign[*]}]
+# lower bound: the word sign leaves no earlier than the first lookahead hop came in
+set_min_delay -ignore_clock_latency [expr {$earliest + $early_latency}] \
+  -from [get_ports {w_look[*]}] -to [get_ports {e_word_sign[*]}]
