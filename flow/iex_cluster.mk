@@ -300,10 +300,13 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # changed cells move, and only changed nets are routed again. CLUSTER_ECO_REPAIRS picks the
 # repairs of design, setup and hold, as in the tile's ECO stage. Slew is repaired 15% inside
 # the library's limit (cluster_route_d left one pin at 0.493 ns against 0.32 ns).
+# Hold is repaired to a margin of 15 ps, which the tile's views read optimistic by about 10 ps
+# against flat timing (flow/iex_cluster/eco.tcl).
 CLUSTER_ECO_REPAIRS ?= design setup hold
+CLUSTER_ECO_HOLD_MARGIN ?= 15
 $(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check FORCE
 	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/common/extract.tcl flow/common/eco.tcl flow/iex_cluster/eco.tcl \
-	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS) ECO_SLEW_MARGIN=15" \
+	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)" \
 	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
@@ -311,7 +314,7 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/common/extract.tcl)
 	@echo 'iex_cluster: repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco.log'
-	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS)' ECO_SLEW_MARGIN=15 \
+	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS)' ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
 	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$@ $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
 
 $(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_2_eco.odb FORCE

@@ -38,11 +38,14 @@ eco_design_and_setup $repairs
 
 # HOLD REPAIR
 # The hold buffers come from the cells that the global-route repair allows, SLVT included.
-# The setup margin keeps the repair off paths that are near their setup limit.
+# The setup margin keeps the repair off paths that are near their setup limit. The hold margin
+# is ECO_HOLD_MARGIN: through the tile's views, cluster_route_f read +2.3 ps of hold at FF at
+# res_data[172]_reg, where flat timing of both netlists read -8.4 ps; the view's clock to
+# output of u_tile5/s_result[20] was 161.6 ps against 151.8 ps flat.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $::env(TIMING_DONT_USE)]
 if {"hold" in $repairs} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   limit_slvt $::env(SLVT_LIMIT)
 }
