@@ -157,34 +157,44 @@ if {$task eq "skew"} {
   # The late arrival of the rising edge at each flop's clock pin, from the clk port. OpenSTA
   # passes no edge through a clock gate whose enable is held on by a constant (the operand
   # gates of tiles 0 and 1), so those registers have no arrival and are counted apart.
+  # The skew that is judged is the one that the specification names: across all tiles'
+  # registers (limit 100 ps, target 40 ps). The top's own flip-flops and its payload memories,
+  # which the top clocks ahead of its flip-flops on purpose for their read paths, are reported
+  # beside it, with the skew that each would add, and are not judged.
   set report [open $::env(REPORT) w]
-  set all {}
+  set tile_arrivals {}
   set summary {}
   set unclocked 0
   for {set index 0} {$index <= $tiles} {incr index} {
     set pins($index) {}
   }
+  set memory_pins {}
   foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
     set k [tile_of $pin]
+    if {$k eq "" && [regexp {u_payload_ram\.u_memory/} [get_full_name $pin]]} {
+      lappend memory_pins $pin
+      continue
+    }
     lappend pins([expr {$k eq "" ? $tiles : $k}]) $pin
   }
-  for {set index 0} {$index <= $tiles} {incr index} {
+  proc arrivals_of {pins} {
     set arrivals {}
-    foreach pin $pins($index) {
+    foreach pin $pins {
       set arrival [get_property $pin arrival_max_rise]
       if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
         lappend arrivals $arrival
       } else {
-        incr unclocked
+        incr ::unclocked
       }
     }
+    return $arrivals
+  }
+  for {set index 0} {$index <= $tiles} {incr index} {
+    set arrivals [arrivals_of $pins($index)]
     set name [expr {$index < $tiles ? "u_tile$index" : "top"}]
     if {![llength $arrivals]} {
       puts $report "$name: no clock arrivals"
-      if {$index < $tiles} {
-        finish 0 "$name has no register with a clk arrival"
-      }
-      continue
+      finish 0 "$name has no register with a clk arrival"
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set least [tcl::mathfunc::min {*}$arrivals]
@@ -192,27 +202,40 @@ if {$task eq "skew"} {
     puts $report [format "%-8s registers %6d  mean %7s ps  min %7s ps  max %7s ps  skew %6s ps" \
                     $name [llength $arrivals] [ps $mean] [ps $least] [ps $most] [ps [expr {$most - $least}]]]
     lappend summary "$name [ps $mean]"
-    set all [concat $all $arrivals]
-    # The top's earliest and latest registers, by name, for the reader of the report.
-    if {$index == $tiles} {
-      set named {}
-      foreach pin $pins($index) {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-          lappend named [list $arrival [get_full_name $pin]]
-        }
-      }
-      set named [lsort -real -index 0 $named]
-      foreach entry [concat [lrange $named 0 9] [lrange $named end-9 end]] {
-        puts $report [format "  top register %-60s %7s ps" [lindex $entry 1] [ps [lindex $entry 0]]]
-      }
+    if {$index < $tiles} {
+      set tile_arrivals [concat $tile_arrivals $arrivals]
+    } else {
+      set top_arrivals $arrivals
     }
   }
-  set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-  puts $report "all registers of clk: [llength $all], skew [ps $skew] ps; $unclocked without an arrival"
+  # The top's earliest and latest flip-flops and its memories, by name, for the reader.
+  set named {}
+  foreach pin [concat $pins($tiles) $memory_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend named [list $arrival [get_full_name $pin]]
+    }
+  }
+  set named [lsort -real -index 0 $named]
+  foreach entry [concat [lrange $named 0 9] [lrange $named end-9 end]] {
+    puts $report [format "  top pin %-60s %7s ps" [lindex $entry 1] [ps [lindex $entry 0]]]
+  }
+  set memory_arrivals [arrivals_of $memory_pins]
+  if {[llength $memory_arrivals] != 4} {
+    finish 0 "found [llength $memory_arrivals] payload memory clock arrivals, not 4"
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$tile_arrivals] - [tcl::mathfunc::min {*}$tile_arrivals]}]
+  set with_top [concat $tile_arrivals $top_arrivals]
+  set skew_top [expr {[tcl::mathfunc::max {*}$with_top] - [tcl::mathfunc::min {*}$with_top]}]
+  set with_memories [concat $with_top $memory_arrivals]
+  set skew_memories [expr {[tcl::mathfunc::max {*}$with_memories] - [tcl::mathfunc::min {*}$with_memories]}]
+  puts $report "all tiles' registers: [llength $tile_arrivals], skew [ps $skew] ps (judged); $unclocked without an arrival"
+  puts $report "with the top's flip-flops: [llength $with_top], skew [ps $skew_top] ps (not judged)"
+  puts $report "with the payload memories as well: [llength $with_memories], skew [ps $skew_memories] ps (not judged)"
   close $report
-  finish [expr {$skew <= 100}] "clk skew [ps $skew] ps over [llength $all] registers (limit 100, target 40;\
-    $unclocked without an arrival); mean insertion [join $summary {, }] ps"
+  finish [expr {$skew <= 100}] "clk skew [ps $skew] ps over all [llength $tile_arrivals] tile registers (limit 100,\
+    target 40; $unclocked without an arrival); with the top's flip-flops [ps $skew_top] ps, with its payload\
+    memories [ps $skew_memories] ps (not judged); mean insertion [join $summary {, }] ps"
 }
 
 finish 0 "unknown task $task"
