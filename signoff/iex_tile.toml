@@ -120,28 +120,28 @@ load_ff = 5
 [[timing.port]]
 name = "w_add_carry*"
 modes = ["func"]
-input_ns = [-0.08, 0.475]
+input_ns = [-0.08, 0.465]
 driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "e_add_carry*"
 modes = ["func"]
-output_ns = [0.0, 0.641]
+output_ns = [0.0, 0.621]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 
 [[timing.port]]
 name = "w_add_sign*"
 modes = ["func"]
-input_ns = [-0.08, 0.64]
+input_ns = [-0.08, 0.62]
 driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "e_add_sign*"
 modes = ["func"]
-output_ns = [0.0, 0.476]
+output_ns = [0.0, 0.466]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 
@@ -155,21 +155,21 @@ load_ff = 5
 [[timing.port]]
 name = "e_gate_sign*"
 modes = ["func"]
-output_ns = [0.0, 0.921]
+output_ns = [0.0, 0.891]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 
 [[timing.port]]
 name = "w_shamt*"
 modes = ["func"]
-input_ns = [-0.08, 0.34]
+input_ns = [-0.08, 0.325]
 driver = "BUFx6f_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "e_shamt*"
 modes = ["func"]
-output_ns = [0.0, 0.776]
+output_ns = [0.0, 0.761]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 
@@ -183,7 +183,7 @@ load_ff = 5
 [[timing.port]]
 name = "e_shift_lo*"
 modes = ["func"]
-output_ns = [0.0, 0.771]
+output_ns = [0.0, 0.741]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 
@@ -197,7 +197,7 @@ load_ff = 5
 [[timing.port]]
 name = "e_look*"
 modes = ["func"]
-output_ns = [0.0, 0.921]
+output_ns = [0.0, 0.891]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 
@@ -211,7 +211,7 @@ load_ff = 5
 [[timing.port]]
 name = "e_word_sign*"
 modes = ["func"]
-output_ns = [0.0, 0.601]
+output_ns = [0.0, 0.571]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 
@@ -225,7 +225,7 @@ load_ff = 5
 [[timing.port]]
 name = "w_cmp*"
 modes = ["func"]
-output_ns = [0.0, 0.651]
+output_ns = [0.0, 0.621]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 
@@ -239,7 +239,7 @@ load_ff = 5
 [[timing.port]]
 name = "w_shift_hi*"
 modes = ["func"]
-output_ns = [0.0, 0.771]
+output_ns = [0.0, 0.741]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 13
 

@@ -1,8 +1,9 @@
 set period 1111
+set setup_uncertainty 30
 
 # CLOCK
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # DERATES
@@ -116,7 +117,12 @@ set_output_delay {*}$outside -max [expr {$period - 400}] [get_ports {s_result[*]
 
 # ROW CROSSINGS
 # Budgets in ps after the clock edge: the departure that the tile where a crossing starts
-# must meet, and the arrival of each hop. Hop h of an incoming bus left its tile h + 1 pitches
+# must meet, and the arrival of each hop. A departure is checked without the setup
+# uncertainty, which the capturing tile counts, so that a path between tiles pays it once; the
+# skew between the tiles is timed flat (make check-flat-timing). Until run tile_route_e both
+# tiles counted it, and the add sign, whose departure and hop 5 arrival end on the same
+# one-cycle loop, missed at both ends (-2.6 ps at the carry's departure, -16.8 ps at hop 5).
+# The carry leaves 10 ps, the sign 20 ps and the shift amount 15 ps earlier than then. Hop h of an incoming bus left its tile h + 1 pitches
 # away, so it arrives after h tiles passed at 40 ps a pitch and the first channel of 5 ps. The
 # hop that a tile takes follows from its strapped position, so timing each hop at its own
 # arrival covers every position. Bits are numbered lane first, then hop, then bit.
@@ -146,10 +152,10 @@ proc hop_ports {port lanes hops width hop} {
 
 #        crossing   from  to  depart lanes hops width
 foreach {crossing   from  to  depart lanes hops width} {
-         add_carry  w     e   470    4     1    1
-         add_sign   w     e   635    4     6    1
+         add_carry  w     e   460    4     1    1
+         add_sign   w     e   615    4     6    1
          gate_sign  w     e   190    4     6    2
-         shamt      w     e   335    2     7    6
+         shamt      w     e   320    2     7    6
          shift_lo   w     e   340    2     7    8
          look       w     e   190    4     7    2
          word_sign  w     e   510    4     4    1
@@ -157,7 +163,8 @@ foreach {crossing   from  to  depart lanes hops width} {
          shift_hi   e     w   340    2     7    8
 } {
   set outputs [get_ports ${to}_${crossing}[*]]
-  set_output_delay {*}$outside -max [expr {$period - $depart}] $outputs
+  set departure [expr {$period - $depart - $setup_uncertainty}]
+  set_output_delay {*}$outside -max $departure $outputs
   for {set hop 0} {$hop < $hops} {incr hop} {
     set arrive [expr {$depart + $hop * $pitch + $channel}]
     set inputs [hop_ports ${from}_${crossing} $lanes $hops $width $hop]
@@ -167,7 +174,7 @@ foreach {crossing   from  to  depart lanes hops width} {
       continue
     }
     # feedthrough upper bound, derived above
-    set_max_delay -ignore_clock_latency [expr {$pitch + $driver + $arrive + $period - $depart + $latency}] \
+    set_max_delay -ignore_clock_latency [expr {$pitch + $driver + $arrive + $departure + $latency}] \
       -from $inputs -to $outputs
     # feedthrough lower bound, derived above
     set_min_delay -ignore_clock_latency [expr {$earliest + ($hop + 1) * $hop_floor + $early_latency}] \
@@ -189,7 +196,7 @@ for {set hop 0} {$hop < 7} {incr hop} {
   set allowed [expr {max(510 - $arrive, 235)}]
   set inputs [hop_ports w_look 4 7 2 $hop]
   # look to word sign, derived above
-  set_max_delay -ignore_clock_latency [expr {$allowed + $arrive + $period - 510 + $latency}] \
+  set_max_delay -ignore_clock_latency [expr {$allowed + $arrive + $period - 510 - $setup_uncertainty + $latency}] \
     -from $inputs -to [get_ports {e_word_sign[*]}]
 }
 # lower bound: the word sign leaves no earlier than the first lookahead hop came in
