@@ -173,6 +173,19 @@ top's hold check holds the rest (section Budgets). The 100 ps covers the 40 ps s
 insertion at each end (25 ps), and margin. Flat hold across the row is run at SS and FF from
 the first placement on.
 
+That assumption holds for hop 0 of a row crossing, which comes straight from the neighbour's
+registers. Hop h has passed h tiles, and each tile holds its feedthroughs to at least 10 ps
+from pin to pin at every corner (a lower bound in its constraints; the fastest feedthrough of
+run tile_route_e took 19.0 ps at FF), so hop h assumes -80 + 10h ps. With -80 ps on every hop,
+hop 5 of the add sign had no window into the early results: its latest arrival of 840 ps left
+181 ps at SS, while hold at FF asked more than 105 ps of the same gates (tile_route_e).
+
+A bound through a tile (a feedthrough, or the lookahead to the word sign) counts from the
+input delay, which after the tree includes the reference register's clock arrival, late for
+setup and early for hold. The bound adds that same arrival back, so that it holds from pin to
+pin. Until run tile_route_e it added the mean arrival, which at SS lay 18.5 ps before the
+reference register's late arrival, and the feedthroughs missed their 60 ps by up to 17.4 ps.
+
 Floorplan
 ---------
 
@@ -292,7 +305,8 @@ sign-off configuration lists the farther hops in a file that ``make signoff-hops
 the constraints.
 
 A departure is the latest arrival at the crossing's output pins, counted from the mean clock
-arrival without the setup uncertainty. We take each departure from run tile_grt_i (variant B,
+arrival without the setup uncertainty, and the starting tile's constraints check it so: their
+output delay leaves the uncertainty out, and the capturing tile counts it once. We take each departure from run tile_grt_i (variant B,
 global route, SS) and round it up by 10 to 30 ps. The farthest arrival is that of the last hop
 that any tile takes.
 
@@ -310,14 +324,14 @@ that any tile takes.
      - tile 0 to 1
      - 0
      - 456
-     - 470
-     - 475
+     - 460
+     - 465
    * - ``add_sign``
      - tile 1 to 7
      - 5
      - 616
-     - 635
-     - 840
+     - 615
+     - 820
    * - ``gate_sign``
      - tile 1 to 7
      - 5
@@ -328,8 +342,8 @@ that any tile takes.
      - tile 0 to 7
      - 6
      - 322
-     - 335
-     - 580
+     - 320
+     - 565
    * - ``shift_lo``
      - east, 6 at most
      - 6
@@ -363,15 +377,29 @@ that any tile takes.
 
 Two departures are set by a path through the starting tile rather than by its registers:
 
-* ``add_sign`` leaves tile 1 once the carry from tile 0 has arrived (470 + 5 ps) and passed
+* ``add_sign`` leaves tile 1 once the carry from tile 0 has arrived (460 + 5 ps) and passed
   the carry-to-sign path of tile 1 (141 ps). The constraints time that path through the two
   budgets.
 * ``word_sign`` leaves tile 3 once the last lookahead pair from tile 0 has arrived two pitches
   later (275 ps) and passed tile 3's own two-level carry and sum select (222 ps). Each hop of
   ``w_look`` is bounded from its own arrival to the word sign's departure.
 
-Each split pays the setup uncertainty twice, once in the starting tile and once in the
-capturing tile, and the second 30 ps stands in for the skew between tiles.
+Until run tile_route_e each split paid the setup uncertainty twice, once in the starting tile
+and once in the capturing tile, the second 30 ps standing in for the skew between tiles. The
+add sign's departure and its hop 5 arrival end on the same one-cycle loop, and tile_route_e
+missed at both ends (-2.6 ps at the carry's departure, -16.8 ps at hop 5 into the early
+results), while flat timing of the same netlists had 52.6 ps to spare between tiles. Each
+split now pays it once, the skew between tiles is timed flat (``make check-flat-timing``), and
+the carry, the sign and the shift amount leave 10, 20 and 15 ps earlier than the budgets of
+tile_route_e (470, 635 and 335 ps). The measured departures of tile_route_e (carry 443 ps,
+carry to sign 125 ps, shift amount 284 ps) leave 17, 25 and 36 ps under the new budgets. The
+measured column above is that of tile_grt_i.
+
+The early results capture the farthest hops and launch the one-cycle loop. Their flops sit on
+the tile tree's free branch, which at SS reaches its registers about 23 ps before the gated
+branches of the register file, from whose mean the budgets count. The tile's clock tree
+stage puts them one buffer behind their leaf (useful skew), which moves that margin from their
+launch to their capture.
 
 The north inputs come from the top's registers and payload memories. Their earliest arrival at
 FF was 45 ps ahead of the tile's mean clock in run cluster_route_b, when the top's registers

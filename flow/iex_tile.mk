@@ -138,7 +138,8 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/resize.inputs | $(LIBS_SS) $(LIBS_FF)
 	  $(call run_openroad,$(TILE_LOGS)/4_place.log,flow/iex_tile/resize.tcl)
 
 # CLOCK TREE, ROUTING AND FILL
-# A BUFx12 tree estimated on M5 wires. Timing repair after the tree keeps a few ps of hold
+# A BUFx12 tree estimated on M5 wires, with the early results' flops one buffer later than
+# their neighbours (flow/iex_tile/cts.tcl says why). Timing repair after the tree keeps a few ps of hold
 # margin, and detailed routing starts only from a global route whose setup WNS is above the
 # floor. The north edge, with its pins and their hold buffers, overflows in global routing at
 # the platform's 25% layer adjustment on every layer. M2 and M3 read 55% full at 5% but were
@@ -156,6 +157,8 @@ TILE_DROUTE_END_ITER ?= 30
 TILE_BACKEND_ENV := CLOCK_WIRE_LAYER=M5 \
   CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CLOCK_BUFFERS=BUFx12_ASAP7_75t_L \
+  'SKEW_REGISTERS=early_results*_reg/CLK' \
+  SKEW_BUFFER=BUFx12_ASAP7_75t_L \
   HOLD_MARGIN=5 \
   'HOLD_DONT_USE=BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL' \
   'HOLD_BUFFERS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R' \

@@ -16,6 +16,27 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
   -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# USEFUL SKEW FOR THE ONE-CYCLE RESULTS
+# The early results capture the farthest hops of the row crossings (hop 5 of the add sign, hop 6
+# of the shift amount) and launch the one-cycle loop towards the carry's departure. Their flops
+# sit on the tree's free branch, which at SS reaches the registers about 23 ps before the
+# gated branches of the register file, and so before the reference register from which the
+# port budgets count: in run tile_route_g they missed setup by 26.4 ps at global route, while
+# their own paths kept about 30 ps. Each leaf net that clocks them gets one buffer in front of
+# their clock pins alone (SKEW_REGISTERS), which clocks them one buffer later than the registers
+# beside them.
+set skew_groups [dict create]
+foreach pin [get_pins $::env(SKEW_REGISTERS)] {
+  dict lappend skew_groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set skew_index 0
+dict for {net pins} $skew_groups {
+  insert_buffer -net $net -load_pins $pins -buffer_cell $::env(SKEW_BUFFER) \
+    -buffer_name clock_skew_$skew_index -net_name clock_skew_${skew_index}_net
+  incr skew_index
+}
+puts "clock: [llength [get_pins $::env(SKEW_REGISTERS)]] registers behind $skew_index skew buffers"
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only now. The constraints are
