@@ -214,8 +214,9 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
 # named, keeps 8 ps, the margin between the flow's extraction and sign-off's being under 1 ps
 # on tile_route_d (-53.9 against -53.8 ps).
 TILE_ECO_REPAIRS ?= design setup
+TILE_ECO_HOLD_STEPS ?= resizer pad
 TILE_ECO_ENV := 'STA_MODES=func $(TILE_FUNC_SDC) shift $(TILE_SHIFT_SDC)' 'STA_CORNERS=$(CORNERS)' \
-  'ECO_REPAIRS=$(TILE_ECO_REPAIRS)' ECO_SLEW_MARGIN=15 \
+  'ECO_REPAIRS=$(TILE_ECO_REPAIRS)' 'ECO_HOLD_STEPS=$(TILE_ECO_HOLD_STEPS)' ECO_SLEW_MARGIN=15 \
   'HOLD_PAD_CELLS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' \
   HOLD_PAD_MARGIN=8 HOLD_PAD_SETUP_FACTOR=2.3 HOLD_PAD_SETUP_FLOOR=20 HOLD_PAD_ROUNDS=4
 

@@ -57,12 +57,18 @@ eco_design_and_setup $repairs
 # HOLD REPAIR
 # With the cells of the route stage's hold repair. The crossing nets stay untouched, as
 # they were marked in placement, so padding goes on the branches behind their buffers.
+# ECO_HOLD_STEPS names the steps: the resizer's hold repair and the padding along the failing
+# paths (flow/common/eco.tcl), which checks each pin's setup slack at every scene first.
 if {"hold" in $repairs} {
   set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
   unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-  eco_hold_pad $::env(HOLD_PAD_CELLS) $::env(HOLD_PAD_MARGIN) $::env(HOLD_PAD_SETUP_FACTOR) \
-    $::env(HOLD_PAD_SETUP_FLOOR) $::env(HOLD_PAD_ROUNDS)
+  if {"resizer" in $::env(ECO_HOLD_STEPS)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  }
+  if {"pad" in $::env(ECO_HOLD_STEPS)} {
+    eco_hold_pad $::env(HOLD_PAD_CELLS) $::env(HOLD_PAD_MARGIN) $::env(HOLD_PAD_SETUP_FACTOR) \
+      $::env(HOLD_PAD_SETUP_FLOOR) $::env(HOLD_PAD_ROUNDS)
+  }
   limit_slvt $::env(SLVT_LIMIT)
   set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 }
