@@ -55,12 +55,12 @@ CHECK_CORNERS ?= SS FF
 
 flat_sta = rm -f $(4)/$(1)_$(2).result; env TASK=$(1) CORNER=$(2) RESULT=$(4)/$(1)_$(2).result REPORT=$(4)/$(1)_$(2).rpt \
   CLUSTER_NETLIST=$(CLUSTER_CHECK_NETLIST) TILE_NETLIST=$(TILE_CHECK_NETLIST) \
-  CLUSTER_SPEF=$(call CLUSTER_CHECK_SPEF,$(2)) TILE_SPEF=$(call TILE_CHECK_SPEF,$(2)) \
+  CLUSTER_SPEF=$(call CLUSTER_CHECK_SPEF,$(2)) TILE_SPEF=$(if $(5),$(5),$(call TILE_CHECK_SPEF,$(2))) \
   PAYLOAD_LIB=$(PAYLOAD_LIB) CLUSTER_SDC=$(3) \
   sta -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/flat_sta.tcl > $(4)/$(1)_$(2).log 2>&1
 
-# Arguments: task, SDC, output folder, corners.
-flat_check = mkdir -p $(3); $(foreach corner,$(4),$(call flat_sta,$(1),$(corner),$(2),$(3));) \
+# Arguments: task, SDC, output folder, corners, and a tile SPEF in place of the checked one.
+flat_check = mkdir -p $(3); $(foreach corner,$(4),$(call flat_sta,$(1),$(corner),$(2),$(3),$(5));) \
   $(PYTHON) checks/verdict.py $(1) $(foreach corner,$(4),$(3)/$(1)_$(corner).result)
 
 .PHONY: check-flat-timing check-skew
@@ -140,6 +140,8 @@ checks-selftest: | $(LIBS_SS) $(LIBS_FF)
 	@failed=0; \
 	$(call must_fail,$(call flat_check,flat-timing,tests/cases/checks_flat_tight.sdc,$(SELFTEST)/flat,SS),flat-timing); \
 	$(call must_fail,$(call flat_check,skew,tests/cases/checks_skew_late_tile.sdc,$(SELFTEST)/flat,SS),skew); \
+	$(call must_fail,$(PYTHON) tests/cases/checks_spef_drop.py $(call TILE_CHECK_SPEF,SS) $(SELFTEST)/tile_dropped_SS.spef 50 && \
+	  $(call flat_check,flat-timing,$(CLUSTER_FUNC_SDC),$(SELFTEST)/parasitics,SS,$(SELFTEST)/tile_dropped_SS.spef),flat-parasitics); \
 	$(call must_fail,env IN=$(CLUSTER_CHECK_ODB) OUT=$(SELFTEST)/row_nets_bad.odb \
 	  $(call check_openroad,$(SELFTEST)/row_nets_bad.log,tests/cases/checks_row_nets_bad.tcl) && \
 	  $(call row_nets,$(SELFTEST)/row_nets_bad.odb,$(SELFTEST)/row_nets),row-nets); \

@@ -55,7 +55,58 @@ set spef_warnings [regexp -all -line {^Warning} $spef_log]
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]
-report_parasitic_annotation
+
+# Every driver whose net has a load must carry parasitics from one of the SPEF files. The
+# drivers left without them drive nothing (the tree builder's dummy loads, unused outputs,
+# tie cells and unread input bits), and the check counts them apart.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation_log [sta::redirect_string_end]
+set unannotated 0
+set unloaded 0
+set unread {}
+foreach line [split $annotation_log "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    lappend unread $name
+    continue
+  }
+  set loads 0
+  if {[llength $net] && $net ne "NULL"} {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      incr loads
+    }
+    foreach load [get_ports -quiet -of_objects $net -filter "direction==output"] {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    incr unannotated
+    if {$unannotated <= 5} {
+      puts "unannotated driver with $loads loads: $name"
+    }
+  } else {
+    incr unloaded
+  }
+}
+if {[llength $unread]} {
+  finish 0 "unread line in the annotation report: [lindex $unread 0]"
+}
+if {$unannotated > 0} {
+  finish 0 "$unannotated drivers with loads have no parasitics"
+}
+puts "annotation: every loaded driver annotated; $unloaded drivers without loads and without parasitics"
 
 # REGISTERS BY TILE
 # Index 8 holds the top's own registers.
