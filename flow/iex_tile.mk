@@ -207,14 +207,15 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
 # says what each does). Only new and changed cells move, only changed nets are routed again.
 # Extraction runs in a session of its own, since it drops the router's patches. Slew is
 # repaired 15% inside the library's limit, since sign-off read 35 pins over it where the
-# resizer read 3 (tile_route_d). Hold repair is left out: in run tile_route_e it took setup at
-# SS from -38.4 to -51.6 ps on the extracted result (delay cells of 130 to 160 ps on paths that
-# it had judged at half that) and hold at FF only from -48.9 to -43.7 ps, since the worst hold
-# endpoints (the early results) fail setup from the other crossing inputs. Padding, when
-# named, keeps 8 ps, the margin between the flow's extraction and sign-off's being under 1 ps
-# on tile_route_d (-53.9 against -53.8 ps).
-TILE_ECO_REPAIRS ?= design setup
-TILE_ECO_HOLD_STEPS ?= resizer pad
+# resizer read 3 (tile_route_d). Hold is repaired by padding along the failing paths alone
+# (TILE_ECO_HOLD_STEPS), which checks each pin's setup slack first. In run tile_route_e the
+# resizer's hold repair and the padding together took setup at SS from -38.4 to -51.6 ps on
+# the extracted result (delay cells of 130 to 160 ps on paths that it had judged at half that),
+# since the worst hold endpoints (the early results) then failed setup from the other crossing
+# inputs; that run's default left hold out. Padding keeps 8 ps, the margin between the flow's
+# extraction and sign-off's being under 1 ps on tile_route_d (-53.9 against -53.8 ps).
+TILE_ECO_REPAIRS ?= design setup hold
+TILE_ECO_HOLD_STEPS ?= pad
 TILE_ECO_ENV := 'STA_MODES=func $(TILE_FUNC_SDC) shift $(TILE_SHIFT_SDC)' 'STA_CORNERS=$(CORNERS)' \
   'ECO_REPAIRS=$(TILE_ECO_REPAIRS)' 'ECO_HOLD_STEPS=$(TILE_ECO_HOLD_STEPS)' ECO_SLEW_MARGIN=15 \
   'HOLD_PAD_CELLS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' \
