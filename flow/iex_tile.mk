@@ -207,14 +207,16 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
 # says what each does). Only new and changed cells move, only changed nets are routed again.
 # Extraction runs in a session of its own, since it drops the router's patches. Slew is
 # repaired 15% inside the library's limit, since sign-off read 35 pins over it where the
-# resizer read 3 (tile_route_d). Hold is repaired by padding along the failing paths alone
-# (TILE_ECO_HOLD_STEPS), which checks each pin's setup slack first. In run tile_route_e the
+# resizer read 3 (tile_route_d). Hold repair is left out by default. With padding along the
+# failing paths alone (TILE_ECO_REPAIRS='design setup hold', TILE_ECO_HOLD_STEPS=pad), run
+# tile_route_h's routed tile went to -22.1 ps of setup at SS and -6.4 ps of hold at FF, against
+# -0.2 and -19.0 ps without it, so the default is setup first. In run tile_route_e the
 # resizer's hold repair and the padding together took setup at SS from -38.4 to -51.6 ps on
 # the extracted result (delay cells of 130 to 160 ps on paths that it had judged at half that),
 # since the worst hold endpoints (the early results) then failed setup from the other crossing
 # inputs; that run's default left hold out. Padding keeps 8 ps, the margin between the flow's
 # extraction and sign-off's being under 1 ps on tile_route_d (-53.9 against -53.8 ps).
-TILE_ECO_REPAIRS ?= design setup hold
+TILE_ECO_REPAIRS ?= design setup
 TILE_ECO_HOLD_STEPS ?= pad
 TILE_ECO_ENV := 'STA_MODES=func $(TILE_FUNC_SDC) shift $(TILE_SHIFT_SDC)' 'STA_CORNERS=$(CORNERS)' \
   'ECO_REPAIRS=$(TILE_ECO_REPAIRS)' 'ECO_HOLD_STEPS=$(TILE_ECO_HOLD_STEPS)' ECO_SLEW_MARGIN=15 \

@@ -325,3 +325,30 @@ record beside this file.
      - 0
      - 0 router; deck passed
      - 2559
+   * - tile_route_f
+     - tile
+     - global route (stopped in detailed routing); hop floor, pin-to-pin feedthrough bounds
+     - -37.6
+     - -0.620
+     - -8.7
+     - 0
+     - n/a
+     - 3049
+   * - tile_route_g
+     - tile
+     - global route (stopped in detailed routing); one setup uncertainty per split
+     - -26.4
+     - -0.289
+     - -10.8
+     - 0
+     - n/a
+     - 3039
+   * - tile_route_h
+     - tile
+     - routed, ECO (slew and setup), extracted (sign-off); early results one buffer late
+     - +1.1
+     - 0.000
+     - -17.7
+     - 0
+     - 0 router; deck passed
+     - 3048

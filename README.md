@@ -10,7 +10,11 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 
 ![The routed top of run cluster_route_f: the four payload memories on the north edge, the eight tiles in one row, the north and south strips](runs/cluster_route_f.png)
 
-**Status: not signed off.** RTL freeze is declared on the RTL of commit 7cc89c1 (doc/plan.rst,
+**Status: not signed off.** The latest tile, run tile_route_h (`runs/tile_route_h.rst`), meets
+setup at every corner (+1.1 ps at SS) and misses hold by 17.7 ps at FF at the early results; 25
+of its sign-off checks pass. The top's figures below are still those of cluster_route_f against
+the views of tile_route_e: the top's ECO against tile_route_h's views ran, and its sign-off had
+not ended when the session stopped. RTL freeze is declared on the RTL of commit 7cc89c1 (doc/plan.rst,
 section Floorplan): the tile's outline of 48.816 x 120.420 um holds at 54.4% utilization, and
 the die of the row is 432.000 x 184.950 um. The tile of that RTL, with its port budgets
 corrected and slew and setup repaired by its ECO stage, is routed to zero router violations
@@ -42,7 +46,7 @@ each, and `runs/index.rst` lists the runs.
 | cells per tile | about 24,000 | 23,966 at synthesis (`PREG_COUNT` 112) | signoff size on the tile at commit 730bd71 |
 | cells, all levels | about 204,000 | 207,793 at synthesis | preg_count |
 | tile utilization | 54% | 54.40% after the ECO's setup sizing (not met; 53.52% in tile_route_d) | tile_route_e (`make check-utilization`) |
-| skew across tiles | 100 ps (target 40) | flat 114.0 ps at SS, 98.6 ps at FF over all registers with the payload memories, which the top clocks early on purpose (not met); tile means 547.3 to 556.8 ps at SS | tile_route_e with cluster_route_f (`make check-skew`) |
+| skew across tiles | 100 ps (target 40) | flat 44.3 ps at SS, 40.0 ps at FF over all 12,464 tile registers (met; target missed at SS); 59.0 ps with the top's flip-flops and 114.0 ps with the payload memories, which the top clocks early on purpose (not judged) | tile_route_e with cluster_route_f (`make check-skew`) |
 | flat tile-to-tile timing | setup and hold met | routed and extracted: SS setup +52.6 ps, hold +227.8 ps; FF hold +112.9 ps (met) | tile_route_e with cluster_route_f (`make check-flat-timing`) |
 | channel width | at most 10 um | 4.032 um | cluster_route_f (`make check-row-nets`) |
 | facing pins and channels | within one track, each net in its own channel | 3,612 pairs 0 tracks apart; 3,588 tile-to-tile nets routed, each in its own channel | cluster_route_f (`make check-row-nets` on the routed top) |
