@@ -299,7 +299,8 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # Repair on the extracted routes, at every corner, before the final database. Only new and
 # changed cells move, and only changed nets are routed again. CLUSTER_ECO_REPAIRS picks the
 # repairs of design, setup and hold, as in the tile's ECO stage. Slew is repaired 15% inside
-# the library's limit (cluster_route_d left one pin at 0.493 ns against 0.32 ns).
+# the library's limit (cluster_route_d left one pin at 0.493 ns against 0.32 ns). A second
+# pass sizes the drivers that the first pass's routes leave over the limit (ECO_REPAIRS=slew).
 # Hold is repaired to a margin of 15 ps, which the tile's views read optimistic by about 10 ps
 # against flat timing (flow/iex_cluster/eco.tcl).
 CLUSTER_ECO_REPAIRS ?= design setup hold
@@ -313,9 +314,14 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	@echo 'iex_cluster: extraction of the routes, log in $(CLUSTER_LOGS)/5_2_eco_extract.log'
 	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/common/extract.tcl)
-	@echo 'iex_cluster: repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco.log'
+	@echo 'iex_cluster: repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco_repair.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS)' ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
-	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$@ $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
+	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$(CLUSTER_DIR)/5_2_eco_repair.odb \
+	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_repair.log,flow/iex_cluster/eco.tcl)
+	@echo 'iex_cluster: slew on the routes of the repair, log in $(CLUSTER_LOGS)/5_2_eco.log'
+	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' ECO_REPAIRS=slew ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
+	  IN=$(CLUSTER_DIR)/5_2_eco_repair.odb SPEF=$(CLUSTER_DIR)/5_2_eco_repair.spef OUT=$@ \
+	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
 
 $(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_2_eco.odb FORCE
 	@$(STAMP) $@ $< flow/iex_cluster/final.tcl --set "$(CLUSTER_BACKEND_SETTINGS)"

@@ -25,8 +25,27 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # With no repair named, the routed database goes on as it is.
 set repairs $::env(ECO_REPAIRS)
+
+# SLEW ON THE ROUTES OF AN ECO
+# Hold repair judges the nets that it adds without their wires and puts each buffer at its
+# driver. In cluster_route_f's ECO against tile_route_h's views three of them (BUFx2) drove
+# loads about 130 um away: 363.7 ps of slew at SS against the library's 320 ps. Placement
+# estimates of those nets read 107 ps, so they are judged on their routes instead: a second
+# pass ("slew") reads the first pass's routed and extracted database, and each driver of a pin
+# over the limit takes the next drive strength (flow/common/eco.tcl). With no pin over the
+# limit the database goes on as it is.
+if {$repairs eq "slew"} {
+  set violators [dict size [eco_slew_violators]]
+  puts "slew: $violators pins over the limit on the extracted routes"
+  if {$violators == 0} {
+    set repairs {}
+  }
+}
 if {[llength $repairs] > 0} {
   eco_begin
+}
+if {"slew" in $repairs} {
+  eco_fix_slew 6
 }
 
 # ELECTRICAL AND SETUP REPAIR
