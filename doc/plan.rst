@@ -415,6 +415,18 @@ three HB4xp67 delay cells (457 ps at SS) while the fast corner kept 31 to 159 ps
 through them. After the last hold repair the flow therefore swaps every delay cell on a failing
 setup path for the fastest hold cell that keeps 15 ps of hold slack at every scene.
 
+On the routed tile, hold is padded along the failing paths by the ECO stage
+(flow/common/eco.tcl): each endpoint short of 8 ps gets a delay cell in front of the earliest
+pin on its path whose setup slack, the worst at every scene, pays for it, and the cell must
+leave 5 ps of setup slack at its output. Splitting a net drops its extracted parasitics in the
+repair session, so each round of padding starts from the extracted routes read afresh and takes
+out any cell whose output has fallen under the floor. Without that, the first padding of
+tile_route_h's routed tile judged a pin at 34.4 ps of setup slack that the routes put at
+15.6 ps, and the early results went to -16.4 ps at SS. The top's ECO has a second pass that
+sizes, on the first pass's extracted routes, the drivers of pins over the slew limit: hold
+repair judges its new nets without wires, and three of its BUFx2 drove loads about 130 um away
+(363.7 ps at SS against 320 ps).
+
 At these budgets the tile misses 1.111 ns by 37.2 ps at global route (run tile_route_c),
 within 5% of the period. What is left: hop 5 of ``add_sign`` (-37.2 ps), hop 6 of ``shamt``
 (-30.3 ps) and ``cmp`` (-14.0 ps) into the one-cycle results, the departure of ``add_carry``

@@ -207,21 +207,23 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
 # says what each does). Only new and changed cells move, only changed nets are routed again.
 # Extraction runs in a session of its own, since it drops the router's patches. Slew is
 # repaired 15% inside the library's limit, since sign-off read 35 pins over it where the
-# resizer read 3 (tile_route_d). Hold repair is left out by default. With padding along the
-# failing paths alone (TILE_ECO_REPAIRS='design setup hold', TILE_ECO_HOLD_STEPS=pad), run
-# tile_route_h's routed tile went to -22.1 ps of setup at SS and -6.4 ps of hold at FF, against
-# -0.2 and -19.0 ps without it, so the default is setup first. In run tile_route_e the
-# resizer's hold repair and the padding together took setup at SS from -38.4 to -51.6 ps on
-# the extracted result (delay cells of 130 to 160 ps on paths that it had judged at half that),
-# since the worst hold endpoints (the early results) then failed setup from the other crossing
-# inputs; that run's default left hold out. Padding keeps 8 ps, the margin between the flow's
-# extraction and sign-off's being under 1 ps on tile_route_d (-53.9 against -53.8 ps).
-TILE_ECO_REPAIRS ?= design setup
+# resizer read 3 (tile_route_d). Hold is padded along the failing paths (flow/common/eco.tcl),
+# each delay cell keeping 5 ps of setup slack at its output at every scene. The first padding
+# of tile_route_h's routed tile, which judged a pin's setup slack before its cell went in and
+# found no flip-flop pin by name, went to -22.1 ps of setup at SS and -6.4 ps of hold at FF,
+# against -0.2 and -19.0 ps without it. The next, which judged setup on nets whose split had
+# dropped their extracted parasitics, went to -16.4 and -7.0 ps; each round of padding now
+# starts from the extracted routes read afresh. In run tile_route_e the resizer's hold repair and the
+# padding together took setup at SS from -38.4 to -51.6 ps on the extracted result (delay cells
+# of 130 to 160 ps on paths that it had judged at half that), so the resizer's hold repair
+# stays out. Padding keeps 8 ps, the margin between the flow's extraction and sign-off's being
+# under 1 ps on tile_route_d (-53.9 against -53.8 ps).
+TILE_ECO_REPAIRS ?= design setup hold
 TILE_ECO_HOLD_STEPS ?= pad
 TILE_ECO_ENV := 'STA_MODES=func $(TILE_FUNC_SDC) shift $(TILE_SHIFT_SDC)' 'STA_CORNERS=$(CORNERS)' \
   'ECO_REPAIRS=$(TILE_ECO_REPAIRS)' 'ECO_HOLD_STEPS=$(TILE_ECO_HOLD_STEPS)' ECO_SLEW_MARGIN=15 \
   'HOLD_PAD_CELLS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' \
-  HOLD_PAD_MARGIN=8 HOLD_PAD_SETUP_FACTOR=2.3 HOLD_PAD_SETUP_FLOOR=20 HOLD_PAD_ROUNDS=4
+  HOLD_PAD_MARGIN=8 HOLD_PAD_SETUP_FACTOR=2.3 HOLD_PAD_SETUP_FLOOR=5 HOLD_PAD_ROUNDS=4
 
 $(TILE_DIR)/eco.inputs: $(TILE_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/eco.tcl flow/iex_tile/eco.tcl $(TILE_STAGE_SCRIPTS) \

@@ -110,7 +110,7 @@ proc eco_fix_slew {rounds} {
     set stuck {}
     dict for {pin slack} $violators {
       set name [string map {\\ ""} $pin]
-      set iterm [$block findITerm $name]
+      set iterm [eco_iterm $name]
       if {$iterm eq "NULL"} {
         lappend stuck $name
         continue
@@ -138,7 +138,7 @@ proc eco_fix_slew {rounds} {
         lappend stuck $name
         continue
       }
-      replace_cell [get_cells [string map {[ \[ ] \]} $name]] [lindex [get_lib_cells */$stronger] 0]
+      replace_cell [eco_sta_cell $driver] [lindex [get_lib_cells */$stronger] 0]
       incr resized
     }
     puts "slew: round $round, $resized drivers resized"
@@ -295,14 +295,17 @@ proc eco_extract {spef} {
 # repair_timing -hold leaves endpoints that it cannot mend (RSZ-0064): on the routed tile of
 # tile_route_d it inserted 181 cells and left the worst endpoint as it was. Here each endpoint
 # still short of the margin at any scene gets a delay cell in front of the earliest load pin
-# on its worst hold path whose setup slack (worst over all scenes) can pay for it, so that
-# padding near a port serves every endpoint behind it. The library's HB1xp67 to HB4xp67 take
-# 1.9 to 2.0 times as long at SS as at FF, and the derates add 10%, so a pin qualifies with at
-# least setup_factor times the missing hold, and never less than setup_floor. Cells go up the
-# ladder (fastest first) until the pin holds the margin, or one rung back where setup would
-# fall under the floor. Crossing nets and the clock network are left alone. Every endpoint
-# left short after the last round is listed. The new nets have no extracted parasitics in this
-# session; the cells sit beside their loads, so their wires are short.
+# on its worst hold path whose setup slack can pay for it, so that padding near a port serves
+# every endpoint behind it. The library's HB1xp67 to HB4xp67 take 1.9 to 2.0 times as long at
+# SS as at FF, and the derates add 10%, so a pin qualifies with setup_floor plus setup_factor
+# times the missing hold, setup slack being the worst over every scene. After the fastest cell goes in, the setup slack at its output must keep
+# setup_floor, or the cell comes out again and the next pin along the path is tried: the
+# fastest cell alone takes about 40 ps at SS, and in the first padding of tile_route_h's
+# routed tile it took a crossing input with 20 ps of setup slack to -22.1 ps. Cells then go up
+# the ladder until the pin holds the margin, or one rung back where setup would fall under the
+# floor. Crossing nets and the clock network are left alone. Every endpoint left short after
+# the last round is listed. The new nets have no extracted parasitics in this session; the
+# cells sit beside their loads, so their wires are short.
 # The input pins along a path, by name, taken at once: a path object does not outlive the
 # next edit of the netlist.
 proc eco_path_inputs {path_end} {
@@ -320,7 +323,96 @@ proc eco_pin {name} {
   return [get_pins -quiet [string map {[ \[ ] \]} $name]]
 }
 
-proc eco_hold_pad {cells margin setup_factor setup_floor rounds} {
+# The worst slack at a pin over every scene (max for setup, min for hold), or "" where no scene
+# checks it.
+proc eco_pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "" || abs($slack) >= 1e20} {
+    return ""
+  }
+  return $slack
+}
+
+proc eco_setup_slack {pin} {
+  return [eco_pin_slack $pin max]
+}
+
+# The database keeps the brackets of an instance name escaped (early_results\[2\]_reg), where
+# the timer's names have them plain; a name that the database does not find plain is looked up
+# with the instance's brackets escaped. Without this the padding and the slew sizing of
+# tile_route_h's ECO passed over every flip-flop and every cell of the lanes.
+proc eco_iterm {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set split [string last / $name]
+    set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]
+    set iterm [$block findITerm $inst[string range $name $split end]]
+  }
+  return $iterm
+}
+
+# The timer's cell for a database instance.
+proc eco_sta_cell {inst} {
+  return [get_cells [string map {[ \\[ ] \\]} [string map {\\ ""} [$inst getName]]]]
+}
+
+proc eco_output {cell_name} {
+  return [get_pins -of_objects [get_cells $cell_name] -filter "direction == output"]
+}
+
+proc eco_ps {value} {
+  return [expr {$value eq "" ? "none" : [format %.1f $value]}]
+}
+
+# Splitting a net drops its extracted parasitics in this session, so after a delay cell goes in,
+# every path through the rest of that net reads its wire as gone: in the first run of this
+# padding on tile_route_h's routed tile, a pin read 34.4 ps of setup slack that the extracted
+# routes put at 15.6 ps, and its cell took the early results to -16.4 ps at SS. Each round
+# therefore starts from the extracted routes read afresh, which keep the wire of each split net
+# (the delay cells' own short nets stay without parasitics), and first takes out every cell
+# whose output has fallen under the floor; a pin whose cell came out is not padded again. The
+# last round is followed by the same sweep.
+proc eco_reread_spef {spef} {
+  suppress_message STA 1651
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+  unsuppress_message STA 1651
+}
+
+proc eco_pad_sweep {spef setup_floor} {
+  eco_reread_spef $spef
+  set swept 0
+  dict for {bufname name} $::eco_pad_cells {
+    set cell [get_cells -quiet $bufname]
+    if {$cell eq ""} {
+      continue
+    }
+    set after [eco_setup_slack [eco_output $bufname]]
+    if {$after eq "" || $after < $setup_floor} {
+      puts [format "hold pad: %s before %s taken out, setup %s ps on the extracted routes" $bufname $name \
+        [eco_ps $after]]
+      remove_buffers $cell
+      dict unset ::eco_pad_cells $bufname
+      dict set ::eco_pad_banned $name 1
+      incr swept
+    }
+  }
+  set wns ""
+  foreach scene [sta::scenes] {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+    if {$wns eq "" || $slack < $wns} {
+      set wns $slack
+    }
+  }
+  puts "hold pad: $swept cells taken out, setup WNS [eco_ps $wns] ps"
+  return $swept
+}
+
+proc eco_hold_pad {cells margin setup_factor setup_floor rounds spef} {
+  set ::eco_pad_cells [dict create]
+  set ::eco_pad_banned [dict create]
   set ladder {}
   foreach name $cells {
     lappend ladder [get_full_name [lindex [get_lib_cells */$name] 0]]
@@ -328,7 +420,9 @@ proc eco_hold_pad {cells margin setup_factor setup_floor rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inserted 0
+  set withdrawn 0
   for {set round 1} {$round <= $rounds} {incr round} {
+    eco_pad_sweep $spef $setup_floor
     set unmended [dict create]
     # The worst hold path to each endpoint over all scenes.
     set worst [dict create]
@@ -351,14 +445,17 @@ proc eco_hold_pad {cells margin setup_factor setup_floor rounds} {
     dict for {end entry} $worst {
       lassign $entry slack names
       set need [expr {$margin - $slack}]
-      set want [expr {max($setup_floor, $setup_factor * $need)}]
-      set target ""
+      set want [expr {$setup_floor + $setup_factor * $need}]
+      set done ""
       foreach name $names {
         if {[dict exists $padded_pins $name]} {
-          set target skip
+          set done skip
           break
         }
-        set iterm [$block findITerm $name]
+        if {[dict exists $::eco_pad_banned $name]} {
+          continue
+        }
+        set iterm [eco_iterm $name]
         if {$iterm eq "NULL"} {
           continue
         }
@@ -367,63 +464,74 @@ proc eco_hold_pad {cells margin setup_factor setup_floor rounds} {
             || [[$iterm getInst] isDoNotTouch]} {
           continue
         }
-        set pin [eco_pin $name]
-        if {$pin eq ""} {
+        set target [eco_pin $name]
+        if {$target eq ""} {
           continue
         }
-        set setup [get_property $pin slack_max]
-        if {$setup eq "" || $setup < $want} {
+        set setup [eco_setup_slack $target]
+        if {$setup ne "" && $setup < $want} {
           continue
         }
-        set target $name
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        incr inserted
+        insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $target \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_hold_$inserted -net_name eco_hold_${inserted}_net
+        # The new cell is the driver of the load pin's net (the name given is a stem).
+        set buffer ""
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal]} {
+            set buffer [eco_sta_cell [$driver getInst]]
+          }
+        }
+        if {$buffer eq ""} {
+          error "hold pad: no delay cell in front of $name"
+        }
+        set bufname [get_full_name $buffer]
+        set before $setup
+        set after [eco_setup_slack [eco_output $bufname]]
+        if {$after eq "" || $after < $setup_floor} {
+          puts [format "hold pad: %s withdrawn, setup %s ps before and %s ps after the cell" $name \
+            [eco_ps $before] [eco_ps $after]]
+          remove_buffers [get_cells $bufname]
+          incr withdrawn
+          continue
+        }
+        dict set padded_pins $name 1
+        dict set ::eco_pad_cells $bufname $name
+        set rung 0
+        while {$rung + 1 < [llength $ladder] && [eco_pin_slack [eco_pin $name] min] ne ""
+               && [eco_pin_slack [eco_pin $name] min] < $margin} {
+          replace_cell [get_cells $bufname] [lindex $ladder [expr {$rung + 1}]]
+          set after [eco_setup_slack [eco_output $bufname]]
+          if {$after eq "" || $after < $setup_floor} {
+            replace_cell [get_cells $bufname] [lindex $ladder $rung]
+            break
+          }
+          incr rung
+        }
+        puts [format "hold pad: %s padded by %s (rung %d): setup %s ps before, %s ps after; hold %s ps" $name \
+          $bufname $rung [eco_ps $before] [eco_ps [eco_setup_slack [eco_output $bufname]]] \
+          [eco_ps [eco_pin_slack [eco_pin $name] min]]]
+        incr placed
+        set done $name
         break
       }
-      if {$target eq "skip"} {
-        continue
+      if {$done eq ""} {
+        dict set unmended $end [format "%.1f ps, no load pin on the path keeps %.1f ps of setup slack with a delay cell" \
+          $slack $setup_floor]
       }
-      if {$target eq ""} {
-        dict set unmended $end [format "%.1f ps, no load pin on the path with %.1f ps of setup slack" $slack $want]
-        continue
-      }
-      set name $target
-      set target [eco_pin $name]
-      dict set padded_pins $name 1
-      set iterm [$block findITerm $name]
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      incr inserted
-      insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $target \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_hold_$inserted -net_name eco_hold_${inserted}_net
-      # The new cell is the driver of the load pin's net (the name given is a stem).
-      set buffer ""
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal]} {
-          set buffer [get_cells [string map {[ \[ ] \]} [[$driver getInst] getName]]]
-        }
-      }
-      if {$buffer eq ""} {
-        error "hold pad: no delay cell in front of $name"
-      }
-      set output [get_pins -of_objects $buffer -filter "direction == output"]
-      set rung 0
-      while {$rung + 1 < [llength $ladder] && [get_property $target slack_min] < $margin} {
-        replace_cell $buffer [lindex $ladder [expr {$rung + 1}]]
-        if {[get_property $output slack_max] < $setup_floor} {
-          replace_cell $buffer [lindex $ladder $rung]
-          break
-        }
-        incr rung
-      }
-      incr placed
     }
     puts "hold pad: round $round, $placed delay cells inserted"
     if {$placed == 0} {
       break
     }
   }
+  set swept [eco_pad_sweep $spef $setup_floor]
   dict for {end reason} $unmended {
     puts "hold pad: left $end, $reason"
   }
-  puts "hold pad: $inserted delay cells in all, [dict size $unmended] endpoints left"
+  puts "hold pad: [dict size $::eco_pad_cells] delay cells kept, $swept taken out after the last round"
+  puts "hold pad: $inserted delay cells tried, $withdrawn withdrawn for setup, [dict size $unmended] endpoints left"
 }

@@ -67,7 +67,7 @@ if {"hold" in $repairs} {
   }
   if {"pad" in $::env(ECO_HOLD_STEPS)} {
     eco_hold_pad $::env(HOLD_PAD_CELLS) $::env(HOLD_PAD_MARGIN) $::env(HOLD_PAD_SETUP_FACTOR) \
-      $::env(HOLD_PAD_SETUP_FLOOR) $::env(HOLD_PAD_ROUNDS)
+      $::env(HOLD_PAD_SETUP_FLOOR) $::env(HOLD_PAD_ROUNDS) $::env(SPEF)
   }
   limit_slvt $::env(SLVT_LIMIT)
   set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
