@@ -352,3 +352,12 @@ record beside this file.
      - 0
      - 0 router; deck passed
      - 3048
+   * - tile_route_i
+     - tile
+     - tile_route_h's routed tile with a new ECO (slew, setup, hold padding), extracted (sign-off)
+     - +0.5
+     - 0.000
+     - -5.0
+     - 0
+     - 0 router; deck passed
+     - 3021
