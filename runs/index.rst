@@ -360,4 +360,4 @@ record beside this file.
      - -5.0
      - 0
      - 0 router; deck passed
-     - 3021
+     - 3053

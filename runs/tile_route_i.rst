@@ -24,7 +24,7 @@ this run:
   two faults above mended) judged ``_40710_/B`` at 34.4 ps of setup slack where the extracted
   routes put it at 15.6 ps, and ended at -16.4 ps of setup at SS and -7.0 ps of hold at FF after
   routing. Each round now starts from the extracted routes read afresh and takes out every cell
-  under the floor; a diagnosis session on the same database read -15.2 ps for the worst early
+  under the floor; a diagnosis session (SS and FF, both modes) on the same routed database read -15.2 ps for the worst early
   result after the re-read, against +7.6 ps before it.
 
 Flow reports
