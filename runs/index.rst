@@ -361,3 +361,12 @@ record beside this file.
      - 0
      - 0 router; deck passed
      - 3053
+   * - cluster_eco_i
+     - top
+     - cluster_route_f's routed top, ECO with the slew pass, against the views of tile_route_i (sign-off)
+     - -15.2 (views), +17.1 (flat tile to tile)
+     - -0.035
+     - +11.3 (sign-off), 0.0 (flat)
+     - 0
+     - 0 router; deck passed
+     - 2615
