@@ -422,7 +422,10 @@ leave 5 ps of setup slack at its output. Splitting a net drops its extracted par
 repair session, so each round of padding starts from the extracted routes read afresh and takes
 out any cell whose output has fallen under the floor. Without that, the first padding of
 tile_route_h's routed tile judged a pin at 34.4 ps of setup slack that the routes put at
-15.6 ps, and the early results went to -16.4 ps at SS. The top's ECO has a second pass that
+15.6 ps, and the early results went to -16.4 ps at SS. The delay cells go up a ladder from
+the SLVT HB1xp67, which takes 1.7 times as long at SS as at FF, to the RVT cells, which take
+2.0 times as long: starting at the RVT cell, about 30 ps at SS, the ECO of tile_route_i left 8
+early results where no pin kept 5 ps of setup slack behind a cell. The top's ECO has a second pass that
 sizes, on the first pass's extracted routes, the drivers of pins over the slew limit: hold
 repair judges its new nets without wires, and three of its BUFx2 drove loads about 130 um away
 (363.7 ps at SS against 320 ps).

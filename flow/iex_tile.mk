@@ -208,7 +208,12 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/route.inputs
 # Extraction runs in a session of its own, since it drops the router's patches. Slew is
 # repaired 15% inside the library's limit, since sign-off read 35 pins over it where the
 # resizer read 3 (tile_route_d). Hold is padded along the failing paths (flow/common/eco.tcl),
-# each delay cell keeping 5 ps of setup slack at its output at every scene. The first padding
+# each delay cell keeping 5 ps of setup slack at its output at every scene. The cells go up a
+# ladder from the SLVT HB1xp67, which takes 1.7 times as long at SS as at FF (17.3 against
+# 10.1 ps at a light load), through the LVT one to the RVT cells, which take 2.0 times as long
+# (26.4 against 13.3 ps); a pin qualifies with 1.9 times the missing hold in setup slack, the
+# SLVT ratio with the derates. The ECO of tile_route_i started at the RVT cell, which cost about
+# 30 ps at SS, and left 8 early results where no pin kept 5 ps of setup behind it. The first padding
 # of tile_route_h's routed tile, which judged a pin's setup slack before its cell went in and
 # found no flip-flop pin by name, went to -22.1 ps of setup at SS and -6.4 ps of hold at FF,
 # against -0.2 and -19.0 ps without it. The next, which judged setup on nets whose split had
@@ -222,8 +227,8 @@ TILE_ECO_REPAIRS ?= design setup hold
 TILE_ECO_HOLD_STEPS ?= pad
 TILE_ECO_ENV := 'STA_MODES=func $(TILE_FUNC_SDC) shift $(TILE_SHIFT_SDC)' 'STA_CORNERS=$(CORNERS)' \
   'ECO_REPAIRS=$(TILE_ECO_REPAIRS)' 'ECO_HOLD_STEPS=$(TILE_ECO_HOLD_STEPS)' ECO_SLEW_MARGIN=15 \
-  'HOLD_PAD_CELLS=HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' \
-  HOLD_PAD_MARGIN=8 HOLD_PAD_SETUP_FACTOR=2.3 HOLD_PAD_SETUP_FLOOR=5 HOLD_PAD_ROUNDS=4
+  'HOLD_PAD_CELLS=HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R' \
+  HOLD_PAD_MARGIN=8 HOLD_PAD_SETUP_FACTOR=1.9 HOLD_PAD_SETUP_FLOOR=5 HOLD_PAD_ROUNDS=4
 
 $(TILE_DIR)/eco.inputs: $(TILE_DIR)/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/eco.tcl flow/iex_tile/eco.tcl $(TILE_STAGE_SCRIPTS) \

@@ -152,6 +152,46 @@ proc eco_fix_slew {rounds} {
   puts "slew: [dict size [eco_slew_violators]] pins over the limit after sizing"
 }
 
+# The signal nets whose pins span a window around an instance, grown by a margin in microns:
+# the wires that may cover the instance's pins. On the ECO of tile_route_j the router stopped
+# three times on the scan enable pin of u_regfile.entries[745]_reg (DRT-1231), a net that the
+# ECO had not touched, also after that net's own wire was destroyed: the wires routed around it
+# in the first attempt left the pin no access point. Those nets are routed again with it.
+proc eco_nets_near {inst margin} {
+  set block [ord::get_db_block]
+  set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $grow}]
+  set y0 [expr {[$box yMin] - $grow}]
+  set x1 [expr {[$box xMax] + $grow}]
+  set y1 [expr {[$box yMax] + $grow}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set bounds {}
+    foreach iterm [$net getITerms] {
+      set b [[$iterm getInst] getBBox]
+      if {$bounds eq ""} {
+        set bounds [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      } else {
+        lassign $bounds a c d e
+        set bounds [list [expr {min($a, [$b xMin])}] [expr {min($c, [$b yMin])}] \
+          [expr {max($d, [$b xMax])}] [expr {max($e, [$b yMax])}]]
+      }
+    }
+    if {$bounds eq ""} {
+      continue
+    }
+    lassign $bounds a c d e
+    if {$a <= $x1 && $d >= $x0 && $c <= $y1 && $e >= $y0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Fill comes out, so that new cells find room, and global routing starts its incremental mode.
 # The global router gets the layer adjustments of the level's global route stage, where there
 # are any: without them the incremental route of run tile_eco_b stopped on congestion
@@ -226,29 +266,49 @@ proc eco_finish {stage reports fill_cells droute_end_iter} {
   check_placement -verbose
 
   # The router can stop with DRT-1231 on a pin of a net that the ECO did not touch. The nets
-  # named in the message lose their wires as well, and the route is run again.
+  # named in the message, and those around each pin named (eco_nets_near), lose their wires
+  # as well, and the route is run again.
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # The error that the router raises carries only its number (DRT-1231), so the pins are read
+  # from the router's messages, which are copied aside while it runs. Until the ECO of
+  # tile_route_j they were looked for in the error alone, none was found, and the same route
+  # was run again unchanged.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-        -droute_end_iter $droute_end_iter} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+        -droute_end_iter $droute_end_iter} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
       error $message
     }
+    set message [join [lsearch -all -inline [split $route_log "\n"] *DRT-1231*] " "]
     set blocked {}
-    foreach word [regsub -all {[^A-Za-z0-9_.\[\]/$\\]+} $message " "] {
+    foreach word [split [regsub -all {[^A-Za-z0-9_.\[\]/$\\]+} $message " "] " "] {
+      set word [string map {\\ ""} $word]
+      if {$word eq ""} {
+        continue
+      }
       set net [$block findNet $word]
       if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
+        set net [$block findNet [string map {[ \\[ ] \\]} $word]]
+      }
+      if {$net eq "NULL" && [string first / $word] > 0} {
+        set iterm [eco_iterm $word]
         if {$iterm ne "NULL"} {
           set net [$iterm getNet]
+          set blocked [concat $blocked [eco_nets_near [$iterm getInst] 1.0]]
         }
       }
       if {$net ne "NULL"} {
         lappend blocked $net
       }
+    }
+    if {[llength $blocked] == 0} {
+      error "eco: DRT-1231 names no net or pin that the database holds: $message"
     }
     puts "eco: DRT-1231, wires of [eco_destroy_wires $blocked] more nets destroyed"
   }

@@ -6,6 +6,8 @@ read_db $::env(IN)
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set ::clock_tree_built 1
+# The stage is named by the database that it writes (5_2_eco, or 5_3_eco for the second pass).
+set eco_stage [file rootname [file tail $::env(OUT)]]
 
 # SCENES
 # Repair sees what sign-off times: the functional and the shift constraints, each at every
@@ -28,7 +30,7 @@ set_mode [lindex $::env(STA_MODES) 0]
 # Layer RC for the wires of new and changed nets, once every scene exists.
 source $::env(SETRC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set stage 5_2_eco_before
+set stage ${eco_stage}_before
 source flow/common/timing_report.tcl
 
 # With no repair named, the routed database goes on as it is: taking the fill out and putting
@@ -74,7 +76,7 @@ if {"hold" in $repairs} {
 }
 
 if {[llength $repairs] > 0} {
-  eco_finish 5_2_eco $reports $::env(FILL_CELLS) $::env(DROUTE_END_ITER)
+  eco_finish $eco_stage $reports $::env(FILL_CELLS) $::env(DROUTE_END_ITER)
 }
 
 # Written before extraction, which drops the router's patches.
@@ -82,6 +84,6 @@ write_db $::env(OUT)
 
 # REPORTS
 eco_extract [file rootname $::env(OUT)].spef
-set stage 5_2_eco
+set stage $eco_stage
 source flow/common/timing_report.tcl
 report_feedthroughs [lindex [sta::scenes] 0]
