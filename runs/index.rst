@@ -370,3 +370,21 @@ record beside this file.
      - 0
      - 0 router; deck passed
      - 2615
+   * - tile_route_j
+     - tile
+     - rebuilt from RTL on a new machine; ECO with an SLVT first rung, its detailed route unfinished at landing
+     - -26.7 (extracted, before the ECO)
+     - -0.043
+     - -21.0 (FF, before the ECO)
+     - 0
+     - 0 router (route stage)
+     - see record
+   * - cluster_route_g
+     - top
+     - rebuilt from RTL against tile_route_j's stand-in; detailed route; row chain through the views -18.0, flat +33.5 (diagnosis)
+     - -13.6 (own paths, global route)
+     - -0.076
+     - +23.8 (SS, global route)
+     - 0
+     - 0 router
+     - see record

@@ -25,7 +25,13 @@ tile 0 to tile 7 as the tiles' views time it (flat timing of both netlists passe
 17.1 ps) and by 12.9 ps on a payload read into tile 7, and the 2% drop limit (VDD 3.57% beside
 a payload memory, VSS 2.13%); its levels check waits for the tile. Flat timing, skew, scan,
 row nets, SLVT and utilization pass; the IR split fails. `signoff/pending` lists every miss
-with its figure. The figures below name the run that made each, and `runs/index.rst` lists the
+with its figure. On a new machine both levels were rebuilt from RTL with the committed flow
+(runs/tile_route_j.rst, runs/cluster_route_g.rst): the tile repeated tile_route_h to global
+route and routed clean, the top routed clean, and the tile's new ECO (delay cells from an SLVT
+first rung) was still in detailed routing at landing, so neither rebuild has a sign-off run yet
+and the figures below stay those of tile_route_i and cluster_eco_i. A diagnosis on the rebuilt
+routes read the add sign's chain from tile 0 to tile 7 at -18.0 ps through the tile's views and
++33.5 ps flat: the views take each feedthrough about 10 ps slower than the netlists. The figures below name the run that made each, and `runs/index.rst` lists the
 runs.
 
 ## Targets and results
@@ -46,7 +52,7 @@ runs.
 | flat tile-to-tile timing | setup and hold met | routed and extracted: SS setup +17.1 ps, hold +289.2 ps; FF hold +146.7 ps (met) | tile_route_i with cluster_eco_i (`make check-flat-timing`) |
 | channel width | at most 10 um | 4.032 um | cluster_eco_i (`make check-row-nets`) |
 | facing pins and channels | within one track, each net in its own channel | 3,612 pairs 0 tracks apart; 3,588 tile-to-tile nets routed, each in its own channel | cluster_eco_i (`make check-row-nets` on the routed top) |
-| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist | `make check-x-reset`, top synthesis of cluster_route_a |
+| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist (82 control samples after reset, 0 errors) | `make check-x-reset`, top synthesis of cluster_route_g |
 | SLVT share | at most 28% | tile 3.87%, top 5.28%, all levels 4.00% (final netlists) | tile_route_i, cluster_eco_i (`make check-slvt`) |
 | static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.597%; top VDD 3.57% beside the lane 2 payload memory and VSS 2.13% (not met), each memory counted at 6.98 mW where the specification assumes 2 mW; split 4.167% against 3% (not met) | tile_route_i, cluster_eco_i (sign-off, `make check-ir-split`) |
 | power | from the workload, with the gating saving | tile 10.294 mW over 2,386 ns (24.562 nJ) with gating, 10.274 mW over 2,398 ns (24.641 nJ) with `+gating_off`: the gating saves 0.3% of the energy; top 123.54 mW with the tiles and memories (cluster_eco_i, sign-off); the tile of tile_route_i draws 10.278 mW, the gating run was not repeated on it | tile_route_d, tile_route_i, cluster_eco_i |
