@@ -372,7 +372,7 @@ record beside this file.
      - 2615
    * - tile_route_j
      - tile
-     - rebuilt from RTL on a new machine; ECO with an SLVT first rung, its detailed route unfinished at landing
+     - rebuilt from RTL on a new machine; ECO with an SLVT first rung, its detailed route stalled at 634 violations
      - -26.7 (extracted, before the ECO)
      - -0.043
      - -21.0 (FF, before the ECO)

@@ -37,6 +37,10 @@ ECO
 3. The router stopped on the same pin. Reading the pin from the router's messages and
    destroying only its net's wire gave the same stop; a trial with a site of padding around new
    and resized cells changed nothing and was taken out again. Destroying as well the wires of the
-   178 signal nets whose pins span the flop's outline grown by 1 um let the route go on: past
-   the third pass with 719 violations at the time of landing, where each earlier attempt had
-   stopped in the third.
+   178 signal nets whose pins span the flop's outline grown by 1 um let the route go on past
+   the third pass, where each earlier attempt had stopped, but it did not converge: 3,031,
+   1,389, 1,330, 719, 670, 649, 646 and then 634 violations in every pass to the limit of 30.
+   The stage then destroyed the wires of the 93 nets named in the violations and routed again
+   (2,066 violations after the first pass of that round); that round was running at landing.
+   Where the 634 violations lie was not read. This ECO does not yet serve as a result: the next
+   step is to read the violation report and the layout around the register-file flop.

@@ -28,7 +28,7 @@ row nets, SLVT and utilization pass; the IR split fails. `signoff/pending` lists
 with its figure. On a new machine both levels were rebuilt from RTL with the committed flow
 (runs/tile_route_j.rst, runs/cluster_route_g.rst): the tile repeated tile_route_h to global
 route and routed clean, the top routed clean, and the tile's new ECO (delay cells from an SLVT
-first rung) was still in detailed routing at landing, so neither rebuild has a sign-off run yet
+first rung) did not converge in detailed routing (634 violations left after 30 passes, a second round running at landing), so neither rebuild has a sign-off run yet
 and the figures below stay those of tile_route_i and cluster_eco_i. A diagnosis on the rebuilt
 routes read the add sign's chain from tile 0 to tile 7 at -18.0 ps through the tile's views and
 +33.5 ps flat: the views take each feedthrough about 10 ps slower than the netlists. The figures below name the run that made each, and `runs/index.rst` lists the
