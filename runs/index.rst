@@ -388,3 +388,12 @@ record beside this file.
      - 0
      - 0 router
      - see record
+   * - tile_route_k
+     - tile
+     - tile_route_j's routed tile, ECO routed with the clock trunks' rule lifted, extracted (sign-off)
+     - -1.5
+     - -0.001
+     - -5.0
+     - 0
+     - 0 router; deck passed
+     - 3054
