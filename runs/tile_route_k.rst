@@ -74,5 +74,10 @@ the 65 windows), LVS, power, IR, record and the rest passed.
 - power 10.279 mW on the workload; utilization 53.62%; static IR drop 0.597% (4.18 mV);
   25,901 placed cells; 207,072 um of wire.
 
+Power with the operand gating off (``signoff run signoff/iex_tile.toml --only power -D
+build=build -D workload="test=workload +gating_off" --out build/signoff/tile_gating_off``):
+10.260 mW over 2,398.3 ns, 24.607 nJ, against 10.279 mW over 2,386.1 ns, 24.525 nJ with it on;
+the gating saves 0.33% of the workload's energy.
+
 The record run wrote these figures to runs/signoff.csv (setup -0.001475 ns, hold -0.004983 ns,
 power 10.2786 mW, wire 207,072 um).
