@@ -430,6 +430,13 @@ sizes, on the first pass's extracted routes, the drivers of pins over the slew l
 repair judges its new nets without wires, and three of its BUFx2 drove loads about 130 um away
 (363.7 ps at SS against 320 ps).
 
+The clock tree's trunks carry a non-default rule that doubles the spacing on every layer. The
+ECO's router reads their routed stubs at the buffer pins as breaking that spacing to the rails
+and cannot mend them (tile_route_j: 634 violations left after 30 passes, 291 of them between a
+clock net and a rail), so every net that keeps its wires loses the rule while the ECO's router
+runs and gets it back before the database is written. The ECO of tile_route_k then routed in
+32 minutes and passed sign-off's routing check (runs/tile_route_k.rst).
+
 At these budgets the tile misses 1.111 ns by 37.2 ps at global route (run tile_route_c),
 within 5% of the period. What is left: hop 5 of ``add_sign`` (-37.2 ps), hop 6 of ``shamt``
 (-30.3 ps) and ``cmp`` (-14.0 ps) into the one-cycle results, the departure of ``add_carry``
