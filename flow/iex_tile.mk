@@ -243,12 +243,31 @@ $(TILE_DIR)/5_2_eco.odb: $(TILE_DIR)/eco.inputs | $(LIBS_ALL)
 	@$(TILE_BACKEND_RUN) $(TILE_ECO_ENV) IN=$(TILE_DIR)/5_route.odb SPEF=$(TILE_DIR)/5_route.spef OUT=$@ \
 	  $(call run_backend,$(TILE_LOGS)/5_2_eco.log,flow/iex_tile/eco.tcl)
 
-$(TILE_DIR)/final.inputs: $(TILE_DIR)/5_2_eco.odb FORCE
+# SECOND ECO PASS
+# The same repairs on the first pass's routes and extraction. Padding pads the worst path of
+# each endpoint in a round, and the next path of the same endpoint waits for the next round:
+# after the first pass of tile_route_k, whose four rounds padded the AO222 inputs of
+# w_add_sign[3] and [4] in front of early_results[5]_reg, the path from w_add_sign[5] through
+# the third input was left, and sign-off read it at -5.0 ps of hold at FF. So this pass has
+# up to eight rounds.
+TILE_ECO2_ENV := $(TILE_ECO_ENV) HOLD_PAD_ROUNDS=8
+
+$(TILE_DIR)/eco2.inputs: $(TILE_DIR)/5_2_eco.odb FORCE
+	@$(STAMP) $@ $< flow/common/eco.tcl flow/iex_tile/eco.tcl $(TILE_STAGE_SCRIPTS) \
+	  $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) --set "$(TILE_PLACE_ENV) $(TILE_BACKEND_ENV) $(TILE_ECO2_ENV)" \
+	  --set "$(BACKEND_SETTINGS)"
+
+$(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/eco2.inputs | $(LIBS_ALL)
+	@echo 'iex_tile: second repair on the routes, log in $(TILE_LOGS)/5_3_eco.log'
+	@$(TILE_BACKEND_RUN) $(TILE_ECO2_ENV) IN=$(TILE_DIR)/5_2_eco.odb SPEF=$(TILE_DIR)/5_2_eco.spef OUT=$@ \
+	  $(call run_backend,$(TILE_LOGS)/5_3_eco.log,flow/iex_tile/eco.tcl)
+
+$(TILE_DIR)/final.inputs: $(TILE_DIR)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< flow/iex_tile/final.tcl --set "$(BACKEND_SETTINGS)"
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/final.inputs
 	@echo 'iex_tile: final database, DEF and netlists, log in $(TILE_LOGS)/6_final.log'
-	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/5_2_eco.odb OUT=$@ \
+	@$(TILE_BACKEND_RUN) IN=$(TILE_DIR)/5_3_eco.odb OUT=$@ \
 	  $(call run_backend,$(TILE_LOGS)/6_final.log,flow/iex_tile/final.tcl)
 
 # GDS
@@ -316,7 +335,7 @@ tile-place: $(TILE_DIR)/4_place.odb
 tile-cts: $(TILE_DIR)/4_cts.odb
 tile-grt: $(TILE_DIR)/5_1_grt.odb
 tile-route: $(TILE_DIR)/5_route.odb
-tile-eco: $(TILE_DIR)/5_2_eco.odb
+tile-eco: $(TILE_DIR)/5_3_eco.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 tile-views: $(TILE_VIEW_FILES)
