@@ -397,3 +397,12 @@ record beside this file.
      - 0
      - 0 router; deck passed
      - 3054
+   * - tile_route_l
+     - tile
+     - second ECO pass on tile_route_k's routes, up to eight padding rounds, extracted (sign-off PASS)
+     - +1.3
+     - 0.000
+     - +2.0
+     - 0
+     - 0 router; deck passed
+     - 3057

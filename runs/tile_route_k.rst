@@ -1,6 +1,8 @@
 tile_route_k: the ECO of tile_route_j's routed tile, routed with the clock trunks' rule lifted
 ===========================================================================================
 
+Superseded by tile_route_l, which adds a second ECO pass on these routes (runs/tile_route_l.rst).
+
 Command: ``make tile-eco`` and then ``make tile``, both with ``BACKEND_THREADS=8 NUM_THREADS=8
 TILE_ROUTE_WNS_FLOOR=-1000``, at commit a6d7a0e, from tile_route_j's routed database
 ``5_route.odb`` (the stages up to detailed routing were not run again); then ``signoff run
