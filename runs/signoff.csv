@@ -21,16 +21,16 @@ iex_tile,bench_chain_per_kcycle,1000
 iex_tile,bench_latency_max,7
 iex_tile,bench_latency_min,7
 iex_tile,bench_ops_per_kcycle,4000
-iex_tile,cell_area_um2,3022.24
+iex_tile,cell_area_um2,3024.84
 iex_tile,core_area_um2,5696.81
 iex_tile,die_area_um2,5878.42
 iex_tile,excepted_endpoints,2572
 iex_tile,exceptions,13
-iex_tile,hold_slack_ns,-0.004983
-iex_tile,max_delays_ns,28.2828
+iex_tile,hold_slack_ns,0.002045
+iex_tile,max_delays_ns,28.2807
 iex_tile,period_ns,1.111
-iex_tile,power_mw,10.2786
-iex_tile,setup_slack_ns,-0.001475
+iex_tile,power_mw,10.2821
+iex_tile,setup_slack_ns,0.001319
 iex_tile,synth_cells,24493
 iex_tile,timed_endpoints,9346
-iex_tile,wire_length_um,207072
+iex_tile,wire_length_um,207107

@@ -50,3 +50,10 @@ The layout picture is ``runs/tile_route_l.png`` (``flow/common/layout_picture.py
 
 Without the row: ``SIGNOFF PASS iex_tile: 27 passed; not applicable: frozen, macros, antenna,
 rebuilt, levels, goals, faults``. The tile is signed off at its own level.
+
+Power with the operand gating off (``signoff run signoff/iex_tile.toml --only power -D
+build=build -D workload="test=workload +gating_off" --out build/signoff/tile_gating_off``):
+10.264 mW over 2,398.3 ns, 24.616 nJ, against 10.282 mW over 2,386.1 ns, 24.534 nJ with it on;
+the gating saves 0.33% of the workload's energy. The record run (``--only
+placement,routing,power,slack,constrained,size,exceptions --record``) wrote this run's figures to
+runs/signoff.csv.
