@@ -305,10 +305,12 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # against flat timing (flow/iex_cluster/eco.tcl).
 CLUSTER_ECO_REPAIRS ?= design setup hold
 CLUSTER_ECO_HOLD_MARGIN ?= 15
+# Useful skew for the row's chains at the east end (flow/iex_cluster/eco.tcl).
+CLUSTER_ECO_CLOCK_SIZES ?= clock_tile_l2_3 BUFx3_ASAP7_75t_L clock_tile_leaf_7 BUFx6f_ASAP7_75t_L
 $(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check FORCE
 	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/common/extract.tcl flow/common/eco.tcl flow/iex_cluster/eco.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)" \
-	  --set "$(CLUSTER_BACKEND_SETTINGS)"
+	  --set "ECO_CLOCK_SIZES=$(CLUSTER_ECO_CLOCK_SIZES)" --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	@echo 'iex_cluster: extraction of the routes, log in $(CLUSTER_LOGS)/5_2_eco_extract.log'
@@ -316,7 +318,7 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/common/extract.tcl)
 	@echo 'iex_cluster: repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco_repair.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS)' ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
-	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$(CLUSTER_DIR)/5_2_eco_repair.odb \
+	  'ECO_CLOCK_SIZES=$(CLUSTER_ECO_CLOCK_SIZES)' IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$(CLUSTER_DIR)/5_2_eco_repair.odb \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_repair.log,flow/iex_cluster/eco.tcl)
 	@echo 'iex_cluster: slew on the routes of the repair, log in $(CLUSTER_LOGS)/5_2_eco.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' ECO_REPAIRS=slew ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
