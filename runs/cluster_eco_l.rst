@@ -56,8 +56,10 @@ Own checks (tile_route_l and this top, final netlists)
 - skew: PASS, 48.4 ps at SS and 37.3 ps at FF over all 12,464 tile registers (limit 100, target
   40, missed at SS); mean insertion of the tiles 542.7 to 550.1 ps at SS.
 - row nets: PASS, 3,588 nets, 3,612 facing pairs 0 tracks apart, channels 4.032 um.
-- SLVT: PASS, tile 4.24%, top 6.19%, all 4.42%. Utilization: PASS, tile 53.62% routed (this
-  figure was read on tile_route_k; tile_route_l's sign-off gives 53.66%).
+- SLVT: PASS, tile 4.24%, top 6.19%, all 4.42%. Utilization: PASS, tile 50.20% placed and
+  53.66% routed (limit 54%).
+- scan shift of both netlists: PASS, 0 errors (tile chains of 393 and 394 flops, top chains 0 to
+  3 through the eight tiles, chain 4 on clk and chain 5 on hclk).
 - IR split: FAIL, 0.597% + 3.549% = 4.145% against 3%. Bench figures: PASS.
 
 The layout picture is ``runs/cluster_eco_l.png`` (``flow/common/layout_picture.py`` from
