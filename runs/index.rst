@@ -406,3 +406,21 @@ record beside this file.
      - 0
      - 0 router; deck passed
      - 3057
+   * - cluster_eco_l
+     - top
+     - cluster_route_g's routed top, ECO against tile_route_l's views, extracted (sign-off)
+     - -15.1
+     - -0.023
+     - +14.8
+     - 0
+     - 0 router; deck passed
+     - 2627
+   * - cluster_eco_m
+     - top
+     - as cluster_eco_l with tiles 6 and 7 clocked later (two clock buffers weakened), extracted (sign-off)
+     - +0.9
+     - 0.000
+     - +14.5
+     - 0
+     - 0 router; deck passed
+     - 2627
