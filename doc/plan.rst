@@ -437,6 +437,16 @@ clock net and a rail), so every net that keeps its wires loses the rule while th
 runs and gets it back before the database is written. The ECO of tile_route_k then routed in
 32 minutes and passed sign-off's routing check (runs/tile_route_k.rst).
 
+The tile's ECO has a second pass on the first pass's routes with up to eight padding rounds,
+since padding mends one path of an endpoint a round: it closed the tile at sign-off (tile_route_l:
+setup +1.3 ps at SS, hold +2.0 ps at FF). The tiles' views read each feedthrough of the row
+about 10 ps slower than the netlists, and through them the add sign's chain from tile 0 to
+tile 7 missed by 15.1 ps (cluster_eco_l). All the row's chains run eastward, so the top's ECO
+weakens the clock buffer that feeds tiles 6 and 7 (BUFx12 to BUFx3) and tile 7's leaf buffer
+(BUFx16f to BUFx6f): useful skew that clocks tiles 6 and 7 about 15 ps later at SS. The chain
+then meets setup by 0.9 ps at sign-off, and skew across all tiles' registers rises from 48.4 to
+60.3 ps at SS, within the 100 ps limit and over the 40 ps target (cluster_eco_m).
+
 At these budgets the tile misses 1.111 ns by 37.2 ps at global route (run tile_route_c),
 within 5% of the period. What is left: hop 5 of ``add_sign`` (-37.2 ps), hop 6 of ``shamt``
 (-30.3 ps) and ``cmp`` (-14.0 ps) into the one-cycle results, the departure of ``add_carry``
