@@ -52,6 +52,7 @@ Own checks (tile_route_l and this top, final netlists)
 - skew: PASS against the 100 ps limit, 60.3 ps at SS (cluster_eco_l 48.4 ps) and 35.4 ps at FF
   over all 12,464 tile registers; the 40 ps target is missed at SS by the useful skew: mean
   insertion at SS 544.6 to 549.7 ps for tiles 0 to 5, 562.0 and 563.8 ps for tiles 6 and 7.
+- scan shift of both netlists: PASS, 0 errors.
 - row nets: PASS (3,588 nets, 3,612 facing pairs 0 tracks apart, channels 4.032 um). SLVT: PASS,
   tile 4.24%, top 6.18%, all 4.42%.
 

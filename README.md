@@ -36,7 +36,7 @@ each, and `runs/index.rst` lists the runs.
 | core clock, SS 0.63 V 100 C | 1.111 ns | tile +1.3 ps routed and extracted (sign-off, met); top +0.9 ps through the tile's views on the add sign's chain from tile 0 to tile 7, with tiles 6 and 7 clocked later (sign-off, met); flat tile-to-tile setup +34.7 ps (met) | tile_route_l, cluster_eco_m (`make check-flat-timing`) |
 | hold, SS and FF | 0 | tile +2.0 ps at FF, shift +3.9 ps at FF (sign-off, met); top +14.5 ps at FF (sign-off, met); flat +8.1 ps at FF at u_tile0/e_look[15]_reg, tile to tile +138.9 ps (met) | tile_route_l, cluster_eco_m (`make check-flat-timing`) |
 | fabric clock | 500 MHz | constrained; not reported separately yet | cluster_route_a |
-| scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 flops, 256 bits, 0 errors; top chains 0 to 3 through the eight tiles (3,144 to 3,152 flops), chain 4 (1,961 flops, clk) and chain 5 (47 flops, hclk), 0 errors (met) | tile_route_l, cluster_eco_l (`make check-scan`) |
+| scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 flops, 256 bits, 0 errors; top chains 0 to 3 through the eight tiles (3,144 to 3,152 flops), chain 4 (1,961 flops, clk) and chain 5 (47 flops, hclk), 0 errors (met) | tile_route_l, cluster_eco_m (`make check-scan`) |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` |
 | throughput | 4 per cycle | 4,000 results per 1,000 cycles | bench `workload` |
 | dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` |
