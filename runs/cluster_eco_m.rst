@@ -58,3 +58,9 @@ Own checks (tile_route_l and this top, final netlists)
 
 The layout picture of cluster_eco_l (``runs/cluster_eco_l.png``) stands for this top too: the two
 resized buffers are the only placement change.
+
+Without the row: ``SIGNOFF OPEN iex_cluster (not signed off): 29 passed; open: ir; not
+applicable: frozen, antenna, rebuilt, faults``. The record run (``--only
+placement,routing,power,slack,constrained,size,exceptions --record``) wrote this run's figures
+to runs/signoff.csv. ``make check-ir-split`` on the sign-off reports of tile_route_l and this
+run: FAIL, 0.597% + 3.548% = 4.145% against 3%. ``make check-bench-figures``: PASS.

@@ -3,20 +3,20 @@ iex_cluster,bench_chain_per_kcycle,1000
 iex_cluster,bench_latency_max,7
 iex_cluster,bench_latency_min,7
 iex_cluster,bench_ops_per_kcycle,4000
-iex_cluster,cell_area_um2,2614.72
+iex_cluster,cell_area_um2,2627.11
 iex_cluster,core_area_um2,78570.5
 iex_cluster,die_area_um2,79898.4
 iex_cluster,excepted_endpoints,1430
 iex_cluster,exceptions,14
-iex_cluster,hold_slack_ns,0.011326
+iex_cluster,hold_slack_ns,0.014524
 iex_cluster,latency_spread,0
 iex_cluster,max_delays_ns,1
 iex_cluster,period_ns,1.111
-iex_cluster,power_mw,123.54
-iex_cluster,setup_slack_ns,-0.015199
+iex_cluster,power_mw,123.605
+iex_cluster,setup_slack_ns,0.000897
 iex_cluster,synth_cells,14529
 iex_cluster,timed_endpoints,18426
-iex_cluster,wire_length_um,326062
+iex_cluster,wire_length_um,324801
 iex_tile,bench_chain_per_kcycle,1000
 iex_tile,bench_latency_max,7
 iex_tile,bench_latency_min,7
