@@ -20,8 +20,9 @@ first routes with the clock trunks' non-default rule lifted on the nets that kee
 (runs/tile_route_k.rst), the second pads hold for up to eight rounds. The top, run cluster_eco_m
 (`runs/cluster_eco_m.rst`: cluster_route_g's routed top, its ECO against tile_route_l's views,
 with tiles 6 and 7 clocked later for the row's eastward chains), meets setup (+0.9 ps at SS)
-and hold (+14.5 ps at FF) through the tile's views; its sign-off passes 28 checks, its levels
-check among them, and is open only on the 2% static drop limit (VDD 3.55% beside a payload
+and hold (+14.5 ps at FF) through the tile's views; its sign-off reads `SIGNOFF OPEN
+iex_cluster`: 29 checks pass, its levels check among them, and it is open only on the 2% static
+drop limit (VDD 3.55% beside a payload
 memory, VSS 2.13%), where the locked memory power misstates the requirement (signoff/pending).
 Flat timing, skew, scan, row nets, SLVT, utilization and the bench figures pass; the IR split
 fails with the top's drop. RTL freeze is declared on the RTL of commit 7cc89c1 (doc/plan.rst,
