@@ -28,17 +28,36 @@ model:
 
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each level and the own checks.
-# Each step runs even when an earlier one fails, and the target fails if any did.
-# The top's level check reads the tile's run under build/signoff, whatever BUILD is. A first
-# full pass routes however far setup is from closure, so the floors that guard detailed
-# routing are lowered here.
-.PHONY: signoff
-signoff: TILE_ROUTE_WNS_FLOOR = -1000
-signoff: CLUSTER_ROUTE_WNS_FLOOR = -1000
-signoff: tile cluster
+# Both levels are routed at the same time, and the tile's sign-off runs while the top's ECO
+# does. Each step runs even when an earlier one fails, and the target fails if any did. The
+# top's level check reads the tile's run under build/signoff, whatever BUILD is. A first full
+# pass routes however far setup is from closure, so the floors that guard detailed routing are
+# lowered here. The times of each step go to build/signoff/times.txt.
+SIGNOFF_TIMES := build/signoff/times.txt
+signoff_step = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
+
+.PHONY: signoff signoff-levels signoff-tile-run signoff-cluster-run
+signoff:
+	@mkdir -p build/signoff; rm -f build/signoff/*.status; $(call signoff_step,start)
 	@status=0; \
-	signoff run signoff/iex_tile.toml -D build=$(BUILD) --out build/signoff/iex_tile || status=1; \
-	signoff run signoff/iex_cluster.toml -D build=$(BUILD) -D tile_views=$(CLUSTER_FINAL_TILE_VIEWS) \
-	  --out build/signoff/iex_cluster || status=1; \
+	$(MAKE) -k -j4 signoff-levels TILE_ROUTE_WNS_FLOOR=-1000 CLUSTER_ROUTE_WNS_FLOOR=-1000 || status=1; \
+	$(call signoff_step,checks); \
 	$(MAKE) checks || status=1; \
+	$(call signoff_step,end); \
+	for level in iex_tile iex_cluster; do \
+	  test "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 || { echo "$$level: sign-off did not pass"; status=1; }; \
+	done; \
 	exit $$status
+
+signoff-levels: signoff-tile-run signoff-cluster-run
+
+signoff-tile-run: tile
+	@$(call signoff_step,iex_tile sign-off)
+	@signoff run signoff/iex_tile.toml -D build=$(BUILD) --out build/signoff/iex_tile; \
+	echo $$? > build/signoff/iex_tile.status; $(call signoff_step,iex_tile sign-off done)
+
+signoff-cluster-run: cluster signoff-tile-run
+	@$(call signoff_step,iex_cluster sign-off)
+	@signoff run signoff/iex_cluster.toml -D build=$(BUILD) -D tile_views=$(CLUSTER_FINAL_TILE_VIEWS) \
+	  --out build/signoff/iex_cluster; \
+	echo $$? > build/signoff/iex_cluster.status; $(call signoff_step,iex_cluster sign-off done)

@@ -108,6 +108,39 @@ check-ir-split:
 check-bench-figures:
 	@$(PYTHON) checks/signoff_figures.py bench $(if $(CLUSTER_SIGNOFF_REPORT),--report $(CLUSTER_SIGNOFF_REPORT))
 
+# STATIC IR DROP OF THE TOP
+# OpenROAD's static grid analysis of the routed top, standing in for sign-off's while sign-off
+# refuses the locked memory power. Each tile draws the power figure of its sign-off report and
+# each payload memory PAYLOAD_POWER_MW, fed at the [power] sources of the sign-off
+# configuration (checks/ir_top.tcl).
+PAYLOAD_POWER_MW ?= 2.0
+IR_TOP_INPUT_ACTIVITY ?= 0.1
+IR_TOP_TILE_REPORT ?= $(BUILD)/signoff/iex_tile/report.json
+IR_TOP_SOURCES ?= signoff/iex_cluster.toml
+IR_TOP_LIMITS ?= signoff/iex_cluster.limits.toml
+
+# Arguments: payload memory power in mW, tile report, output folder.
+ir_top = mkdir -p $(3); rm -f $(3)/ir-top.result; \
+  env CLUSTER_ODB=$(CLUSTER_CHECK_ODB) CLUSTER_SPEF=$(call CLUSTER_CHECK_SPEF,TT) \
+  TILE_LIB=$(CLUSTER_FINAL_TILE_VIEWS)/iex_tile_TT.lib PAYLOAD_LIB=$(PAYLOAD_LIB) CLUSTER_SDC=$(CLUSTER_FUNC_SDC) \
+  TILE_REPORT=$(2) SOURCES=$(IR_TOP_SOURCES) LIMITS=$(IR_TOP_LIMITS) PAYLOAD_POWER_MW=$(1) \
+  INPUT_ACTIVITY=$(IR_TOP_INPUT_ACTIVITY) RESULT=$(3)/ir-top.result REPORT=$(3)/ir-top.rpt \
+  $(call check_openroad,$(3)/ir-top.log,checks/ir_top.tcl) > /dev/null 2>&1; \
+  $(PYTHON) checks/verdict.py ir-top $(3)/ir-top.result
+
+.PHONY: check-ir-top check-ir-top-selftest
+check-ir-top: | $(LIBS_TT)
+	@$(call ir_top,$(PAYLOAD_POWER_MW),$(IR_TOP_TILE_REPORT),$(CHECKS))
+
+# The check must fail a tile report without a power figure, and memories at 6 mW each.
+check-ir-top-selftest: | $(LIBS_TT)
+	@mkdir -p $(SELFTEST)
+	@failed=0; \
+	$(call must_fail,$(call ir_top,$(PAYLOAD_POWER_MW),tests/cases/checks_ir_top_tile.json,$(SELFTEST)/ir_top_report),ir-top-report); \
+	$(call must_fail,$(call ir_top,6.0,$(IR_TOP_TILE_REPORT),$(SELFTEST)/ir_top_power),ir-top-power); \
+	if [ $$failed = 0 ]; then echo "PASS check-ir-top-selftest: the check failed both bad inputs"; \
+	else echo "FAIL check-ir-top-selftest"; exit 1; fi
+
 # SIMULATIONS
 .PHONY: check-x-reset check-scan
 check-x-reset:
@@ -120,7 +153,7 @@ check-scan:
 # ALL CHECKS
 # Every check runs, and the target fails if any of them did.
 CHECK_TARGETS := check-flat-timing check-row-nets check-skew check-utilization check-slvt \
-  check-ir-split check-x-reset check-scan check-bench-figures
+  check-ir-top check-ir-split check-x-reset check-scan check-bench-figures
 
 .PHONY: checks
 checks:
@@ -151,6 +184,8 @@ checks-selftest: | $(LIBS_SS) $(LIBS_FF)
 	  $(PYTHON) checks/cell_share.py utilization $(SELFTEST)/cells/tile_bad.json $(SELFTEST)/cells/tile_bad.json,utilization); \
 	$(call must_fail,$(call count_cells,$(CLUSTER_CHECK_ODB),$(SELFTEST)/cells/cluster.json); \
 	  $(PYTHON) checks/cell_share.py slvt $(SELFTEST)/cells/tile_bad.json $(SELFTEST)/cells/cluster.json,slvt); \
+	$(call must_fail,$(call ir_top,$(PAYLOAD_POWER_MW),tests/cases/checks_ir_top_tile.json,$(SELFTEST)/ir_top_report),ir-top-report); \
+	$(call must_fail,$(call ir_top,6.0,$(IR_TOP_TILE_REPORT),$(SELFTEST)/ir_top_power),ir-top-power); \
 	$(call must_fail,$(PYTHON) checks/signoff_figures.py ir --tile tests/cases/checks_ir_tile.json \
 	  --cluster tests/cases/checks_ir_cluster.json,ir-split); \
 	$(call must_fail,$(PYTHON) checks/signoff_figures.py bench --report tests/cases/checks_bench_report.json \

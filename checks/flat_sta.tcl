@@ -190,17 +190,34 @@ if {$task eq "flat-timing"} {
     sta::redirect_file_end
   }
   puts $report "worst overall: setup [ps $overall(max)] ps at $where(max), hold [ps $overall(min)] ps at $where(min)"
+
+  # FABRIC CLOCK
+  # Every path captured on hclk, the AHB-Lite port's clock.
+  foreach side {max min} {
+    set path_end [lindex [find_timing_paths -path_delay $side -to [get_clocks hclk]] 0]
+    if {$path_end eq ""} {
+      set hclk_slack($side) "none"
+      set hclk_where($side) ""
+      continue
+    }
+    set hclk_slack($side) [get_property $path_end slack]
+    set hclk_where($side) [get_full_name [get_property $path_end endpoint]]
+    sta::redirect_file_append_begin $path_file
+    sta::report_path_ends [list $path_end]
+    sta::redirect_file_end
+  }
+  puts $report "hclk: setup [ps $hclk_slack(max)] ps at $hclk_where(max), hold [ps $hclk_slack(min)] ps at $hclk_where(min)"
   close $report
 
   set ok [expr {$pairs > 0}]
-  foreach value [list $tile_slack(max) $tile_slack(min) $overall(max) $overall(min)] {
+  foreach value [list $tile_slack(max) $tile_slack(min) $overall(max) $overall(min) $hclk_slack(max) $hclk_slack(min)] {
     if {![string is double -strict $value] || $value < 0} {
       set ok 0
     }
   }
   finish $ok "tile-to-tile setup [ps $tile_slack(max)] ps, hold [ps $tile_slack(min)] ps over $pairs pairs of tiles;\
-    overall setup [ps $overall(max)] ps at $where(max), hold [ps $overall(min)] ps at $where(min)\
-    (limit 0; $spef_warnings SPEF warnings)"
+    overall setup [ps $overall(max)] ps at $where(max), hold [ps $overall(min)] ps at $where(min);\
+    hclk setup [ps $hclk_slack(max)] ps, hold [ps $hclk_slack(min)] ps (limit 0; $spef_warnings SPEF warnings)"
 }
 
 if {$task eq "skew"} {

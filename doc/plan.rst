@@ -241,9 +241,24 @@ current of each bump ran along 0.4 ohm/sq M9 before it reached a via: sign-off r
 and VSS 6.51%. With the bumps on the crossings (run cluster_route_f) it reads VDD 3.56% and
 VSS 2.13%, the worst of both beside the payload memories on the north edge.
 
-The sign-off configuration adds the 2 mW of each payload memory that the specification assumes
-to the memory's own Liberty power on the workload (4.98 mW), so its drop analysis counts 6.98 mW
-a memory. signoff/pending lists this under iex_cluster:ir.
+The payload memories are counted at 2 mW each, and the locked limits reach that by adding
+-2.98 mW to the memory's Liberty power on the workload (4.98 mW). Sign-off 1.6d refuses the
+negative figure, so the top's power and drop checks do not run there (signoff/pending), and
+``make check-ir-top`` stands in: OpenROAD's static analysis of the routed top, each tile at its
+own sign-off power, each memory at 2 mW, the top's cells at OpenSTA's power, fed at the same
+bumps. At 6.98 mW a memory it read VDD 3.28% and VSS 2.08% at sign-off's worst points on
+cluster_eco_m, where sign-off read 3.55% and 2.13%.
+
+With the memories at 2 mW, the worst VDD point of cluster_eco_m (2.10%) is still at the
+memories' clock buffers on the north edge, 27 um north of the last VDD bump row at 155 um. The
+north strip holds the four memories, their clock buffers and most of the top's logic, about
+20 mW in a strip 28 um tall, and VDD reaches it only from the south along M8 and M9, while VSS
+has a row at 180 um over it. We therefore keep the pitch of each net and move the VDD rows
+20 um north, to 5 um south of each VSS row, so that both nets have a row over the memories (VDD
+at 175 um, VSS at 180 um). The offset must be an odd number of half M8 pitches, so that each row
+stays on its own net's straps. Fed that way, the same top read VDD 1.62% and VSS 1.11%
+(runs/ir_top_standin.rst). The tiles lose little, since their rows are still 50 um apart for
+each net, and the south strip, which draws least, is now 25 um from a VDD row.
 
 Budgets
 -------
@@ -439,13 +454,29 @@ runs and gets it back before the database is written. The ECO of tile_route_k th
 
 The tile's ECO has a second pass on the first pass's routes with up to eight padding rounds,
 since padding mends one path of an endpoint a round: it closed the tile at sign-off (tile_route_l:
-setup +1.3 ps at SS, hold +2.0 ps at FF). The tiles' views read each feedthrough of the row
-about 10 ps slower than the netlists, and through them the add sign's chain from tile 0 to
-tile 7 missed by 15.1 ps (cluster_eco_l). All the row's chains run eastward, so the top's ECO
-weakens the clock buffer that feeds tiles 6 and 7 (BUFx12 to BUFx3) and tile 7's leaf buffer
-(BUFx16f to BUFx6f): useful skew that clocks tiles 6 and 7 about 15 ps later at SS. The chain
-then meets setup by 0.9 ps at sign-off, and skew across all tiles' registers rises from 48.4 to
-60.3 ps at SS, within the 100 ps limit and over the 40 ps target (cluster_eco_m).
+setup +1.3 ps at SS, hold +2.0 ps at FF).
+
+All the row's chains run eastward and the longest end in tiles 6 and 7, so the top's clock plan
+clocks those two tiles later than the rest of the row. The offset is set by what the top's
+sign-off sees, which times the row through the tiles' views. On cluster_eco_l the add sign's
+chain from tile 0 into tile 7 missed by 15.1 ps through tile_route_l's views, and the worst
+paths out of tiles 6 and 7 had 30.9 ps and more of setup and 56.0 ps of hold at FF. A
+lateness of 15 ps at SS closes the chain and leaves more than 15 ps on the paths out of the two
+tiles. It costs skew across the tiles' registers: flat, 60.3 ps at SS with the offset against
+48.4 ps without (cluster_eco_m), under the 100 ps limit and over the 40 ps target. The clock
+tree stage finds the two tiles by instance (u_tile6 and u_tile7), puts BUFx6f delay buffers in
+front of their leaf buffers and measures, until each tile's clock pin is reached the offset
+after the mean of the other tiles at the slow scene, within 4 ps. On cluster_route_g's placement
+one buffer each gave 15.0 and 14.0 ps. The offset is a make setting
+(``CLUSTER_TILE_CLOCK_OFFSETS``).
+
+The views read each feedthrough of the row 7 to 11 ps slower at SS than flat timing does
+(runs/views_accuracy.rst): a crossing input carries its whole internal net, 10.9 fF behind
+about 1 kOhm of wire, as a lumped pin capacitance, and the arcs are written with an ideal input
+slew. Over the add sign's chain that makes the views 54 ps pessimistic, so the offset above
+makes up for the views rather than for the design. At FF the same effect makes the views 4 to
+7 ps optimistic for hold on each hop, which the top's 15 ps hold margin covers. A view with the
+effective capacitance and the real input slew of each crossing input is not built yet.
 
 At these budgets the tile misses 1.111 ns by 37.2 ps at global route (run tile_route_c),
 within 5% of the period. What is left: hop 5 of ``add_sign`` (-37.2 ps), hop 6 of ``shamt``

@@ -11,6 +11,15 @@ BUILD := build
 # Each OpenROAD stage runs one script in a fresh session and stops on the first error. Stages
 # after placement, which CI never runs, take more threads.
 BACKEND_THREADS ?= 6
+
+# Thread counts by level, pinned, since stage results repeat exactly only at one count. A
+# count given on the command line holds for both levels.
+TILE_THREADS ?= 8
+CLUSTER_THREADS ?= 6
+$(BUILD)/iex_tile/%: BACKEND_THREADS = $(TILE_THREADS)
+$(BUILD)/iex_tile/%: NUM_THREADS = $(TILE_THREADS)
+$(BUILD)/iex_cluster/%: BACKEND_THREADS = $(CLUSTER_THREADS)
+$(BUILD)/iex_cluster/%: NUM_THREADS = $(CLUSTER_THREADS)
 run_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(1) $(2)
 run_backend = $(OPENROAD) -exit -no_init -no_splash -threads $(BACKEND_THREADS) -log $(1) $(2)
 

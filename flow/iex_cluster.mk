@@ -18,8 +18,10 @@ CLUSTER_SHIFT_SDC := flow/sdc/iex_cluster.shift.sdc
 CLUSTER_SDC := $(CLUSTER_FUNC_SDC) $(CLUSTER_SHIFT_SDC) flow/sdc/iex_cluster.row_ends.sdc
 
 # MACRO VIEWS
-# The top is built against the tile's abstract and per-corner timing models.
-CLUSTER_TILE_VIEWS ?= $(TILE_VIEWS)
+# The top is placed and routed against stand-in views of the tile after its clock tree, so
+# that both levels are routed at the same time, and takes the routed tile's views from its ECO
+# stage on.
+CLUSTER_TILE_VIEWS ?= $(CLUSTER_DIR)/tile_views_cts
 CLUSTER_TILE_LEF := $(CLUSTER_TILE_VIEWS)/iex_tile.lef
 CLUSTER_TILE_LIBS := $(foreach corner,$(CORNERS),$(CLUSTER_TILE_VIEWS)/iex_tile_$(corner).lib)
 PAYLOAD_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -52,7 +54,7 @@ cluster-standin-views: $(CLUSTER_STANDIN_VIEWS)/iex_tile.lef \
 # both abstracts agree in outline, pins and obstructions, which the check below proves, and
 # which it is seen to deny once, on a copy of the final abstract with one pin moved by 96 nm.
 # The copy is kept in a folder of its own: KLayout reads every LEF beside the DEF it streams.
-CLUSTER_FINAL_TILE_VIEWS ?= $(CLUSTER_TILE_VIEWS)
+CLUSTER_FINAL_TILE_VIEWS ?= $(TILE_VIEWS)
 CLUSTER_FINAL_TILE_LEF := $(CLUSTER_FINAL_TILE_VIEWS)/iex_tile.lef
 CLUSTER_FINAL_TILE_LIBS := $(foreach corner,$(CORNERS),$(CLUSTER_FINAL_TILE_VIEWS)/iex_tile_$(corner).lib)
 
@@ -115,13 +117,17 @@ CLUSTER_FLOORPLAN_ENV := SITE=asap7sc7p5t \
 # pins with less resistance (1.21%). At half the pitch as well (0.95%, run cluster_route_d) they
 # left so little of M5 and M6 over the memories that the top's clock, rooted between them, came
 # out 140 ps slower at global route (cluster_grt_e). These figures are estimates of that
-# analysis, not sign-off's.
+# analysis, not sign-off's. The VDD bump rows sit 5 um south of the VSS rows instead of half a
+# pitch, so that the north strip with the payload memories gets a row of each net: with each
+# memory at 2 mW, make check-ir-top on cluster_eco_m read VDD 2.10% with the VDD rows 27 um
+# south of the worst point, and 1.62% fed as this grid feeds it (runs/ir_top_standin.rst).
 CLUSTER_PDN_ENV := PDN_M7_WIDTH=0.544 \
   PDN_M7_PITCH=5.4 \
   PDN_MESH_WIDTH=1.6 \
   PDN_M8_PITCH=10.0 \
   PDN_M9_PITCH=50.0 \
   BUMP_PITCH=50.0 \
+  BUMP_NET_OFFSET=5.0 \
   PAYLOAD_M5_WIDTH=0.216 \
   PAYLOAD_M5_PITCH=2.0 \
   PAYLOAD_M6_WIDTH=0.576 \
@@ -224,6 +230,8 @@ cluster-place: $(CLUSTER_DIR)/4_place.odb
 CLUSTER_ROUTE_WNS_FLOOR ?= -30
 CLUSTER_ALLOW_CONGESTION ?= 0
 CLUSTER_CONGESTION_ITERATIONS ?= 50
+# Tiles clocked later than the rest of the row, in ps at SS (doc/plan.rst, section Budgets).
+CLUSTER_TILE_CLOCK_OFFSETS ?= u_tile6 15 u_tile7 15
 CLUSTER_DROUTE_END_ITER ?= 64
 CLUSTER_BACKEND_ENV := CLOCK_PORT=clk \
   FABRIC_CLOCK_PORT=hclk \
@@ -242,6 +250,7 @@ CLUSTER_BACKEND_ENV := CLOCK_PORT=clk \
   MATCH_LEAD=45 \
   MATCH_STEP=15 \
   MATCH_BUFFERS_MAX=40 \
+  'TILE_CLOCK_OFFSETS=$(CLUSTER_TILE_CLOCK_OFFSETS)' \
   ROUTING_ADJUSTMENT=0.1 \
   GUARD_ROUTING_LAYER=M8 \
   SLEW_MARGIN=30 \
@@ -305,12 +314,10 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # against flat timing (flow/iex_cluster/eco.tcl).
 CLUSTER_ECO_REPAIRS ?= design setup hold
 CLUSTER_ECO_HOLD_MARGIN ?= 15
-# Useful skew for the row's chains at the east end (flow/iex_cluster/eco.tcl).
-CLUSTER_ECO_CLOCK_SIZES ?= clock_tile_l2_3 BUFx3_ASAP7_75t_L clock_tile_leaf_7 BUFx6f_ASAP7_75t_L
-$(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check FORCE
+$(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/common/extract.tcl flow/common/eco.tcl flow/iex_cluster/eco.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)" \
-	  --set "ECO_CLOCK_SIZES=$(CLUSTER_ECO_CLOCK_SIZES)" --set "$(CLUSTER_BACKEND_SETTINGS)"
+	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	@echo 'iex_cluster: extraction of the routes, log in $(CLUSTER_LOGS)/5_2_eco_extract.log'
@@ -318,7 +325,7 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/common/extract.tcl)
 	@echo 'iex_cluster: repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco_repair.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS)' ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
-	  'ECO_CLOCK_SIZES=$(CLUSTER_ECO_CLOCK_SIZES)' IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$(CLUSTER_DIR)/5_2_eco_repair.odb \
+	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$(CLUSTER_DIR)/5_2_eco_repair.odb \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_repair.log,flow/iex_cluster/eco.tcl)
 	@echo 'iex_cluster: slew on the routes of the repair, log in $(CLUSTER_LOGS)/5_2_eco.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' ECO_REPAIRS=slew ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
@@ -356,7 +363,7 @@ $(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_TILE_GDS) flow/
 # every view gets the slow clock-to-output.
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 
-$(CLUSTER_DIR)/views.inputs: $(CLUSTER_DIR)/6_final.odb FORCE
+$(CLUSTER_DIR)/views.inputs: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/iex_cluster/abstract.tcl flow/iex_cluster/timing_model.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_BACKEND_ENV)" --set "$(CLUSTER_BACKEND_SETTINGS)"
 

@@ -137,8 +137,9 @@ stage = "layout"
 reason = "the top's scan flops and its chains 4 and 5 are added in the layout, and the tile chains pass the row in shift mode only"
 
 # POWER GRID FEED POINTS
-# Bumps on a 50 um checkerboard, each where its net's M8 strap crosses its M9 strap, as the
-# power grid stage writes them (reports/power_sources.toml of iex_cluster).
+# Bumps 50 um apart for each net, each VDD row 5 um south of a VSS row, each bump where its
+# net's M8 strap crosses its M9 strap, as the power grid stage writes them
+# (reports/power_sources.toml of iex_cluster).
 [power]
-sources.VDD = [["M9", 13.580, 4.975], ["M9", 13.580, 54.975], ["M9", 13.580, 104.975], ["M9", 13.580, 154.975], ["M9", 63.580, 4.975], ["M9", 63.580, 54.975], ["M9", 63.580, 104.975], ["M9", 63.580, 154.975], ["M9", 113.580, 4.975], ["M9", 113.580, 54.975], ["M9", 113.580, 104.975], ["M9", 113.580, 154.975], ["M9", 163.580, 4.975], ["M9", 163.580, 54.975], ["M9", 163.580, 104.975], ["M9", 163.580, 154.975], ["M9", 213.580, 4.975], ["M9", 213.580, 54.975], ["M9", 213.580, 104.975], ["M9", 213.580, 154.975], ["M9", 263.580, 4.975], ["M9", 263.580, 54.975], ["M9", 263.580, 104.975], ["M9", 263.580, 154.975], ["M9", 313.580, 4.975], ["M9", 313.580, 54.975], ["M9", 313.580, 104.975], ["M9", 313.580, 154.975], ["M9", 363.580, 4.975], ["M9", 363.580, 54.975], ["M9", 363.580, 104.975], ["M9", 363.580, 154.975], ["M9", 413.580, 4.975], ["M9", 413.580, 54.975], ["M9", 413.580, 104.975], ["M9", 413.580, 154.975]]
+sources.VDD = [["M9", 13.580, 24.975], ["M9", 13.580, 74.975], ["M9", 13.580, 124.975], ["M9", 13.580, 174.975], ["M9", 63.580, 24.975], ["M9", 63.580, 74.975], ["M9", 63.580, 124.975], ["M9", 63.580, 174.975], ["M9", 113.580, 24.975], ["M9", 113.580, 74.975], ["M9", 113.580, 124.975], ["M9", 113.580, 174.975], ["M9", 163.580, 24.975], ["M9", 163.580, 74.975], ["M9", 163.580, 124.975], ["M9", 163.580, 174.975], ["M9", 213.580, 24.975], ["M9", 213.580, 74.975], ["M9", 213.580, 124.975], ["M9", 213.580, 174.975], ["M9", 263.580, 24.975], ["M9", 263.580, 74.975], ["M9", 263.580, 124.975], ["M9", 263.580, 174.975], ["M9", 313.580, 24.975], ["M9", 313.580, 74.975], ["M9", 313.580, 124.975], ["M9", 313.580, 174.975], ["M9", 363.580, 24.975], ["M9", 363.580, 74.975], ["M9", 363.580, 124.975], ["M9", 363.580, 174.975], ["M9", 413.580, 24.975], ["M9", 413.580, 74.975], ["M9", 413.580, 124.975], ["M9", 413.580, 174.975]]
 sources.VSS = [["M9", 38.580, 29.975], ["M9", 38.580, 79.975], ["M9", 38.580, 129.975], ["M9", 38.580, 179.975], ["M9", 88.580, 29.975], ["M9", 88.580, 79.975], ["M9", 88.580, 129.975], ["M9", 88.580, 179.975], ["M9", 138.580, 29.975], ["M9", 138.580, 79.975], ["M9", 138.580, 129.975], ["M9", 138.580, 179.975], ["M9", 188.580, 29.975], ["M9", 188.580, 79.975], ["M9", 188.580, 129.975], ["M9", 188.580, 179.975], ["M9", 238.580, 29.975], ["M9", 238.580, 79.975], ["M9", 238.580, 129.975], ["M9", 238.580, 179.975], ["M9", 288.580, 29.975], ["M9", 288.580, 79.975], ["M9", 288.580, 129.975], ["M9", 288.580, 179.975], ["M9", 338.580, 29.975], ["M9", 338.580, 79.975], ["M9", 338.580, 129.975], ["M9", 338.580, 179.975], ["M9", 388.580, 29.975], ["M9", 388.580, 79.975], ["M9", 388.580, 129.975], ["M9", 388.580, 179.975]]

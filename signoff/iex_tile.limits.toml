@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE, FROZEN WITH THE RTL
+[[goal]]
+figure = "die_area_um2"            # 48.816 x 120.420 um, the outline of 54% utilization
+max = 5879

@@ -287,3 +287,49 @@ proc match_insertion {roots groups scene refresh {routed 0}} {
   }
   return $added
 }
+
+# TILE CLOCK OFFSETS
+# Each named tile gets delay buffers in front of its leaf buffer until its clock pin is
+# reached the given time, in ps at the slow scene, after the mean of the tiles without an
+# offset. The tiles are found by instance, through the driver of their clock pin.
+proc delay_tile_clocks {offsets scene refresh} {
+  set block [ord::get_db_block]
+  set late [dict keys $offsets]
+  set others {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "iex_tile" && [$inst getName] ni $late} {
+      lappend others [$inst getName]/clk
+    }
+  }
+  set added 0
+  dict for {tile offset} $offsets {
+    set inst [$block findInst $tile]
+    if {$inst eq "NULL"} {
+      error "clock: no tile $tile for a clock offset"
+    }
+    set leaf [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set head $leaf
+    for {set count 0} {$count < $::env(MATCH_BUFFERS_MAX)} {incr count} {
+      set reference [expr {[tcl::mathop::+ {*}[lmap name $others {pin_arrival $name $scene}]] / [llength $others]}]
+      set lateness [expr {[pin_arrival $tile/clk $scene] - $reference}]
+      puts [format "clock: %s %.1f ps after the other tiles, %d delay buffers, target %.1f ps" $tile $lateness $count $offset]
+      if {$lateness >= $offset - $::env(MATCH_TOLERANCE) / 2.0} {
+        break
+      }
+      set name clock_offset_[string map {u_ {}} $tile]_$count
+      lassign [iterm_center [$head findITerm A]] x y
+      set buffer [place_clock_buffer $name $::env(MATCH_BUFFER) $x [expr {$y + [dbu 0.27]}]]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      set feed [[$head findITerm A] getNet]
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $net
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $feed
+      set head $buffer
+      incr added
+      uplevel #0 $refresh
+    }
+  }
+  return $added
+}

@@ -247,6 +247,11 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# EAST TILES LATER
+if {[llength $::env(TILE_CLOCK_OFFSETS)]} {
+  delay_tile_clocks $::env(TILE_CLOCK_OFFSETS) $slow {estimate_parasitics -placement}
+}
+
 # INSERTION MATCH
 set roots [dict create tiles $tile_root north $tap(north) south $tap(south)]
 set groups [dict create north $registers(north) south $registers(south)]

@@ -48,23 +48,6 @@ if {"slew" in $repairs} {
   eco_fix_slew 6
 }
 
-# USEFUL SKEW AT THE EAST END OF THE ROW
-# The chains of the row run from tile 0 eastward, and the worst of them end in tiles 6 and 7:
-# through tile_route_l's views, cluster_eco_l read -15.1 ps at SS on u_tile0/e_add_carry[3] to
-# u_tile7/w_add_sign[23] and -8.3 ps into tile 6 before repair. ECO_CLOCK_SIZES names clock
-# buffers of the tiles' tree and a weaker master for each, so that the east tiles are clocked
-# later. A diagnosis session on cluster_eco_l's routed top with the same views (not committed)
-# read, with clock_tile_l2_3 (tiles 6 and 7) as a BUFx3: +1.5 ps into tile 7, +19.5 ps into
-# tile 6, +30.9 ps of setup from tile 7 and +60.4 ps of hold at FF from it, against -15.1,
-# +2.9, +50.9 and +56.0 ps; clock_tile_leaf_7 as a BUFx6f added 1.3 ps into tile 7. Hold repair
-# and the setup repair below see the new tree.
-if {"setup" in $repairs && [info exists ::env(ECO_CLOCK_SIZES)]} {
-  foreach {name master} $::env(ECO_CLOCK_SIZES) {
-    puts "clock: $name from [get_property [get_cells $name] ref_name] to $master"
-    replace_cell $name $master
-  }
-}
-
 # ELECTRICAL AND SETUP REPAIR
 # Slew by repair_design and driver sizing on the extracted routes, then sizing and SLVT on the top's own paths
 # that still miss setup. ECO_REPAIRS names the repairs to run, as in the tile's ECO stage,

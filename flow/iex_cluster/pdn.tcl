@@ -97,11 +97,16 @@ add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # FEED POINTS
-# A bump of each net on every one of the net's M9 straps in each of the net's bump rows: VDD
-# rows from the first bump row, VSS rows half a bump pitch later. Each feed point must fall on
+# A bump of each net on every one of the net's M9 straps in each of the net's bump rows: VSS
+# rows half a bump pitch after the first bump row, each VDD row BUMP_NET_OFFSET south of a
+# VSS row. Each feed point must fall on
 # an M8 strap of its own net, or the stage stops. The list is written in the form of the
 # sign-off configuration's power sources ([power] in signoff/iex_cluster.toml is a copy).
 set bump_pitch [expr {round($bump_pitch_um * $dbu)}]
+set net_offset [expr {round($::env(BUMP_NET_OFFSET) * $dbu)}]
+if {fmod($::env(BUMP_NET_OFFSET), $m8_pitch / 2) > 1e-6 || int(round($::env(BUMP_NET_OFFSET) / ($m8_pitch / 2))) % 2 == 0} {
+  error "pdn: the VDD rows' offset ($::env(BUMP_NET_OFFSET) um) is not an odd number of half M8 pitches"
+}
 set sources [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
   set columns {}
@@ -117,7 +122,7 @@ foreach net {VDD VSS} {
       }
     }
   }
-  set first_row [expr {round($first_bump_row * $dbu) + ($net eq "VSS" ? $bump_pitch / 2 : 0)}]
+  set first_row [expr {round($first_bump_row * $dbu) + $bump_pitch / 2 - ($net eq "VSS" ? 0 : $net_offset)}]
   foreach x [lsort -integer -unique $columns] {
     for {set y $first_row} {$y < [$core yMax]} {incr y $bump_pitch} {
       set on_strap 0
