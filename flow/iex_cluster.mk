@@ -400,7 +400,7 @@ CLUSTER_TILE_NETLIST ?= $(firstword $(wildcard $(CLUSTER_FINAL_TILE_VIEWS)/iex_t
 row_ends_check = env TILE_NETLIST=$(CLUSTER_TILE_NETLIST) NETLIST=$(CLUSTER_DIR)/1_synth.v PAYLOAD_LIB=$(PAYLOAD_LIB) \
   ROW_ENDS_SDC=$(1) sta -no_init -no_splash -exit flow/iex_cluster/row_ends_check.tcl > $(2) 2>&1
 
-cluster-row-ends: $(CLUSTER_DIR)/1_synth.v | $(LIBS_SS)
+cluster-row-ends: $(CLUSTER_DIR)/1_synth.v $(CLUSTER_TILE_NETLIST) | $(LIBS_SS)
 	@$(call row_ends_check,flow/sdc/iex_cluster.row_ends.sdc,$(CLUSTER_LOGS)/row_ends.log) \
 	  || (grep '^row ends' $(CLUSTER_LOGS)/row_ends.log; exit 1)
 	@grep '^row ends' $(CLUSTER_LOGS)/row_ends.log
