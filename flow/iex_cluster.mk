@@ -384,13 +384,19 @@ $(CLUSTER_VIEWS)/iex_cluster.v: $(CLUSTER_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(CLUSTER_DIR)/6_final.v $@
 
-# The row-end constants go into the view's SDC, which then stands alone.
+# The row-end constants go into each mode's SDC view, which then stands alone.
+inline_row_ends = sed -e '/^\# ROW ENDS$$/d' -e '/^source flow\/sdc\/iex_cluster.row_ends.sdc$$/{r flow/sdc/iex_cluster.row_ends.sdc' -e 'd}' $(1)
+
 $(CLUSTER_VIEWS)/iex_cluster.sdc: $(CLUSTER_SDC)
 	@mkdir -p $(@D)
-	sed -e '/^# ROW ENDS$$/d' -e '/^source flow\/sdc\/iex_cluster.row_ends.sdc$$/{r flow/sdc/iex_cluster.row_ends.sdc' -e 'd}' \
-	  $(CLUSTER_FUNC_SDC) > $@
+	$(call inline_row_ends,$(CLUSTER_FUNC_SDC)) > $@
+
+$(CLUSTER_VIEWS)/iex_cluster.shift.sdc: $(CLUSTER_SDC)
+	@mkdir -p $(@D)
+	$(call inline_row_ends,$(CLUSTER_SHIFT_SDC)) > $@
 
 CLUSTER_VIEW_FILES := $(CLUSTER_VIEWS)/iex_cluster.lef $(CLUSTER_VIEWS)/iex_cluster.v $(CLUSTER_VIEWS)/iex_cluster.sdc \
+  $(CLUSTER_VIEWS)/iex_cluster.shift.sdc \
   $(foreach corner,$(CORNERS),$(CLUSTER_VIEWS)/iex_cluster_$(corner).lib $(CLUSTER_VIEWS)/iex_cluster_$(corner).spef)
 
 # CHECKS

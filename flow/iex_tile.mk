@@ -315,7 +315,12 @@ $(TILE_VIEWS)/iex_tile.sdc: $(TILE_FUNC_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(TILE_VIEWS)/iex_tile.shift.sdc: $(TILE_SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
 TILE_VIEW_FILES := $(TILE_VIEWS)/iex_tile.lef $(TILE_VIEWS)/iex_tile.v $(TILE_VIEWS)/iex_tile.sdc \
+  $(TILE_VIEWS)/iex_tile.shift.sdc \
   $(foreach corner,$(CORNERS),$(TILE_VIEWS)/iex_tile_$(corner).lib $(TILE_VIEWS)/iex_tile_$(corner).spef)
 
 # CHECKS

@@ -1,0 +1,712 @@
+Integration of the integer execution cluster
+============================================
+
+The cluster (``iex_cluster``) is a hard block of 432.000 x 184.950 um on ASAP7. It holds eight
+copies of the byte-slice tile (``iex_tile``, 48.816 x 120.420 um) in one row, four payload
+memories (``fakeregfile_64x64``) on the north edge, and the top's own logic in a north and a
+south strip. It runs on the core clock ``clk`` at 900 MHz and on the fabric clock ``hclk`` at
+500 MHz for its AHB-Lite port, and both clocks shift its six scan chains at 100 MHz. Core
+integration takes the top, and the tile inside it, as GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF per corner and SDC per mode.
+
+Ports and rules are those of the interface specification. The figures come from run
+tile_route_l for the tile and run cluster_eco_m for the top, which is built on tile_route_l's
+views, and will be replaced by those of a clean run. The tile is signed off. The top is not, as
+its sign-off is open on the static IR drop (section Open items).
+
+Outline and placement
+---------------------
+
+.. figure:: ../runs/cluster_eco_m_floorplan.png
+   :width: 100%
+
+   The top of run cluster_eco_m. Tiles and payload memories are drawn over the placement of
+   the top's own cells, with the north strip, the row with its channels, and the south strip.
+   The marks on the edges are the pins.
+
+.. list-table:: Outline and instances (cluster_eco_m)
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - item
+     - size (um)
+     - place
+   * - die of the top
+     - 432.000 x 184.950
+     - core from (1.080, 1.080) to (430.920, 183.870)
+   * - tiles ``u_tile0`` to ``u_tile7``
+     - 48.816 x 120.420
+     - lower left at x = 6.624 + 52.848 k for tile k and y = 17.280, orientation N, byte 0 west
+   * - channels between tiles
+     - 4.032 wide
+     - hold only the straight tile-to-tile nets
+   * - south strip
+     - 16.2 tall
+     - result registers under the tiles' south pins
+   * - north strip
+     - 46.2 tall
+     - payload memories, decode, width tags, replay control, AHB-Lite slave at the east end
+   * - payload memories, lanes 0 to 3
+     - 8.360 x 28.000
+     - lower left x = 155.640 (FN), 188.000 (N), 235.640 (FN), 268.000 (N), y = 155.856
+
+The tile routes on M2 to M6 and the top on M2 to M7. M8 and M9 carry only the supply mesh.
+The top's abstract blocks every layer from M1 to M9 over the whole outline, so nothing of the
+core may be routed over the block. Its only connections on M9 are the supply pins.
+
+Pins of the top
+---------------
+
+Signal pins are 0.024 um wide and 0.096 um deep, on M5 at the north and south edges and on M4
+at the east and west edges, at least 0.096 um apart. Groups sit where their logic is, so the
+core's wiring should approach each group at its place.
+
+.. list-table:: Top pins by edge (cluster_eco_m)
+   :header-rows: 1
+   :widths: 10 8 20 10 52
+
+   * - edge
+     - layer
+     - x or y (um)
+     - pins
+     - group
+   * - north
+     - M5
+     - 160.3 to 167.7
+     - 78
+     - lane 0 grant and dispatch: ``iss_valid``, ``iss_index``, ``disp_valid``, ``disp_index``,
+       ``disp_payload``, above the pin edge of the lane's memory
+   * - north
+     - M5
+     - 184.3 to 191.7
+     - 78
+     - lane 1 grant and dispatch
+   * - north
+     - M5
+     - 209.1 to 223.5
+     - 150
+     - ``ldwb_valid``, ``ldwb_dest`` and ``ldwb_data`` of both load ports, byte 0 westmost, and
+       in their midst ``rst_n``, ``cluster_ready``, ``clk`` (x = 216.012), ``scan_en``,
+       ``scan_in[4]`` and ``scan_out[4]``
+   * - north
+     - M5
+     - 240.3 to 247.7
+     - 78
+     - lane 2 grant and dispatch
+   * - north
+     - M5
+     - 264.3 to 271.7
+     - 78
+     - lane 3 grant and dispatch
+   * - north
+     - M5
+     - 421.4 to 430.0
+     - 90
+     - ``hclk`` (x = 421.404), ``hresetn``, ``scan_in[5]``, ``scan_out[5]`` and every
+       ``ahb_`` port
+   * - south
+     - M5
+     - 8.3 to 423.7
+     - 256
+     - ``res_data``: byte k of every lane under the ``s_result`` pin of tile k that drives it
+   * - south
+     - M5
+     - 212.8 to 219.2
+     - 68
+     - ``res_valid``, ``res_width``, ``res_dest``, ``cancel_valid``, ``cancel_index``, lane by
+       lane
+   * - west
+     - M4
+     - y 18.300 to 18.588
+     - 4
+     - ``scan_in[0]`` to ``scan_in[3]``, level with tile 0's ``w_scan`` pins
+   * - east
+     - M4
+     - y 18.300 to 18.588
+     - 4
+     - ``scan_out[0]`` to ``scan_out[3]``, level with tile 7's ``e_scan`` pins
+
+Pins of the tile
+----------------
+
+The tile is one master placed eight times, and its position comes from the strap ``n_pos``,
+which the top ties. Each ``e_`` pin of a row crossing faces its ``w_`` partner at the same
+height, so facing pins of neighbouring tiles line up across the channel.
+
+.. list-table:: Tile pins by edge (tile_route_l)
+   :header-rows: 1
+   :widths: 10 8 20 10 52
+
+   * - edge
+     - layer
+     - x or y (um)
+     - pins
+     - group
+   * - north
+     - M5
+     - 1.2 to 11.1
+     - 71
+     - lane 0: ``n_rs1``, ``n_rs2``, ``n_rr_sel``, ``n_imm_sel``, ``n_imm``, ``n_ex_sel``,
+       ``n_ctl``, ``n_gate``, ``n_wr_valid``, ``n_wr_dest`` and ``n_flags`` of the lane
+   * - north
+     - M5
+     - 11.2 to 21.4
+     - 71
+     - lane 1
+   * - north
+     - M5
+     - 21.6 to 26.7
+     - 37
+     - load port 0 (``n_ld_valid``, ``n_ld_dest``, ``n_ld_data``), ``n_pos``, ``clk``
+       (x = 24.444), ``scan_en``, load port 1
+   * - north
+     - M5
+     - 26.8 to 37.3
+     - 71
+     - lane 2
+   * - north
+     - M5
+     - 37.4 to 47.8
+     - 71
+     - lane 3
+   * - south
+     - M5
+     - 1.7 to 47.1
+     - 32
+     - ``s_result``, the tile's byte of lanes 0 to 3 from west to east
+   * - west
+     - M4
+     - y 1.020 to 50.460
+     - 516
+     - ``w_scan`` lowest, then lane by lane the crossings, each bus with its hops nearest first
+   * - east
+     - M4
+     - y 1.020 to 50.460
+     - 516
+     - ``e_`` partners of the west pins at the same heights
+
+The crossings are listed in the interface specification, section Tile row crossings. West pins
+are inputs except ``w_cmp`` and ``w_shift_hi``, and east pins are outputs except ``e_cmp`` and
+``e_shift_hi``.
+
+.. figure:: ../runs/tile_route_l_floorplan.png
+   :width: 40%
+
+   The tile of run tile_route_l, its placement coloured by kind of cell. The register file
+   fills the upper part, and the pipeline registers and the crossings the lower part.
+
+Supplies and bumps
+------------------
+
+There is one supply, VDD and VSS, at 0.63 V and 100 C (SS), 0.70 V and 25 C (TT) and 0.77 V
+and 0 C (FF). The top's supply
+pins are its M9 straps, 1.6 um wide, running north to south from y = 1.071 to 183.879 um.
+
+.. list-table:: Supply pins (cluster_eco_m, tile_route_l)
+   :header-rows: 1
+   :widths: 14 10 16 60
+
+   * - block
+     - net
+     - layer
+     - straps
+   * - top
+     - VDD
+     - M9
+     - 9, centred at x = 13.58 + 50 k um
+   * - top
+     - VSS
+     - M9
+     - 8, centred at x = 38.58 + 50 k um
+   * - tile
+     - VDD
+     - M6
+     - 22 east-west straps of 0.288 um at a 5.4 um pitch, x 0.540 to 48.276
+   * - tile
+     - VSS
+     - M6
+     - 23 straps, interleaved with those of VDD
+
+The grid of the top has M1 and M2 rails, M7 straps of 0.544 um at a 5.4 um pair pitch that
+cross the tiles' M6 straps, M8 straps of 1.6 um at 10 um and the M9 straps at 50 um. Over each
+payload memory, M5 and M6 straps join the memory's M4 supply pins to M7.
+
+The IR analysis feeds the grid from bumps on a staggered array, 50 um apart for each net. In
+cluster_eco_m the rows of VDD and VSS alternate 25 um apart. From commit df70a4b the grid stage
+puts each VDD row 5 um south of a VSS row (VDD at 25, 75, 125 and 175 um, VSS at 30, 80, 130 and
+180 um from the die's south edge), so that the north strip with the payload memories has a row
+of each net. Each bump sits where an M8 strap of its own net crosses its M9 strap. The core's bump map must put a bump of the right net on each of these
+points, or the drop figures below do not hold.
+
+.. list-table:: Bumps that the grid assumes (cluster_eco_m)
+   :header-rows: 1
+   :widths: 12 20 40 28
+
+   * - net
+     - x (um)
+     - y (um)
+     - bumps
+   * - VDD
+     - 13.58 + 50 k, k = 0 to 8
+     - 4.975, 54.975, 104.975, 154.975
+     - 36
+   * - VSS
+     - 38.58 + 50 k, k = 0 to 7
+     - 29.975, 79.975, 129.975, 179.975
+     - 32
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge. A balanced tree drives the eight tiles' ``clk``
+pins, each at the middle of its tile's north edge, and the top's own registers and the payload
+memories get a tree whose insertion is matched to the tiles'. The top's ECO clocks tiles 6 and 7
+about 15 ps later at SS on purpose, for the row's eastward chains (implementation plan, section
+Budgets). ``hclk`` enters at the east end of the north edge and drives the AHB-Lite slave and
+the MODE register. The two clocks are asynchronous.
+
+Insertion delays count from the clock pin. Sign-off's figures are the mean arrival at the
+registers as sign-off times them, with the clock port driven by a BUFx2_ASAP7_75t_R. They are the
+same in both modes, since shift uses the same trees with every clock gate open. The flow's
+figures come from the sessions that write the timing models, without a port driver.
+
+.. list-table:: Insertion delay of the tile, ps (tile_route_l)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - sign-off, mean arrival, both modes
+     - 235.1
+     - 168.6
+     - 132.1
+   * - flow, mean over 1,578 registers and latches
+     - 185.2
+     - 139.6
+     - 113.7
+   * - flow, earliest and latest sink
+     - 166.8, 204.7
+     - 124.9, 156.5
+     - 101.2, 129.0
+   * - Liberty ``min_clock_tree_path``, rise and fall
+     - 163.2, 179.3
+     - 122.5, 129.8
+     - 99.4, 102.9
+   * - Liberty ``max_clock_tree_path``, rise and fall
+     - 209.1, 229.4
+     - 159.8, 169.9
+     - 131.6, 137.5
+
+.. list-table:: Insertion delay of the top, ps (cluster_eco_m)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - sign-off, ``clk``, mean arrival, both modes
+     - 494.6
+     - 370.3
+     - 300.2
+   * - sign-off, ``hclk``, mean arrival, both modes
+     - 60.4
+     - 44.3
+     - 35.2
+   * - flow, ``clk`` at the tiles' clock pins
+     - 312.5 to 328.0
+     - 239.6 to 247.5
+     - 197.8 to 202.9
+   * - flow, ``clk`` at the tiles' registers, mean
+     - 504.5
+     - 384.6
+     - 316.1
+   * - flow, ``clk`` at the top's own registers, mean
+     - 484.9
+     - 363.9
+     - 295.8
+   * - flow, ``clk`` at the payload memories (estimate)
+     - 415.8 to 434.2
+     - 307.5 to 324.8
+     - 245.4 to 261.8
+   * - flow, ``hclk`` at its registers, mean
+     - 49.6
+     - 37.3
+     - 30.4
+   * - Liberty ``clk`` ``min_clock_tree_path``, rise and fall
+     - 411.1, 436.5
+     - 304.3, 317.5
+     - 243.0, 251.3
+   * - Liberty ``clk`` ``max_clock_tree_path``, rise and fall
+     - 330.7, 347.3
+     - 249.3, 264.5
+     - 204.2, 218.6
+   * - Liberty ``hclk`` ``min_clock_tree_path``, rise and fall
+     - 47.6, 55.1
+     - 35.8, 38.5
+     - 29.2, 29.9
+   * - Liberty ``hclk`` ``max_clock_tree_path``, rise and fall
+     - 51.5, 58.8
+     - 38.8, 41.5
+     - 31.7, 32.5
+
+Flat timing of the final netlists of both levels (``make check-skew``, tile_route_l with
+cluster_eco_m) puts the mean insertion of tiles 0 to 5 at 544.6 to 549.7 ps at SS and that of
+tiles 6 and 7 at 562.0 and 563.8 ps. The skew over all 12,464 tile registers is 60.3 ps at SS
+and 35.4 ps at FF. The top's ``clk`` Liberty arcs have their maximum below their minimum. The
+maximum appears to lie at the tiles' clock pins with the late derate, leaving out the tiles' own
+insertion, so we balance the core's clock against sign-off's mean arrival and not against that
+maximum (section Open items).
+
+Port budgets
+------------
+
+Budgets count from the mean arrival of each clock at the block's registers, not from the clock
+pin, so the insertion above adds to them at the pin. Every port is driven by a
+BUFx2_ASAP7_75t_R and loads 5 fF. Setup uncertainty is 30 ps and hold uncertainty 8 ps, with
+derates of 5% early and late, and 10% on the payload memory's cells. Sign-off judges the same
+budgets (its port entries mirror the constraints).
+
+.. list-table:: Top, functional mode (``clk`` 1.111 ns, ``hclk`` 2.000 ns)
+   :header-rows: 1
+   :widths: 36 10 18 18 18
+
+   * - ports
+     - clock
+     - input delay, max and min (ns)
+     - output delay, max and min (ns)
+     - note
+   * - ``disp_*``, ``iss_*``
+     - clk
+     - 0.400, 0
+     -
+     -
+   * - ``ldwb_*``
+     - clk
+     - 0.560, 0
+     -
+     -
+   * - ``res_*``, ``cancel_*``, ``cluster_ready``
+     - clk
+     -
+     - 0.450, 0
+     -
+   * - ``ahb_*`` inputs, ``hresetn``
+     - hclk
+     - 0.800, 0
+     -
+     -
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - hclk
+     -
+     - 0.800, 0
+     -
+   * - ``scan_in[0:4]``, ``scan_out[0:4]``
+     - clk
+     - 0.278, 0
+     - 0.278, 0
+     - a quarter period
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - hclk
+     - 0.500, 0
+     - 0.500, 0
+     - a quarter period
+   * - ``rst_n``
+     - clk
+     - 0
+     -
+     - 1.0 ns to the first synchronizer stage, no hold check
+   * - ``scan_en``
+     -
+     -
+     -
+     - held low
+
+Paths between ``clk`` and ``hclk`` are bounded to 1.0 ns with no hold check. In shift mode both
+clocks have a 10 ns period, ``scan_en`` is held high, and every port takes 2.5 ns as input and
+output delay, with a minimum of 0. The AHB-Lite ports, ``hresetn`` and chain 5 belong to
+``hclk`` there and the rest to ``clk``.
+
+The tile's ports are met inside the top, and its budgets matter only where the tile is timed on
+its own. Row crossings have a departure budget and one arrival for each hop, given in the
+implementation plan, section Budgets.
+
+.. list-table:: Tile, functional mode (``clk`` 1.111 ns)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - ports
+     - input delay, max and min (ns)
+     - output delay, max and min (ns)
+   * - ``n_rs1``, ``n_rs2``
+     - 0.500, -0.040
+     -
+   * - ``n_rr_sel``, ``n_imm_sel``, ``n_imm``, ``n_ex_sel``, ``n_ctl``, ``n_gate``
+     - 0.750, -0.040
+     -
+   * - ``n_wr_valid``, ``n_wr_dest``
+     - 0.400, -0.040
+     -
+   * - ``n_ld_valid``, ``n_ld_dest``, ``n_ld_data``
+     - 0.760, -0.040
+     -
+   * - ``n_flags``
+     -
+     - 0.911, 0
+   * - ``s_result``
+     -
+     - 0.711, 0
+   * - row crossing inputs, hop h
+     - departure + 0.040 h + 0.005, -0.080 + 0.010 h
+     -
+   * - ``w_scan``
+     - 0.760, 0.475
+     -
+   * - ``e_scan``
+     -
+     - 0.411, 0
+   * - ``n_pos``
+     - strap, bounded at two periods, no hold check
+     -
+   * - ``scan_en``
+     - held low
+     -
+
+In the tile's shift mode every port takes 2.5 ns, the north inputs a minimum of -0.040 ns and
+the others -0.080 ns, and ``w_scan`` arrives between 4.92 and 5.20 ns, after the falling edge.
+
+Scan
+----
+
+Every register of the cluster is a scan flop. With ``scan_en`` high each flop takes its scan
+input, and every clock gate is open, since ``scan_en`` is also their test enable. The chains are
+stitched in the layout. Chains 0 to 3 enter tile 0 from the west edge, pass through all eight
+tiles and leave tile 7 by the east edge. Chain 4 holds the top's ``clk`` registers and chain 5
+its ``hclk`` registers, so no chain mixes the clocks. In chains 4 and 5 the synchronizers'
+stages come first. The payload memories are on no chain.
+
+Each tile chain ends in a lockup latch (DLLx1_ASAP7_75t_L), open while ``clk`` is low, so that
+a tile passes its chain on in the low phase and the next tile takes it at the following rising
+edge. Every scan flop has only an inverted output, so a chain with an odd number of flops
+returns the complement of what was shifted in.
+
+.. list-table:: Chains (tile_route_l, cluster_eco_m, ``make check-scan``)
+   :header-rows: 1
+   :widths: 12 12 16 16 14 30
+
+   * - block
+     - chain
+     - clock
+     - flops
+     - lockup latches
+     - output
+   * - tile
+     - 0, 1
+     - clk
+     - 394
+     - 1
+     - as shifted in
+   * - tile
+     - 2, 3
+     - clk
+     - 393
+     - 1
+     - inverted
+   * - top
+     - 0, 1
+     - clk
+     - 3,152
+     - 8
+     - as shifted in
+   * - top
+     - 2, 3
+     - clk
+     - 3,144
+     - 8
+     - as shifted in
+   * - top
+     - 4
+     - clk
+     - 1,961
+     - 0
+     - inverted
+   * - top
+     - 5
+     - hclk
+     - 47
+     - 0
+     - inverted
+
+We shift as follows.
+
+* Stop both clocks, set ``scan_en`` high, and hold ``rst_n``, ``hresetn`` and ``ahb_hready``
+  high, as the shift check does.
+* Shift at 100 MHz or slower on ``clk`` and ``hclk``. Inputs change between the rising edge and
+  2.5 ns after it, and outputs are strobed from 7.5 ns after the rising edge until the next one
+  (section Port budgets). Both count from the clock at the registers, which at SS is 494.6 ps
+  after the ``clk`` pin and 60.4 ps after the ``hclk`` pin.
+* Chains 0 to 3 leave through tile 7's lockup latch and change after the falling edge, chains
+  4 and 5 after the rising edge.
+* A full load takes 3,152 shift cycles, the length of the longest chain.
+* Stop both clocks before ``scan_en`` goes low. Functional operation starts with both resets,
+  as after power-up, since the chains leave shifted data in every register.
+
+The shift check simulates the final netlists of both levels, functionally, with both clocks at
+10 ns, driving ``scan_in`` at the falling edge and strobing 7.5 ns after the rising edge. It
+passed with 0 errors on the 256 bits it compared at the tile and the 384 at the top
+(tile_route_l, cluster_eco_m).
+
+No mode times a change of ``scan_en``: functional mode holds it low and shift mode high, and the
+Liberty views have no arc on it. Inside the tile, its shift mode times the ``scan_en`` tree from
+the shift clock with the signal arriving up to 2.5 ns after the edge. Capture is no mode of the
+specification, so the chains serve for shift only.
+
+Resets
+------
+
+The register file and the payload memories are not reset. Every other flop has a synchronous
+reset or none, and there is no asynchronous reset anywhere, so both clocks run while their
+reset is low.
+
+The core reset ``rst_n`` is asynchronous. It passes through a two-stage synchronizer on ``clk``
+whose flops have no reset, so assertion is synchronized as well as release. The second stage is
+``cluster_ready``, and its inverse is the core domain's synchronous reset. ``cluster_ready``
+falls at the second rising edge of ``clk`` after ``rst_n`` falls and rises at the second after
+it rises. ``rst_n`` stays low for at least three ``clk`` cycles (interface specification,
+section Core reset and ``cluster_ready``), and the first cycle with ``cluster_ready`` high takes
+transfers.
+
+The fabric reset ``hresetn`` is asserted and released synchronously to ``hclk`` and used
+directly. The AHB-Lite outputs take their reset values at the first ``hclk`` edge with
+``hresetn`` low, and a transfer in the first cycle after it rises is taken.
+
+The two resets are independent and may come in either order. The fabric reset leaves the core
+domain running. A core reset clears the replay counters, and while STATUS.CORE_READY is 0 a
+counter access ends in ERROR. At power-up we start both clocks, hold ``rst_n`` low for at least
+three ``clk`` cycles and ``hresetn`` low over at least one ``hclk`` edge, release them, and wait
+for ``cluster_ready`` before the first grant. No control output is unknown after the core reset
+in a four-state simulation of the RTL and of the top's synthesized netlist (``make
+check-x-reset``, cluster_route_g).
+
+Power and IR drop
+-----------------
+
+The IR analysis rests on each payload memory drawing 2 mW, as the specification assumes. The
+memory has a typical-only model and an abstract, so its power is an estimate (implementation
+plan, section Power grid and IR drop). Sign-off adds a configured figure to the memory's
+Liberty power on the workload, which is 4.98 mW. Run cluster_eco_m was analysed with an adder
+of 2.0 mW, so each memory counted 6.98 mW. The locked adder of -2.98 mW, which counts the
+memory at 2 mW, is refused by sign-off 1.6d ("power.macro_mw: fakeregfile_64x64 must be a macro
+of the layout, with a power above zero"), so the top's power check does not run with it. The
+own check ``make check-ir-top`` stands in (runs/ir_top_standin.rst). With each memory at 2 mW it
+read VDD 2.10% and VSS 1.11% on cluster_eco_m, and VDD 1.62% and VSS 1.11% with that top fed
+from the offset rows that the grid now has. At 6.98 mW a memory it read 0.27 points under
+sign-off on VDD and 0.05 points under on VSS.
+
+.. list-table:: Power and static drop
+   :header-rows: 1
+   :widths: 34 30 16 20
+
+   * - figure
+     - measured
+     - limit
+     - run
+   * - tile power on the workload
+     - 10.282 mW
+     -
+     - tile_route_l
+   * - top power on the workload, memories at 6.98 mW (estimate)
+     - 123.61 mW, of which 110.16 mW in the tiles and memories
+     -
+     - cluster_eco_m
+   * - tile static drop
+     - 0.597% (4.2 mV)
+     - 1%
+     - tile_route_l
+   * - top static drop, VDD (estimate)
+     - 3.55% (24.8 mV), beside the lane 2 memory
+     - 2%
+     - cluster_eco_m
+   * - top static drop, VSS (estimate)
+     - 2.13% (14.9 mV), at the lane 0 memory
+     - 2%
+     - cluster_eco_m
+   * - top static drop, memories at 2 mW, own check (estimate)
+     - VDD 2.10%, VSS 1.11%; fed from the offset rows VDD 1.62%, VSS 1.11%
+     - 2%
+     - cluster_eco_m, ``make check-ir-top``
+
+The 3% static drop of each rail is split as 1% in the tile and 2% in the top, because the drops
+add.
+
+Hand-off views
+--------------
+
+``make tile`` and ``make cluster`` build every view from RTL. ``make tile-views cluster-views``
+builds all but the GDS, which ``make tile-gds cluster-gds`` streams. The SDC views of the top
+have the row-end constants written in, so each stands without the flow's other files.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - view
+     - files
+     - what rests on the payload memory's model
+   * - GDS
+     - ``build/iex_tile/6_final.gds``, ``build/iex_cluster/6_final.gds`` (``make tile-gds
+       cluster-gds``)
+     - the memory is an empty cell, since it has no layout, and the top's DRC and LVS see it as
+       a black box
+   * - LEF
+     - ``views/iex_tile.lef``, ``views/iex_cluster.lef``
+     - nothing, as every layer is blocked over the outline
+   * - Liberty
+     - ``views/iex_tile_{SS,TT,FF}.lib``, ``views/iex_cluster_{SS,TT,FF}.lib``
+     - at the top, the arcs of ``disp_*`` and ``iss_*`` and the clock to the memories are
+       estimates, from a typical-only model with a 10% derate
+   * - netlist
+     - ``views/iex_tile.v``, ``views/iex_cluster.v``
+     - the memory is an instance of a cell without contents, modelled for simulation by
+       ``ip/fakeregfile_64x64.v``
+   * - SPEF
+     - ``views/iex_tile_{SS,TT,FF}.spef``, ``views/iex_cluster_{SS,TT,FF}.spef``
+     - nothing, but the memory's own wires are not in it
+   * - SDC
+     - ``views/iex_tile.sdc`` and ``views/iex_tile.shift.sdc``, ``views/iex_cluster.sdc`` and
+       ``views/iex_cluster.shift.sdc``
+     - nothing
+
+The ``views`` folders are ``build/iex_tile/views`` and ``build/iex_cluster/views``. The top of
+cluster_eco_m was built and signed off against tile_route_l's views, so those are the tile views
+that go with it. Figures of the top that count the memory's power, its timing or its clock are
+estimates (sections Clocks and Power and IR drop).
+
+Open items
+----------
+
+* The top is not signed off. Sign-off of cluster_eco_m is open only on the static drop, VDD
+  3.55% and VSS 2.13% against 2%, and the tile and the top together reach 4.145% against 3%.
+* The memory power that the specification assumes cannot be given to sign-off 1.6d, which
+  refuses the locked negative adder. The own check reads the drop with the memories at 2 mW
+  (VDD 1.62% with the offset bump rows, an estimate on cluster_eco_m's routes).
+* The payload memory has a typical-only Liberty model, an abstract and no layout. Its timing
+  takes a 10% derate, its power is an estimate, and the chains do not reach it.
+* The top's Liberty ``clk`` arcs have ``max_clock_tree_path`` below ``min_clock_tree_path``.
+  The maximum appears to end at the tiles' clock pins, and the cause is not known yet.
+* Skew across the tiles' registers is 60.3 ps at SS, within the 100 ps limit but over the
+  40 ps target, because tiles 6 and 7 are clocked later on purpose (cluster_eco_m).
+* The fabric clock is met at sign-off. Flat timing reports it apart: setup +537.1 ps and hold
+  +43.9 ps at SS, setup +755.1 ps and hold +16.9 ps at FF, on tile_route_l with cluster_eco_m
+  (``make check-flat-timing``).
+* The Liberty views are written in functional mode and carry no power data and no supply
+  pins. Shift timing at the core's level needs the netlist, the SPEF and the shift SDC.
+* The SDC views source the sign-off tool's helper ``/opt/signoff/sdc.tcl``, which finds the
+  mean clock arrival at the registers, so another timer needs that helper or a copy of it.
+* The kit has one set of extraction rules, so the SPEF of the three corners differ only in their
+  name.
+* LVS traces connectivity from the GDS, since the kit has no LVS deck, and sign-off has no
+  antenna check for either level.
+* ``scan_en`` is untimed at the top in both modes, and there is no capture mode.
