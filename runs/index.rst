@@ -424,3 +424,12 @@ record beside this file.
      - 0
      - 0 router; deck passed
      - 2627
+   * - signoff_clean_a
+     - both
+     - make signoff from a clean checkout of 8d1832c; tile at global route, top at clock tree when recorded
+     - tile -10.5 (SS, global route); top -15.0 (SS, clock tree)
+     - tile -0.079
+     - tile -13.4; top -27.8
+     - see record
+     - not reached
+     - see record
