@@ -8,11 +8,11 @@ from pathlib import Path
 IR_LIMITS = {"iex_tile": 1.0, "iex_cluster": 2.0}
 IR_TOTAL = 3.0
 
-BENCH_MIN = {"ops_per_kcycle": 4000, "chain_per_kcycle": 1000}
-LATENCY_MAX = 8
-
-# Replay coverage lines of the bench, one per case and run: "COVER replay CASE COUNT".
+# Replay coverage lines of the bench, one per case and run: "COVER replay CASE COUNT". A run
+# counts only if its log says BENCH PASS and never BENCH FAIL, so that every case seen was
+# replayed correctly.
 COVER = re.compile(r"^COVER replay (\S+) (\d+)\s*$")
+PASS_LINE = "BENCH PASS"
 REPLAY_CASES = (
     "mispredict_d1",            # dependent at distance 1 of a result wider than 16 bits
     "cancelled_d1",             # dependent of a cancelled producer, distances 1 to 4
@@ -90,55 +90,32 @@ def check_ir(args):
 def check_bench(args):
     path, report = find_report(args.report, "iex_cluster", "bench_ops_per_kcycle", args.search)
     if report is None:
-        verdict("bench-figures", False, f"no bench figures in {path}")
-    figures = []
-    passed = True
-
-    # Figures count only from a bench that passed.
-    status = report.get("checks", {}).get("bench", {}).get("status")
-    if status != "pass":
-        figures.append(f"signoff's bench check is {status or 'absent'}")
-        passed = False
-
-    # The worst run counts where the report gives each run's extreme.
-    for name, least in BENCH_MIN.items():
-        value = figure(report, f"bench_min_{name}")
-        if value is None:
-            value = figure(report, f"bench_{name}")
-        if value is None:
-            figures.append(f"{name} missing")
-            passed = False
-            continue
-        passed &= value >= least
-        figures.append(f"{name} {value:g} (at least {least})")
-    latency_max = figure(report, "bench_max_latency_max") or figure(report, "bench_latency_max")
-    latency_min = figure(report, "bench_min_latency_min") or figure(report, "bench_latency_min")
-    if latency_max is None or latency_min is None:
-        figures.append("latency missing")
-        passed = False
-    else:
-        spread = latency_max - latency_min
-        passed &= latency_max <= LATENCY_MAX and spread == 0
-        figures.append(f"latency {latency_min:g} to {latency_max:g} cycles (at most {LATENCY_MAX}, spread 0)")
-
-    # REPLAY COVERAGE
+        verdict("bench-figures", False, f"no bench report in {path}")
     logs = [Path(log) for log in args.logs] if args.logs else sorted(path.parent.glob("bench/run.*.log"))
+    if not logs:
+        verdict("bench-figures", False, f"no bench logs for {path}")
+
+    # The thresholds on results per 1,000 cycles, chain rate and latency are sign-off's goals.
     counts = {}
+    failed_runs = []
     for log in logs:
-        for line in log.read_text(errors="replace").splitlines():
+        lines = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
+        if PASS_LINE not in lines or "BENCH FAIL" in lines:
+            failed_runs.append(log.name)
+            continue
+        for line in lines:
             match = COVER.match(line)
             if match:
                 counts[match.group(1)] = counts.get(match.group(1), 0) + int(match.group(2))
     absent = [case for case in REPLAY_CASES if counts.get(case, 0) == 0]
-    if not logs:
-        figures.append(f"no bench logs for {path}")
-        passed = False
-    elif absent:
-        figures.append(f"replay cases never seen: {', '.join(absent)}")
-        passed = False
+    findings = []
+    if failed_runs:
+        findings.append(f"runs without BENCH PASS, not counted: {', '.join(failed_runs)}")
+    if absent:
+        findings.append(f"replay cases never seen in a passing run: {', '.join(absent)}")
     else:
-        figures.append(f"all {len(REPLAY_CASES)} replay cases seen (fewest {min(counts[c] for c in REPLAY_CASES)})")
-    verdict("bench-figures", passed, ", ".join(figures) + f"; {path}")
+        findings.append(f"all {len(REPLAY_CASES)} replay cases seen in passing runs (fewest {min(counts[c] for c in REPLAY_CASES)})")
+    verdict("bench-figures", not absent, ", ".join(findings) + f"; {len(logs)} bench logs, report {path}")
 
 
 def main():

@@ -703,8 +703,8 @@ Open items
   (``make check-flat-timing``).
 * The Liberty views are written in functional mode and carry no power data and no supply
   pins. Shift timing at the core's level needs the netlist, the SPEF and the shift SDC.
-* The SDC views source the sign-off tool's helper ``/opt/signoff/sdc.tcl``, which finds the
-  mean clock arrival at the registers, so another timer needs that helper or a copy of it.
+* The SDC views source the sign-off tool's procedures in ``/opt/signoff/sdc.tcl``, which finds the
+  mean clock arrival at the registers, so another timer needs that file or a copy of it.
 * The kit has one set of extraction rules, so the SPEF of the three corners differ only in their
   name.
 * LVS traces connectivity from the GDS, since the kit has no LVS deck, and sign-off has no

@@ -14,8 +14,8 @@ edge of ``clk`` that ends cycle n.
 Ports
 -----
 
-All buses are packed vectors, lane or port 0 in the low bits. ``PREG_BITS`` is 7 for the 128
-registers of this build.
+All buses are packed vectors, lane or port 0 in the low bits. ``PREG_BITS`` is 7 for the 112
+registers (``PREG_COUNT``) of this build.
 
 .. list-table::
    :header-rows: 1
@@ -147,15 +147,24 @@ Payload word
      - destination register; bits above ``PREG_BITS`` are ignored
    * - 23:16
      - rs1
-     - source register 1
+     - source register 1; bits above ``PREG_BITS`` are ignored
    * - 31:24
      - rs2
-     - source register 2
+     - source register 2; bits above ``PREG_BITS`` are ignored
    * - 63:32
      - imm
      - immediate, sign-extended to 64 bits
 
-Register specifiers at or above ``PREG_COUNT`` give undefined results.
+A specifier of ``PREG_BITS`` bits can name registers that the file does not hold, those at or
+above ``PREG_COUNT``. Such a specifier names no register.
+
+* An operation whose rd is beyond the file reports its result or cancel in cycle g + 7 like any
+  other, with that rd on ``res_dest``. It writes no register, width tag or poison bit.
+* A load whose ``ldwb_dest`` is beyond the file writes nothing.
+* A source beyond the file has an undefined value and no poison bit, so the value and width
+  class of the result are undefined. The source still takes part in links. It is linked to an
+  operation granted one to four cycles earlier that names it as rd, and the operation is
+  cancelled as the replay rules say.
 
 Operations
 ----------
@@ -416,8 +425,12 @@ table reads zero and ignores writes, with OKAY.
      - RC
      - results reported on all lanes
 
-Counters are 32 bits wide and wrap. RC: a read returns the value, a write clears the counter to
-zero whatever the data. A misprediction is counted in the cycle of its result. A cycle with k
+Bits of MODE and STATUS that the table does not name are reserved. They read as zero and ignore
+writes, and a MODE read right behind a MODE write returns zeros there too.
+
+Counters are 32 bits wide and wrap to zero after 0xFFFF_FFFF. A cycle that adds several results
+across the wrap leaves the sum modulo 2^32. RC: a read returns the value, a write clears the
+counter to zero whatever the data. A misprediction is counted in the cycle of its result. A cycle with k
 results adds k to RESULTS. Counters count only while COUNT_EN is set, as seen on ``clk``.
 
 MODE, STATUS and unmapped addresses answer with no wait state. A counter access waits while the

@@ -40,11 +40,13 @@ Runs
        in the first cycle after reset, MODE reset values, the next read returning the right
        counter (R5, C2)
    * - ``collisions``
-     - every pair of write ports on one register, reads in the cycle of a lane and of a load
-       write, dispatch against grant of one entry (C1)
+     - every pair of write ports on every register, reads in the cycle of a lane and of a load
+       write, dispatch against grant of one entry (C1), gated adds and subtracts with both copied
+       signs set, register specifiers at or above ``PREG_COUNT``
    * - ``ahb``
      - the register map, wrong sizes, back-to-back transfers, IDLE and BUSY, counter reads and
-       clears, GATE_EN and COUNT_EN while traffic runs
+       clears, GATE_EN and COUNT_EN while traffic runs, MODE and STATUS written with their
+       reserved bits set
    * - ``models``
      - every case of the model-checking record (doc/replay_models.rst) by cycle, and the two
        counterexamples with the outcome the specification gives
@@ -53,7 +55,52 @@ Runs
 
 Every run prints ``COVER replay <case> <count>`` for the replay cases it saw (distance-1
 misprediction, cancelled producer at distances 1 to 4, poison, cancel of a replay, grant in the
-cancel's cycle), and ``make check-bench-figures`` requires each to be seen.
+cancel's cycle), and ``make check-bench-figures`` requires each to be seen in a run that passed.
+That is all the check judges. The results per 1,000 cycles, the chain rate and the latency bound
+and spread are goals of the top's sign-off, which judges them from the same runs.
+
+The AHB monitor checks every transfer of every run. MODE and STATUS must read zero in their
+reserved bits.
+
+Directed cases
+--------------
+
+The ``collisions`` run holds three groups of directed cases.
+
+* **Write port pairs.** The six write ports (lanes 0 to 3, loads 0 and 1) are paired off in five
+  rounds, which together meet all 15 pairs. In each round every register is written by both
+  ports of one pair in one cycle, three registers a cycle, so every register sees every pair. The lanes copy
+  source registers and the loads land in the same cycle. Every byte of each port's value has four
+  bits set and differs from the other ports' bytes, so a register that takes both writes, or the
+  lower port's, reads back wrong in every byte. Registers 4 to 111 are covered with the sources in
+  registers 0 to 3, and registers 0 to 5 with the sources in registers 108 to 111. Each register
+  is read back from the file after its round, by an operation granted 10 cycles or more after
+  the register's last writer.
+* **Gated adds with both copied signs set.** Each lane adds two narrow negative operands, adds a
+  narrow negative immediate, and subtracts a narrow positive operand from a narrow negative one.
+  The sources are loaded eight cycles before, so the operations are gated, and the carry runs
+  through every upper byte.
+* **Specifiers beyond the file.** An operation writes register 120 and reports it on
+  ``res_dest``. A mispredicted operation writes register 121, and its dependents through
+  registers 121 and 122 are cancelled at distances 1, 2 and 3 and then replayed. Loads write
+  registers 112 and 127, a source of 127 gives a result, and a source field of 138 reads register
+  10. All 112 registers are read back afterwards, so a write or poison bit that landed in the file
+  would show.
+
+Power workloads
+---------------
+
+The ``workload`` run takes ``+width_mix=paper``, which draws the operand widths of opcodes 0 to 8
+so that 36% of operations have both operands within 16 bits, 57% both within 32 bits and 7%
+wider. These are the shares of integer additions in section I, Fig. 1(e), of "Width-Aware
+Fine-Grained Dynamic Supply Gating: A Design Methodology for Low-Power Datapath and Memory". It
+also takes ``+gating_on``, which writes MODE with gating on, so that its traffic starts in the
+same cycle as a ``+gating_off`` run. Every workload run prints the width mix it granted. Without
+these options the run's stimulus is unchanged, and 60% of the existing workload's additions
+have both operands within 16 bits. On equally long runs of tile_route_l the gating saves 0.24%
+of the energy on the existing workload and 0.12% on the paper's mix, for 356 cells and
+40.4 um2, 1.3% of the tile's cell area (runs/power_width_mix.rst). The 0.33% recorded before
+compared runs of unequal length.
 
 Timing exceptions
 -----------------
@@ -68,32 +115,67 @@ at 1 with two other wrong pins, and the check reports all three.
 Coverage and mutants
 --------------------
 
-``signoff`` measured 100% of lines and 100% of branches over the twelve runs, and the mutant
-check passed its bars. Two mutants survive, and both are listed here rather than tested:
+``signoff`` measured 100% of lines (333 of 333) and 100% of branches (113 of 113) over the
+twelve runs of this bench, in the top's sign-off of ``make ci``, and the mutant check passed its
+bars there.
 
-* ``u_width_tags``: the tag write stuck off, so every tag stays at 64 bits and no operand is
-  ever gated. The tags feed only the gating decision, and gating changes no result, so no port
-  shows the difference. Only the clock activity does.
+We ran the mutants of both levels on this bench, one level after the other, with
+``signoff run signoff/iex_tile.toml --only bench,mutants`` and the same for the top. The RTL is
+the frozen RTL, and the working tree held the bench of commit c9d68f7 with these cases. The
+outputs are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - drawn over all modules
+     - control logic
+     - survivors
+   * - top
+     - 29 of 30 caught, 4 proved equivalent (bar 26)
+     - 19 of 20 caught, 1 proved equivalent (bar 14)
+     - 2, the same verdicts as before this bench
+   * - tile
+     - 28 of 30 caught, 2 proved equivalent (bar 26)
+     - 18 of 20 caught, 1 proved equivalent (bar 14)
+     - 4, one fewer than before this bench
+
+Two mutants of the top survive, and no test at the ports can show either:
+
+* ``u_width_tags`` ``|tag_hit`` stuck at 0, so the tag write is off, every tag stays at 64 bits
+  and no operand is ever gated. The tags feed only the gating decision, and gating changes no
+  result, so no port shows the difference. Only the clock activity does.
 * ``u_reset_sync.ready`` stuck at 1 in the reset of lane 0's issue stages. These stages take
   their valid bits from inputs that are already masked by ``cluster_ready``, and they flush in
   three cycles, so under the specification's minimum reset of three cycles the ports cannot
   show it.
 
-The tile's own mutants are drawn in ``u_tile3``, where the bench tests the tile
-(``signoff run signoff/iex_tile.toml --only mutants``, on the RTL with the crossing buses,
-commit 9370fa3). The bars pass with five survivors:
+Sign-off tests the tile through the top, and its note names all eight tile instances. The
+failing runs of the regfile mutant show the wrong value in every byte, so each mutant is in all
+eight tiles. One mutant that survived before is now caught:
 
-* ``u_regfile.g_entry[95].higher[2]`` stuck at 0, which lets write port 2 win over port 3 on
-  register 95. The collisions run writes several ports to one register, but never to 95 on
-  ports 2 and 3 together. A better test is open.
-* ``g_lane[0].u_lane.sign_b`` stuck at 0 in the upper bit of the gated pair. A gated add whose
-  two copied signs are both set and that reaches the upper half of the lookahead is not in the
-  bench. A better test is open.
-* ``position[0] | position[1]`` stuck at 0 in ``upper``. Tile 3 is an upper byte, so the mutant
-  equals the design at this position, and no test of ``u_tile3`` can show it.
+* ``u_regfile.g_entry[95].higher[2]`` stuck at 0, which lets write port 2 win together with
+  port 3 on register 95. The ``collisions`` run catches it in round 0, where register 95 reads
+  back as all ones instead of port 3's value.
+
+Four survive:
+
+* ``g_lane[0].u_lane.sign_b`` stuck at 0 in the upper bit of the gated pair. The new gated adds
+  with both copied signs set pass with this mutant, and no test at the ports can show it. Both
+  copied signs set means that bit 15 of both addends is one, so the low 16 bits always carry out
+  of byte 1, and a gated byte passes that carry on whether its generate bit is set or not. The
+  mutant changes only that generate bit, so every carry stays the same. Only a bench of the tile
+  alone, with its lookahead inputs free, could show it.
 * ``position[7]`` stuck at 1 in the hop select of the shift amount (``iex_tile_shift``), which
-  adds hop 6 of ``w_shamt`` to the amount. In tile 3 that hop comes from beyond the row end and
-  is tied low, so the mutant equals the design at this position.
+  adds hop 6 of ``w_shamt`` to the amount. That hop carries byte 0's amount into byte 7 only,
+  where ``position[7]`` is set anyway. In every other tile it comes from beyond the row end and
+  is tied low, so the mutant equals the design in each tile.
+* ``position[0] | position[1]`` stuck at 0 in ``upper``. In the netlist that sign-off mutates,
+  the stuck term reaches only the operand gate and the add sign taken from the row. The top ties
+  the gate of bytes 0 and 1 low, and neither byte selects an add sign, so the mutant equals the
+  design in each tile. The ``chain`` run, whose narrow adds use the one-cycle sums of bytes 0 and
+  1, passes with it.
 * ``g_lane[2].u_lane.gate_rr`` stuck at 0, which turns lane 2's operand gating off. Gating
   changes no result, so only power shows it.
 
@@ -102,8 +184,14 @@ Known gaps
 
 * Scan is not exercised by the bench; ``make check-scan`` shifts through every chain of the
   netlists instead.
-* Counter wrap at 32 bits, reserved bits of MODE and STATUS, and register specifiers at or above
-  ``PREG_COUNT`` are not tested.
+* Counter wrap at 32 bits is specified but not tested. The counters cannot be preset, so a wrap
+  needs 2^30 cycles of four results. Our build of the bench ran the ``counters`` run's 65,600
+  cycles in 4.4 s, so a wrap would take about 20 hours. The bench's own counter model wraps at 32
+  bits like the specification.
 * The grant in a cancel's own cycle is seen once in the whole bench.
+
+The reserved bits of MODE and STATUS and the register specifiers at or above ``PREG_COUNT`` were
+gaps here. The interface specification now settles both (sections AHB-Lite registers and Payload
+word) as the RTL behaves, and the ``ahb`` and ``collisions`` runs test them. Both pass.
 * Whether the tiles are actually gated, and when GATE_EN takes effect, cannot be seen at the
   ports; the power run shows it.

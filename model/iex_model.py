@@ -206,6 +206,7 @@ class Cluster:
     def __init__(self, registers=PREG_COUNT):
         self.registers = registers
         self.dest_mask = (1 << (registers - 1).bit_length()) - 1
+        self.specifiers = self.dest_mask + 1
         self.cycle = 0
         self.values = [None] * registers
         self.poison = [False] * registers
@@ -217,8 +218,15 @@ class Cluster:
         return self.grants.get(cycle, [None] * LANES)
 
     def check_register(self, register):
-        if not 0 <= register < self.registers:
-            raise ValueError(f"register specifier {register} out of range")
+        if not 0 <= register < self.specifiers:
+            raise ValueError(f"register specifier {register} wider than the port")
+
+    def in_file(self, register):
+        return register < self.registers
+
+    def sources(self, operation):
+        """Source specifiers without the payload bits above PREG_BITS, rs1 first."""
+        return tuple(register & self.dest_mask for register in operation.payload.sources())
 
     def link(self, cycle, register):
         """Most recent producer of register granted 1 to 4 cycles before, highest lane."""
@@ -244,9 +252,12 @@ class Cluster:
         # Poison is read in cycle 2. Reading it in cycle 3 would change nothing within the
         # scheduler rules, since the writes that end cycle 2 come from linked producers or from
         # a load whose consumer was granted too early.
-        for register in operation.payload.sources():
-            self.check_register(register)
-            operation.poison_seen[register] = (self.poison[register], self.poison_grant[register])
+        # A specifier beyond the file has no poison bit.
+        for register in self.sources(operation):
+            if self.in_file(register):
+                operation.poison_seen[register] = (self.poison[register], self.poison_grant[register])
+            else:
+                operation.poison_seen[register] = (False, None)
 
     def read_stage(self, operation):
         payload = operation.payload
@@ -259,27 +270,31 @@ class Cluster:
 
         # Distances 1 and 2 take the EX1 bypass. The one-cycle value at distance 1 is exact
         # whenever the consumer survives, so the full result stands in for it.
+        # A source beyond the file still links to its producers, but its value is undefined.
         def read(register):
             producer, distance = self.link(operation.cycle, register)
             operation.links[register] = (producer, distance)
+            if not self.in_file(register):
+                return None
             if producer is not None and distance < READ_CYCLE:
                 return producer.value
             if register in late:
                 return late[register]
             return self.values[register]
 
-        a = read(payload.rs1)
+        sources = self.sources(operation)
+        a = read(sources[0])
         if payload.imm_sel:
             b = sext_imm(payload.imm)
         else:
-            b = read(payload.rs2)
+            b = read(sources[1])
         operation.operands = [a, b]
         if a is None or b is None:
             operation.value = None
         else:
             operation.value = execute(payload.opcode, a, b, operation.lane)
 
-        for register in payload.sources():
+        for register in sources:
             producer, distance = operation.links[register]
             if producer is not None:
                 if producer.cancelled:
@@ -297,6 +312,8 @@ class Cluster:
 
     def write_stage(self):
         for dest, value, cancelled, grant in self.writes_at_end_of(self.cycle):
+            if not self.in_file(dest):
+                continue
             self.values[dest] = value
             self.poison[dest] = cancelled
             self.poison_grant[dest] = grant if cancelled else None

@@ -342,9 +342,54 @@ def test_load_in_the_read_cycle_is_not_bypassed():
     assert ops[(3, 1)].value == 0x21 + 0x10
 
 
-def test_register_out_of_range_is_refused():
+# SPECIFIERS AT OR ABOVE PREG_COUNT
+BEYOND = m.PREG_COUNT + 8
+
+
+def test_source_bits_above_the_port_are_ignored():
+    ops = play({0: {0: add(10, 72 | 0x80, 1)}}, initial={72: 5, 1: 1})
+    assert (ops[(0, 0)].kind, ops[(0, 0)].value) == ("result", 6)
+
+
+def test_destination_beyond_the_file_writes_nothing():
+    alias = BEYOND % 64
+    ops = play({0: {0: addi(BEYOND, 1, 0x30)}, 9: {1: addi(20, alias, 0), 2: addi(21, BEYOND, 0)}},
+               initial={1: 1, alias: 0x44})
+    producer = ops[(0, 0)]
+    assert (producer.kind, producer.dest, producer.value, producer.width) == ("result", BEYOND, 0x31, m.WIDTH_8)
+    assert (ops[(9, 1)].kind, ops[(9, 1)].value) == ("result", 0x44)
+    assert (ops[(9, 2)].kind, ops[(9, 2)].value) == ("result", None)
+
+
+def test_source_beyond_the_file_has_no_value_and_no_poison():
+    ops = play({0: {0: add(10, BEYOND, 1)}}, initial={1: 1})
+    assert (ops[(0, 0)].kind, ops[(0, 0)].value, ops[(0, 0)].dest) == ("result", None, 10)
+
+
+def test_source_beyond_the_file_links_to_its_producer():
+    # P writes a 32-bit result to a register beyond the file, predicted 16 bits.
+    initial = {1: 0x7FFF_FFF0}
+    ops = play({
+        0: {0: addi(BEYOND, 1, 0x20)},
+        1: {1: addi(BEYOND + 1, BEYOND, 1)},
+        3: {2: addi(30, BEYOND + 1, 1)},
+        10: {3: addi(31, BEYOND + 1, 1)},
+    }, initial=initial)
+    assert ops[(0, 0)].mispredicted
+    assert cause_kinds(ops[(1, 1)]) == {(m.WIDE_LINK, 1)}
+    assert cause_kinds(ops[(3, 2)]) == {(m.CANCELLED_LINK, 2)}
+    assert (ops[(10, 3)].kind, ops[(10, 3)].value) == ("result", None)
+
+
+def test_load_beyond_the_file_writes_nothing():
+    alias = BEYOND % 64
+    ops = play({3: {0: addi(20, alias, 0)}}, loads={0: {0: (BEYOND, 0x99)}}, initial={alias: 0x44})
+    assert ops[(3, 0)].value == 0x44
+
+
+def test_load_wider_than_the_port_is_refused():
     with pytest.raises(ValueError):
-        play({0: {0: add(10, 200, 1)}}, initial={1: 1})
+        play({0: {0: add(10, 1, 1)}}, loads={0: {0: (1 << 8, 1)}}, initial={1: 1})
 
 
 # CASE FILES

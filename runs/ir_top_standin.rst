@@ -1,7 +1,7 @@
 ir_top_standin: an own static IR check of the top with each payload memory at 2 mW
 ==================================================================================
 
-Command: ``make check-ir-top CHECKS=build/helper_ir CHECK_THREADS=2``, with
+Command: ``make check-ir-top CHECKS=build/ir_top CHECK_THREADS=2``, with
 ``PAYLOAD_POWER_MW=6.98`` for the calibration, on ``build/iex_cluster/6_final.odb`` (cluster_eco_m's
 routed top) and the sign-off report of tile_route_l (``build/signoff/iex_tile/report.json``).
 

@@ -165,5 +165,4 @@ Tool lines
    MODE=view CORNER=FF TILE_LIB=build/tile_routed/iex_tile_FF.lib SIDES=min sta -threads 2 compare.tcl
    MODE=flat CORNER=FF SIDES=min sta -threads 2 compare.tcl
 
-The script ``compare.tcl`` and its outputs are kept in ``/var/cache/iex_land/helper_views``
-and not in the repository.
+``compare.tcl`` was a diagnosis session and is not committed.

@@ -629,10 +629,12 @@ module iex_tb;
         mode_model = wdata[1:0];
         mode_changed(mode_model);
       end else begin
-        ahb_check(rdata[1:0] == mode_model, $sformatf("MODE reads %h, expected %h", rdata, mode_model));
+        ahb_check(rdata == {30'd0, mode_model}, $sformatf("MODE reads %h, expected %h", rdata, mode_model));
       end
     end else if (seen_addr == A_STATUS) begin
       ahb_check(!error && seen_waits == 0, $sformatf("%s: error %0d after %0d wait states", what, error, seen_waits));
+      if (!seen_write)
+        ahb_check(rdata[31:1] == '0, $sformatf("STATUS reads %h, reserved bits set", rdata));
       if (!seen_write && ready_sure(seen_time))
         ahb_check(rdata[0] == ready_seen, $sformatf("STATUS reads %h with cluster_ready %0d", rdata, ready_seen));
     end else if (index >= 0) begin
@@ -865,13 +867,25 @@ module iex_tb;
     int results_in_window;
     int grants_in_window;
     bit error;
+    string mix;
     planner.load_percent = 45;
     planner.recent_percent = 55;
     planner.prepare_percent = 20;
     planner.imm_percent = 35;
+    // +width_mix=paper draws the operand widths of opcodes 0-8 from the shares of integer
+    // additions whose operands both fit in 16 bits (36%) and in 32 bits (93%), section I and
+    // Fig. 1(e) of "Width-Aware Fine-Grained Dynamic Supply Gating: A Design Methodology for
+    // Low-Power Datapath and Memory".
+    if ($value$plusargs("width_mix=%s", mix)) begin
+      check(mix == "paper", $sformatf("unknown width mix '%s'", mix));
+      planner.width_mix = 1'b1;
+      planner.narrow_percent = 36;
+      planner.word_percent = 93;
+    end
     // +gating_off measures the same traffic without operand gating, for its power saving.
-    if ($test$plusargs("gating_off")) begin
-      ahb_write(A_MODE, 32'h2, error);
+    // +gating_on writes MODE with gating on, so that its traffic starts in the same cycle.
+    if ($test$plusargs("gating_off") || $test$plusargs("gating_on")) begin
+      ahb_write(A_MODE, $test$plusargs("gating_off") ? 32'h2 : 32'h3, error);
       check(!error, "MODE write refused");
       htick(4);
     end
@@ -891,6 +905,9 @@ module iex_tb;
     check(planner.mispredictions == 0, "workload mispredicted");
     $display("workload: %0d grants from cycle %0d, %0d results in %0d cycles, %0d loads",
              grants_in_window, first_grant, results_in_window, window, planner.loads);
+    $display("workload widths: ADD %0d %0d %0d, gated opcodes %0d %0d %0d (both in 16 bits, both in 32 bits, wider)",
+             planner.add_widths[0], planner.add_widths[1], planner.add_widths[2],
+             planner.gated_widths[0], planner.gated_widths[1], planner.gated_widths[2]);
     $display("FIGURE ops_per_kcycle %0d", results_in_window * 1000 / window);
     $display("FIGURE latency_max %0d", latency_max);
     $display("FIGURE latency_min %0d", latency_min);
@@ -1738,6 +1755,61 @@ module iex_tb;
     finish_run(counter_reads >= 16 && cut >= 10, "too few counter reads or cut requests");
   endtask
 
+  // WRITE PORT PAIRS
+  // Ports 0 to 3 are the lanes and 4 and 5 the loads. Each round pairs the six ports off, and the
+  // five rounds together meet every pair once.
+  localparam int PAIR_ROUNDS = 5;
+  localparam int ROUND_PORTS[PAIR_ROUNDS][WRITE_PORTS] = '{
+    '{0, 1, 2, 3, 4, 5}, '{0, 2, 1, 4, 3, 5}, '{0, 3, 1, 5, 2, 4}, '{0, 4, 1, 3, 2, 5}, '{0, 5, 1, 2, 3, 4}};
+  localparam logic [7:0] FOUR_BITS[14] = '{8'h0f, 8'hf0, 8'h33, 8'hcc, 8'h55, 8'haa, 8'h3c, 8'hc3, 8'h5a, 8'ha5,
+                                           8'h69, 8'h96, 8'h66, 8'h99};
+
+  // Every byte has four bits set and differs from the same byte of the other ports in the round,
+  // so each port holds a one where any other holds a zero.
+  function automatic logic [63:0] port_value(int round, int port);
+    logic [63:0] value;
+    for (int b = 0; b < 8; b++)
+      value[8*b +: 8] = FOUR_BITS[(port + 2 * b + 3 * round) % 14];
+    return value;
+  endfunction
+
+  // Registers first to last take three collisions a cycle, each pair of the round writing one
+  // register in one cycle. A lane copies its source register, which holds the lane's value, and
+  // a load in cycle g + 5 lands with the lanes' results of cycle g. The four sources start at
+  // register sources. Once every write has landed, each register is read back from the file.
+  task automatic pair_round(int round, int first, int last, int sources);
+    int count;
+    int winner[int];
+    count = (last - first + 3) / 3;
+    for (int l = 0; l < LANES; l++)
+      load_at(l / LOAD_PORTS, l % LOAD_PORTS, sources + l, port_value(round, l));
+    for (int k = 0; k < count; k++) begin
+      int base;
+      base = first + 3 * k > last - 2 ? last - 2 : first + 3 * k;
+      for (int j = 0; j < 3; j++) begin
+        int ports[2];
+        ports = '{ROUND_PORTS[round][2 * j], ROUND_PORTS[round][2 * j + 1]};
+        foreach (ports[i]) begin
+          if (ports[i] < LANES)
+            op_at(3 + k, $sformatf("round %0d, register %0d, port %0d", round, base + j, ports[i]), ports[i], OP_OR,
+                  base + j, sources + ports[i], 0, 32'd0, 1'b1, 3, KIND_RESULT);
+          else
+            load_at(8 + k, ports[i] - LANES, base + j, port_value(round, ports[i]));
+        end
+        winner[base + j] = ports[0] > ports[1] ? ports[0] : ports[1];
+      end
+    end
+    for (int r = first; r <= last; r++) begin
+      int at;
+      at = count + 12 + (r - first) / LANES;
+      op_at(at, $sformatf("round %0d, register %0d read", round, r), (r - first) % LANES, OP_OR, r, r, 0, 32'd0, 1'b1,
+            3, KIND_RESULT);
+      value_at(at, (r - first) % LANES, port_value(round, winner[r]), r,
+               $sformatf("round %0d, register %0d holds port %0d", round, r, winner[r]));
+    end
+    run_steps();
+  endtask
+
   // RUN: COLLISIONS
   task automatic run_collisions();
     bit error;
@@ -1858,6 +1930,55 @@ module iex_tb;
     stage.grant(3, 63);
     expect_value(3, cycle + LATENCY, 64'h12 ^ 64'h5555, 105, -1, "grant after the dispatch");
     tick(LATENCY + 4);
+
+    // GATED ADDS WITH BOTH COPIED SIGNS SET
+    // The addends are narrow and negative, and the subtrahend narrow and positive, so every
+    // gated byte generates a carry into the byte above it.
+    load_at(0, 0, 28, 64'hffff_ffff_ffff_8001);
+    load_at(0, 1, 29, 64'hffff_ffff_ffff_ff80);
+    load_at(1, 0, 30, 64'h7fff);
+    for (int l = 0; l < LANES; l++) begin
+      op_at(8 + l, $sformatf("gated add, lane %0d", l), l, OP_ADD, 56 + l, 28, 29, 0, 1'b0, 3, KIND_RESULT);
+      value_at(8 + l, l, 64'hffff_ffff_ffff_7f81, 56 + l, $sformatf("gated add value, lane %0d", l));
+      op_at(12 + l, $sformatf("gated subtract, lane %0d", l), l, OP_SUB, 60 + l, 28, 30, 0, 1'b0, 3, KIND_RESULT);
+      value_at(12 + l, l, 64'hffff_ffff_ffff_0002, 60 + l, $sformatf("gated subtract value, lane %0d", l));
+      op_at(16 + l, $sformatf("gated add immediate, lane %0d", l), l, OP_ADD, 64 + l, 29, 0, 32'hffff_8000, 1'b1, 3,
+            KIND_RESULT);
+      value_at(16 + l, l, 64'hffff_ffff_ffff_7f80, 64 + l, $sformatf("gated add immediate value, lane %0d", l));
+    end
+    run_steps();
+
+    // EVERY PAIR OF WRITE PORTS ON EVERY REGISTER
+    for (int round = 0; round < PAIR_ROUNDS; round++)
+      pair_round(round, LANES, PREG_COUNT - 1, 0);
+    for (int round = 0; round < PAIR_ROUNDS; round++)
+      pair_round(round, 0, 5, PREG_COUNT - LANES);
+
+    // REGISTER SPECIFIERS AT OR ABOVE PREG_COUNT
+    // A destination beyond the file is reported and written nowhere, and a load to one writes
+    // nothing. A source beyond the file has no poison and an undefined value, but it is linked
+    // to the operations that name it as their destination. Every register is read back after.
+    load_at(0, 0, PREG_COUNT, 64'h1111_2222_3333_4444);
+    load_at(0, 1, SPECIFIERS - 1, 64'h5555_6666_7777_8888);
+    load_at(1, 0, 10, 64'h0123_4567_89ab_cdef);
+    op_at(2, "destination beyond the file", 0, OP_ADD, PREG_COUNT + 8, 10, 0, 32'd5, 1'b1, 3, KIND_RESULT);
+    value_at(2, 0, 64'h0123_4567_89ab_cdf4, PREG_COUNT + 8, "destination beyond the file value");
+    op_at(4, "misprediction beyond the file", 1, OP_ADD, PREG_COUNT + 9, 10, 0, 32'h20, 1'b1, 1, KIND_RESULT);
+    op_at(5, "distance 1 beyond the file", 2, OP_ADD, PREG_COUNT + 10, PREG_COUNT + 9, 0, 32'd1, 1'b1, 1, KIND_CANCEL);
+    op_at(7, "distance 2 beyond the file", 3, OP_XOR, PREG_COUNT + 11, PREG_COUNT + 10, 0, 32'd1, 1'b1, 3, KIND_CANCEL);
+    op_at(8, "distance 3 beyond the file", 0, OP_ADD, PREG_COUNT + 12, 6, PREG_COUNT + 10, 0, 1'b0, 3, KIND_CANCEL);
+    op_at(9, "unlinked source beyond the file", 1, OP_ADD, PREG_COUNT + 13, SPECIFIERS - 1, 0, 32'd1, 1'b1, 3,
+          KIND_RESULT);
+    op_at(10, "source bits above PREG_BITS", 2, OP_ADD, PREG_COUNT + 14, 10 | (1 << PREG_BITS), 0, 32'd3, 1'b1, 3,
+          KIND_RESULT);
+    value_at(10, 2, 64'h0123_4567_89ab_cdf2, PREG_COUNT + 14, "source bits above PREG_BITS value");
+    again_at(13, "distance 1 beyond the file", KIND_RESULT);
+    again_at(15, "distance 2 beyond the file", KIND_RESULT);
+    again_at(16, "distance 3 beyond the file", KIND_RESULT);
+    for (int r = 0; r < PREG_COUNT; r++)
+      op_at(24 + r / LANES, $sformatf("register %0d after the writes beyond the file", r), r % LANES, OP_OR, r, r, 0,
+            32'd0, 1'b1, 3, KIND_RESULT);
+    run_steps();
     finish_run(bench_checks > 50, "too few directed checks");
   endtask
 
@@ -1891,17 +2012,17 @@ module iex_tb;
       ahb_read(unmapped[i], data, error);
       check(!error && data == '0, $sformatf("unmapped %h reads %h", unmapped[i], data));
     end
-    ahb_write(A_STATUS, '0, error);
+    ahb_write(A_STATUS, 32'hffff_fffe, error);
     ahb_read(A_STATUS, data, error);
-    check(!error && data[0] == 1'b1, "STATUS takes a write");
+    check(!error && data == 32'h1, $sformatf("STATUS reads %h after a write", data));
     ahb_read(A_MODE, data, error);
     check(data[1:0] == 2'b11, "MODE changed by writes elsewhere");
 
     // MODE BITS WHILE TRAFFIC RUNS
     for (int v = 0; v < 4; v++) begin
-      ahb_write(A_MODE, 32'(v) | 32'hffff_fff0, error);
+      ahb_write(A_MODE, 32'(v) | 32'hffff_fffc, error);
       ahb_read(A_MODE, data, error);
-      check(!error && data[1:0] == 2'(v), $sformatf("MODE reads %h after writing %0d", data, v));
+      check(!error && data == 32'(v), $sformatf("MODE reads %h after writing %0d with the reserved bits set", data, v));
       htick(60);
     end
 
@@ -1977,7 +2098,7 @@ module iex_tb;
       int mode_id;
       value = 2'(ahb_rng.below(4));
       ids.delete();
-      ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b1, 3'd2, 32'(value), 0)));
+      ids.push_back(ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b1, 3'd2, {30'h3fff_ffff, value}, 0)));
       mode_id = ahb_send(request(1'b1, A_MODE, T_NONSEQ, 1'b0, 3'd2, '0, 0));
       ids.push_back(mode_id);
       ids.push_back(ahb_send(request(1'b1, A_MODE, T_IDLE, 1'b1, 3'd2, '0, 0)));

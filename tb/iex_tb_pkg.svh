@@ -10,6 +10,7 @@ package iex_tb_pkg;
   localparam int RING = 16;                         // grants kept, in clk cycles
   localparam int LATENCY = 7;
   localparam int FAR_PAST = -1000000;
+  localparam int SPECIFIERS = 1 << PREG_BITS;       // register specifiers, the file and beyond it
 
   // OUTPUT KINDS
   localparam int KIND_NONE = 0;
@@ -58,11 +59,11 @@ package iex_tb_pkg;
   endfunction
 
   function automatic int field_rs1(logic [63:0] word);
-    return int'(word[23:16]);
+    return int'(word[16 +: PREG_BITS]);
   endfunction
 
   function automatic int field_rs2(logic [63:0] word);
-    return int'(word[31:24]);
+    return int'(word[24 +: PREG_BITS]);
   endfunction
 
   function automatic logic [63:0] sext32(logic [31:0] x);
@@ -441,7 +442,7 @@ package iex_tb_pkg;
       end
       foreach (ring[i, l])
         ring[i][l] = null;
-      for (int r = 0; r < PREG_COUNT; r++) begin
+      for (int r = 0; r < SPECIFIERS; r++) begin
         base = new(FAR_PAST, 0, FAR_PAST, null, '0, 1'b0, 1'b0);
         writes[r].push_back(base);
       end
@@ -547,14 +548,13 @@ package iex_tb_pkg;
       for (int s = 0; s < used; s++) begin
         write_rec w;
         write_rec producer;
-        if (regs[s] >= PREG_COUNT) begin
-          op.source_known[s] = 1'b0;
-          unsure = 1'b1;
-          continue;
-        end
+        bit beyond;
+        // A source beyond the file has an undefined value and no poison bit, but it links to
+        // operations that name it as their destination.
+        beyond = regs[s] >= PREG_COUNT;
         w = visible(regs[s], g);
         op.source[s] = w.data();
-        op.source_known[s] = w.data_known();
+        op.source_known[s] = w.data_known() && !beyond;
         producer = link(regs[s], g);
         if (producer != null) begin
           if (!producer.op.cancel_known) begin
@@ -570,7 +570,7 @@ package iex_tb_pkg;
               op.cause[CASE_MISPREDICT] = 1'b1;
             end
           end
-        end else begin
+        end else if (!beyond) begin
           w = poison_source(regs[s], g);
           if (!w.poison_known()) begin
             unsure = 1'b1;
@@ -611,9 +611,11 @@ package iex_tb_pkg;
           continue;
         if (field_rs1(op.payload) == r || (!op.imm_sel() && field_rs2(op.payload) == r)) begin
           write_rec w;
-          w = visible(field_rs1(op.payload), c - 1);
-          op.source[0] = w.data();
-          op.source_known[0] = w.data_known();
+          if (field_rs1(op.payload) < PREG_COUNT) begin
+            w = visible(field_rs1(op.payload), c - 1);
+            op.source[0] = w.data();
+            op.source_known[0] = w.data_known();
+          end
           if (!op.imm_sel() && field_rs2(op.payload) < PREG_COUNT) begin
             w = visible(field_rs2(op.payload), c - 1);
             op.source[1] = w.data();
@@ -634,7 +636,7 @@ package iex_tb_pkg;
       foreach (ring[i, l])
         if (ring[i][l] != null)
           ring[i][l].discarded = 1'b1;
-      for (int r = 0; r < PREG_COUNT; r++) begin
+      for (int r = 0; r < SPECIFIERS; r++) begin
         write_rec keep;
         write_rec base;
         bit unsure;
@@ -857,7 +859,8 @@ package iex_tb_pkg;
           end
           last_grant[l * ENTRIES + e] = op;
           evaluate(op, c);
-          if (op.payload_known && op.rd() < PREG_COUNT) begin
+          // A destination beyond the file is kept for the links of its readers.
+          if (op.payload_known) begin
             w = new(c + 6, l, c + 1, op, '0, 1'b0, 1'b0);
             insert(op.rd(), w);
           end
@@ -865,7 +868,7 @@ package iex_tb_pkg;
         ring[c % RING][l] = op;
       end
 
-      for (int r = 0; r < PREG_COUNT; r++)
+      for (int r = 0; r < SPECIFIERS; r++)
         prune(r, c);
     endfunction
   endclass
@@ -1024,6 +1027,9 @@ package iex_tb_pkg;
     int random_pred_percent;
     int prepare_percent;
     int imm_percent;
+    bit width_mix;                                   // operand widths of opcodes 0-8 drawn from the two shares below
+    int narrow_percent;                              // both operands fit in 16 bits
+    int word_percent;                                // both fit in 32 bits, the narrow ones included
     int odd_percent;                                 // opcodes 15-31, shifts on lanes 2 and 3
     int waw_percent;
     int rd_high_percent;                             // rd bits above PREG_BITS set
@@ -1055,6 +1061,8 @@ package iex_tb_pkg;
     int replays;
     int loads;
     int mispredictions;
+    int add_widths[3];                               // ADD by operand pair: both 16 bits, both 32 bits, wider
+    int gated_widths[3];                             // the opcodes that operand gating acts on
 
     function new(rng_t rng, cluster_model model);
       this.rng = rng;
@@ -1066,6 +1074,9 @@ package iex_tb_pkg;
       random_pred_percent = 0;
       prepare_percent = 25;
       imm_percent = 40;
+      width_mix = 1'b0;
+      narrow_percent = 0;
+      word_percent = 0;
       odd_percent = 0;
       waw_percent = 0;
       rd_high_percent = 0;
@@ -1080,6 +1091,10 @@ package iex_tb_pkg;
       replays = 0;
       loads = 0;
       mispredictions = 0;
+      for (int i = 0; i < 3; i++) begin
+        add_widths[i] = 0;
+        gated_widths[i] = 0;
+      end
       for (int r = 0; r < PREG_COUNT; r++) begin
         producer[r] = null;
         load_cycle[r] = FAR_PAST;
@@ -1133,23 +1148,28 @@ package iex_tb_pkg;
       return 1'b1;
     endfunction
 
-    function int pick_source(int c);
+    function bit in_class(int r, int low, int high);
+      return int'(width_class(shadow[r])) >= low && int'(width_class(shadow[r])) <= high;
+    endfunction
+
+    // A source whose width class lies from low to high, or -1.
+    function int pick_source(int c, int low = 0, int high = 3);
       int r;
       if (recent.size() > 0 && rng.chance(recent_percent)) begin
         for (int i = 0; i < 4; i++) begin
           r = recent[recent.size() - 1 - rng.below(recent.size() < 10 ? recent.size() : 10)];
-          if (source_free(r, c))
+          if (source_free(r, c) && in_class(r, low, high))
             return r;
         end
       end
       for (int i = 0; i < 12; i++) begin
         r = rng.range(reg_first, reg_last);
-        if (source_free(r, c))
+        if (source_free(r, c) && in_class(r, low, high))
           return r;
       end
       r = rng.range(reg_first, reg_last);
       for (int i = 0; i <= reg_last - reg_first; i++) begin
-        if (source_free(r, c))
+        if (source_free(r, c) && in_class(r, low, high))
           return r;
         r = r == reg_last ? reg_first : r + 1;
       end
@@ -1229,6 +1249,40 @@ package iex_tb_pkg;
       endcase
     endfunction
 
+    // Width classes allowed for each operand, so that the pair falls in the bin drawn from
+    // narrow_percent and word_percent. An immediate is at most 32 bits wide, so a pair wider
+    // than 32 bits takes its wide operand from source 1.
+    function void pair_limits(bit imm_sel, output int low[2], output int high[2]);
+      int draw;
+      int wide;
+      draw = rng.below(100);
+      if (draw < narrow_percent) begin
+        low = '{0, 0};
+        high = '{1, 1};
+      end else if (draw < word_percent) begin
+        wide = rng.below(2);
+        low = '{wide == 0 ? 2 : 0, wide == 1 ? 2 : 0};
+        high = '{2, 2};
+      end else begin
+        wide = imm_sel ? 0 : rng.below(2);
+        low = '{wide == 0 ? 3 : 0, wide == 1 ? 3 : 0};
+        high = '{3, 3};
+      end
+    endfunction
+
+    function logic [31:0] imm_in_class(int low, int high);
+      logic [63:0] v;
+      v = rng.of_class(rng.range(low, high < 2 ? high : 2));
+      return v[31:0];
+    endfunction
+
+    // 0 when both operands fit in 16 bits, 1 when both fit in 32 bits, else 2
+    function int pair_class(logic [63:0] a, logic [63:0] b);
+      int widest;
+      widest = width_class(a) > width_class(b) ? int'(width_class(a)) : int'(width_class(b));
+      return widest <= 1 ? 0 : widest - 1;
+    endfunction
+
     function int pick_pred(logic [63:0] value);
       int width;
       width = int'(width_class(value));
@@ -1259,25 +1313,37 @@ package iex_tb_pkg;
       int pred;
       int rd_field;
       logic [63:0] word;
+      bit mixed;
+      int low[2];
+      int high[2];
       entry = pick_entry(lane, c);
       if (entry < 0)
         return null;
       opcode = pick_opcode(lane);
       imm_sel = rng.chance(imm_percent);
-      rs1 = pick_source(c);
+      mixed = width_mix && opcode <= 8;
+      low = '{0, 0};
+      high = '{3, 3};
+      if (mixed)
+        pair_limits(imm_sel, low, high);
+      rs1 = pick_source(c, low[0], high[0]);
+      if (rs1 < 0 && mixed)
+        rs1 = pick_source(c);
       if (rs1 < 0)
         return null;
       if (imm_sel) begin
         rs2 = rng.below(PREG_COUNT);
       end else begin
-        rs2 = pick_source(c);
+        rs2 = pick_source(c, low[1], high[1]);
+        if (rs2 < 0 && mixed)
+          rs2 = pick_source(c);
         if (rs2 < 0)
           return null;
       end
       rd = pick_dest(c, rs1, imm_sel ? -1 : rs2);
       if (rd < 0)
         return null;
-      imm = pick_imm(opcode);
+      imm = mixed ? imm_in_class(low[1], high[1]) : pick_imm(opcode);
       value = execute(lane, 5'(opcode), shadow[rs1], imm_sel ? sext32(imm) : shadow[rs2]);
       pred = pick_pred(value);
       rd_field = rd;
@@ -1302,6 +1368,14 @@ package iex_tb_pkg;
       value = execute(op.lane, op.payload[4:0], shadow[op.rs1], op.imm_sel ? sext32(imm) : shadow[op.rs2]);
       if (op.pred <= 1 && width_class(value) >= 2'd2)
         mispredictions++;
+      if (op.grants == 0) begin
+        int pair;
+        pair = pair_class(shadow[op.rs1], op.imm_sel ? sext32(imm) : shadow[op.rs2]);
+        if (op.payload[4:0] == 5'd0)
+          add_widths[pair]++;
+        if (op.payload[4:0] <= 5'd4 || op.payload[4:0] == 5'd7 || op.payload[4:0] == 5'd8)
+          gated_widths[pair]++;
+      end
       if (op.state == ST_PREPARED)
         prepared_writers[op.rd]--;
       if (op.state == ST_CANCELLED)
