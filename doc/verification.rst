@@ -121,7 +121,7 @@ bars there.
 
 We ran the mutants of both levels on this bench, one level after the other, with
 ``signoff run signoff/iex_tile.toml --only bench,mutants`` and the same for the top. The RTL is
-the frozen RTL, and the working tree held the bench of commit c9d68f7 with these cases. The
+the frozen RTL, and the bench is the one committed in 0821fde. The
 outputs are not committed.
 
 .. list-table::

@@ -61,7 +61,7 @@ that made each, and `runs/index.rst` lists the runs.
 | power | from the workload, with the gating saving | tile 10.282 mW over 2,386 ns (24.534 nJ); on equally long runs the gating saves 0.24% of the energy on the workload and 0.12% on a workload with the paper's width mix, for 356 cells and 40.4 um2 (1.3% of the tile's cell area); top 123.61 mW with each memory at 6.98 mW (estimate) | tile_route_l (sign-off, runs/power_width_mix.rst), cluster_eco_m |
 | routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations at sign-off | tile_route_l, cluster_eco_m |
 | RTL coverage | 90% lines and branches | 100% and 100% | signoff coverage on the bench |
-| mutants | 26 of 30, 14 of 20 | passed at both levels; survivors listed in doc/verification.rst | signoff mutants on the bench |
+| mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 (passed); survivors listed in doc/verification.rst | `signoff run --only bench,mutants` on each level, bench of commit 0821fde |
 
 ## Exit criteria
 
