@@ -16,7 +16,8 @@ iex_tile`: 27 checks pass, among them slack (setup +1.3 ps at SS, hold +2.0 ps a
 mode +3.9 ps), gatesim, equivalence, DRC, LVS (connectivity traced from the GDS, since the kit
 has no LVS deck), routing, power (10.282 mW) and IR drop (0.597%). The top, run cluster_eco_m
 (`runs/cluster_eco_m.rst`), met setup (+0.9 ps at SS) and hold (+14.5 ps at FF) through the
-tile's views and read `SIGNOFF OPEN iex_cluster`, open only on the static drop. Neither result
+tile's views and read `SIGNOFF OPEN iex_cluster` under the limits of that time (each memory
+counted at its Liberty power plus 2.0 mW), open only on the static drop. Neither result
 comes from one clean build: both are ECO passes on earlier routed databases.
 
 The locked limits now count each payload memory at the 2 mW that the specification assumes, by
