@@ -426,10 +426,10 @@ record beside this file.
      - 2627
    * - signoff_clean_a
      - both
-     - make signoff from a clean checkout of 8d1832c; tile at global route, top at clock tree when recorded
-     - tile -10.5 (SS, global route); top -15.0 (SS, clock tree)
-     - tile -0.079
-     - tile -13.4; top -27.8
+     - make signoff from a clean checkout of 8d1832c; both levels in detailed route when recorded
+     - tile -10.5, top own paths -61.6 (SS, global route)
+     - tile -0.079, top -1.666
+     - tile -13.4; top +3.6 (FF, global route)
      - see record
      - not reached
      - see record

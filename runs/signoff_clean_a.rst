@@ -36,8 +36,8 @@ Stage times
      - to 14:30:22
      - from 14:42:26
    * - detailed route
-     - from 14:30:23
-     -
+     - from 14:30:23 (618 violations after the third pass at 15:32)
+     - from 15:12:25
 
 Figures so far
 --------------
@@ -52,8 +52,28 @@ stage placed one BUFx6f in front of the leaf buffer of each of tiles 6 and 7:
     clock: u_tile6 15.0 ps after the other tiles, 1 delay buffers, target 15.0 ps
     clock: u_tile7 14.0 ps after the other tiles, 1 delay buffers, target 15.0 ps
 
-After the tree's repair the top read setup at SS -15.0 ps (TNS -257.3 ps) and hold at FF
--27.8 ps against the stand-in views.
+Against the stand-in views the top's own paths read, from its reports (``*.summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - signoff_clean_a, setup at SS
+     - cluster_route_g, setup at SS
+   * - clock tree and repair
+     - -22.1 ps at u_tile0/n_ld_valid[0], 11 endpoints failing
+     - -23.8 ps at the same pin, 30 endpoints failing
+   * - global route
+     - -61.6 ps at u_tile0/n_ld_dest[1] from ldwb_dest[1], 95 endpoints failing
+     - -13.6 ps at u_tile7/n_ld_valid[1], 15 endpoints failing
+
+Hold at global route was +6.9 ps at SS and +3.6 ps at FF on the top's paths, and the row paths
+met setup by 26.8 ps. The global route of this run is 48 ps worse on the load write-back inputs
+into tile 0 than cluster_route_g's, from a clock tree stage that was 1.7 ps better. The cause is
+not found yet. The delay buffers of tiles 6 and 7 move the tiles' mean clock by about 3.7 ps,
+which does not explain it, and the grid's geometry is unchanged (only the VDD feed points
+moved). The make signoff floor lets detailed routing start regardless, and the ECO repairs on
+the routes.
 
 Not reached
 -----------
