@@ -132,12 +132,12 @@ ir_top = mkdir -p $(3); rm -f $(3)/ir-top.result; \
 check-ir-top: | $(LIBS_TT)
 	@$(call ir_top,$(PAYLOAD_POWER_MW),$(IR_TOP_TILE_REPORT),$(CHECKS))
 
-# The check must fail a tile report without a power figure, and memories at 6 mW each.
+# The check must fail a tile report without a power figure, and memories at 20 mW each.
 check-ir-top-selftest: | $(LIBS_TT)
 	@mkdir -p $(SELFTEST)
 	@failed=0; \
 	$(call must_fail,$(call ir_top,$(PAYLOAD_POWER_MW),tests/cases/checks_ir_top_tile.json,$(SELFTEST)/ir_top_report),ir-top-report); \
-	$(call must_fail,$(call ir_top,6.0,$(IR_TOP_TILE_REPORT),$(SELFTEST)/ir_top_power),ir-top-power); \
+	$(call must_fail,$(call ir_top,20.0,$(IR_TOP_TILE_REPORT),$(SELFTEST)/ir_top_power),ir-top-power); \
 	if [ $$failed = 0 ]; then echo "PASS check-ir-top-selftest: the check failed both bad inputs"; \
 	else echo "FAIL check-ir-top-selftest"; exit 1; fi
 
@@ -185,7 +185,7 @@ checks-selftest: | $(LIBS_SS) $(LIBS_FF)
 	$(call must_fail,$(call count_cells,$(CLUSTER_CHECK_ODB),$(SELFTEST)/cells/cluster.json); \
 	  $(PYTHON) checks/cell_share.py slvt $(SELFTEST)/cells/tile_bad.json $(SELFTEST)/cells/cluster.json,slvt); \
 	$(call must_fail,$(call ir_top,$(PAYLOAD_POWER_MW),tests/cases/checks_ir_top_tile.json,$(SELFTEST)/ir_top_report),ir-top-report); \
-	$(call must_fail,$(call ir_top,6.0,$(IR_TOP_TILE_REPORT),$(SELFTEST)/ir_top_power),ir-top-power); \
+	$(call must_fail,$(call ir_top,20.0,$(IR_TOP_TILE_REPORT),$(SELFTEST)/ir_top_power),ir-top-power); \
 	$(call must_fail,$(PYTHON) checks/signoff_figures.py ir --tile tests/cases/checks_ir_tile.json \
 	  --cluster tests/cases/checks_ir_cluster.json,ir-split); \
 	$(call must_fail,$(PYTHON) checks/signoff_figures.py bench --report tests/cases/checks_bench_report.json \

@@ -3,10 +3,19 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
-IR_LIMITS = {"iex_tile": 1.0, "iex_cluster": 2.0}
+# Each level's share of the static drop is its locked ir_drop_pct; the shares add up per rail.
 IR_TOTAL = 3.0
+
+
+def ir_limits():
+    limits = {}
+    for design in ("iex_tile", "iex_cluster"):
+        path = Path("signoff") / f"{design}.limits.toml"
+        limits[design] = float(tomllib.loads(path.read_text())["limits"]["ir_drop_pct"])
+    return limits
 
 # Replay coverage lines of the bench, one per case and run: "COVER replay CASE COUNT". A run
 # counts only if its log says BENCH PASS and never BENCH FAIL, so that every case seen was
@@ -67,6 +76,7 @@ def find_report(given, design, key, search):
 
 
 def check_ir(args):
+    IR_LIMITS = ir_limits()
     drops = {}
     figures = []
     passed = True
@@ -79,7 +89,7 @@ def check_ir(args):
             continue
         drops[design] = value
         passed &= value <= IR_LIMITS[design]
-        figures.append(f"{design} {value:.3f}% (limit {IR_LIMITS[design]:.0f}%, {path})")
+        figures.append(f"{design} {value:.3f}% (limit {IR_LIMITS[design]:.1f}%, {path})")
     if len(drops) == 2:
         total = sum(drops.values())
         passed &= total <= IR_TOTAL

@@ -121,9 +121,17 @@ CLUSTER_FLOORPLAN_ENV := SITE=asap7sc7p5t \
 # pitch, so that the north strip with the payload memories gets a row of each net: with each
 # memory at 2 mW, make check-ir-top on cluster_eco_m read VDD 2.10% with the VDD rows 27 um
 # south of the worst point, and 1.62% fed as this grid feeds it (runs/ir_top_standin.rst).
+# Sign-off counts each memory at its Liberty power, 4.98 mW. At that load the same check read
+# VDD 2.12% with the offset rows, where sign-off reads about 10% more than the check (3.07%
+# against 2.80% on cluster_eco_m's own grid). M8 carries the bump current sideways to the
+# memories, so each net gets two M8 straps of 2.0 um, the kit's widest, at each M8 pitch, and
+# M9 goes to 2.0 um: an estimate of that grid on cluster_eco_m's routes read VDD 1.51% and VSS
+# 1.09% (runs/ir_grid.rst).
 CLUSTER_PDN_ENV := PDN_M7_WIDTH=0.544 \
   PDN_M7_PITCH=5.4 \
-  PDN_MESH_WIDTH=1.6 \
+  PDN_MESH_WIDTH=2.0 \
+  PDN_M8_STRAPS=2 \
+  PDN_M8_GAP=0.4 \
   PDN_M8_PITCH=10.0 \
   PDN_M9_PITCH=50.0 \
   BUMP_PITCH=50.0 \
@@ -252,6 +260,7 @@ CLUSTER_BACKEND_ENV := CLOCK_PORT=clk \
   MATCH_BUFFERS_MAX=40 \
   'TILE_CLOCK_OFFSETS=$(CLUSTER_TILE_CLOCK_OFFSETS)' \
   ROUTING_ADJUSTMENT=0.1 \
+  CHANNEL_LOW_ADJUSTMENT=0.9 \
   GUARD_ROUTING_LAYER=M8 \
   SLEW_MARGIN=30 \
   CAP_MARGIN=20 \

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 48000                      # twice the estimate of 24,000 cells per tile
 
 [limits]
-ir_drop_pct = 1.0                  # the tile's share of the 3% rail budget; the top holds the other 2%
+ir_drop_pct = 0.8                  # the tile's share of the 3% rail budget, a third above its routed 0.60%; the top holds the other 2.2%
 
 [routing]
 top_layer = "M6"

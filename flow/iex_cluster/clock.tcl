@@ -214,6 +214,12 @@ proc chain_head {root} {
 # cluster_route_b). The refresh script brings the parasitics up to date after each run. On
 # global routes the buffers go in through insert_buffer: added through odb, they leave
 # repair_timing unable to run on routed parasitics afterwards (EST-0104).
+# The target is the latest group at the first reading and stays there. A buffer is about
+# 15 ps, and a target that followed the latest group made the groups climb past each other
+# one buffer at a time: in run signoff_clean_a the global route stage added 38 buffers and
+# moved every register 170 ps later, since each group ended 8 to 12 ps short of the one
+# buffered before it. A group is buffered while it is short of the target by more than
+# MATCH_TOLERANCE and by more than half a buffer, by the nearest whole number of buffers.
 proc match_insertion {roots groups scene refresh {routed 0}} {
   set block [ord::get_db_block]
   set clock_net [clock_source_net]
@@ -230,22 +236,17 @@ proc match_insertion {roots groups scene refresh {routed 0}} {
     set step($group) $::env(MATCH_STEP)
     set last($group) {}
   }
+  set target {}
   while {$added < $::env(MATCH_BUFFERS_MAX)} {
     set latency(tiles) [expr {[tile_pin_mean $scene] + $internal + $::env(MATCH_LEAD)}]
     set latency(north) [register_mean [dict get $groups north] $scene]
     set latency(south) [register_mean [dict get $groups south] $scene]
-    set target [tcl::mathfunc::max $latency(tiles) $latency(north) $latency(south)]
-    puts [format "clock: tile registers at %.1f ps, north registers at %.1f ps, south registers at %.1f ps, %d delay buffers added" \
-      $latency(tiles) $latency(north) $latency(south) $added]
-    set late 0
-    foreach group {tiles north south} {
-      if {$target - $latency($group) > $::env(MATCH_TOLERANCE)} {
-        set late 1
-      }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max $latency(tiles) $latency(north) $latency(south)]
     }
-    if {!$late} {
-      break
-    }
+    puts [format "clock: tile registers at %.1f ps, north registers at %.1f ps, south registers at %.1f ps, target %.1f ps, %d delay buffers added" \
+      $latency(tiles) $latency(north) $latency(south) $target $added]
+    set counts {}
     foreach group {tiles north south} {
       set short [expr {$target - $latency($group)}]
       if {$last($group) ne ""} {
@@ -255,10 +256,16 @@ proc match_insertion {roots groups scene refresh {routed 0}} {
         }
       }
       set last($group) {}
-      if {$short <= $::env(MATCH_TOLERANCE)} {
+      set count [expr {min($::env(MATCH_BUFFERS_MAX) - $added, int(round($short / $step($group))))}]
+      if {$short <= $::env(MATCH_TOLERANCE) || $count < 1} {
         continue
       }
-      set count [expr {max(1, min($::env(MATCH_BUFFERS_MAX) - $added, int($short / $step($group))))}]
+      dict set counts $group $count
+    }
+    if {[dict size $counts] == 0} {
+      break
+    }
+    dict for {group count} $counts {
       set early $head($group)
       lassign [iterm_center [$early findITerm A]] x y
       for {set buffer_index 0} {$buffer_index < $count} {incr buffer_index} {

@@ -21,6 +21,23 @@ set reports $::env(REPORTS_DIR)
 # is given on make's command line to land a routed database all the same.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 pin_access
+# The tiles' clock trunk runs along the channel north of the tile row, and the router does not
+# hold the nets of that tree, which the clock stage builds itself, to the clock layers: in run
+# signoff_clean_a it put 101 um of the trunk from the tree's root to the east half of the row
+# on M2, and tiles 4 to 7 were clocked 52 ps after tiles 0 to 3 (14.6 ps apart at the clock
+# stage). Most of M2 and M3 in the channel is taken away, which leaves the cells there their
+# pin access; the same global route then took the trunk on M4 and M6 with no overflow
+# (runs/signoff_clean_a.rst).
+set channel_south [tcl::mathfunc::max {*}[lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] eq "iex_tile" ? [[$inst getBBox] yMax] : 0}}]]
+set channel_south [expr {double($channel_south) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set core [[ord::get_db_block] getCoreArea]
+set core_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach layer {M2 M3} {
+  set_global_routing_region_adjustment [list [expr {double([$core xMin]) / $core_dbu}] $channel_south \
+    [expr {double([$core xMax]) / $core_dbu}] [expr {$channel_south + $::env(CHANNEL)}]] \
+    -layer $layer -adjustment $::env(CHANNEL_LOW_ADJUSTMENT)
+}
 set congestion [expr {$::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$congestion \
   -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose

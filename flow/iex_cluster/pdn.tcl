@@ -48,8 +48,17 @@ if {fmod($bump_pitch_um / 2, $m8_pitch / 2) > 1e-6 || int(round($bump_pitch_um /
   error "pdn: half the bump pitch ($bump_pitch_um / 2 um) is not an odd number of half M8 pitches ($m8_pitch / 2 um)"
 }
 set m8_offset [expr {fmod($first_bump_row - $core_bottom, $m8_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2 - $mesh_width}] \
-  -pitch $m8_pitch -offset $m8_offset
+# Each net has PDN_M8_STRAPS straps side by side at each M8 pitch, PDN_M8_GAP apart, since the
+# kit allows M8 no wider than 2 um. M8 carries each bump's current east and west to the
+# payload memories and their clock buffers, up to 20 um from the nearest M9 strap of the net.
+# On cluster_eco_m's routes at the memories' Liberty power, doubling the M8 straps (1.6 um)
+# took the own check's VDD drop from 2.12% to 1.63% and VSS from 1.58% to 1.19%; doubling M9
+# instead gave 1.99%, M7 1.86%, and the memories' M5 and M6 straps 2.05% (runs/ir_grid.rst).
+set m8_gap $::env(PDN_M8_GAP)
+for {set strap 0} {$strap < $::env(PDN_M8_STRAPS)} {incr strap} {
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2 - $mesh_width}] \
+    -pitch $m8_pitch -offset [expr {$m8_offset + $strap * ($mesh_width + $m8_gap)}]
+}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$m9_pitch / 2 - $mesh_width}] \
   -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 
