@@ -21,6 +21,17 @@ signoff-hops-check:
 	$(PYTHON) flow/common/hop_budgets.py $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(BUILD)/iex_tile.hops.toml
 	cmp signoff/iex_tile.hops.toml $(BUILD)/iex_tile.hops.toml
 
+# HAND-OFF
+# The views of both levels as the last build left them, copied with their sizes and SHA-256
+# sums. Nothing is rebuilt here, and a missing view stops the target.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix iex_tile:,$(TILE_DIR)/6_final.gds $(TILE_VIEW_FILES)) \
+  $(addprefix iex_cluster:,$(CLUSTER_DIR)/6_final.gds $(CLUSTER_VIEW_FILES))
+
+.PHONY: handoff
+handoff:
+	@$(PYTHON) flow/common/handoff.py $(HANDOFF) $(HANDOFF_FILES)
+
 # MODEL CHECKING (needs the Debian package rumur; not part of CI)
 .PHONY: model
 model:

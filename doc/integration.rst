@@ -200,7 +200,7 @@ Supplies and bumps
 
 There is one supply, VDD and VSS, at 0.63 V and 100 C (SS), 0.70 V and 25 C (TT) and 0.77 V
 and 0 C (FF). The top's supply
-pins are its M9 straps, 1.6 um wide, running north to south from y = 1.071 to 183.879 um.
+pins are its M9 straps, 2.0 um wide, running north to south over the whole core.
 
 .. list-table:: Supply pins (cluster_eco_m, tile_route_l)
    :header-rows: 1
@@ -228,19 +228,20 @@ pins are its M9 straps, 1.6 um wide, running north to south from y = 1.071 to 18
      - 23 straps, interleaved with those of VDD
 
 The grid of the top has M1 and M2 rails, M7 straps of 0.544 um at a 5.4 um pair pitch that
-cross the tiles' M6 straps, M8 straps of 1.6 um at 10 um and the M9 straps at 50 um. Over each
-payload memory, M5 and M6 straps join the memory's M4 supply pins to M7.
+cross the tiles' M6 straps, two M8 straps of 2.0 um per net at each 10 um pitch, and the M9
+straps at 50 um. Over each payload memory, M5 and M6 straps join the memory's M4 supply pins to
+M7.
 
-The IR analysis feeds the grid from bumps on a staggered array, 50 um apart for each net. In
-cluster_eco_m the rows of VDD and VSS alternate 25 um apart. From commit df70a4b the grid stage
-puts each VDD row 5 um south of a VSS row (VDD at 25, 75, 125 and 175 um, VSS at 30, 80, 130 and
-180 um from the die's south edge), so that the north strip with the payload memories has a row
-of each net. Each bump sits where an M8 strap of its own net crosses its M9 strap. The core's bump map must put a bump of the right net on each of these
-points, or the drop figures below do not hold.
+The IR analysis feeds the grid from bumps on an array 50 um apart for each net. Each VDD row is
+5 um south of a VSS row, so that the north strip with the payload memories has a row of each
+net. Each bump sits where an M8 strap of its own net crosses its M9 strap. The core's bump map
+must put a bump of the right net on each of these points, or the drop figures below do not
+hold. The grid stage writes the list as ``reports/power_sources.toml``, and the ``[power]``
+sources of the top's sign-off configuration are a copy.
 
-.. list-table:: Bumps that the grid assumes (cluster_eco_m)
+.. list-table:: Feed points that the grid needs from the core
    :header-rows: 1
-   :widths: 12 20 40 28
+   :widths: 12 28 36 24
 
    * - net
      - x (um)
@@ -248,347 +249,12 @@ points, or the drop figures below do not hold.
      - bumps
    * - VDD
      - 13.58 + 50 k, k = 0 to 8
-     - 4.975, 54.975, 104.975, 154.975
+     - 24.975, 74.975, 124.975, 174.975
      - 36
    * - VSS
      - 38.58 + 50 k, k = 0 to 7
      - 29.975, 79.975, 129.975, 179.975
      - 32
-
-Clocks
-------
-
-``clk`` enters at the middle of the north edge. A balanced tree drives the eight tiles' ``clk``
-pins, each at the middle of its tile's north edge, and the top's own registers and the payload
-memories get a tree whose insertion is matched to the tiles'. The top's ECO clocks tiles 6 and 7
-about 15 ps later at SS on purpose, for the row's eastward chains (implementation plan, section
-Budgets). ``hclk`` enters at the east end of the north edge and drives the AHB-Lite slave and
-the MODE register. The two clocks are asynchronous.
-
-Insertion delays count from the clock pin. Sign-off's figures are the mean arrival at the
-registers as sign-off times them, with the clock port driven by a BUFx2_ASAP7_75t_R. They are the
-same in both modes, since shift uses the same trees with every clock gate open. The flow's
-figures come from the sessions that write the timing models, without a port driver.
-
-.. list-table:: Insertion delay of the tile, ps (tile_route_l)
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - figure
-     - SS
-     - TT
-     - FF
-   * - sign-off, mean arrival, both modes
-     - 235.1
-     - 168.6
-     - 132.1
-   * - flow, mean over 1,578 registers and latches
-     - 185.2
-     - 139.6
-     - 113.7
-   * - flow, earliest and latest sink
-     - 166.8, 204.7
-     - 124.9, 156.5
-     - 101.2, 129.0
-   * - Liberty ``min_clock_tree_path``, rise and fall
-     - 163.2, 179.3
-     - 122.5, 129.8
-     - 99.4, 102.9
-   * - Liberty ``max_clock_tree_path``, rise and fall
-     - 209.1, 229.4
-     - 159.8, 169.9
-     - 131.6, 137.5
-
-.. list-table:: Insertion delay of the top, ps (cluster_eco_m)
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - figure
-     - SS
-     - TT
-     - FF
-   * - sign-off, ``clk``, mean arrival, both modes
-     - 494.6
-     - 370.3
-     - 300.2
-   * - sign-off, ``hclk``, mean arrival, both modes
-     - 60.4
-     - 44.3
-     - 35.2
-   * - flow, ``clk`` at the tiles' clock pins
-     - 312.5 to 328.0
-     - 239.6 to 247.5
-     - 197.8 to 202.9
-   * - flow, ``clk`` at the tiles' registers, mean
-     - 504.5
-     - 384.6
-     - 316.1
-   * - flow, ``clk`` at the top's own registers, mean
-     - 484.9
-     - 363.9
-     - 295.8
-   * - flow, ``clk`` at the payload memories (estimate)
-     - 415.8 to 434.2
-     - 307.5 to 324.8
-     - 245.4 to 261.8
-   * - flow, ``hclk`` at its registers, mean
-     - 49.6
-     - 37.3
-     - 30.4
-   * - Liberty ``clk`` ``min_clock_tree_path``, rise and fall
-     - 411.1, 436.5
-     - 304.3, 317.5
-     - 243.0, 251.3
-   * - Liberty ``clk`` ``max_clock_tree_path``, rise and fall
-     - 330.7, 347.3
-     - 249.3, 264.5
-     - 204.2, 218.6
-   * - Liberty ``hclk`` ``min_clock_tree_path``, rise and fall
-     - 47.6, 55.1
-     - 35.8, 38.5
-     - 29.2, 29.9
-   * - Liberty ``hclk`` ``max_clock_tree_path``, rise and fall
-     - 51.5, 58.8
-     - 38.8, 41.5
-     - 31.7, 32.5
-
-Flat timing of the final netlists of both levels (``make check-skew``, tile_route_l with
-cluster_eco_m) puts the mean insertion of tiles 0 to 5 at 544.6 to 549.7 ps at SS and that of
-tiles 6 and 7 at 562.0 and 563.8 ps. The skew over all 12,464 tile registers is 60.3 ps at SS
-and 35.4 ps at FF. The top's ``clk`` Liberty arcs have their maximum below their minimum. The
-maximum appears to lie at the tiles' clock pins with the late derate, leaving out the tiles' own
-insertion, so we balance the core's clock against sign-off's mean arrival and not against that
-maximum (section Open items).
-
-Port budgets
-------------
-
-Budgets count from the mean arrival of each clock at the block's registers, not from the clock
-pin, so the insertion above adds to them at the pin. Every port is driven by a
-BUFx2_ASAP7_75t_R and loads 5 fF. Setup uncertainty is 30 ps and hold uncertainty 8 ps, with
-derates of 5% early and late, and 10% on the payload memory's cells. Sign-off judges the same
-budgets (its port entries mirror the constraints).
-
-.. list-table:: Top, functional mode (``clk`` 1.111 ns, ``hclk`` 2.000 ns)
-   :header-rows: 1
-   :widths: 36 10 18 18 18
-
-   * - ports
-     - clock
-     - input delay, max and min (ns)
-     - output delay, max and min (ns)
-     - note
-   * - ``disp_*``, ``iss_*``
-     - clk
-     - 0.400, 0
-     -
-     -
-   * - ``ldwb_*``
-     - clk
-     - 0.560, 0
-     -
-     -
-   * - ``res_*``, ``cancel_*``, ``cluster_ready``
-     - clk
-     -
-     - 0.450, 0
-     -
-   * - ``ahb_*`` inputs, ``hresetn``
-     - hclk
-     - 0.800, 0
-     -
-     -
-   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
-     - hclk
-     -
-     - 0.800, 0
-     -
-   * - ``scan_in[0:4]``, ``scan_out[0:4]``
-     - clk
-     - 0.278, 0
-     - 0.278, 0
-     - a quarter period
-   * - ``scan_in[5]``, ``scan_out[5]``
-     - hclk
-     - 0.500, 0
-     - 0.500, 0
-     - a quarter period
-   * - ``rst_n``
-     - clk
-     - 0
-     -
-     - 1.0 ns to the first synchronizer stage, no hold check
-   * - ``scan_en``
-     -
-     -
-     -
-     - held low
-
-Paths between ``clk`` and ``hclk`` are bounded to 1.0 ns with no hold check. In shift mode both
-clocks have a 10 ns period, ``scan_en`` is held high, and every port takes 2.5 ns as input and
-output delay, with a minimum of 0. The AHB-Lite ports, ``hresetn`` and chain 5 belong to
-``hclk`` there and the rest to ``clk``.
-
-The tile's ports are met inside the top, and its budgets matter only where the tile is timed on
-its own. Row crossings have a departure budget and one arrival for each hop, given in the
-implementation plan, section Budgets.
-
-.. list-table:: Tile, functional mode (``clk`` 1.111 ns)
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - ports
-     - input delay, max and min (ns)
-     - output delay, max and min (ns)
-   * - ``n_rs1``, ``n_rs2``
-     - 0.500, -0.040
-     -
-   * - ``n_rr_sel``, ``n_imm_sel``, ``n_imm``, ``n_ex_sel``, ``n_ctl``, ``n_gate``
-     - 0.750, -0.040
-     -
-   * - ``n_wr_valid``, ``n_wr_dest``
-     - 0.400, -0.040
-     -
-   * - ``n_ld_valid``, ``n_ld_dest``, ``n_ld_data``
-     - 0.760, -0.040
-     -
-   * - ``n_flags``
-     -
-     - 0.911, 0
-   * - ``s_result``
-     -
-     - 0.711, 0
-   * - row crossing inputs, hop h
-     - departure + 0.040 h + 0.005, -0.080 + 0.010 h
-     -
-   * - ``w_scan``
-     - 0.760, 0.475
-     -
-   * - ``e_scan``
-     -
-     - 0.411, 0
-   * - ``n_pos``
-     - strap, bounded at two periods, no hold check
-     -
-   * - ``scan_en``
-     - held low
-     -
-
-In the tile's shift mode every port takes 2.5 ns, the north inputs a minimum of -0.040 ns and
-the others -0.080 ns, and ``w_scan`` arrives between 4.92 and 5.20 ns, after the falling edge.
-
-Scan
-----
-
-Every register of the cluster is a scan flop. With ``scan_en`` high each flop takes its scan
-input, and every clock gate is open, since ``scan_en`` is also their test enable. The chains are
-stitched in the layout. Chains 0 to 3 enter tile 0 from the west edge, pass through all eight
-tiles and leave tile 7 by the east edge. Chain 4 holds the top's ``clk`` registers and chain 5
-its ``hclk`` registers, so no chain mixes the clocks. In chains 4 and 5 the synchronizers'
-stages come first. The payload memories are on no chain.
-
-Each tile chain ends in a lockup latch (DLLx1_ASAP7_75t_L), open while ``clk`` is low, so that
-a tile passes its chain on in the low phase and the next tile takes it at the following rising
-edge. Every scan flop has only an inverted output, so a chain with an odd number of flops
-returns the complement of what was shifted in.
-
-.. list-table:: Chains (tile_route_l, cluster_eco_m, ``make check-scan``)
-   :header-rows: 1
-   :widths: 12 12 16 16 14 30
-
-   * - block
-     - chain
-     - clock
-     - flops
-     - lockup latches
-     - output
-   * - tile
-     - 0, 1
-     - clk
-     - 394
-     - 1
-     - as shifted in
-   * - tile
-     - 2, 3
-     - clk
-     - 393
-     - 1
-     - inverted
-   * - top
-     - 0, 1
-     - clk
-     - 3,152
-     - 8
-     - as shifted in
-   * - top
-     - 2, 3
-     - clk
-     - 3,144
-     - 8
-     - as shifted in
-   * - top
-     - 4
-     - clk
-     - 1,961
-     - 0
-     - inverted
-   * - top
-     - 5
-     - hclk
-     - 47
-     - 0
-     - inverted
-
-We shift as follows.
-
-* Stop both clocks, set ``scan_en`` high, and hold ``rst_n``, ``hresetn`` and ``ahb_hready``
-  high, as the shift check does.
-* Shift at 100 MHz or slower on ``clk`` and ``hclk``. Inputs change between the rising edge and
-  2.5 ns after it, and outputs are strobed from 7.5 ns after the rising edge until the next one
-  (section Port budgets). Both count from the clock at the registers, which at SS is 494.6 ps
-  after the ``clk`` pin and 60.4 ps after the ``hclk`` pin.
-* Chains 0 to 3 leave through tile 7's lockup latch and change after the falling edge, chains
-  4 and 5 after the rising edge.
-* A full load takes 3,152 shift cycles, the length of the longest chain.
-* Stop both clocks before ``scan_en`` goes low. Functional operation starts with both resets,
-  as after power-up, since the chains leave shifted data in every register.
-
-The shift check simulates the final netlists of both levels, functionally, with both clocks at
-10 ns, driving ``scan_in`` at the falling edge and strobing 7.5 ns after the rising edge. It
-passed with 0 errors on the 256 bits it compared at the tile and the 384 at the top
-(tile_route_l, cluster_eco_m).
-
-No mode times a change of ``scan_en``: functional mode holds it low and shift mode high, and the
-Liberty views have no arc on it. Inside the tile, its shift mode times the ``scan_en`` tree from
-the shift clock with the signal arriving up to 2.5 ns after the edge. Capture is no mode of the
-specification, so the chains serve for shift only.
-
-Resets
-------
-
-The register file and the payload memories are not reset. Every other flop has a synchronous
-reset or none, and there is no asynchronous reset anywhere, so both clocks run while their
-reset is low.
-
-The core reset ``rst_n`` is asynchronous. It passes through a two-stage synchronizer on ``clk``
-whose flops have no reset, so assertion is synchronized as well as release. The second stage is
-``cluster_ready``, and its inverse is the core domain's synchronous reset. ``cluster_ready``
-falls at the second rising edge of ``clk`` after ``rst_n`` falls and rises at the second after
-it rises. ``rst_n`` stays low for at least three ``clk`` cycles (interface specification,
-section Core reset and ``cluster_ready``), and the first cycle with ``cluster_ready`` high takes
-transfers.
-
-The fabric reset ``hresetn`` is asserted and released synchronously to ``hclk`` and used
-directly. The AHB-Lite outputs take their reset values at the first ``hclk`` edge with
-``hresetn`` low, and a transfer in the first cycle after it rises is taken.
-
-The two resets are independent and may come in either order. The fabric reset leaves the core
-domain running. A core reset clears the replay counters, and while STATUS.CORE_READY is 0 a
-counter access ends in ERROR. At power-up we start both clocks, hold ``rst_n`` low for at least
-three ``clk`` cycles and ``hresetn`` low over at least one ``hclk`` edge, release them, and wait
-for ``cluster_ready`` before the first grant. No control output is unknown after the core reset
-in a four-state simulation of the RTL and of the top's synthesized netlist (``make
-check-x-reset``, cluster_route_g).
 
 Power and IR drop
 -----------------

@@ -222,43 +222,40 @@ Power grid and IR drop
 
 Each tile has M1 and M2 rails and M5 and M6 straps; its supply pins are the M6 straps. The top
 adds M7 straps that land on the tiles' M6 straps and an M8 and M9 mesh fed at a 50 um pitch. The
-3% static drop per rail is split as 1% in the tile and 2% in the top, because the drops add.
-Each payload memory is counted at 2 mW, an estimate, since its model is a typical-only
-abstract.
+3% static drop per rail is split as 0.8% in the tile and 2.2% in the top, because the drops add.
+The tile was routed at 0.597% (tile_route_l).
 
-The top's grid as built in run cluster_route_f: M1 and M2 rails, joined to M7 straps of
-0.544 um at a 5.4 um pair pitch by via stacks of two cut columns, so that a stack leaves short
-bars on M3 to M6 and the cells under the straps keep their pin access; M8 straps of 1.6 um at
-10 um (M8 carries no signals); M9 straps of 1.6 um at 50 um. Over each payload memory, M5
+The top's grid: M1 and M2 rails, joined to M7 straps of 0.544 um at a 5.4 um pair pitch by via
+stacks of two cut columns, so that a stack leaves short bars on M3 to M6 and the cells under the
+straps keep their pin access. M8 carries no signals and has two straps of 2.0 um per net, 0.4 um
+apart, at each 10 um pitch. M9 has straps of 2.0 um at 50 um. Over each payload memory, M5
 straps of 0.216 um at 2.0 um and M6 straps of 0.576 um at 5.4 um join its M4 supply pins to M7.
 
-The bumps sit on a staggered array, 50 um apart for each net, with the rows of VDD and VSS
-alternating 25 um apart and centred on the core, so that both nets have four rows. Every bump
-lands where an M8 strap of its own net crosses its M9 strap, over the via array, which needs an
-M8 pitch at which half the bump pitch is an odd number of half pitches (10 um here). In run
-cluster_route_d the bumps stood 3 um off their M8 straps and VSS had a row fewer, and the
-current of each bump ran along 0.4 ohm/sq M9 before it reached a via: sign-off read VDD 3.67%
-and VSS 6.51%. With the bumps on the crossings (run cluster_route_f) it reads VDD 3.56% and
-VSS 2.13%, the worst of both beside the payload memories on the north edge.
+The bumps sit on an array 50 um apart for each net. Every bump lands where an M8 strap of its own
+net crosses its M9 strap, over the via array, which needs an M8 pitch at which half the bump
+pitch is an odd number of half M8 pitches (10 um here). In run cluster_route_d the bumps stood
+3 um off their M8 straps and the current of each bump ran along 0.4 ohm/sq M9 before it reached
+a via: sign-off read VDD 3.67% and VSS 6.51%. With the bumps on the crossings (run
+cluster_route_f) it read VDD 3.56% and VSS 2.13%, the worst of both beside the payload memories
+on the north edge.
 
-The payload memories are counted at 2 mW each, and the locked limits reach that by adding
--2.98 mW to the memory's Liberty power on the workload (4.98 mW). Sign-off 1.6d refuses the
-negative figure, so the top's power and drop checks do not run there (signoff/pending), and
-``make check-ir-top`` stands in: OpenROAD's static analysis of the routed top, each tile at its
-own sign-off power, each memory at 2 mW, the top's cells at OpenSTA's power, fed at the same
-bumps. At 6.98 mW a memory it read VDD 3.28% and VSS 2.08% at sign-off's worst points on
-cluster_eco_m, where sign-off read 3.55% and 2.13%.
+The north strip holds the four memories, their clock buffers and most of the top's logic, about
+33 mW in a strip 28 um tall with the memories at their Liberty power. With the rows of both nets alternating 25 um apart, VDD reached it
+only from the south. We keep the pitch of each net and put each VDD row 5 um south of a VSS row
+(VDD at 25, 75, 125 and 175 um, VSS at 30, 80, 130 and 180 um), so that both nets have a row over
+the memories. The offset must be an odd number of half M8 pitches, so that each row stays on its
+own net's straps.
 
-With the memories at 2 mW, the worst VDD point of cluster_eco_m (2.10%) is still at the
-memories' clock buffers on the north edge, 27 um north of the last VDD bump row at 155 um. The
-north strip holds the four memories, their clock buffers and most of the top's logic, about
-20 mW in a strip 28 um tall, and VDD reaches it only from the south along M8 and M9, while VSS
-has a row at 180 um over it. We therefore keep the pitch of each net and move the VDD rows
-20 um north, to 5 um south of each VSS row, so that both nets have a row over the memories (VDD
-at 175 um, VSS at 180 um). The offset must be an odd number of half M8 pitches, so that each row
-stays on its own net's straps. Fed that way, the same top read VDD 1.62% and VSS 1.11%
-(runs/ir_top_standin.rst). The tiles lose little, since their rows are still 50 um apart for
-each net, and the south strip, which draws least, is now 25 um from a VDD row.
+Sign-off counts each payload memory at its Liberty power, 4.98 mW at 900 MHz, of which 4.84 mW
+is on its two clock pins. That is above the 2 mW that the specification assumes, so the top's
+drop is judged at a heavier load than specified. The own check ``make check-ir-top`` takes the
+memory's power as a setting (``PAYLOAD_POWER_MW``, 2 mW by default) and keeps the
+specification's case. On cluster_eco_m's routes at 4.98 mW a memory, sign-off read VDD 3.07%
+where the check read 2.80%, with the rows of that run (runs/ir_grid.rst). With the offset rows
+the check read VDD 2.12%, which scales to about 2.33% in sign-off. Most of that drop is on M8,
+which carries each memory's current up to 20 um sideways to the nearest M9 strap of its net.
+Doubling M8 read 1.63%, against 1.99% for doubling M9, 1.86% for M7 and 2.05% for the memories'
+own straps. The kit allows M8 no wider than 2.0 um, so each net has two M8 straps per pitch.
 
 Budgets
 -------

@@ -68,12 +68,70 @@ Against the stand-in views the top's own paths read, from its reports (``*.summa
      - -13.6 ps at u_tile7/n_ld_valid[1], 15 endpoints failing
 
 Hold at global route was +6.9 ps at SS and +3.6 ps at FF on the top's paths, and the row paths
-met setup by 26.8 ps. The global route of this run is 48 ps worse on the load write-back inputs
-into tile 0 than cluster_route_g's, from a clock tree stage that was 1.7 ps better. The cause is
-not found yet. The delay buffers of tiles 6 and 7 move the tiles' mean clock by about 3.7 ps,
-which does not explain it, and the grid's geometry is unchanged (only the VDD feed points
-moved). The make signoff floor lets detailed routing start regardless, and the ECO repairs on
-the routes.
+met setup by 26.8 ps. The make signoff floor lets detailed routing start regardless, and the ECO
+repairs on the routes.
+
+Cause of the global route's -61.6 ps
+------------------------------------
+
+Read from this run's reports and databases after the run was stopped. The worst path starts
+at ``ldwb_dest[1]``, 560 ps after the mean clock arrival at the registers, and ends in tile 0:
+
+::
+
+    733.0  733.0   clock network delay (propagated)
+    560.0 1293.0 v input external delay
+    ...
+           1466.2 v u_tile0/n_ld_dest[1] (iex_tile)
+    411.7 1522.7   clock network delay (propagated)        (capture, u_tile0/clk)
+    -88.1 1404.6   library setup time
+           -61.6   slack (VIOLATED)
+
+The wire and buffers from the pin to tile 0 take 173 ps, as in cluster_route_g. The budget was
+lost in the clock. Two faults add up (``5_1_grt_clock.rpt``, ``5_1_grt.log``):
+
+* The insertion match on the global routes climbed. It aims every group of registers at the
+  latest group, and the target followed the latest group after each step. One delay buffer is
+  about 15 ps, and each group ended 8 to 12 ps short of the one buffered before it, so the three
+  groups passed each other one buffer at a time. It added 38 buffers, and the mean register
+  clock went from 531 ps to 701 ps (cluster_route_g: 7 buffers).
+* The router put 101 um of the tile tree's trunk net ``clock_tile_l4_0_net`` on M2, from the
+  tree's root to the east half of the row, where cluster_route_g's trunk is on M6. Tiles 4 to 7
+  were clocked 52 ps after tiles 0 to 3 (14.6 ps apart at the clock stage), so tile 0 captures
+  about 30 ps before the mean. The guides of the tree's other nets are on M4 to M6. The router
+  does not hold this tree, which the clock stage builds itself, to the clock layers.
+
+The fixes (commit 7f363d7) were tried on this run's own clock tree database, each with only the
+stage that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of signoff_clean_a's clock tree
+     - delay buffers
+     - trunk on M2 and M3
+     - tile clock pins at SS
+     - own paths, setup at SS
+   * - as run
+     - 38
+     - 130 um
+     - 439.0 to 505.9 ps
+     - -61.6 ps, 95 endpoints
+   * - the match keeps its first target
+     - 9
+     - 130 um
+     - 303.0 to 369.9 ps
+     - -26.0 ps, 12 endpoints
+   * - M2 and M3 in the channel at 10% (first global route only)
+     - not run
+     - 0 um, on M4 to M6
+     - not run
+     - not run
+
+The first fix keeps the target at the latest group of the first reading and buffers a group
+only while it is short by more than half a buffer. The second takes 90% of M2 and M3 out of the
+4 um channel over the tile row for the router, which leaves the buffers there their pin access.
+That global route had no overflow and 2% more wire. Both are in the next clean run.
 
 Not reached
 -----------
