@@ -38,9 +38,14 @@ foreach layer {M2 M3} {
     [expr {double([$core xMax]) / $core_dbu}] [expr {$channel_south + $::env(CHANNEL)}]] \
     -layer $layer -adjustment $::env(CHANNEL_LOW_ADJUSTMENT)
 }
+# The layers are assigned by resistance. Assigned by via count, the router put long nets of the
+# top on M2 and M4: the load write-back wire from the middle of the north edge to tile 0 took
+# 141 um of M2 (300 ps of slew at the tile), and the tile tree's trunk ran on M4 east of its
+# root and on M6 west of it, 34 ps apart (signoff_clean_b). Assigned by resistance, both went to
+# M6 and M7 (runs/cluster_grt_ra.rst).
 set congestion [expr {$::env(ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$congestion \
-  -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+  -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose -resistance_aware
 
 # REPAIR ON ROUTED PARASITICS
 # Extracted after detailed routing, the long nets' slews came out up to 30% over their
