@@ -85,5 +85,10 @@ Before the stage's repairs, the first route alone read -48.6 ps (TNS -3,261 ps) 
 (same guides, same slack). Taking M4 out of the channel as well as M2 and M3 put the trunk on
 M6 but read -28.1 ps at the end of the stage, so it was not kept.
 
+The tile's global route was tried the same way on signoff_clean_b's tile clock tree database
+(4 threads). It read setup -11.0 ps at SS (TNS -62.7 ps) and hold -12.3 ps at FF, against
+-10.5 ps (TNS -78.6 ps) and -13.4 ps by via count. The tile's nets are short, so the tile keeps
+its layer assignment.
+
 Not checked: detailed routing, extraction and sign-off of a top routed this way. signoff_clean_b
 runs without the change, and the next clean run carries it.
