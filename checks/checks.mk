@@ -150,6 +150,29 @@ check-scan:
 	@$(PYTHON) checks/scan_shift.py --build $(CHECKS)/scan --kit-verilog $(KIT_VERILOG) \
 	  --tile $(TILE_CHECK_NETLIST) --top $(CLUSTER_CHECK_NETLIST)
 
+# COUNTER WRAP RUN
+# The counter_wrap run presets counters by a deposit inside dut, which sign-off's benches may not
+# make, so it is built apart with tb/iex_tb_preset.sv as its top and the kit's model of the
+# clock gate. It needs only the sources.
+VERILATOR ?= verilator
+BENCH_THREADS ?= 2
+WRAP_BENCH := $(BUILD)/bench_wrap
+WRAP_PERIOD_NS ?= 1.111
+WRAP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/iex_cluster.json"))["files"] if not f.endswith("_ports.v")))')
+
+.PHONY: bench-counter-wrap
+bench-counter-wrap:
+	@mkdir -p $(WRAP_BENCH)
+	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -j $(BENCH_THREADS) --Mdir $(WRAP_BENCH)/obj --top-module iex_tb_preset \
+	  -o bench --x-initial unique --x-assign unique -Itb -Irtl $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  ip/fakeregfile_64x64.v $(WRAP_RTL) tb/iex_tb.sv tb/iex_tb_preset.sv > $(WRAP_BENCH)/build.log 2>&1 \
+	  || { echo "FAIL bench-counter-wrap: Verilator failed, see $(WRAP_BENCH)/build.log"; exit 1; }
+	@$(WRAP_BENCH)/obj/bench +verilator+seed+1 +test=counter_wrap +period_ns=$(WRAP_PERIOD_NS) > $(WRAP_BENCH)/counter_wrap.log 2>&1; \
+	  grep -h '^counter_wrap:\|^ERROR\|^BENCH' $(WRAP_BENCH)/counter_wrap.log; \
+	  if grep -qx 'BENCH PASS' $(WRAP_BENCH)/counter_wrap.log && ! grep -q 'BENCH FAIL' $(WRAP_BENCH)/counter_wrap.log; then \
+	    echo "PASS bench-counter-wrap"; else echo "FAIL bench-counter-wrap, see $(WRAP_BENCH)/counter_wrap.log"; exit 1; fi
+
 # ALL CHECKS
 # Every check runs, and the target fails if any of them did.
 CHECK_TARGETS := check-flat-timing check-row-nets check-skew check-utilization check-slvt \

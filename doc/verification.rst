@@ -2,7 +2,8 @@ Verification
 ============
 
 The testbench (``tb/iex_tb.sv``) drives ``iex_cluster`` at its ports only and checks every
-result and cancel against its own model of the interface specification. It was written from the
+result and cancel against its own model of the interface specification. The one exception is the
+counter preset of the ``counter_wrap`` run (section Counter wrap). It was written from the
 specification, not from the RTL. The tiles are tested where they stand. The reference model
 (``model/iex_model.py``) generates the ALU vectors and a replay trace (``tests/cases/``), which
 the bench plays as a cross-check of its own model.
@@ -52,6 +53,10 @@ Runs
        counterexamples with the outcome the specification gives
    * - ``counters``
      - 65,600 cycles of four results per cycle, until RESULTS has bit 18 set
+   * - ``counter_wrap``
+     - RESULTS, MISPREDICT[0] and CANCEL[1] preset just below the wrap, four results in one cycle
+       across it, a misprediction and four cancels across it, a clear after it. Built and run
+       apart from sign-off (section Counter wrap)
 
 Every run prints ``COVER replay <case> <count>`` for the replay cases it saw (distance-1
 misprediction, cancelled producer at distances 1 to 4, poison, cancel of a replay, grant in the
@@ -86,6 +91,64 @@ The ``collisions`` run holds three groups of directed cases.
   registers 112 and 127, a source of 127 gives a result, and a source field of 138 reads register
   10. All 112 registers are read back afterwards, so a write or poison bit that landed in the file
   would show.
+
+Counter wrap
+------------
+
+The ``counter_wrap`` run presets counters by a deposit from the testbench on the counter register
+(``count`` in ``rtl/iex_counters.sv``), not through the ports. The ports have no way to preset a
+counter, and counting up to the wrap takes 2^30 cycles of four results. Our build of the bench
+ran the ``counters`` run's 65,600 cycles in 4.4 s, so that would take about 20 hours.
+
+The run writes MODE with COUNT_EN off and waits eight cycles, so that no count is in doubt. It
+then makes the deposit at a falling edge of ``clk``, gives the bench's counter model the same
+values, reads each preset back over AHB-Lite and sets COUNT_EN again before any result. The
+counts that follow come from real traffic at the ports, and every read is checked by the AHB
+monitor against the model as in the other runs. ``make bench-counter-wrap`` printed these reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 40 22
+
+   * - counter
+     - preset
+     - counted after the preset
+     - read
+   * - RESULTS
+     - 0xFFFF_FFFD
+     - four results in one cycle
+     - 0x0000_0001
+   * - MISPREDICT[0]
+     - 0xFFFF_FFFF
+     - one misprediction
+     - 0x0000_0000
+   * - CANCEL[1]
+     - 0xFFFF_FFFE
+     - four cancels
+     - 0x0000_0002
+   * - RESULTS
+     - 0xFFFF_FFFD
+     - ten results
+     - 0x0000_0007
+   * - RESULTS
+     - none
+     - a write, which clears it
+     - 0x0000_0000
+
+Sign-off does not run it. With ``+test=counter_wrap`` in the bench's list of
+``designs/iex_cluster.json``, ``signoff run signoff/iex_cluster.toml --only design`` failed on
+two items, ``bench/runs: 13 runs (at most 12)`` and ``bench/inside: 3 places where the bench
+reaches inside the design``. So the list keeps its twelve runs, and the deposit is made by
+``tb/iex_tb_preset.sv``, a top that holds ``iex_tb`` and is no part of the sign-off bench.
+``make bench-counter-wrap`` builds that top with Verilator and the kit's model of the clock gate,
+runs ``+test=counter_wrap`` and passes on ``BENCH PASS``. The sign-off build has no preset, and
+there the run fails with an error that says so. Sign-off's mutants are therefore never run
+against the wrap.
+
+We saw the run fail on a bad input. A copy of ``iex_counters.sv`` in the build folder that holds
+at 0xFFFF_FFFF in place of the wrap, built by the same target with ``WRAP_RTL`` naming it, read
+0xFFFF_FFFF four times where the table has 1, 0, 2 and 7. The directed checks and the AHB monitor
+both reported it, and the run ended with ``BENCH FAIL``.
 
 Power workloads
 ---------------
@@ -184,14 +247,12 @@ Known gaps
 
 * Scan is not exercised by the bench; ``make check-scan`` shifts through every chain of the
   netlists instead.
-* Counter wrap at 32 bits is specified but not tested. The counters cannot be preset, so a wrap
-  needs 2^30 cycles of four results. Our build of the bench ran the ``counters`` run's 65,600
-  cycles in 4.4 s, so a wrap would take about 20 hours. The bench's own counter model wraps at 32
-  bits like the specification.
 * The grant in a cancel's own cycle is seen once in the whole bench.
+* Whether the tiles are actually gated, and when GATE_EN takes effect, cannot be seen at the
+  ports; the power run shows it.
 
 The reserved bits of MODE and STATUS and the register specifiers at or above ``PREG_COUNT`` were
 gaps here. The interface specification now settles both (sections AHB-Lite registers and Payload
-word) as the RTL behaves, and the ``ahb`` and ``collisions`` runs test them. Both pass.
-* Whether the tiles are actually gated, and when GATE_EN takes effect, cannot be seen at the
-  ports; the power run shows it.
+word) as the RTL behaves, and the ``ahb`` and ``collisions`` runs test them. Both pass. The
+counter wrap was a gap too. The ``counter_wrap`` run now tests it from a preset made inside the
+design, outside sign-off (section Counter wrap).

@@ -2318,6 +2318,91 @@ module iex_tb;
     finish_run(light_results == LANES * rounds && counter_reads > 100, "results missing or too few counter reads");
   endtask
 
+  // RUN: COUNTER WRAP
+  // A wrap takes 2^30 cycles of four results and the ports cannot preset a counter, so this run
+  // has RESULTS, MISPREDICT[0] and CANCEL[1] preset just below the wrap by a deposit on the
+  // counter register, with COUNT_EN off. Only the top in tb/iex_tb_preset.sv makes the deposit.
+  // Sign-off builds this bench without it, because its benches may not reach inside dut, and
+  // there the run fails.
+  localparam logic [31:0] WRAP_RESULTS = 32'hffff_fffd;
+  localparam logic [31:0] WRAP_MISPREDICT = 32'hffff_ffff;
+  localparam logic [31:0] WRAP_CANCEL = 32'hffff_fffe;
+
+  bit preset_request = 1'b0;
+  bit preset_done = 1'b0;
+  bit preset_valid[COUNTERS];
+  logic [31:0] preset_value[COUNTERS];
+
+  task automatic preset_counter(int index, logic [31:0] value);
+    preset_valid[index] = 1'b1;
+    preset_value[index] = value;
+    model.counts.preset(index, value);
+  endtask
+
+  task automatic expect_count(logic [11:0] addr, logic [31:0] value, string name);
+    logic [31:0] data;
+    bit error;
+    ahb_read(addr, data, error);
+    $display("counter_wrap: %s reads %h, expected %h", name, data, value);
+    check(!error && data == value, $sformatf("%s reads %h (error %0d), expected %h", name, data, error, value));
+  endtask
+
+  task automatic run_counter_wrap();
+    bit error;
+    load_registers();
+    tick(4);
+
+    // PRESET
+    ahb_write(A_MODE, 32'h1, error);
+    tick(8);
+    foreach (preset_valid[i])
+      preset_valid[i] = 1'b0;
+    preset_counter(COUNT_RESULTS, WRAP_RESULTS);
+    preset_counter(0, WRAP_MISPREDICT);
+    preset_counter(COUNT_CANCEL + 1, WRAP_CANCEL);
+    preset_request = 1'b1;
+    tick(2);
+    if (!preset_done) begin
+      finish_run(1'b0, "no counter preset in this build, counter_wrap runs with tb/iex_tb_preset.sv as top");
+      return;
+    end
+    expect_count(A_RESULTS, WRAP_RESULTS, "preset RESULTS");
+    expect_count(A_MISPREDICT, WRAP_MISPREDICT, "preset MISPREDICT[0]");
+    expect_count(A_CANCEL + 12'd4, WRAP_CANCEL, "preset CANCEL[1]");
+    ahb_write(A_MODE, 32'h3, error);
+    tick(8);
+
+    // FOUR RESULTS IN ONE CYCLE ACROSS THE WRAP
+    for (int l = 0; l < LANES; l++)
+      op_at(1, $sformatf("wrap %0d", l), l, OP_ADD, 60 + l, 20 + l, 0, 32'(l + 1), 1'b1, 3, KIND_RESULT);
+    run_steps();
+    expect_count(A_RESULTS, WRAP_RESULTS + 32'd4, "RESULTS after four results");
+
+    // ONE MISPREDICTION AND FOUR CANCELS ACROSS THE WRAP
+    load_at(0, 0, 12, 64'h7fff_ffff);
+    op_at(1, "R2 A", 0, OP_ADD, 40, 12, 0, 32'd1, 1'b1, 0, KIND_RESULT);
+    op_at(2, "R2 B", 1, OP_AND, 41, 40, 0, 32'h7f, 1'b1, 0, KIND_CANCEL);
+    op_at(3, "R2 C", 1, OP_ADD, 42, 41, 0, 32'd5, 1'b1, 0, KIND_CANCEL);
+    op_at(4, "R2 D", 1, OP_ADD, 43, 42, 0, -32'sd3, 1'b1, 0, KIND_CANCEL);
+    op_at(5, "R2 E", 1, OP_SUB, 44, 43, 0, 32'd1, 1'b1, 1, KIND_CANCEL);
+    op_at(9, "R2 other", 1, OP_OR, 45, 11, 0, 32'h300, 1'b1, 1, KIND_RESULT);
+    again_at(10, "R2 B", KIND_RESULT);
+    again_at(11, "R2 C", KIND_RESULT);
+    again_at(12, "R2 D", KIND_RESULT);
+    again_at(13, "R2 E", KIND_RESULT);
+    run_steps();
+    expect_count(A_MISPREDICT, WRAP_MISPREDICT + 32'd1, "MISPREDICT[0] after one misprediction");
+    expect_count(A_CANCEL + 12'd4, WRAP_CANCEL + 32'd4, "CANCEL[1] after four cancels");
+    expect_count(A_RESULTS, WRAP_RESULTS + 32'd10, "RESULTS after ten results");
+    expect_count(A_CANCEL, 32'd0, "CANCEL[0]");
+
+    // CLEAR AFTER THE WRAP
+    ahb_write(A_RESULTS, '0, error);
+    expect_count(A_RESULTS, 32'd0, "RESULTS after its clear");
+    $display("counter_wrap: %0d counter reads", counter_reads);
+    finish_run(bench_checks >= 9 && counter_reads >= 8, "too few counter checks");
+  endtask
+
   // MAIN
   initial begin
     int watchdog_cycles;
@@ -2380,6 +2465,7 @@ module iex_tb;
       "ahb": run_ahb();
       "models": run_models();
       "counters": run_counters();
+      "counter_wrap": run_counter_wrap();
       default: finish_run(1'b0, $sformatf("unknown run '%s'", test_name));
     endcase
   end

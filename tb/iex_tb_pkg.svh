@@ -364,6 +364,11 @@ package iex_tb_pkg;
       clearing[index] = 1'b0;
     endfunction
 
+    function void preset(int index, int unsigned value);
+      lo[index] = value;
+      hi[index] = value;
+    endfunction
+
     function void end_cycle(int c);
       int slot;
       slot = c % HISTORY;

@@ -101,6 +101,7 @@ under `$FLOW_HOME/platforms/asap7`, and, for `make model` only, the Debian packa
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks; every step runs, and the target fails if any did |
 | `make checks` | the own checks (flat timing, skew, row nets, utilization, SLVT, static drop of the top, IR split, X after reset, scan shift, bench figures) |
 | `make model` | the Murphi models of the replay protocol and pipeline (outside CI) |
+| `make bench-counter-wrap` | the bench's `counter_wrap` run, which presets counters inside the design and so is built apart from sign-off (doc/verification.rst) |
 
 The hand-off views of each level come from its final database. `make tile-views` writes them to
 `build/iex_tile/views` and `make cluster-views` to `build/iex_cluster/views`, and `make tile-gds`
