@@ -224,12 +224,9 @@ eight tiles. One mutant that survived before is now caught:
 
 Four survive:
 
-* ``g_lane[0].u_lane.sign_b`` stuck at 0 in the upper bit of the gated pair. The new gated adds
-  with both copied signs set pass with this mutant, and no test at the ports can show it. Both
-  copied signs set means that bit 15 of both addends is one, so the low 16 bits always carry out
-  of byte 1, and a gated byte passes that carry on whether its generate bit is set or not. The
-  mutant changes only that generate bit, so every carry stays the same. Only a bench of the tile
-  alone, with its lookahead inputs free, could show it.
+* ``g_lane[0].u_lane.sign_b`` stuck at 0 in the upper bit of the gated pair. It is equivalent
+  in the top, proved below (section Gated pair mutant). The new gated adds with both copied signs
+  set pass with it.
 * ``position[7]`` stuck at 1 in the hop select of the shift amount (``iex_tile_shift``), which
   adds hop 6 of ``w_shamt`` to the amount. That hop carries byte 0's amount into byte 7 only,
   where ``position[7]`` is set anyway. In every other tile it comes from beyond the row end and
@@ -241,6 +238,56 @@ Four survive:
   1, passes with it.
 * ``g_lane[2].u_lane.gate_rr`` stuck at 0, which turns lane 2's operand gating off. Gating
   changes no result, so only power shows it.
+
+Gated pair mutant
+-----------------
+
+Sign-off's tile mutant is ``rtl/iex_tile_lane.sv:320: g_lane[0].u_lane.sign_b stuck at 0 in
+'sign_a & sign_b', in the logic of g_lane[0].u_lane.gated_pair``. It turns the pair of a gated
+byte from generate and propagate (both copied signs set) into propagate alone. Sign-off's proof
+works on the tile alone, with all its inputs free, and there the mutant is not equivalent.
+A bench of the tile shows it with ``n_pos`` at 2, lane 0 granted an add with ``n_gate[0]`` set,
+and both bits of hop 0 of ``w_gate_sign`` set in its EX1 cycle. One cycle later hop 0 of
+``e_look`` reads 2'b01 in place of 2'b11.
+
+In the top that pair only ever meets a carry of one. A gated operation reads both sources from
+the operand register, with no bypass, and byte 1 copies the sign from the same value that it
+loads there. Both copied signs set therefore means that bit 7 of both of byte 1's addends is one,
+so byte 1 generates, and every gated byte above it sees a carry in of one. With that carry a
+pair of propagate alone gives the same carry out as generate and propagate.
+
+We proved this on the top with ``python3 tests/cases/proof_gated_pair.py``, which reads the RTL
+with ``read_slang`` as sign-off's mutants check does, puts the mutant into every tile and builds
+a miter of the top against the mutated top. Yosys's ``sat -tempinduct -prove-asserts
+-set-init-zero -maxsteps 8`` then has to show every output and every flop equal, except the lane
+0 pair registers that the mutant changes on purpose.
+
+* Clock gates become enables (ENA or SE) on flops of ``clk``, and ``scan_en`` is left free.
+* The register files, payload memories, width tags, shifters and the AHB-Lite slave are cut at
+  their ports. Their outputs are free inputs shared by both copies, and their inputs are
+  compared like the flops. Equal inputs make the real blocks answer alike, so the proof holds for
+  the whole top. The cut slave leaves every flop on ``clk``, whatever the ``hclk`` period.
+* Tile 7's copy of the mutant drives only ``e_look``, which the top leaves open, so it has no
+  load and Yosys removes it. The other seven tiles carry the mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - run
+     - verdict
+     - what the log says
+   * - ``proof_gated_pair.py``
+     - equivalent
+     - 1,170 flops compared, base case and induction step proven at length 4
+       (``Induction step proven: SUCCESS!``), 2,017 s of Yosys on one thread, 2.8 GB
+   * - ``proof_gated_pair.py --control``
+     - not equivalent
+     - the same stuck-at in the ``sign_a & sign_b`` of ``gated_one``, which changes the sum of
+       a gated add with both copied signs set, gives ``model found for base case: FAIL!`` at
+       length 4, after 19 minutes
+
+The control shows that the miter sees a change in the gated sums. The outputs are not committed.
 
 Known gaps
 ----------
