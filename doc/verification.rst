@@ -141,7 +141,7 @@ two items, ``bench/runs: 13 runs (at most 12)`` and ``bench/inside: 3 places whe
 reaches inside the design``. So the list keeps its twelve runs, and the deposit is made by
 ``tb/iex_tb_preset.sv``, a top that holds ``iex_tb`` and is no part of the sign-off bench.
 ``make bench-counter-wrap`` builds that top with Verilator and the kit's model of the clock gate,
-runs ``+test=counter_wrap`` and passes on ``BENCH PASS``. The sign-off build has no preset, and
+runs ``+test=counter_wrap`` and passes on ``BENCH PASS``. CI runs it in its function stream. The sign-off build has no preset, and
 there the run fails with an error that says so. Sign-off's mutants are therefore never run
 against the wrap.
 

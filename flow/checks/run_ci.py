@@ -19,6 +19,8 @@ FUNCTION_STEPS = [
      ["signoff", "run", "signoff/iex_cluster.toml", "--only", "lock,design,bench,mutants,coverage", "--out", f"{BUILD}/ci/so_cluster"]),
     ("reference model tests",
      [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"]),
+    ("counter wrap run, built apart from sign-off",
+     MAKE + ["bench-counter-wrap"]),
 ]
 FLOW_STEPS = [
     ("generated hop budgets against the tile's constraints",
