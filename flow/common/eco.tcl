@@ -463,6 +463,29 @@ proc eco_reread_spef {spef} {
   unsuppress_message STA 1651
 }
 
+# A delay cell comes out by moving its loads back onto its input net. remove_buffers merges the
+# two nets, and the incremental global route of the tile's second ECO in run signoff_clean_b
+# stopped on such a merge (GRT-0013), because the surviving net lay in one gcell and so was
+# not among the router's nets.
+proc eco_withdraw_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 proc eco_pad_sweep {spef setup_floor} {
   eco_reread_spef $spef
   set swept 0
@@ -475,7 +498,7 @@ proc eco_pad_sweep {spef setup_floor} {
     if {$after eq "" || $after < $setup_floor} {
       puts [format "hold pad: %s before %s taken out, setup %s ps on the extracted routes" $bufname $name \
         [eco_ps $after]]
-      remove_buffers $cell
+      eco_withdraw_cell $bufname
       dict unset ::eco_pad_cells $bufname
       dict set ::eco_pad_banned $name 1
       incr swept
@@ -576,7 +599,7 @@ proc eco_hold_pad {cells margin setup_factor setup_floor rounds spef} {
         if {$after eq "" || $after < $setup_floor} {
           puts [format "hold pad: %s withdrawn, setup %s ps before and %s ps after the cell" $name \
             [eco_ps $before] [eco_ps $after]]
-          remove_buffers [get_cells $bufname]
+          eco_withdraw_cell $bufname
           incr withdrawn
           continue
         }
