@@ -374,7 +374,7 @@ CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 
 $(CLUSTER_DIR)/views.inputs: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/iex_cluster/abstract.tcl flow/iex_cluster/timing_model.tcl \
-	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_BACKEND_ENV)" --set "$(CLUSTER_BACKEND_SETTINGS)"
+	  flow/common/views.tcl $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_BACKEND_ENV)" --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_VIEWS)/iex_cluster.lef: $(CLUSTER_DIR)/views.inputs
 	@mkdir -p $(@D)

@@ -291,7 +291,8 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
 TILE_VIEW_SOURCE := $(TILE_DIR)/6_final.odb
 
 $(TILE_DIR)/views.inputs: $(TILE_VIEW_SOURCE) FORCE
-	@$(STAMP) $@ $< flow/iex_tile/abstract.tcl flow/iex_tile/timing_model.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC) \
+	@$(STAMP) $@ $< flow/iex_tile/abstract.tcl flow/iex_tile/timing_model.tcl flow/common/views.tcl \
+	  $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC) \
 	  --set "$(TILE_PLACE_ENV) $(TILE_BACKEND_ENV)" --set "$(BACKEND_SETTINGS)"
 
 $(TILE_VIEWS)/iex_tile.lef: $(TILE_DIR)/views.inputs

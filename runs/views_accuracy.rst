@@ -29,6 +29,11 @@ difference is 7 to 11 ps at SS and 5 to 7 ps at FF, and the last hop of each cha
 less (4 to 7 ps at SS). In the view run the top's channel wire takes 0.8 to 1.0 ps of the hop,
 so the loss sits in the tile's arc.
 
+Correction (runs/views_fix.rst): most of it is a cause not listed here. write_timing_model
+counted the SDC's 13 fF on each crossing output into every arc, 13.1 ps (rise) and 11.3 ps
+(fall) at SS, and the top added its own load again. The two effects below are real and smaller,
+about +4 ps for the capacitance and -7 ps for the slew at SS.
+
 * The view's crossing input carries the whole internal net as its pin capacitance (10.90 fF on
   ``w_add_sign[3]``, of which 9.2 fF is wire behind 1.07 kOhm of M4 and M5). The upstream
   tile's arc is looked up at that lumped load, while flat the BUFx6f sees the far part of the
@@ -121,17 +126,21 @@ Over the add sign chain the hop differences add up to 62 ps, and the view's slac
 lower, so the view is pessimistic for setup on the chains. The single look hop is the
 exception. Its view path ends at the setup check on ``u_tile5/w_look[3]``, while the flat path
 goes on through ``feedthrough_branch`` to ``u_tile5/n_flags[1]_reg``, and the view is 24 ps
-optimistic. We think the ideal input slew in the view's setup checks on crossing inputs is the
-cause, but did not confirm it.
+optimistic. We thought the ideal input slew in the view's setup checks was the cause. It is not
+(runs/views_fix.rst): the view's setup and hold values carry no derates, which the check on
+``w_look[3]`` misses by 41.9 ps.
 
-At FF the views are optimistic for hold on every hop, by the same 4 to 7 ps, since the lumped
-load makes the arrival late. The worst tile-to-tile hold slack through the views
-(``PAIR`` lines of ``before_view_FF``) is 170.7 ps, from ``u_tile3`` to ``u_tile6``. Flat it is
-151.6 ps, from ``u_tile0`` to ``u_tile3`` (``build/checks/flat-timing_FF.rpt``), so the views
-read the worst hold pair 19 ps optimistic.
+At FF the views are optimistic for hold on every hop, by the same 4 to 7 ps, since the arrival
+is late (mostly through the doubled output load, runs/views_fix.rst). The worst tile-to-tile hold
+slack through the views (``PAIR`` lines of ``before_view_FF``) is 170.7 ps, from ``u_tile3`` to
+``u_tile6``. Flat the same pair is the worst, 138.9 ps (``build/checks/flat-timing_FF.result``),
+so the views read it 31.8 ps optimistic. An earlier reading here took 151.6 ps from ``u_tile0``
+to ``u_tile3``, the worst of the pairs from tile 0 in the report.
 
 Proposed fix, not made
 ----------------------
+
+The fix that was made differs from this proposal (runs/views_fix.rst).
 
 We propose that ``flow/iex_tile/timing_model.tcl`` do two things for the crossing inputs
 before ``write_timing_model``:

@@ -31,4 +31,7 @@ if {[catch {report_clock_match $::env(REPORTS_DIR)/6_final_${corner}_clock.rpt} 
 source flow/iex_cluster/report.tcl
 
 # TIMING MODEL
+source flow/common/views.tcl
+drop_port_loads $::env(SPEF)
 write_timing_model -library_name iex_cluster_$corner -cell_name $::env(DESIGN) $::env(OUT)
+rewrite_view $::env(OUT) [check_derate_deltas]
