@@ -176,8 +176,18 @@ if {$task eq "flat-timing"} {
   }
 
   # WORST OVERALL
+  # find_timing_paths gives the worst path of each path group, in the order of the groups.
+  proc worst_path_end {args} {
+    set worst ""
+    foreach path_end [find_timing_paths {*}$args] {
+      if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+        set worst $path_end
+      }
+    }
+    return $worst
+  }
   foreach side {max min} {
-    set path_end [lindex [find_timing_paths -path_delay $side] 0]
+    set path_end [worst_path_end -path_delay $side]
     if {$path_end eq ""} {
       set overall($side) "none"
       set where($side) ""
@@ -194,7 +204,7 @@ if {$task eq "flat-timing"} {
   # FABRIC CLOCK
   # Every path captured on hclk, the AHB-Lite port's clock.
   foreach side {max min} {
-    set path_end [lindex [find_timing_paths -path_delay $side -to [get_clocks hclk]] 0]
+    set path_end [worst_path_end -path_delay $side -to [get_clocks hclk]]
     if {$path_end eq ""} {
       set hclk_slack($side) "none"
       set hclk_where($side) ""
