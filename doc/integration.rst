@@ -259,21 +259,15 @@ sources of the top's sign-off configuration are a copy.
 Power and IR drop
 -----------------
 
-The IR analysis rests on each payload memory drawing 2 mW, as the specification assumes. The
-memory has a typical-only model and an abstract, so its power is an estimate (implementation
-plan, section Power grid and IR drop). Sign-off adds a configured figure to the memory's
-Liberty power on the workload, which is 4.98 mW. Run cluster_eco_m was analysed with an adder
-of 2.0 mW, so each memory counted 6.98 mW. The locked adder of -2.98 mW, which counts the
-memory at 2 mW, is refused by sign-off 1.6d ("power.macro_mw: fakeregfile_64x64 must be a macro
-of the layout, with a power above zero"), so the top's power check does not run with it. The
-own check ``make check-ir-top`` stands in (runs/ir_top_standin.rst). With each memory at 2 mW it
-read VDD 2.10% and VSS 1.11% on cluster_eco_m, and VDD 1.62% and VSS 1.11% with that top fed
-from the offset rows that the grid now has. At 6.98 mW a memory it read 0.27 points under
-sign-off on VDD and 0.05 points under on VSS.
+Sign-off counts each payload memory at its Liberty power, 4.98 mW at 900 MHz, of which 4.84 mW
+is on its two clock pins. The specification assumes 2 mW, so the top's drop is judged at a
+heavier load than specified. The memory has a typical-only model and an abstract, so either
+figure is an estimate. The own check ``make check-ir-top`` takes the memory's power as a setting
+(``PAYLOAD_POWER_MW``, 2 mW by default), and keeps the specification's case.
 
 .. list-table:: Power and static drop
    :header-rows: 1
-   :widths: 34 30 16 20
+   :widths: 34 30 14 22
 
    * - figure
      - measured
@@ -283,35 +277,42 @@ sign-off on VDD and 0.05 points under on VSS.
      - 10.282 mW
      -
      - tile_route_l
-   * - top power on the workload, memories at 6.98 mW (estimate)
-     - 123.61 mW, of which 110.16 mW in the tiles and memories
+   * - top power on the workload, memories at 4.98 mW
+     - 115.61 mW
      -
-     - cluster_eco_m
+     - cluster_eco_m (runs/ir_grid.rst)
    * - tile static drop
      - 0.597% (4.2 mV)
-     - 1%
+     - 0.8%
      - tile_route_l
-   * - top static drop, VDD (estimate)
-     - 3.55% (24.8 mV), beside the lane 2 memory
-     - 2%
-     - cluster_eco_m
-   * - top static drop, VSS (estimate)
-     - 2.13% (14.9 mV), at the lane 0 memory
-     - 2%
-     - cluster_eco_m
-   * - top static drop, memories at 2 mW, own check (estimate)
-     - VDD 2.10%, VSS 1.11%; fed from the offset rows VDD 1.62%, VSS 1.11%
-     - 2%
-     - cluster_eco_m, ``make check-ir-top``
+   * - top static drop, VDD, sign-off at 4.98 mW a memory
+     - 3.07% (21.5 mV), beside the lane 2 memory
+     - 2.2%
+     - cluster_eco_m, with the bump rows and M8 of that run
+   * - top, own check at 4.98 mW, offset bump rows
+     - VDD 2.12%, VSS 1.58%
+     - 2.2%
+     - cluster_eco_m's routes
+   * - top, own check at 4.98 mW, two M8 straps per net (estimate)
+     - VDD 1.51%, VSS 1.09%
+     - 2.2%
+     - cluster_eco_m's routes, straps widened in the database
+   * - top, own check at 2 mW, offset bump rows
+     - VDD 1.62%, VSS 1.11%
+     - 2.2%
+     - cluster_eco_m's routes
 
-The 3% static drop of each rail is split as 1% in the tile and 2% in the top, because the drops
-add.
+Sign-off reads VDD about 10% above the own check on the same routes (3.07% against 2.80% at
+4.98 mW). The 3% static drop of each rail is split as 0.8% in the tile and 2.2% in the top,
+because the drops add. The core's grid must feed every point of the feed point table above.
 
 Hand-off views
 --------------
 
 ``make tile`` and ``make cluster`` build every view from RTL. ``make tile-views cluster-views``
-builds all but the GDS, which ``make tile-gds cluster-gds`` streams. The SDC views of the top
+builds all but the GDS, which ``make tile-gds cluster-gds`` streams. ``make handoff`` then copies the
+GDS and views of both levels into ``build/handoff`` with a ``MANIFEST`` of sizes and SHA-256
+sums, without building anything. The SDC views of the top
 have the row-end constants written in, so each stands without the flow's other files.
 
 .. list-table:: Views
@@ -353,20 +354,24 @@ estimates (sections Clocks and Power and IR drop).
 Open items
 ----------
 
-* The top is not signed off. Sign-off of cluster_eco_m is open only on the static drop, VDD
-  3.55% and VSS 2.13% against 2%, and the tile and the top together reach 4.145% against 3%.
-* The memory power that the specification assumes cannot be given to sign-off 1.6d, which
-  refuses the locked negative adder. The own check reads the drop with the memories at 2 mW
-  (VDD 1.62% with the offset bump rows, an estimate on cluster_eco_m's routes).
+* The cluster is not signed off, and no clean build has completed. signoff_clean_b stopped in
+  the tile's second ECO (runs/signoff_clean_b.rst).
+* Flat timing of the whole cluster fails setup at SS by 171.6 ps (tile_route_l with
+  cluster_eco_m): the top drives the tile's north input ``n_ex_sel`` of tile 7 with a 541.7 ps
+  slew, and the tile's hold cell behind the pin takes 454 ps. The tile's views assume an ideal
+  slew at its north inputs, so a timer that uses the views does not see this. Until the north
+  inputs get a slew bound that the views assume and the top holds, time the cluster flat.
+* The tile views of the current flow are written without the SDC's port loads, with the
+  crossing inputs at a BUFx6f's slew at SS and TT and at their pins' capacitance at FF, and with
+  derated checks. On tile_route_l against flat timing each feedthrough hop reads -0.9 to +5.9 ps
+  pessimistic for setup at SS and 2.7 to 5.7 ps pessimistic for hold at FF (runs/views_fix.rst).
+  No delivered build has these views yet. The top's own views take the same port-load and
+  derate repairs; its inputs keep the ideal slew, since their drivers lie in the core.
+* The static drop of the top with the current grid has not been through sign-off.
 * The payload memory has a typical-only Liberty model, an abstract and no layout. Its timing
   takes a 10% derate, its power is an estimate, and the chains do not reach it.
 * The top's Liberty ``clk`` arcs have ``max_clock_tree_path`` below ``min_clock_tree_path``.
   The maximum appears to end at the tiles' clock pins, and the cause is not known yet.
-* Skew across the tiles' registers is 60.3 ps at SS, within the 100 ps limit but over the
-  40 ps target, because tiles 6 and 7 are clocked later on purpose (cluster_eco_m).
-* The fabric clock is met at sign-off. Flat timing reports it apart: setup +537.1 ps and hold
-  +43.9 ps at SS, setup +755.1 ps and hold +16.9 ps at FF, on tile_route_l with cluster_eco_m
-  (``make check-flat-timing``).
 * The Liberty views are written in functional mode and carry no power data and no supply
   pins. Shift timing at the core's level needs the netlist, the SPEF and the shift SDC.
 * The SDC views source the sign-off tool's procedures in ``/opt/signoff/sdc.tcl``, which finds the

@@ -433,3 +433,39 @@ record beside this file.
      - see record
      - not reached
      - see record
+   * - signoff_clean_b
+     - both
+     - make signoff from a clean checkout of 7f363d7; stopped in the tile's second ECO (GRT-0013)
+     - tile -2.0 after the first ECO; top own paths -18.8 (SS, global route)
+     - tile -0.007 after the first ECO; top -0.091 (global route)
+     - tile -7.8 (FF) after the first ECO; top +5.1 (FF, global route)
+     - 0
+     - 0 router at both levels' detailed route
+     - see record
+   * - cluster_grt_ra
+     - top
+     - global route of signoff_clean_b's clock tree, layers assigned by resistance
+     - +7.9
+     - 0.000
+     - +5.0 (FF)
+     - 0
+     - not reached
+     - see record
+   * - ir_grid
+     - top
+     - static drop of cluster_eco_m at 4.98 mW a memory, sign-off and own check; straps widened in the database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - VDD 3.07% (sign-off)
+   * - views_fix
+     - tile
+     - tile_route_l's views regenerated without port loads, bounded inputs, derated checks; against flat
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record

@@ -1,0 +1,107 @@
+signoff_clean_b: make signoff from a clean checkout of commit 7f363d7
+=====================================================================
+
+Command: ``make signoff`` in a fresh clone of commit 7f363d7, with ``build/`` a link to an empty
+folder under /var/cache and the pinned thread counts (tile 8, top 6). Every line of make's
+output was stamped with the time. The run started on 24 December 2026 at 16:44:58 UTC.
+
+The commit holds the locked limits without a memory adder (each payload memory at its Liberty
+power, 4.98 mW) and with the IR split of 0.8% and 2.2%, an empty ``signoff/pending``, the top's
+insertion match with a fixed target, M2 and M3 taken out of the channel over the tile row for
+the global router, and two 2.0 um M8 straps per net.
+
+Outcome
+-------
+
+The run failed at 19:27:55, after 2 h 43 min, in the tile's second ECO:
+
+::
+
+    [ERROR GRT-0013] Net _06943_ is not present in FastRouteCore structures when trying to
+    merge with net eco_hold_83_net8448
+    Error: eco.tcl, 76 GRT-0013
+
+Neither level reached sign-off. ``make -k`` then ran the own checks, and all but ``x-reset``
+failed on missing final databases, netlists and reports. No verdict line exists for this run.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tile (8 threads)
+     - top (6 threads)
+   * - synthesis
+     - 16:44:59 to 16:45:39
+     - from 16:44:59
+   * - floorplan, grid, placement, timing repair
+     - to 16:48:52
+     - after the stand-in views, to 16:57:34
+   * - clock tree and repair
+     - to 16:50:42
+     - to 17:08:36
+   * - global route
+     - to 16:54:03
+     - to 17:19:29
+   * - detailed route
+     - to 18:58:26 (2 h 03 min, 17 passes, 0 violations)
+     - 1 h 09 min, 12 passes, 0 violations
+   * - first ECO (extraction and repair)
+     - 18:58:26 to 19:22:20
+     - waits for the tile's final views
+   * - second ECO
+     - 19:22:20 to 19:27:55, stopped on GRT-0013
+     - not reached
+
+Figures
+-------
+
+The tile repeats signoff_clean_a and tile_route_j at global route: setup -10.5 ps at SS (TNS
+-78.6 ps) and hold -13.4 ps at FF. Its detailed route read 16,557, 5,001, 4,347, 652 and 336
+violations in the first five passes and 0 in the seventeenth, with no DRT-1231 stop. The first
+ECO took the routed tile from setup -22.5 ps at SS and hold -21.5 ps at FF to -2.0 ps and
+-7.8 ps, with 107 cells added and 10 resized, and its detailed route ended at 0 violations. The
+tile therefore needed its second pass again.
+
+The top, against the stand-in views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS, own paths
+     - hold at FF
+     - tile clock pins at SS
+   * - clock tree and repair
+     - -22.4 ps at u_tile0/n_ld_valid[0], 12 endpoints
+     - +4.9 ps
+     - 263.4 to 278.0 ps (tiles 6 and 7 15 ps later, as planned)
+   * - global route
+     - -18.8 ps at u_tile0/n_ld_data[4], 8 endpoints (signoff_clean_a: -61.6 ps, 95)
+     - +5.1 ps
+     - 302.7 to 348.8 ps, skew 46.1 ps
+
+The insertion match on the global routes added 9 buffers (signoff_clean_a: 38). The rest of
+the global route's loss is in the layer assignment, which runs/cluster_grt_ra.rst takes apart
+and mends after this run. The top's detailed route ended at 0 violations.
+
+Cause of the stop
+-----------------
+
+The second ECO pads hold with delay cells and takes out each cell that costs too much setup.
+It took them out with ``remove_buffers``, which merges the cell's two nets. The incremental
+global route keeps no structure for a net whose pins all lie in one gcell, so the merge of such
+a net with the delay cell's net stopped the router. Every net of the database had its guides,
+so the guides were not at fault. The first ECO of this run withdrew cells the same way without
+a stop, and so did both ECOs of tile_route_l.
+
+The fix (commit 7f9581c) moves the loads of a withdrawn cell back onto its input net, then
+destroys the cell and its output net, so that no nets are merged.
+
+Not run
+-------
+
+Sign-off of either level, the top's ECO, the hand-off views, ``signoff run --release`` and every
+own check but ``x-reset``.
