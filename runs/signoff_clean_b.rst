@@ -105,3 +105,23 @@ Not run
 
 Sign-off of either level, the top's ECO, the hand-off views, ``signoff run --release`` and every
 own check but ``x-reset``.
+
+Resumed build (diagnosis, not a sign-off run)
+---------------------------------------------
+
+The same clone was brought to commit 7f9581c and ``make signoff`` was started again at
+19:53:16 UTC. The stages are stamped by the content of their inputs, so the stages of both
+levels up to the tile's detailed route and the top's clock tree were kept. The tile's ECOs
+(eco.tcl changed) and the top's global route and everything after it (the global route now
+assigns layers by resistance) ran again. This is one build of two commits, and its figures are
+not the verdict of a clean run.
+
+* The tile's first ECO repeated the first run's (107 cells added, 10 resized). The second ECO
+  passed the incremental route that had stopped before. It tried 129 delay cells, withdrew 61
+  for setup and left 4 endpoints under the 8 ps padding margin. Before final extraction it read
+  setup +0.2 ps at SS and hold +0.6 ps at FF, and its detailed route ended at 0 violations.
+* ``SIGNOFF PASS iex_tile: 27 passed`` at 20:56:43, 1 h 03 min after the resume. Setup +1.3 ps
+  at SS, hold +2.1 ps at FF, shift hold +5.2 ps at FF, power 10.288 mW, IR drop 0.595% (limit
+  0.8%), utilization 53.68%, 25,958 placed cells.
+* The top's global route repeated runs/cluster_grt_ra.rst exactly: setup +7.9 ps on its own
+  paths, tile clock pins 17.0 ps apart. Its detailed route started at 20:03:04.
