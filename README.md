@@ -29,8 +29,9 @@ which our own check estimates at VDD 1.51% and VSS 1.09% at 4.98 mW a memory
 The clean run signoff_clean_b (`runs/signoff_clean_b.rst`, commit 7f363d7, started 24 December
 at 16:44:58 UTC) stopped after 2 h 43 min in the tile's second ECO, on a router error
 (GRT-0013) that commit 7f9581c mends. It reached no verdict. The same build folder was then
-resumed at commit 7f9581c for diagnosis; that build is not a sign-off run, and what it reached
-is in the same record.
+resumed at commit 7f9581c for diagnosis. That build is not a sign-off run. In it the tile
+reached `SIGNOFF PASS iex_tile` (setup +1.3 ps at SS, hold +2.1 ps at FF, IR 0.595%), and what
+the top reached is in the same record.
 
 Three faults found in this round are mended on main but have not been through a clean run:
 
