@@ -125,3 +125,9 @@ not the verdict of a clean run.
   0.8%), utilization 53.68%, 25,958 placed cells.
 * The top's global route repeated runs/cluster_grt_ra.rst exactly: setup +7.9 ps on its own
   paths, tile clock pins 17.0 ps apart. Its detailed route started at 20:03:04.
+* The top's detailed route ended at 0 violations at 21:01:55. Extracted, against the routed
+  tile's views and before its ECO, the top read setup -17.8 ps at SS (6 endpoints, worst from
+  lane 0's payload memory to ``u_tile7/n_rr_sel[7]``) and hold -24.9 ps at FF (20 endpoints,
+  worst from ``scan_in[1]`` to ``u_tile0/w_scan[1]``). Its ECO was in detailed route, at 2,292
+  violations, when this record was written at 21:46 UTC. The top's sign-off, the views, the own
+  checks and ``make handoff`` of this build were not reached by then.
