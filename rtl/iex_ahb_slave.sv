@@ -20,20 +20,22 @@ module iex_ahb_slave (
 
   // CORE DOMAIN
   input  logic        core_ready,       // clk register
-  output logic        request,
+  output logic [1:0]  request_tag,      // Gray count, one step per request
   output logic [3:0]  request_select,   // MISPREDICT[0-3], CANCEL[0-3], RESULTS
   output logic        request_write,
-  input  logic        acknowledge,      // clk register
-  input  logic [31:0] holding           // clk register, stable while acknowledge is high
+  input  logic [1:0]  taken_tag,        // clk register
+  input  logic [1:0]  answered_tag,     // clk register, one clk cycle behind taken_tag
+  input  logic [31:0] holding           // clk register, stable once taken_tag is seen
 );
 
   // SYNCHRONIZERS
-  // CORE_READY is not reset by hresetn, so a counter access in the first cycle after a fabric
-  // reset sees the true core state. The acknowledge resets high: after a fabric reset a new
-  // request waits until the core side is seen to have dropped an acknowledge that may be late.
-  logic hreset;
-  logic core_ready_seen;
-  logic acknowledge_seen;
+  // None is reset by hresetn. CORE_READY then shows the true core state in the first cycle after a
+  // fabric reset, and the tags keep what the clk side has answered, so a request that a fabric
+  // reset cuts off is still answered, and a later request waits for that answer.
+  logic       hreset;
+  logic       core_ready_seen;
+  logic [1:0] taken_seen;
+  logic [1:0] answered_seen;
 
   assign hreset = !hresetn;
 
@@ -46,14 +48,25 @@ module iex_ahb_slave (
     .sync_out (core_ready_seen)
   );
 
-  iex_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_acknowledge_sync (
-    .clk      (hclk),
-    .reset    (hreset),
-    .async_in (acknowledge),
-    .sync_out (acknowledge_seen)
-  );
+  for (genvar b = 0; b < 2; b++) begin : gen_tag_sync
+    iex_sync #(
+      .RESET_VALUE (1'b0)
+    ) u_taken_sync (
+      .clk      (hclk),
+      .reset    (1'b0),
+      .async_in (taken_tag[b]),
+      .sync_out (taken_seen[b])
+    );
+
+    iex_sync #(
+      .RESET_VALUE (1'b0)
+    ) u_answered_sync (
+      .clk      (hclk),
+      .reset    (1'b0),
+      .async_in (answered_tag[b]),
+      .sync_out (answered_seen[b])
+    );
+  end
 
   // ADDRESS PHASE DECODE
   logic        access;
@@ -88,17 +101,27 @@ module iex_ahb_slave (
   end
 
   // RESPONSE STATE
-  // hreadyout low with hresp low is a counter access waiting for the acknowledge, and hreadyout
-  // low with hresp high is the first cycle of an ERROR response.
-  logic waiting;
-  logic error_first;
-  logic error;
-  logic start;
+  // hreadyout low with hresp low is a counter access waiting, and hreadyout low with hresp high is
+  // the first cycle of an ERROR response. A counter access sends its request once the clk side has
+  // answered the one before (answered), which can be later than its address phase only after a
+  // fabric reset, and ends when its own tag is answered: OKAY if it was taken, ERROR if a core
+  // reset met it first.
+  logic       waiting;
+  logic       error_first;
+  logic       error;
+  logic       start;
+  logic       answered;
+  logic       sent;             // the waiting access has sent its request
+  logic [3:0] held_select;      // the waiting access, until its request is sent
+  logic       held_write;
+  logic [1:0] tag_next;
 
   assign waiting = !ahb_hreadyout && !ahb_hresp;
   assign error_first = !ahb_hreadyout && ahb_hresp;
   assign error = !size_ok || (counter_access && !core_ready_seen);
   assign start = ahb_hreadyout && access && !error && counter_access;
+  assign answered = answered_seen == request_tag;
+  assign tag_next = {request_tag[0], !request_tag[1]};
 
   always_ff @(posedge hclk) begin
     if (hreset) begin
@@ -107,24 +130,21 @@ module iex_ahb_slave (
       ahb_hrdata <= '0;
       mode <= 2'b11;
       mode_write <= 1'b0;
-      request <= 1'b0;
     end else begin
       mode <= mode_next;
       mode_write <= 1'b0;
       if (error_first) begin
         ahb_hreadyout <= 1'b1;
       end else if (waiting) begin
-        if (!core_ready_seen) begin
-          ahb_hresp <= 1'b1;
-          request <= 1'b0;
-        end else if (request && acknowledge_seen) begin
-          ahb_hreadyout <= 1'b1;
-          request <= 1'b0;
-          if (!request_write) begin
-            ahb_hrdata <= holding;
+        if (sent && answered) begin
+          if (taken_seen == request_tag) begin
+            ahb_hreadyout <= 1'b1;
+            if (!request_write) begin
+              ahb_hrdata <= holding;
+            end
+          end else begin
+            ahb_hresp <= 1'b1;
           end
-        end else if (!request && !acknowledge_seen) begin
-          request <= 1'b1;
         end
       end else begin
         ahb_hresp <= 1'b0;
@@ -134,7 +154,6 @@ module iex_ahb_slave (
             ahb_hresp <= 1'b1;
           end else if (counter_access) begin
             ahb_hreadyout <= 1'b0;
-            request <= !acknowledge_seen;
           end else if (!ahb_hwrite) begin
             ahb_hrdata <= read_value;
           end
@@ -144,11 +163,29 @@ module iex_ahb_slave (
     end
   end
 
-  // REQUEST ADDRESS, HELD UNTIL THE NEXT COUNTER ACCESS
+  // REQUEST
+  // The tag steps, and select and write change, only when the clk side has answered the tag, so
+  // they are stable whenever the clk side can take them. A fabric reset while the core domain is
+  // seen in reset starts the tags again from zero; this is also how they leave an unknown state.
   always_ff @(posedge hclk) begin
-    if (start) begin
-      request_select <= counter_select;
-      request_write <= ahb_hwrite;
+    if (hreset) begin
+      if (!core_ready_seen) begin
+        request_tag <= 2'b00;
+      end
+    end else if (start) begin
+      sent <= answered;
+      held_select <= counter_select;
+      held_write <= ahb_hwrite;
+      if (answered) begin
+        request_tag <= tag_next;
+        request_select <= counter_select;
+        request_write <= ahb_hwrite;
+      end
+    end else if (waiting && !sent && answered) begin
+      sent <= 1'b1;
+      request_tag <= tag_next;
+      request_select <= held_select;
+      request_write <= held_write;
     end
   end
 

@@ -216,10 +216,11 @@ module iex_cluster
   );
 
   // COUNTERS AND AHB-LITE SLAVE
-  logic        request;
+  logic [1:0]  request_tag;
   logic [3:0]  request_select;
   logic        request_write;
-  logic        acknowledge;
+  logic [1:0]  taken_tag;
+  logic [1:0]  answered_tag;
   logic [31:0] holding;
 
   iex_counters u_counters (
@@ -229,10 +230,11 @@ module iex_cluster
     .res_valid      (result_valid),
     .res_mispredict (res_mispredict),
     .cancel_valid   (result_cancel),
-    .request        (request),
+    .request_tag    (request_tag),
     .request_select (request_select),
     .request_write  (request_write),
-    .acknowledge    (acknowledge),
+    .taken_tag      (taken_tag),
+    .answered_tag   (answered_tag),
     .holding        (holding)
   );
 
@@ -251,10 +253,11 @@ module iex_cluster
     .ahb_hresp      (ahb_hresp),
     .mode           (mode),
     .core_ready     (cluster_ready),
-    .request        (request),
+    .request_tag    (request_tag),
     .request_select (request_select),
     .request_write  (request_write),
-    .acknowledge    (acknowledge),
+    .taken_tag      (taken_tag),
+    .answered_tag   (answered_tag),
     .holding        (holding)
   );
 

@@ -12,11 +12,15 @@ module iex_counters
   input  logic [LANES-1:0] cancel_valid,
 
   // ACCESS HANDSHAKE WITH THE HCLK SIDE
-  input  logic             request,          // hclk register
-  input  logic [3:0]       request_select,   // stable while request is high
+  // Each request has a tag, a two-bit Gray count that the hclk side steps once per request. The
+  // clk side answers every tag with the same tag: answered_tag once the request has been dealt
+  // with, and taken_tag as well if it was taken, that is counted, cleared or read into holding.
+  input  logic [1:0]       request_tag,      // hclk register
+  input  logic [3:0]       request_select,   // stable until answered_tag equals request_tag
   input  logic             request_write,
-  output logic             acknowledge,
-  output logic [31:0]      holding           // stable while acknowledge is high
+  output logic [1:0]       taken_tag,
+  output logic [1:0]       answered_tag,     // one clk cycle behind taken_tag
+  output logic [31:0]      holding           // stable until the next request is taken
 );
 
   // MISPREDICT[0-3], CANCEL[0-3], RESULTS
@@ -24,27 +28,34 @@ module iex_counters
   localparam int RESULTS = 2 * LANES;
 
   // HANDSHAKE
-  logic request_seen;
-  logic take;
+  // A request is taken in the cycle after its tag is seen, unless the core reset is active then.
+  // The synchronizers and the tags are not reset, so a request is never taken twice, and one that
+  // meets the core reset is answered without being taken: taken_tag then holds the tag before it.
+  // answered_tag follows one cycle later, so the hclk side that sees it has seen taken_tag too.
+  logic [1:0] request_seen;
+  logic [1:0] seen_before;
+  logic       take;
 
-  iex_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_request_sync (
-    .clk      (clk),
-    .reset    (core_reset),
-    .async_in (request),
-    .sync_out (request_seen)
-  );
+  for (genvar b = 0; b < 2; b++) begin : gen_request_sync
+    iex_sync #(
+      .RESET_VALUE (1'b0)
+    ) u_request_sync (
+      .clk      (clk),
+      .reset    (1'b0),
+      .async_in (request_tag[b]),
+      .sync_out (request_seen[b])
+    );
+  end
 
-  assign take = request_seen && !acknowledge;
+  assign take = !core_reset && request_seen != seen_before;
 
   always_ff @(posedge clk) begin
+    seen_before <= request_seen;
+    answered_tag <= seen_before;
     if (core_reset) begin
-      acknowledge <= 1'b0;
+      taken_tag <= {!request_seen[0], request_seen[1]};  // the Gray tag before it
     end else if (take) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
+      taken_tag <= request_seen;
     end
   end
 

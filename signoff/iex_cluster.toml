@@ -100,23 +100,23 @@ reason = "core ready into hclk through u_ahb_slave.u_core_ready_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_reg"]
-reason = "counter access request into clk through u_counters.u_request_sync"
+from = ["request_tag*_reg"]
+reason = "counter access request tag, a Gray count that steps once per request, into clk through u_counters.gen_request_sync[*].u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["acknowledge_reg"]
-reason = "counter access acknowledge into hclk through u_ahb_slave.u_acknowledge_sync"
+from = ["taken_tag*_reg", "answered_tag*_reg"]
+reason = "tags of the last request taken and answered, Gray counts, into hclk through u_ahb_slave.gen_tag_sync[*].u_taken_sync and u_answered_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["request_select*_reg", "request_write_reg"]
-reason = "counter select and write flag, held on hclk while the request is high and taken on clk only after u_counters.u_request_sync"
+reason = "counter select and write flag, which change on hclk only when the clk side has answered the current tag and are taken on clk only when u_counters.gen_request_sync shows a new tag"
 
 [[crossing]]
 scheme = "qualified"
 from = ["holding*_reg"]
-reason = "holding register, held on clk while the acknowledge is high and read on hclk only after u_ahb_slave.u_acknowledge_sync"
+reason = "holding register, written on clk only when a request is taken and read on hclk only when u_ahb_slave.gen_tag_sync shows that request's tag answered and taken"
 
 # UNREAD INPUTS
 [[allow]]

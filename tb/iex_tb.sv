@@ -1499,6 +1499,91 @@ module iex_tb;
     end
   endtask
 
+  // A COUNTER ACCESS CAUGHT BY A SHORT CORE RESET, WITH A COUNTER READ RIGHT BEHIND IT
+  // Rounds 0 to 15 clear MISPREDICT[2], rounds 16 to 31 read it, and a read of RESULTS waits
+  // behind on the bus. rst_n falls 1 ps plus k eighths of a clk cycle (k = 0 to 15) after the hclk
+  // edge that takes the first address phase, and stays low for three to four clk cycles. Just
+  // before, a read of RESULTS leaves an earlier value in the holding register. Each access that
+  // ends OKAY must return its counter as it stood in a clk cycle of its own window.
+  task automatic core_reset_sweep();
+    ahb_rsp_t response;
+    logic [31:0] data;
+    bit error;
+    int first_id;
+    int behind_id;
+    int first_cycle;
+    int behind_cycle;
+    int end_cycle;
+    int behind_ok;
+    int caught_error;
+    behind_ok = 0;
+    caught_error = 0;
+    planner.grant_percent = 90;
+    traffic_run = 1'b1;
+    fork
+      traffic_background();
+    join_none
+    for (int round = 0; round < 32; round++) begin
+      int k;
+      bit clear;
+      real low_cycles;
+      k = round % 16;
+      clear = round < 16;
+      low_cycles = 3.0 + 0.25 * (round % 5);
+      htick(20);
+      ahb_read(A_RESULTS, data, error);
+      check(!error, "RESULTS read before the core reset answered ERROR");
+      htick(2);
+      first_id = ahb_send(request(1'b1, A_MISPREDICT + 12'h8, T_NONSEQ, clear, 3'd2, '0, 0));
+      behind_id = ahb_send(request(1'b1, A_RESULTS, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+      do begin
+        @(posedge hclk);
+        #0.001;
+      end while (ahb_rsp[first_id].accept_hcycle < 0);
+      first_cycle = cycle;
+      fork
+        begin
+          #(clk_period * k / 8.0);
+          rst_n = 1'b0;
+          rst_change_time = $realtime;
+          model.rst_fall = cycle;
+          #(clk_period * low_cycles);
+          rst_n = 1'b1;
+          rst_change_time = $realtime;
+        end
+      join_none
+      while (ahb_rsp[behind_id].accept_hcycle < 0 && !ahb_rsp[behind_id].aborted) begin
+        @(posedge hclk);
+        #0.001;
+      end
+      behind_cycle = cycle;
+      ahb_wait(first_id, response);
+      if (!clear && response.done && !response.error)
+        check(model.counts.fits(2, response.rdata, first_cycle - 2, behind_cycle - 1),
+              $sformatf("round %0d: MISPREDICT[2] read caught by the core reset returns %0d; cycles %0d to %0d allow%s",
+                        round, response.rdata, first_cycle - 2, behind_cycle - 1,
+                        model.counts.range_text(2, first_cycle - 2, behind_cycle - 1)));
+      if (response.error)
+        caught_error++;
+      ahb_wait(behind_id, response);
+      end_cycle = cycle;
+      check(response.done, $sformatf("round %0d: RESULTS read behind never ends", round));
+      if (response.done && !response.error) begin
+        behind_ok++;
+        check(model.counts.fits(COUNT_RESULTS, response.rdata, behind_cycle - 2, end_cycle - 1),
+              $sformatf("round %0d (%s, rst_n low %0d/8 cycle after the address phase): RESULTS read behind returns %0d; cycles %0d to %0d allow%s",
+                        round, clear ? "clear" : "read", k, response.rdata, behind_cycle - 2, end_cycle - 1,
+                        model.counts.range_text(COUNT_RESULTS, behind_cycle - 2, end_cycle - 1)));
+      end
+    end
+    htick(20);
+    traffic_run = 1'b0;
+    tick(2);
+    $display("core_reset sweep: %0d of 32 caught accesses answered ERROR, %0d of 32 reads behind answered OKAY",
+             caught_error, behind_ok);
+    check(behind_ok >= 8, $sformatf("only %0d reads behind the caught access answered OKAY", behind_ok));
+  endtask
+
   task automatic run_core_reset();
     logic [63:0] keep_payload[LANES][4];
     logic [31:0] data;
@@ -1630,6 +1715,8 @@ module iex_tb;
     join_none
     traffic(500);
     reader_run = 1'b0;
+    htick(40);
+    core_reset_sweep();
     drain();
     htick(20);
     ahb_read(A_STATUS, data, error);
@@ -2407,6 +2494,8 @@ module iex_tb;
   initial begin
     int watchdog_cycles;
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("hclk_period_ns=%f", hclk_period));
+    void'($value$plusargs("hclk_phase_ns=%f", hclk_phase));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     model = new();
