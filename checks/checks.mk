@@ -196,6 +196,7 @@ checks-selftest: | $(LIBS_SS) $(LIBS_FF)
 	@failed=0; \
 	$(call must_fail,$(call flat_check,flat-timing,tests/cases/checks_flat_tight.sdc,$(SELFTEST)/flat,SS),flat-timing); \
 	$(call must_fail,$(call flat_check,skew,tests/cases/checks_skew_late_tile.sdc,$(SELFTEST)/flat,SS),skew); \
+	$(call must_fail,$(call flat_check,flat-timing,tests/cases/checks_flat_closed_gate.sdc,$(SELFTEST)/closed_gate,SS),flat-unclocked); \
 	$(call must_fail,$(PYTHON) tests/cases/checks_spef_drop.py $(call TILE_CHECK_SPEF,SS) $(SELFTEST)/tile_dropped_SS.spef 50 && \
 	  $(call flat_check,flat-timing,$(CLUSTER_FUNC_SDC),$(SELFTEST)/parasitics,SS,$(SELFTEST)/tile_dropped_SS.spef),flat-parasitics); \
 	$(call must_fail,env IN=$(CLUSTER_CHECK_ODB) OUT=$(SELFTEST)/row_nets_bad.odb \

@@ -37,11 +37,39 @@ read_liberty $::env(PAYLOAD_LIB)
 # FLAT DESIGN
 # The tile netlist defines iex_tile, so every u_tileN links to its gates. The tile's own
 # Liberty view is never read.
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(CLUSTER_NETLIST)
-link_design iex_cluster
-if {[llength [get_cells -quiet u_tile0/*]] == 0} {
-  finish 0 "u_tile0 did not link to the tile netlist"
+proc link_flat {} {
+  read_verilog $::env(TILE_NETLIST)
+  read_verilog $::env(CLUSTER_NETLIST)
+  link_design iex_cluster
+  if {[llength [get_cells -quiet u_tile0/*]] == 0} {
+    finish 0 "u_tile0 did not link to the tile netlist"
+  }
+}
+
+# CLOCK GATES HELD OPEN
+# OpenSTA passes no clock through a clock gate whose enable is a constant 1: it disables the
+# gate's clock arc, and every register behind it is left without a clock. The position straps
+# hold the operand gates of tiles 0 and 1 open that way. A gate held open is a buffer of its
+# clock, so the enable pin of every such gate is detached from its net, which times the gate's
+# clock path and its registers as they run. The constants come from the netlist's tie cells and
+# the SDC's case analysis, so the design is linked once to find them and once more to time it.
+link_flat
+read_sdc $::env(CLUSTER_SDC)
+set held_open {}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -quiet [get_full_name $cell]/ENA]
+  if {[llength $enable] && [sta::pin_sim_logic_value $enable] eq "1"} {
+    lappend held_open [get_full_name $enable]
+  }
+}
+link_flat
+foreach name $held_open {
+  set pin [get_pins $name]
+  disconnect_pin [get_nets -of_objects $pin] $pin
+}
+puts "clock gates held open by constants, enables detached: [llength $held_open]"
+foreach name $held_open {
+  puts "  $name"
 }
 
 sta::redirect_string_begin
@@ -55,6 +83,52 @@ set spef_warnings [regexp -all -line {^Warning} $spef_log]
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]
+
+# UNCLOCKED REGISTERS AND UNCONSTRAINED ENDPOINTS
+# Every register must have a clock and every endpoint a constraint, or the paths through them
+# are never judged. The detached enables of the gates held open are the only endpoints allowed
+# to go without one. check_setup lists the pins under each of its warnings.
+sta::redirect_string_begin
+check_setup -verbose -no_clock -unconstrained_endpoints
+set setup_log [sta::redirect_string_end]
+set unclocked {}
+set unconstrained {}
+set section ""
+foreach line [split $setup_log "\n"] {
+  set text [string trim $line]
+  if {$text eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:is|are) \d+ unclocked register} $text]} {
+    set section unclocked
+  } elseif {[regexp {^Warning: There (?:is|are) \d+ unconstrained endpoint} $text]} {
+    set section unconstrained
+  } elseif {$section ne "" && [string match "  *" $line]} {
+    if {$section eq "unconstrained" && [lsearch -exact $held_open $text] >= 0} {
+      continue
+    }
+    lappend $section $text
+  } else {
+    finish 0 "unread line from check_setup: $text"
+  }
+}
+# check_setup does not count a register whose clock is stopped by a disabled arc, so every
+# register's clock pin must also have an arrival.
+foreach pin [all_registers -clock_pins] {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {!(([string is double -strict $rise] && abs($rise) < 1e6) || ([string is double -strict $fall] && abs($fall) < 1e6))} {
+    lappend unclocked "no clock arrival: [get_full_name $pin]"
+  }
+}
+if {[llength $unclocked] || [llength $unconstrained]} {
+  foreach name [concat [lrange $unclocked 0 9] [lrange $unconstrained 0 9]] {
+    puts "check_setup: $name"
+  }
+  finish 0 "[llength $unclocked] unclocked register pins and [llength $unconstrained] unconstrained endpoints\
+    (first: [lindex [concat $unclocked $unconstrained] 0]; [llength $held_open] clock gates held open, enables detached)"
+}
+puts "check_setup: every register clocked and every endpoint constrained; [llength $held_open] clock gates held open, enables detached"
 
 # Every driver whose net has a load must carry parasitics from one of the SPEF files. The
 # drivers left without them drive nothing (the tree builder's dummy loads, unused outputs,
@@ -232,9 +306,9 @@ if {$task eq "flat-timing"} {
 
 if {$task eq "skew"} {
   # CLOCK ARRIVALS
-  # The late arrival of the rising edge at each flop's clock pin, from the clk port. OpenSTA
-  # passes no edge through a clock gate whose enable is held on by a constant (the operand
-  # gates of tiles 0 and 1), so those registers have no arrival and are counted apart.
+  # The late arrival of the rising edge at each flop's clock pin, from the clk port. The clock
+  # gates held open by constants (the operand gates of tiles 0 and 1) have their enables
+  # detached above, so their registers are counted with the rest.
   # The skew that is judged is the one that the specification names: across all tiles'
   # registers (limit 100 ps, target 40 ps). The top's own flip-flops and its payload memories,
   # which the top clocks ahead of its flip-flops on purpose for their read paths, are reported
@@ -311,7 +385,7 @@ if {$task eq "skew"} {
   puts $report "with the top's flip-flops: [llength $with_top], skew [ps $skew_top] ps (not judged)"
   puts $report "with the payload memories as well: [llength $with_memories], skew [ps $skew_memories] ps (not judged)"
   close $report
-  finish [expr {$skew <= 100}] "clk skew [ps $skew] ps over all [llength $tile_arrivals] tile registers (limit 100,\
+  finish [expr {$skew <= 100 && $unclocked == 0}] "clk skew [ps $skew] ps over all [llength $tile_arrivals] tile registers (limit 100,\
     target 40; $unclocked without an arrival); with the top's flip-flops [ps $skew_top] ps, with its payload\
     memories [ps $skew_memories] ps (not judged); mean insertion [join $summary {, }] ps"
 }
