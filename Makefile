@@ -23,10 +23,11 @@ signoff-hops-check:
 
 # HAND-OFF
 # The views of both levels as the last build left them, copied with their sizes and SHA-256
-# sums. Nothing is rebuilt here, and a missing view stops the target.
+# sums, and the procedures that flat timing with OpenSTA needs for the clock gates held open.
+# Nothing is rebuilt here, and a missing view stops the target.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := $(addprefix iex_tile:,$(TILE_DIR)/6_final.gds $(TILE_VIEW_FILES)) \
-  $(addprefix iex_cluster:,$(CLUSTER_DIR)/6_final.gds $(CLUSTER_VIEW_FILES))
+  $(addprefix iex_cluster:,$(CLUSTER_DIR)/6_final.gds $(CLUSTER_VIEW_FILES) flow/common/held_open_gates.tcl)
 
 .PHONY: handoff
 handoff:

@@ -47,26 +47,15 @@ proc link_flat {} {
 }
 
 # CLOCK GATES HELD OPEN
-# OpenSTA passes no clock through a clock gate whose enable is a constant 1: it disables the
-# gate's clock arc, and every register behind it is left without a clock. The position straps
-# hold the operand gates of tiles 0 and 1 open that way. A gate held open is a buffer of its
-# clock, so the enable pin of every such gate is detached from its net, which times the gate's
-# clock path and its registers as they run. The constants come from the netlist's tie cells and
-# the SDC's case analysis, so the design is linked once to find them and once more to time it.
+# The position straps hold the operand gates of tiles 0 and 1 open, and OpenSTA would pass no
+# clock through them (flow/common/held_open_gates.tcl). The design is linked once to find the
+# enables held at 1, and once more with them detached.
+source flow/common/held_open_gates.tcl
 link_flat
 read_sdc $::env(CLUSTER_SDC)
-set held_open {}
-foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-  set enable [get_pins -quiet [get_full_name $cell]/ENA]
-  if {[llength $enable] && [sta::pin_sim_logic_value $enable] eq "1"} {
-    lappend held_open [get_full_name $enable]
-  }
-}
+set held_open [held_open_enables]
 link_flat
-foreach name $held_open {
-  set pin [get_pins $name]
-  disconnect_pin [get_nets -of_objects $pin] $pin
-}
+detach_enables $held_open
 puts "clock gates held open by constants, enables detached: [llength $held_open]"
 foreach name $held_open {
   puts "  $name"

@@ -51,8 +51,11 @@ run that covers the finding, and runs/ says whether it has passed.
        half done: the next read returns the old counter with OKAY, or the waiting transfer hangs
        through the core reset.
      - high
-     - The ``hclk`` side raises a request only with the acknowledge seen low, after its own
-       reset too. A waiting transfer ends with ERROR once the synchronized core reset is seen.
+     - Each request carries a Gray tag that the ``hclk`` side steps once per request and never
+       withdraws, and the ``clk`` side answers that tag, taken or, under its core reset, not
+       taken. An access ends on its own tag only: OKAY if taken, ERROR if not, so a waiting
+       transfer ends during the core reset. A new request waits for the answer to the last one,
+       after a fabric reset too.
      - bench ``core_reset``, ``fabric_reset``
    * - R6
      - With a 50 ps hold allowance between tiles, skew plus derate on unshared insertion (62 ps

@@ -315,6 +315,14 @@ GDS and views of both levels into ``build/handoff`` with a ``MANIFEST`` of sizes
 sums, without building anything. The SDC views of the top
 have the row-end constants written in, so each stands without the flow's other files.
 
+The position straps are tie cells in the top's netlist, and they hold the enables of the operand
+clock gates of tiles 0 and 1 at 1. OpenSTA passes no clock through a clock gate whose enable is a
+constant 1, so a flat timing run with OpenSTA leaves the 128 operand registers of those tiles
+without a clock, whatever the SDC says. The hand-off therefore carries
+``held_open_gates.tcl``: link the flat design, read the SDC, list the enables held at 1 with
+``held_open_enables``, link again, detach them with ``detach_enables``, and only then read the
+parasitics and the SDC, as ``checks/flat_sta.tcl`` does.
+
 .. list-table:: Views
    :header-rows: 1
    :widths: 14 40 46
@@ -344,6 +352,9 @@ have the row-end constants written in, so each stands without the flow's other f
    * - SDC
      - ``views/iex_tile.sdc`` and ``views/iex_tile.shift.sdc``, ``views/iex_cluster.sdc`` and
        ``views/iex_cluster.shift.sdc``
+     - nothing
+   * - Tcl
+     - ``flow/common/held_open_gates.tcl``, for flat timing with OpenSTA
      - nothing
 
 The ``views`` folders are ``build/iex_tile/views`` and ``build/iex_cluster/views``. The top of

@@ -36,7 +36,9 @@ registers (``PREG_COUNT``) of this build.
    * - ``hclk``
      - in
      - 1
-     - fabric clock, 500 MHz, asynchronous to ``clk``
+     - fabric clock, 500 MHz, asynchronous to ``clk``; the two clocks may have any ratio. ``hclk``
+       may stop at any time: the core domain does not need it, and MODE keeps its value, which
+       is undefined until a fabric reset has acted
    * - ``hresetn``
      - in
      - 1
@@ -380,7 +382,8 @@ transfers; it is the synchronizer's last stage. While ``cluster_ready`` is low:
 * ``res_valid`` and ``cancel_valid`` are low.
 
 A core reset discards every operation in flight: none of them reports a result or a cancel, and
-their register writes may or may not have happened. It clears the replay counters, sets every
+their register writes may or may not have happened. A load taken while ``cluster_ready`` is high
+is written, even if a core reset follows. It clears the replay counters, sets every
 width tag to 64 bits and clears every poison bit. The payload memories and the register file
 keep their contents. ``rst_n`` must stay low for at least three ``clk`` cycles, and ``clk`` runs
 throughout. A grant, dispatch write or load in the first cycle with ``cluster_ready`` high is
@@ -433,26 +436,37 @@ across the wrap leaves the sum modulo 2^32. RC: a read returns the value, a writ
 counter to zero whatever the data. A misprediction is counted in the cycle of its result. A cycle with k
 results adds k to RESULTS. Counters count only while COUNT_EN is set, as seen on ``clk``.
 
-MODE, STATUS and unmapped addresses answer with no wait state. A counter access waits while the
-request crosses to ``clk`` and the acknowledge returns, about three ``hclk`` and three ``clk``
-cycles. The value returned is the counter's value in the ``clk`` cycle in which the request is
-taken. A clear takes effect in that cycle, and a count made in the same cycle is lost.
+MODE, STATUS and unmapped addresses answer with no wait state. A counter access waits while its
+request crosses to ``clk`` and the answer returns, about three ``hclk`` and four ``clk`` cycles.
+Each request carries a tag, and an access ends only on the answer to its own tag. The core domain
+takes a request in the ``clk`` cycle after it sees it, unless the core reset is active then. The
+value returned is the counter's value in the ``clk`` cycle in which the request is taken. A clear
+takes effect in that cycle, and a count made in the same cycle is lost.
 
 ERROR, with the usual two-cycle response, answers:
 
 * an access whose ``ahb_hsize`` is not 2 (32 bits);
 * a counter access while STATUS.CORE_READY is 0;
-* a counter access that is waiting when STATUS.CORE_READY falls.
+* a counter access that a core reset meets before the core domain takes it. Such an access is
+  waiting when STATUS.CORE_READY falls, and it ends without waiting for the core reset to end. An
+  access that the core domain took before its reset ends with OKAY and the value it took.
+
+An access answered with ERROR has no effect.
 
 A write to MODE takes effect on ``clk`` two or three ``clk`` cycles after the ``hclk`` edge that
-ends its data phase, one bit at a time.
+ends its data phase, one bit at a time. Results reported in the cycles that end at the first two
+``clk`` edges after that ``hclk`` edge follow the old COUNT_EN, and those from the fourth edge on
+follow the new one.
 
 While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high, ``ahb_hresp`` low and
 ``ahb_hrdata`` zero, and takes no transfer. MODE returns to its reset value. The slave leaves
 reset on the same ``hclk`` edge as the fabric, so a transfer in the first cycle after ``hresetn``
-rises is taken. A counter request that was in flight is dropped on the ``hclk`` side, and the
-next request waits until the ``clk`` side has lowered its acknowledge, so an old value is never
-returned.
+rises is taken. A counter access that was in flight is dropped on the ``hclk`` side; the core
+domain still answers its request, and a clear in it may or may not take effect. The next counter
+access sends its request once that answer is seen, so an old value is never returned. If the
+fabric reset acts while STATUS.CORE_READY reads 0, the tags start again from zero; should the core
+domain have left its reset before that reaches it, and the last counter access before the resets
+was a clear, that clear may take effect once more.
 
 Scan
 ----

@@ -35,7 +35,8 @@ Runs
        2,800 replays, with counter reads in the background
    * - ``core_reset``
      - resets in mid-traffic, transfers ignored while ``cluster_ready`` is low, a dispatch, grant
-       and load in the first ready cycle, a core reset inside a counter handshake (R4, R5)
+       and load in the first ready cycle, a core reset inside a counter handshake (R4, R5), and
+       the counter access sweep (section Counter handshake)
    * - ``fabric_reset``
      - twenty fabric resets cutting a counter read, a fabric model whose ``ahb_hready`` is high
        in the first cycle after reset, MODE reset values, the next read returning the right
@@ -91,6 +92,32 @@ The ``collisions`` run holds three groups of directed cases.
   registers 112 and 127, a source of 127 gives a result, and a source field of 138 reads register
   10. All 112 registers are read back afterwards, so a write or poison bit that landed in the file
   would show.
+
+Counter handshake
+-----------------
+
+The ``core_reset`` run ends with 32 rounds in traffic. Rounds 0 to 15 clear MISPREDICT[2] and
+rounds 16 to 31 read it, and a read of RESULTS waits right behind on the bus. ``rst_n`` falls
+1 ps plus k eighths of a ``clk`` cycle (k = 0 to 15) after the ``hclk`` edge that takes the first
+address phase, and stays low for 3, 3.25, 3.5, 3.75 or 4 cycles. A read of RESULTS just before
+each round leaves an earlier value in the holding register. Every access of the round that ends
+with OKAY must return its counter as the bench's model has it in a ``clk`` cycle of its own
+window, and at least 8 of the 32 reads behind must end with OKAY.
+
+With the RTL of 1652d68^ (the handshake before its tags) and the bench of 1652d68, the sweep fails
+six clear rounds (k = 3, 5, 6, 7, 10, 11): the read behind returns 106 to 160, a value held from the
+read before the round, where the model allows 0 to 9. At 1652d68 all 32 rounds pass, 29 caught
+accesses end with ERROR and 29 reads behind with OKAY (Verilator, seed 1, the rated clocks).
+
+The bench takes ``+hclk_period_ns`` and ``+hclk_phase_ns``. The ``fabric_reset``, ``core_reset``,
+``ahb`` and ``counters`` runs were made at 1652d68 (seed 1) at six clock pairs: ``clk`` 1.111 ns
+with ``hclk`` 2.0, 1.0, 1.111 (edges together) and 4.0 ns, ``clk`` 2.0 ns with ``hclk`` 1.3 ns,
+and ``clk`` 3.0 ns with ``hclk`` 0.6 ns. No counter value is wrong in any of them, and all pass
+but two ``core_reset`` runs: at 2.0/1.3 ns and 3.0/0.6 ns fewer than 8 reads behind end with OKAY
+(4 and 0), since most find STATUS.CORE_READY still 0 on ``hclk``, and at 3.0/0.6 ns the monitor
+reads STATUS as 0 one cycle after ``cluster_ready`` rose, because its six-``hclk``-cycle allowance
+is shorter than the synchronizer there. Both are limits of the bench at those pairs. These runs
+are not part of sign-off, which takes twelve runs at the rated clocks, nor of CI.
 
 Counter wrap
 ------------
@@ -297,6 +324,10 @@ Known gaps
 * The grant in a cancel's own cycle is seen once in the whole bench.
 * Whether the tiles are actually gated, and when GATE_EN takes effect, cannot be seen at the
   ports; the power run shows it.
+* No run makes a fabric reset while STATUS.CORE_READY reads 0 just after a short core reset, the
+  one case in which a counter clear may take effect once more (interface specification, section
+  AHB-Lite registers).
+* The clock pairs other than the rated one are run by hand only (section Counter handshake).
 
 The reserved bits of MODE and STATUS and the register specifiers at or above ``PREG_COUNT`` were
 gaps here. The interface specification now settles both (sections AHB-Lite registers and Payload
