@@ -104,20 +104,19 @@ each round leaves an earlier value in the holding register. Every access of the 
 with OKAY must return its counter as the bench's model has it in a ``clk`` cycle of its own
 window, and at least 8 of the 32 reads behind must end with OKAY.
 
-With the RTL of 1652d68^ (the handshake before its tags) and the bench of 1652d68, the sweep fails
-six clear rounds (k = 3, 5, 6, 7, 10, 11): the read behind returns 106 to 160, a value held from the
-read before the round, where the model allows 0 to 9. At 1652d68 all 32 rounds pass, 29 caught
-accesses end with ERROR and 29 reads behind with OKAY (Verilator, seed 1, the rated clocks).
+The sweep fails on the handshake before the tags, six clear rounds out of 32
+(runs/counter_handshake.rst). At 1652d68 all 32 rounds pass, 29 caught accesses end with ERROR and
+29 reads behind with OKAY (Verilator, seed 1, the rated clocks).
 
 The bench takes ``+hclk_period_ns`` and ``+hclk_phase_ns``. The ``fabric_reset``, ``core_reset``,
 ``ahb`` and ``counters`` runs were made at 1652d68 (seed 1) at six clock pairs: ``clk`` 1.111 ns
 with ``hclk`` 2.0, 1.0, 1.111 (edges together) and 4.0 ns, ``clk`` 2.0 ns with ``hclk`` 1.3 ns,
 and ``clk`` 3.0 ns with ``hclk`` 0.6 ns. No counter value is wrong in any of them, and all pass
 but two ``core_reset`` runs: at 2.0/1.3 ns and 3.0/0.6 ns fewer than 8 reads behind end with OKAY
-(4 and 0), since most find STATUS.CORE_READY still 0 on ``hclk``, and at 3.0/0.6 ns the monitor
-reads STATUS as 0 one cycle after ``cluster_ready`` rose, because its six-``hclk``-cycle allowance
-is shorter than the synchronizer there. Both are limits of the bench at those pairs. These runs
-are not part of sign-off, which takes twelve runs at the rated clocks, nor of CI.
+(4 and 0), since most find STATUS.CORE_READY still 0 on ``hclk``, and at 3.0/0.6 ns the AHB
+monitor flags one STATUS read of 0 with ``cluster_ready`` at 1, a case its timing allowance for
+STATUS was written for the rated clocks only; the cause was not examined further. These runs are
+not part of sign-off, which takes twelve runs at the rated clocks, nor of CI.
 
 Counter wrap
 ------------

@@ -469,3 +469,12 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - counter_handshake
+     - top
+     - bench runs of the counter handshake before and after its tags, the core reset sweep and six clock pairs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
