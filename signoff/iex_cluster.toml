@@ -100,13 +100,13 @@ reason = "core ready into hclk through u_ahb_slave.u_core_ready_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_tag*_reg"]
-reason = "counter access request tag, a Gray count that steps once per request, into clk through u_counters.gen_request_sync[*].u_request_sync"
+from = ["u_counters.gen_request_sync[*].u_request_sync.async_in_reg"]
+reason = "counter access request tag (request_tag in u_ahb_slave, named here by the net it drives), a Gray count that steps once per request, into clk through u_counters.gen_request_sync[*].u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["taken_tag*_reg", "answered_tag*_reg"]
-reason = "tags of the last request taken and answered, Gray counts, into hclk through u_ahb_slave.gen_tag_sync[*].u_taken_sync and u_answered_sync"
+from = ["u_ahb_slave.gen_tag_sync[*].u_taken_sync.async_in_reg", "u_ahb_slave.gen_tag_sync[*].u_answered_sync.async_in_reg"]
+reason = "taken_tag and answered_tag of u_counters (named here by the nets they drive), Gray counts of the last request taken and answered, into hclk through u_ahb_slave.gen_tag_sync[*].u_taken_sync and u_answered_sync"
 
 [[crossing]]
 scheme = "qualified"
