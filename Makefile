@@ -42,9 +42,10 @@ model:
 # Every level from RTL to GDS, then the sign-off command on each level and the own checks.
 # Both levels are routed at the same time, and the tile's sign-off runs while the top's ECO
 # does. Each step runs even when an earlier one fails, and the target fails if any did. The
-# top's level check reads the tile's run under build/signoff, whatever BUILD is. A first full
-# pass routes however far setup is from closure, so the floors that guard detailed routing are
-# lowered here. The times of each step go to build/signoff/times.txt.
+# top's level check reads the tile's run under build/signoff, whatever BUILD is. The floors that
+# guard detailed routing keep their values, so that a run whose global route is far from closure
+# stops there, and so that every stage built by make tile or make cluster is kept. The times of
+# each step go to build/signoff/times.txt.
 SIGNOFF_TIMES := build/signoff/times.txt
 signoff_step = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
 
@@ -52,7 +53,7 @@ signoff_step = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/*.status; $(call signoff_step,start)
 	@status=0; \
-	$(MAKE) -k -j4 signoff-levels TILE_ROUTE_WNS_FLOOR=-1000 CLUSTER_ROUTE_WNS_FLOOR=-1000 || status=1; \
+	$(MAKE) -k -j4 signoff-levels || status=1; \
 	$(call signoff_step,checks); \
 	$(MAKE) checks || status=1; \
 	$(call signoff_step,end); \
