@@ -318,26 +318,38 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # changed cells move, and only changed nets are routed again. CLUSTER_ECO_REPAIRS picks the
 # repairs of design, setup and hold, as in the tile's ECO stage. Slew is repaired 15% inside
 # the library's limit (cluster_route_d left one pin at 0.493 ns against 0.32 ns). A second
-# pass sizes the drivers that the first pass's routes leave over the limit (ECO_REPAIRS=slew).
+# pass, a stage of its own, sizes the drivers that the first pass's routes leave over the limit
+# and repairs setup again by sizing and SLVT, judged on the first pass's extracted routes
+# (CLUSTER_ECO2_REPAIRS). The first pass judges the nets it changes by wire-load models
+# (EST-0027): in signoff_clean_c its hold buffers and new routes took the payload memory's read
+# data into tile 7's n_rr_sel from -4.2 to -22.4 ps at SS, which its own estimates did not show.
 # Hold is repaired to a margin of 15 ps, which the tile's views read optimistic by about 10 ps
 # against flat timing (flow/iex_cluster/eco.tcl).
 CLUSTER_ECO_REPAIRS ?= design setup hold
+CLUSTER_ECO2_REPAIRS ?= slew setup
 CLUSTER_ECO_HOLD_MARGIN ?= 15
 $(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/common/extract.tcl flow/common/eco.tcl flow/iex_cluster/eco.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)" \
 	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
-$(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
+$(CLUSTER_DIR)/5_2_eco_repair.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	@echo 'iex_cluster: extraction of the routes, log in $(CLUSTER_LOGS)/5_2_eco_extract.log'
 	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/common/extract.tcl)
 	@echo 'iex_cluster: repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco_repair.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS)' ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
-	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$(CLUSTER_DIR)/5_2_eco_repair.odb \
+	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_repair.log,flow/iex_cluster/eco.tcl)
-	@echo 'iex_cluster: slew on the routes of the repair, log in $(CLUSTER_LOGS)/5_2_eco.log'
-	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' ECO_REPAIRS=slew ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
+
+$(CLUSTER_DIR)/eco2.inputs: $(CLUSTER_DIR)/5_2_eco_repair.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
+	@$(STAMP) $@ $< $(CLUSTER_DIR)/5_2_eco_repair.spef $(CLUSTER_FINAL_TILE_LIBS) flow/common/eco.tcl flow/iex_cluster/eco.tcl \
+	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO2_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)" \
+	  --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco2.inputs | $(LIBS_ALL)
+	@echo 'iex_cluster: slew and setup on the routes of the repair, log in $(CLUSTER_LOGS)/5_2_eco.log'
+	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO2_REPAIRS)' ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
 	  IN=$(CLUSTER_DIR)/5_2_eco_repair.odb SPEF=$(CLUSTER_DIR)/5_2_eco_repair.spef OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
 
