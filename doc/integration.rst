@@ -9,10 +9,10 @@ south strip. It runs on the core clock ``clk`` at 900 MHz and on the fabric cloc
 integration takes the top, and the tile inside it, as GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF per corner and SDC per mode.
 
-Ports and rules are those of the interface specification. The figures come from run
-tile_route_l for the tile and run cluster_eco_m for the top, which is built on tile_route_l's
-views, and will be replaced by those of a clean run. The tile is signed off. The top is not, as
-its sign-off is open on the static IR drop (section Open items).
+Ports and rules are those of the interface specification. Timing, power and drop come from the
+clean build signoff_clean_c (runs/signoff_clean_c.rst), in which the tile is signed off and the
+top is not (section Open items). The outline, pin and supply tables and the pictures come from
+runs tile_route_l and cluster_eco_m, whose outline and pins the current flow keeps.
 
 Outline and placement
 ---------------------
@@ -274,37 +274,29 @@ figure is an estimate. The own check ``make check-ir-top`` takes the memory's po
      - limit
      - run
    * - tile power on the workload
-     - 10.282 mW
+     - 10.283 mW
      -
-     - tile_route_l
+     - signoff_clean_c
    * - top power on the workload, memories at 4.98 mW
-     - 115.61 mW
+     - 115.70 mW
      -
-     - cluster_eco_m (runs/ir_grid.rst)
+     - signoff_clean_c
    * - tile static drop
      - 0.597% (4.2 mV)
      - 0.8%
-     - tile_route_l
-   * - top static drop, VDD, sign-off at 4.98 mW a memory
-     - 3.07% (21.5 mV), beside the lane 2 memory
+     - signoff_clean_c
+   * - top static drop, sign-off at 4.98 mW a memory
+     - 2.056%
      - 2.2%
-     - cluster_eco_m, with the bump rows and M8 of that run
-   * - top, own check at 4.98 mW, offset bump rows
-     - VDD 2.12%, VSS 1.58%
+     - signoff_clean_c, two 2.0 um M8 straps per net, offset bump rows
+   * - top, own check at 2 mW a memory
+     - VDD 1.55%, VSS 0.86%
      - 2.2%
-     - cluster_eco_m's routes
-   * - top, own check at 4.98 mW, two M8 straps per net (estimate)
-     - VDD 1.51%, VSS 1.09%
-     - 2.2%
-     - cluster_eco_m's routes, straps widened in the database
-   * - top, own check at 2 mW, offset bump rows
-     - VDD 1.62%, VSS 1.11%
-     - 2.2%
-     - cluster_eco_m's routes
+     - signoff_clean_c
 
-Sign-off reads VDD about 10% above the own check on the same routes (3.07% against 2.80% at
-4.98 mW). The 3% static drop of each rail is split as 0.8% in the tile and 2.2% in the top,
-because the drops add. The core's grid must feed every point of the feed point table above.
+The 3% static drop of each rail is split as 0.8% in the tile and 2.2% in the top, because the
+drops add; signoff_clean_c sums to 2.653%. The core's grid must feed every point of the feed
+point table above.
 
 Hand-off views
 --------------
@@ -357,28 +349,31 @@ parasitics and the SDC, as ``checks/flat_sta.tcl`` does.
      - ``flow/common/held_open_gates.tcl``, for flat timing with OpenSTA
      - nothing
 
-The ``views`` folders are ``build/iex_tile/views`` and ``build/iex_cluster/views``. The top of
-cluster_eco_m was built and signed off against tile_route_l's views, so those are the tile views
-that go with it. Figures of the top that count the memory's power, its timing or its clock are
+The ``views`` folders are ``build/iex_tile/views`` and ``build/iex_cluster/views``. The top of a
+build is made against the tile views of the same build. Figures of the top that count the memory's power, its timing or its clock are
 estimates (sections Clocks and Power and IR drop).
 
 Open items
 ----------
 
-* The cluster is not signed off, and no clean build has completed. signoff_clean_b stopped in
-  the tile's second ECO (runs/signoff_clean_b.rst).
-* Flat timing of the whole cluster fails setup at SS by 171.6 ps (tile_route_l with
-  cluster_eco_m): the top drives the tile's north input ``n_ex_sel`` of tile 7 with a 541.7 ps
-  slew, and the tile's hold cell behind the pin takes 454 ps. The tile's views assume an ideal
-  slew at its north inputs, so a timer that uses the views does not see this. Until the north
-  inputs get a slew bound that the views assume and the top holds, time the cluster flat.
+* The cluster is not signed off. In signoff_clean_c the tile passes sign-off and the top fails
+  it on setup (-22.4 ps at SS into ``u_tile7/n_rr_sel``), on the slew of one scan-enable
+  repeater (``wire8510/A``, 425.5 ps against 320 ps, at the end of a 135 um wire across the
+  tile row), on port skew at TT (55.7 ps against 55.55 ps) and on its record of figures
+  (runs/signoff_clean_c.rst). The repeater needs a place nearer the middle of the row, which
+  the floorplan does not offer over the tiles.
+* Flat timing of the whole cluster fails setup at SS by 160.9 ps (signoff_clean_c): the top
+  drives the tile's north input ``n_rr_sel`` of tile 7 with a slow slew, and the tile's hold
+  cell behind the pin takes 410.8 ps. The tile's views assume a fast slew at its north inputs,
+  so a timer that uses the views does not see this. Until the north inputs get a slew bound
+  that the views assume and the top holds, time the cluster flat. Tile-to-tile paths meet
+  (setup +39.4 ps at SS, hold +144.0 ps at FF).
 * The tile views of the current flow are written without the SDC's port loads, with the
   crossing inputs at a BUFx6f's slew at SS and TT and at their pins' capacitance at FF, and with
   derated checks. On tile_route_l against flat timing each feedthrough hop reads -0.9 to +5.9 ps
   pessimistic for setup at SS and 2.7 to 5.7 ps pessimistic for hold at FF (runs/views_fix.rst).
   No delivered build has these views yet. The top's own views take the same port-load and
   derate repairs; its inputs keep the ideal slew, since their drivers lie in the core.
-* The static drop of the top with the current grid has not been through sign-off.
 * The payload memory has a typical-only Liberty model, an abstract and no layout. Its timing
   takes a 10% derate, its power is an estimate, and the chains do not reach it.
 * The top's Liberty ``clk`` arcs have ``max_clock_tree_path`` below ``min_clock_tree_path``.

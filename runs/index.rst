@@ -478,3 +478,12 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - signoff_clean_c
+     - both
+     - both levels from a clean checkout with the tagged counter handshake; tile SIGNOFF PASS, top SIGNOFF FAIL (setup, one slew, TT port skew, record)
+     - -22.4
+     - n/a
+     - +11.8 (FF, top)
+     - 0
+     - 0
+     - see record
