@@ -356,12 +356,13 @@ estimates (sections Clocks and Power and IR drop).
 Open items
 ----------
 
-* The cluster is not signed off. In signoff_clean_c the tile passes sign-off and the top fails
-  it on setup (-22.4 ps at SS into ``u_tile7/n_rr_sel``), on the slew of one scan-enable
-  repeater (``wire8510/A``, 425.5 ps against 320 ps, at the end of a 135 um wire across the
-  tile row), on port skew at TT (55.7 ps against 55.55 ps) and on its record of figures
-  (runs/signoff_clean_c.rst). The repeater needs a place nearer the middle of the row, which
-  the floorplan does not offer over the tiles.
+* The cluster is not signed off. In signoff_clean_c and signoff_clean_d the tile passes
+  sign-off and the top fails it on setup (-20.1 ps at SS from ``ldwb_dest[9]`` into
+  ``u_tile7/n_ld_dest[9]`` after the second ECO pass), on the slew of one scan-enable repeater
+  (``wire8510/A``, 424.4 ps against 320 ps, at the end of a 135 um wire through the tile row),
+  on port skew at TT (55.7 ps against 55.55 ps) and on its record of figures
+  (runs/signoff_clean_c.rst, runs/signoff_clean_d.rst). The repeater needs a site nearer the
+  middle of the row, which the floorplan does not offer.
 * Flat timing of the whole cluster fails setup at SS by 160.9 ps (signoff_clean_c): the top
   drives the tile's north input ``n_rr_sel`` of tile 7 with a slow slew, and the tile's hold
   cell behind the pin takes 410.8 ps. The tile's views assume a fast slew at its north inputs,

@@ -487,3 +487,12 @@ record beside this file.
      - 0
      - 0
      - see record
+   * - signoff_clean_d
+     - top
+     - signoff_clean_c's build with the top's second ECO pass repairing setup; tile SIGNOFF PASS, top SIGNOFF FAIL (setup at an input port, one slew, TT port skew, record)
+     - -20.1
+     - n/a
+     - +11.8 (FF)
+     - 0
+     - 0
+     - see record

@@ -12,16 +12,19 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 
 **Status: the design is not signed off, and release 1.0 has not been made.** The clean build
 signoff_clean_c (`runs/signoff_clean_c.rst`, 25 December 2026, commits 08f0597 to aa3abe1) gives
-`SIGNOFF PASS iex_tile` and `SIGNOFF FAIL iex_cluster`. The top fails on four checks:
+`SIGNOFF PASS iex_tile` and `SIGNOFF FAIL iex_cluster`. Its top, after a second ECO pass that
+repairs setup as well (signoff_clean_d, `runs/signoff_clean_d.rst`, commit 8d68df5), still
+fails on four checks:
 
-- setup at SS, -22.4 ps from a payload memory's read data into `u_tile7/n_rr_sel[28]`, 21
-  endpoints, left by the first pass of the top's ECO (the second pass now repairs setup too);
-- slew, one pin: the scan-enable repeater `wire8510/A` in the south strip reads 425.5 ps
-  against 320 ps, at the end of a 135 um wire across the tile row from the kit's strongest
+- setup at SS, -20.1 ps from the input `ldwb_dest[9]` into `u_tile7/n_ld_dest[9]`, 10
+  endpoints (-22.4 ps from a payload memory into `u_tile7/n_rr_sel[28]` before that pass);
+- slew, one pin: the scan-enable repeater `wire8510/A` in the south strip reads 424.4 ps
+  against 320 ps, at the end of a 135 um wire through the tile row from the kit's strongest
   buffer, which no sizing mends;
 - port skew at TT, 55.7 ps against 55.55 ps, the result registers clocked late by the south
   tree's insertion match;
-- the record of figures in `runs/signoff.csv`, which holds an earlier build's.
+- the record of figures, against an earlier build's (`runs/signoff.csv` now holds
+  signoff_clean_d's).
 
 The own flat timing fails setup at SS by 160.9 ps into tile 7 behind its north input
 `n_rr_sel`, where the top's driver reaches the tile with a slow slew and the tile's hold cell
@@ -43,8 +46,8 @@ counter handshake is the one change since, in the top. The tile's outline of 48.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 1.111 ns | tile +1.7 ps routed and extracted (sign-off, met); top -22.4 ps through the tile's views, 21 endpoints (sign-off, not met); flat -160.9 ps into tile 7 behind its north input `n_rr_sel` (not met), tile-to-tile setup +39.4 ps | signoff_clean_c (sign-off; `make check-flat-timing`) |
-| hold, SS and FF | 0 | tile +2.0 ps at FF, shift +5.1 ps at FF (sign-off, met); top +11.8 ps at FF (sign-off, met); flat +8.0 ps at FF at `u_tile0/load_data[2]_reg`, tile to tile +144.0 ps at FF (met) | signoff_clean_c (sign-off; `make check-flat-timing`) |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile +1.7 ps routed and extracted (sign-off, met); top -20.1 ps through the tile's views, 10 endpoints (sign-off of signoff_clean_d, not met); flat -160.9 ps into tile 7 behind its north input `n_rr_sel` (not met), tile-to-tile setup +39.4 ps | signoff_clean_c (sign-off; `make check-flat-timing`) |
+| hold, SS and FF | 0 | tile +2.0 ps at FF, shift +5.1 ps at FF (sign-off, met); top +11.8 ps at FF (sign-off of signoff_clean_c and signoff_clean_d, met); flat +8.0 ps at FF at `u_tile0/load_data[2]_reg`, tile to tile +144.0 ps at FF (met) | signoff_clean_c (sign-off; `make check-flat-timing`) |
 | fabric clock | 500 MHz | flat: SS setup +550.4 ps, hold +40.7 ps; FF setup +762.3 ps, hold +15.3 ps (met) | signoff_clean_c (`make check-flat-timing`) |
 | scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 flops, 256 bits, 0 errors; top chains 0 to 3 through the eight tiles (3,144 to 3,152 flops), chain 4 (1,968 flops, clk) and chain 5 (60 flops, hclk), 384 bits, 0 errors (met) | signoff_clean_c (`make check-scan`) |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` (sign-off of signoff_clean_c) |
@@ -69,14 +72,14 @@ counter handshake is the one change since, in the top. The tile's outline of 48.
 
 | criterion | check | run | state |
 | --- | --- | --- | --- |
-| tile and top signed off, flat timing met on every tile-to-tile path | `signoff run` on each level; `make check-flat-timing` | signoff_clean_c: SIGNOFF PASS iex_tile, SIGNOFF FAIL iex_cluster (slack, slew, port skew, record); flat tile to tile +39.4 ps setup at SS, +144.0 ps hold at FF; the whole cluster -160.9 ps at SS | not met: the top is not signed off, and the whole cluster fails flat setup |
+| tile and top signed off, flat timing met on every tile-to-tile path | `signoff run` on each level; `make check-flat-timing` | signoff_clean_c and signoff_clean_d: SIGNOFF PASS iex_tile, SIGNOFF FAIL iex_cluster (slack, slew, port skew, record); flat tile to tile +39.4 ps setup at SS, +144.0 ps hold at FF; the whole cluster -160.9 ps at SS | not met: the top is not signed off, and the whole cluster fails flat setup |
 | each tile-to-tile net in its own channel, facing pins within one track | `make check-row-nets` | signoff_clean_c: 3,588 nets each in its own channel, 3,612 pairs 0 tracks apart | met |
 | latency bound, four results per cycle, a correct replay for every misprediction | sign-off bench and goals; `make check-bench-figures` for the replay cases | bench `workload` and `chain` (7 cycles, 4,000 results per 1,000 cycles) | met on the RTL |
 
 ## Release 1.0
 
 Not made. Release 1.0 is the commit whose `make signoff` from a clean checkout gives `SIGNOFF
-PASS` at both levels with every own check passing; signoff_clean_c does not, so `signoff run
+PASS` at both levels with every own check passing; signoff_clean_c and signoff_clean_d do not, so `signoff run
 --release` and `make handoff` have not been run on a release build. The mutant survivors and the
 counter wrap test are settled in doc/verification.rst.
 
