@@ -156,8 +156,10 @@ Clocks and resets
 * ``hresetn`` is synchronous to ``hclk``, as AHB-Lite defines it, and is used directly, so the
   slave leaves reset on the same edge as the fabric.
 * Mode bits cross to ``clk`` through one synchronizer each. CORE_READY crosses to ``hclk``
-  through one synchronizer. Counter reads and clears use a four-phase request and acknowledge
-  handshake with a holding register on ``clk``, which is stable while the acknowledge is high.
+  through one synchronizer. Counter reads and clears send a two-bit Gray request tag to ``clk``,
+  which answers with the tag of the last request taken and, a cycle later, of the last request
+  answered, each bit through one synchronizer; a holding register on ``clk`` is stable until the
+  next request is taken.
 * The core clock enters at the middle of the north edge. A balanced tree drives the eight tile
   ``clk`` pins at the middle of each tile's north edge, and the top's own registers and the
   payload memories get a tree whose insertion matches a tile's. The skew target across all tiles

@@ -1753,7 +1753,7 @@ module iex_tb;
     htick(40);
 
     // R5: A COUNTER READ CUT BY THE FABRIC RESET, AT SEVERAL POINTS OF ITS HANDSHAKE
-    // A short reset leaves the old acknowledge on its way back to hclk, where the
+    // A short reset leaves the answer to the cut request on its way back to hclk, where the
     // next request must not take it. The clk phase moves from one round to the next.
     for (int n = 0; n < 20; n++) begin
       bit counter_first;
