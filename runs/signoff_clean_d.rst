@@ -31,3 +31,16 @@ Sign-off
 
 Passed: IR, power, equivalence, crossings, gatesim, bench, coverage, mutants, DRC, LVS,
 routing and the rest, as in signoff_clean_c.
+
+Own checks
+----------
+
+Run by the same ``make signoff`` on this build, as far as this record goes (scan shift and bench
+figures were still running at 09:23 and are not recorded here):
+
+* flat timing: FAIL. At SS, tile to tile setup +39.4 ps and hold +279.6 ps over 36 pairs; the
+  whole cluster fails setup by 153.2 ps at ``u_tile7/g_lane[0].u_lane.rr_sel_rr[7]_reg``, behind
+  the north input ``n_rr_sel`` as in signoff_clean_c.
+* skew: PASS, 54.7 ps at SS over all 12,592 tile registers, 0 without an arrival.
+* row nets, utilization (tile 53.66%), SLVT (tile 4.24%, top 4.15%, flat 4.23%), IR of the top
+  (VDD 1.55%, VSS 0.86% at 2 mW a memory), IR split (2.653%) and X after reset: PASS.
