@@ -35,8 +35,8 @@ routing and the rest, as in signoff_clean_c.
 Own checks
 ----------
 
-Run by the same ``make signoff`` on this build, as far as this record goes (scan shift and bench
-figures were still running at 09:23 and are not recorded here):
+Run by the same ``make signoff`` on this build, which ended at 09:38:33 with exit status 2 on
+the top's sign-off and flat timing:
 
 * flat timing: FAIL. At SS, tile to tile setup +39.4 ps and hold +279.6 ps over 36 pairs; the
   whole cluster fails setup by 153.2 ps at ``u_tile7/g_lane[0].u_lane.rr_sel_rr[7]_reg``, behind
@@ -44,3 +44,4 @@ figures were still running at 09:23 and are not recorded here):
 * skew: PASS, 54.7 ps at SS over all 12,592 tile registers, 0 without an arrival.
 * row nets, utilization (tile 53.66%), SLVT (tile 4.24%, top 4.15%, flat 4.23%), IR of the top
   (VDD 1.55%, VSS 0.86% at 2 mW a memory), IR split (2.653%) and X after reset: PASS.
+* scan shift (0 errors at both levels) and bench figures (all 8 replay cases): PASS.
