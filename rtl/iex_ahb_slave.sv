@@ -19,7 +19,7 @@ module iex_ahb_slave (
   output logic [1:0]  mode,             // bit 0 GATE_EN, bit 1 COUNT_EN
 
   // CORE DOMAIN
-  input  logic        core_ready,       // clk register
+  input  logic        core_ready,       // clk register, low from a core reset until the handshake resumes
   output logic [1:0]  request_tag,      // Gray count, one step per request
   output logic [3:0]  request_select,   // MISPREDICT[0-3], CANCEL[0-3], RESULTS
   output logic        request_write,
@@ -104,8 +104,9 @@ module iex_ahb_slave (
   // hreadyout low with hresp low is a counter access waiting, and hreadyout low with hresp high is
   // the first cycle of an ERROR response. A counter access sends its request once the clk side has
   // answered the one before (answered), which can be later than its address phase only after a
-  // fabric reset, and ends when its own tag is answered: OKAY if it was taken, ERROR if a core
-  // reset met it first.
+  // reset, and ends when its own tag is answered: OKAY if it was taken, ERROR if a core
+  // reset met it first. One that has not sent its request when the core domain is seen not ready
+  // ends with ERROR at once, so that every request sent then selects no counter.
   logic       waiting;
   logic       error_first;
   logic       error;
@@ -145,6 +146,8 @@ module iex_ahb_slave (
           end else begin
             ahb_hresp <= 1'b1;
           end
+        end else if (!sent && !core_ready_seen) begin
+          ahb_hresp <= 1'b1;
         end
       end else begin
         ahb_hresp <= 1'b0;
@@ -166,11 +169,17 @@ module iex_ahb_slave (
   // REQUEST
   // The tag steps, and select and write change, only when the clk side has answered the tag, so
   // they are stable whenever the clk side can take them. A fabric reset while the core domain is
-  // seen in reset starts the tags again from zero; this is also how they leave an unknown state.
+  // seen not ready starts the tags again from zero; this is also how they leave an unknown state.
+  // While the core domain is seen not ready, the tag steps with no counter selected, which the
+  // clk side needs after a core reset before it takes a request.
+  localparam logic [3:0] NO_COUNTER = 4'hf;
+
   always_ff @(posedge hclk) begin
     if (hreset) begin
       if (!core_ready_seen) begin
         request_tag <= 2'b00;
+        request_select <= NO_COUNTER;
+        request_write <= 1'b1;
       end
     end else if (start) begin
       sent <= answered;
@@ -181,11 +190,15 @@ module iex_ahb_slave (
         request_select <= counter_select;
         request_write <= ahb_hwrite;
       end
-    end else if (waiting && !sent && answered) begin
+    end else if (waiting && !sent && answered && core_ready_seen) begin
       sent <= 1'b1;
       request_tag <= tag_next;
       request_select <= held_select;
       request_write <= held_write;
+    end else if (!core_ready_seen && answered) begin
+      request_tag <= tag_next;
+      request_select <= NO_COUNTER;
+      request_write <= 1'b1;
     end
   end
 

@@ -222,6 +222,7 @@ module iex_cluster
   logic [1:0]  taken_tag;
   logic [1:0]  answered_tag;
   logic [31:0] holding;
+  logic        counters_ready;
 
   iex_counters u_counters (
     .clk            (clk),
@@ -235,7 +236,8 @@ module iex_cluster
     .request_write  (request_write),
     .taken_tag      (taken_tag),
     .answered_tag   (answered_tag),
-    .holding        (holding)
+    .holding        (holding),
+    .ready          (counters_ready)
   );
 
   iex_ahb_slave u_ahb_slave (
@@ -252,7 +254,7 @@ module iex_cluster
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .mode           (mode),
-    .core_ready     (cluster_ready),
+    .core_ready     (counters_ready),
     .request_tag    (request_tag),
     .request_select (request_select),
     .request_write  (request_write),

@@ -16,11 +16,12 @@ module iex_counters
   // clk side answers every tag with the same tag: answered_tag once the request has been dealt
   // with, and taken_tag as well if it was taken, that is counted, cleared or read into holding.
   input  logic [1:0]       request_tag,      // hclk register
-  input  logic [3:0]       request_select,   // stable until answered_tag equals request_tag
+  input  logic [3:0]       request_select,   // stable while its tag can be taken
   input  logic             request_write,
   output logic [1:0]       taken_tag,
   output logic [1:0]       answered_tag,     // one clk cycle behind taken_tag
-  output logic [31:0]      holding           // stable until the next request is taken
+  output logic [31:0]      holding,          // stable until the next request is taken
+  output logic             ready             // out of reset and taking requests
 );
 
   // MISPREDICT[0-3], CANCEL[0-3], RESULTS
@@ -28,12 +29,17 @@ module iex_counters
   localparam int RESULTS = 2 * LANES;
 
   // HANDSHAKE
-  // A request is taken in the cycle after its tag is seen, unless the core reset is active then.
-  // The synchronizers and the tags are not reset, so a request is never taken twice, and one that
-  // meets the core reset is answered without being taken: taken_tag then holds the tag before it.
-  // answered_tag follows one cycle later, so the hclk side that sees it has seen taken_tag too.
+  // A request is taken in the cycle after its tag is seen. The synchronizers and the tags are not
+  // reset, so a request is never taken twice, and one that is not taken is still answered with
+  // taken_tag holding the tag before it. answered_tag follows one cycle later, so the hclk side
+  // that sees it has seen taken_tag too.
+  // After a core reset nothing is taken until a tag change has been seen. That change is either a
+  // request sent before the hclk side saw ready low or one made while it sees ready low, which
+  // selects no counter. A fabric reset in that time restarts the tags at zero and changes select
+  // and write without an answer, so no request from before it may be taken afterwards.
   logic [1:0] request_seen;
   logic [1:0] seen_before;
+  logic       changed;
   logic       take;
 
   for (genvar b = 0; b < 2; b++) begin : gen_request_sync
@@ -47,12 +53,21 @@ module iex_counters
     );
   end
 
-  assign take = !core_reset && request_seen != seen_before;
+  assign changed = request_seen != seen_before;
+  assign take = !core_reset && ready && changed;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ready <= 1'b0;
+    end else if (changed) begin
+      ready <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     seen_before <= request_seen;
     answered_tag <= seen_before;
-    if (core_reset) begin
+    if (core_reset || !ready) begin
       taken_tag <= {!request_seen[0], request_seen[1]};  // the Gray tag before it
     end else if (take) begin
       taken_tag <= request_seen;

@@ -95,8 +95,8 @@ reason = "MODE bits on hclk, each synchronized to clk by u_gate_enable_sync and 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cluster_ready_reg"]
-reason = "core ready into hclk through u_ahb_slave.u_core_ready_sync"
+from = ["counters_ready_reg"]
+reason = "core ready, as the counters' side of the handshake sees it, into hclk through u_ahb_slave.u_core_ready_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,7 +111,7 @@ reason = "taken_tag and answered_tag of u_counters (named here by the nets they 
 [[crossing]]
 scheme = "qualified"
 from = ["request_select*_reg", "request_write_reg"]
-reason = "counter select and write flag, which change on hclk only when the clk side has answered the current tag and are taken on clk only when u_counters.gen_request_sync shows a new tag"
+reason = "counter select and write flag, which change on hclk with a new tag, when the clk side has answered the current tag or is seen not ready, and are taken on clk only when u_counters.gen_request_sync shows a new tag after the first one since a core reset"
 
 [[crossing]]
 scheme = "qualified"

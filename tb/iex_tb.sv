@@ -606,12 +606,19 @@ module iex_tb;
     return -1;
   endfunction
 
-  // The core reset status is known on hclk once rst_n and cluster_ready have
-  // been still for a few hclk cycles.
+  // STATUS.CORE_READY follows cluster_ready within 8 clk and 8 hclk cycles while
+  // hresetn is high, so it is known once rst_n, cluster_ready and hresetn have
+  // been still that long.
+  real hresetn_change_time = -1000.0;
+
+  always @(hresetn)
+    hresetn_change_time = $realtime;
+
   function automatic bit ready_sure(real since);
     real last;
     last = ready_change_time > rst_change_time ? ready_change_time : rst_change_time;
-    return last < since - 6.0 * hclk_period;
+    last = hresetn_change_time > last ? hresetn_change_time : last;
+    return hresetn && last < since - 8.0 * (hclk_period + clk_period);
   endfunction
 
   function automatic void ahb_response(bit error, logic [31:0] rdata, logic [31:0] wdata);
@@ -1503,8 +1510,10 @@ module iex_tb;
   // Rounds 0 to 15 clear MISPREDICT[2], rounds 16 to 31 read it, and a read of RESULTS waits
   // behind on the bus. rst_n falls 1 ps plus k eighths of a clk cycle (k = 0 to 15) after the hclk
   // edge that takes the first address phase, and stays low for three to four clk cycles. Just
-  // before, a read of RESULTS leaves an earlier value in the holding register. Each access that
-  // ends OKAY must return its counter as it stood in a clk cycle of its own window.
+  // before, a read of RESULTS leaves an earlier value in the holding register. The read behind
+  // is repeated until it ends OKAY, since STATUS.CORE_READY can fall and rise again behind the
+  // first. Each access that ends OKAY must return its counter as it stood in a clk cycle of its
+  // own window.
   task automatic core_reset_sweep();
     ahb_rsp_t response;
     logic [31:0] data;
@@ -1515,8 +1524,10 @@ module iex_tb;
     int behind_cycle;
     int end_cycle;
     int behind_ok;
+    int behind_error;
     int caught_error;
     behind_ok = 0;
+    behind_error = 0;
     caught_error = 0;
     planner.grant_percent = 90;
     traffic_run = 1'b1;
@@ -1567,6 +1578,17 @@ module iex_tb;
         caught_error++;
       ahb_wait(behind_id, response);
       end_cycle = cycle;
+      for (int repeats = 0; repeats < 20 && response.done && response.error; repeats++) begin
+        behind_error++;
+        behind_id = ahb_send(request(1'b1, A_RESULTS, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+        while (ahb_rsp[behind_id].accept_hcycle < 0 && !ahb_rsp[behind_id].aborted) begin
+          @(posedge hclk);
+          #0.001;
+        end
+        behind_cycle = cycle;
+        ahb_wait(behind_id, response);
+        end_cycle = cycle;
+      end
       check(response.done, $sformatf("round %0d: RESULTS read behind never ends", round));
       if (response.done && !response.error) begin
         behind_ok++;
@@ -1579,9 +1601,9 @@ module iex_tb;
     htick(20);
     traffic_run = 1'b0;
     tick(2);
-    $display("core_reset sweep: %0d of 32 caught accesses answered ERROR, %0d of 32 reads behind answered OKAY",
-             caught_error, behind_ok);
-    check(behind_ok >= 8, $sformatf("only %0d reads behind the caught access answered OKAY", behind_ok));
+    $display("core_reset sweep: %0d of 32 caught accesses answered ERROR, %0d of 32 reads behind answered OKAY after %0d ERROR",
+             caught_error, behind_ok, behind_error);
+    check(behind_ok == 32, $sformatf("only %0d rounds end with a read behind answered OKAY", behind_ok));
   endtask
 
   task automatic run_core_reset();
@@ -1833,6 +1855,7 @@ module iex_tb;
           "counter read in the first cycle after the fabric reset");
     ahb_read(A_MODE, data, error);
     check(data[1:0] == 2'b11, $sformatf("MODE reads %h after the fabric reset", data));
+    reset_pair_sweep();
 
     htick(30);
     traffic_run = 1'b0;
@@ -1840,6 +1863,108 @@ module iex_tb;
     drain();
     $display("fabric_reset: %0d of 20 counter reads cut by the reset, %0d counter reads checked", cut, counter_reads);
     finish_run(counter_reads >= 16 && cut >= 10, "too few counter reads or cut requests");
+  endtask
+
+  // FABRIC RESET RIGHT AFTER A SHORT CORE RESET
+  // hclk first slows to pair_hclk_period. Each round clears one counter (RESULTS in even rounds)
+  // and resets the core for three to four clk cycles in full traffic, with rst_n falling k
+  // sixteenths of an hclk cycle after an hclk edge (k = 0 to 15). The fabric is then reset for
+  // three hclk edges, the first of them the first (rounds 0 to 15) or the second (rounds 16 to 31)
+  // after cluster_ready rises, while the hclk side can still see the core domain in reset. Once
+  // STATUS.CORE_READY reads 1, every counter is read and must hold what was counted since the core
+  // reset, as it stood in a clk cycle of the read's own window.
+  real pair_hclk_period = 4.0;
+
+  task automatic read_counter_checked(logic [11:0] addr, int round, output bit ok);
+    ahb_rsp_t response;
+    int id;
+    int first_cycle;
+    id = ahb_send(request(1'b1, addr, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+    while (ahb_rsp[id].accept_hcycle < 0 && !ahb_rsp[id].aborted) begin
+      @(posedge hclk);
+      #0.001;
+    end
+    first_cycle = cycle;
+    ahb_wait(id, response);
+    ok = response.done && !response.error;
+    check(ok, $sformatf("round %0d: read of %h ends with done %0d error %0d", round, addr, response.done, response.error));
+    if (ok)
+      check(model.counts.fits(counter_index(addr), response.rdata, first_cycle - 2, cycle - 1),
+            $sformatf("round %0d: %h reads %0d after both resets; cycles %0d to %0d allow%s", round, addr,
+                      response.rdata, first_cycle - 2, cycle - 1,
+                      model.counts.range_text(counter_index(addr), first_cycle - 2, cycle - 1)));
+  endtask
+
+  task automatic wait_core_ready(string where);
+    logic [31:0] data;
+    bit error;
+    int polls;
+    polls = 0;
+    do begin
+      htick(2);
+      ahb_read(A_STATUS, data, error);
+      polls++;
+    end while (!data[0] && polls < 30);
+    check(data[0] == 1'b1, $sformatf("%s: STATUS reads %h", where, data));
+  endtask
+
+  task automatic reset_pair_sweep();
+    localparam logic [11:0] COUNTER_ADDR[COUNTERS] = '{
+      A_MISPREDICT, A_MISPREDICT + 12'h4, A_MISPREDICT + 12'h8, A_MISPREDICT + 12'hc,
+      A_CANCEL, A_CANCEL + 12'h4, A_CANCEL + 12'h8, A_CANCEL + 12'hc, A_RESULTS};
+    bit error;
+    bit ok;
+    int reads_ok;
+    reads_ok = 0;
+    planner.grant_percent = 100;
+    @(posedge hclk);
+    hclk_period = pair_hclk_period;
+    wait_core_ready("first round");
+
+    for (int round = 0; round < 32; round++) begin
+      logic [11:0] cleared;
+      real low_cycles;
+      cleared = round % 2 == 0 ? A_RESULTS : COUNTER_ADDR[round / 2 % (COUNTERS - 1)];
+      low_cycles = 3.0 + 0.25 * (round % 5);
+      ahb_write(cleared, '0, error);
+      check(!error, $sformatf("round %0d: clear of %h answered ERROR", round, cleared));
+      htick(3);
+
+      // CORE RESET
+      @(posedge hclk);
+      #(hclk_period * (round % 16) / 16.0 + 0.01);
+      rst_n = 1'b0;
+      rst_change_time = $realtime;
+      model.rst_fall = cycle;
+      #(clk_period * low_cycles);
+      rst_n = 1'b1;
+      rst_change_time = $realtime;
+      @(posedge cluster_ready);
+
+      // FABRIC RESET
+      if (round >= 16) begin
+        @(posedge hclk);
+        #0.1;
+      end else begin
+        #0.01;
+      end
+      hresetn = 1'b0;
+      repeat (3)
+        @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+
+      // EVERY COUNTER
+      wait_core_ready($sformatf("round %0d, after both resets", round));
+      for (int n = 0; n < COUNTERS; n++) begin
+        read_counter_checked(COUNTER_ADDR[(round + n) % COUNTERS], round, ok);
+        reads_ok += ok;
+      end
+      htick(1 + round % 3);
+    end
+    $display("reset_pair: hclk %0.3f ns, %0d of %0d counter reads after both resets answered OKAY",
+             hclk_period, reads_ok, 32 * COUNTERS);
+    check(reads_ok == 32 * COUNTERS, "counter reads after both resets answered ERROR");
   endtask
 
   // WRITE PORT PAIRS
@@ -2496,6 +2621,7 @@ module iex_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("hclk_period_ns=%f", hclk_period));
     void'($value$plusargs("hclk_phase_ns=%f", hclk_phase));
+    void'($value$plusargs("pair_hclk_period_ns=%f", pair_hclk_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     model = new();
