@@ -55,7 +55,9 @@ run that covers the finding, and runs/ says whether it has passed.
        withdraws, and the ``clk`` side answers that tag, taken or, under its core reset, not
        taken. An access ends on its own tag only: OKAY if taken, ERROR if not, so a waiting
        transfer ends during the core reset. A new request waits for the answer to the last one,
-       after a fabric reset too.
+       after a fabric reset too. After a core reset the ``clk`` side takes nothing until it has
+       seen a tag change, and every tag change that the ``hclk`` side makes while it sees the core
+       domain not ready, a fabric reset's restart of the tags included, selects no counter.
      - bench ``core_reset``, ``fabric_reset``
    * - R6
      - With a 50 ps hold allowance between tiles, skew plus derate on unshared insertion (62 ps

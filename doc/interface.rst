@@ -414,7 +414,8 @@ table reads zero and ignores writes, with OKAY.
    * - 0x004
      - STATUS
      - RO
-     - bit 0 CORE_READY, the core domain is out of reset, as seen on ``hclk``
+     - bit 0 CORE_READY, the core domain is out of reset and takes counter accesses, as seen on
+       ``hclk``
    * - 0x010 + 4n
      - MISPREDICT[n]
      - RC
@@ -439,17 +440,26 @@ results adds k to RESULTS. Counters count only while COUNT_EN is set, as seen on
 MODE, STATUS and unmapped addresses answer with no wait state. A counter access waits while its
 request crosses to ``clk`` and the answer returns, about three ``hclk`` and four ``clk`` cycles.
 Each request carries a tag, and an access ends only on the answer to its own tag. The core domain
-takes a request in the ``clk`` cycle after it sees it, unless the core reset is active then. The
-value returned is the counter's value in the ``clk`` cycle in which the request is taken. A clear
-takes effect in that cycle, and a count made in the same cycle is lost.
+takes a request in the ``clk`` cycle after it sees it, unless the core reset is active then. After
+a core reset it takes no request that the slave sent before it saw CORE_READY low. The value
+returned is the counter's value in the ``clk`` cycle in which the request is taken. A clear takes
+effect in that cycle, and a count made in the same cycle is lost.
+
+CORE_READY falls at most one ``clk`` and three ``hclk`` cycles after ``cluster_ready`` falls.
+While it reads 0, the slave sends requests that select no counter, and the core domain resumes
+taking requests once it has seen one of them after its reset. So CORE_READY rises at most 8
+``clk`` and 8 ``hclk`` cycles after ``cluster_ready`` rises, if ``hresetn`` is high throughout,
+and it stays 0 while ``hclk`` is stopped.
 
 ERROR, with the usual two-cycle response, answers:
 
 * an access whose ``ahb_hsize`` is not 2 (32 bits);
 * a counter access while STATUS.CORE_READY is 0;
 * a counter access that a core reset meets before the core domain takes it. Such an access is
-  waiting when STATUS.CORE_READY falls, and it ends without waiting for the core reset to end. An
-  access that the core domain took before its reset ends with OKAY and the value it took.
+  waiting when STATUS.CORE_READY falls, and it ends without waiting for the core reset to end. One
+  that the core domain took ends with OKAY and the value it took, unless ``cluster_ready`` falls
+  within two ``hclk`` cycles of the end of the ``clk`` cycle in which it was taken; then it may
+  end with ERROR.
 
 An access answered with ERROR has no effect.
 
@@ -463,10 +473,7 @@ While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high, ``ahb_hresp`` 
 reset on the same ``hclk`` edge as the fabric, so a transfer in the first cycle after ``hresetn``
 rises is taken. A counter access that was in flight is dropped on the ``hclk`` side; the core
 domain still answers its request, and a clear in it may or may not take effect. The next counter
-access sends its request once that answer is seen, so an old value is never returned. If the
-fabric reset acts while STATUS.CORE_READY reads 0, the tags start again from zero; should the core
-domain have left its reset before that reaches it, and the last counter access before the resets
-was a clear, that clear may take effect once more.
+access sends its request once that answer is seen, so an old value is never returned.
 
 Scan
 ----

@@ -40,7 +40,8 @@ Runs
    * - ``fabric_reset``
      - twenty fabric resets cutting a counter read, a fabric model whose ``ahb_hready`` is high
        in the first cycle after reset, MODE reset values, the next read returning the right
-       counter (R5, C2)
+       counter (R5, C2), and fabric resets right after short core resets at ``hclk`` 4.0 ns
+       (section Counter handshake)
    * - ``collisions``
      - every pair of write ports on every register, reads in the cycle of a lane and of a load
        write, dispatch against grant of one entry (C1), gated adds and subtracts with both copied
@@ -100,23 +101,28 @@ The ``core_reset`` run ends with 32 rounds in traffic. Rounds 0 to 15 clear MISP
 rounds 16 to 31 read it, and a read of RESULTS waits right behind on the bus. ``rst_n`` falls
 1 ps plus k eighths of a ``clk`` cycle (k = 0 to 15) after the ``hclk`` edge that takes the first
 address phase, and stays low for 3, 3.25, 3.5, 3.75 or 4 cycles. A read of RESULTS just before
-each round leaves an earlier value in the holding register. Every access of the round that ends
-with OKAY must return its counter as the bench's model has it in a ``clk`` cycle of its own
-window, and at least 8 of the 32 reads behind must end with OKAY.
+each round leaves an earlier value in the holding register. The read behind is repeated until it
+ends with OKAY. Every access of the round that ends with OKAY must return its counter as the
+bench's model has it in a ``clk`` cycle of its own window, and every round must end with such a
+read of RESULTS.
 
-The sweep fails on the handshake before the tags, six clear rounds out of 32
-(runs/counter_handshake.rst). At 1652d68 all 32 rounds pass, 29 caught accesses end with ERROR and
-29 reads behind with OKAY (Verilator, seed 1, the rated clocks).
+The ``fabric_reset`` run ends with 32 rounds at ``hclk`` 4.0 ns against ``clk`` 1.111 ns, where
+the slave still sees the core domain in reset for up to two ``hclk`` cycles after it has left it.
+Each round clears a counter (RESULTS in even rounds) and resets the core for three to four ``clk``
+cycles in full traffic, with ``rst_n`` falling k sixteenths of an ``hclk`` cycle after an ``hclk``
+edge (k = 0 to 15). ``hresetn`` is then low for three ``hclk`` edges, the first of them the first
+(rounds 0 to 15) or the second (rounds 16 to 31) edge after ``cluster_ready`` rises. Once
+STATUS.CORE_READY reads 1, all nine counters are read, and each must hold what was counted since
+the core reset as the model has it in a ``clk`` cycle of the read's own window.
 
-The bench takes ``+hclk_period_ns`` and ``+hclk_phase_ns``. The ``fabric_reset``, ``core_reset``,
-``ahb`` and ``counters`` runs were made at 1652d68 (seed 1) at six clock pairs: ``clk`` 1.111 ns
-with ``hclk`` 2.0, 1.0, 1.111 (edges together) and 4.0 ns, ``clk`` 2.0 ns with ``hclk`` 1.3 ns,
-and ``clk`` 3.0 ns with ``hclk`` 0.6 ns. No counter value is wrong in any of them, and all pass
-but two ``core_reset`` runs: at 2.0/1.3 ns and 3.0/0.6 ns fewer than 8 reads behind end with OKAY
-(4 and 0), since most find STATUS.CORE_READY still 0 on ``hclk``, and at 3.0/0.6 ns the AHB
-monitor flags one STATUS read of 0 with ``cluster_ready`` at 1, a case its timing allowance for
-STATUS was written for the rated clocks only; the cause was not examined further. These runs are
-not part of sign-off, which takes twelve runs at the rated clocks, nor of CI.
+The AHB monitor compares STATUS.CORE_READY with ``cluster_ready``, and expects OKAY or ERROR from
+counter accesses, only once ``rst_n``, ``cluster_ready`` and ``hresetn`` have been still for 8
+``clk`` and 8 ``hclk`` cycles, the bound that the interface specification gives.
+
+The bench takes ``+hclk_period_ns``, ``+hclk_phase_ns`` and ``+pair_hclk_period_ns`` (the
+``hclk`` period of the last part of ``fabric_reset``). Sign-off runs the twelve runs at the rated
+clocks, and only that last part at another pair. Runs at other clock pairs are made by hand
+(runs/reset_pair.rst) and are not part of sign-off or CI.
 
 Counter wrap
 ------------
@@ -323,10 +329,8 @@ Known gaps
 * The grant in a cancel's own cycle is seen once in the whole bench.
 * Whether the tiles are actually gated, and when GATE_EN takes effect, cannot be seen at the
   ports; the power run shows it.
-* No run makes a fabric reset while STATUS.CORE_READY reads 0 just after a short core reset, the
-  one case in which a counter clear may take effect once more (interface specification, section
-  AHB-Lite registers).
-* The clock pairs other than the rated one are run by hand only (section Counter handshake).
+* Clock pairs other than the rated one are run by hand only, but for the last part of
+  ``fabric_reset`` at ``hclk`` 4.0 ns (section Counter handshake).
 
 The reserved bits of MODE and STATUS and the register specifiers at or above ``PREG_COUNT`` were
 gaps here. The interface specification now settles both (sections AHB-Lite registers and Payload

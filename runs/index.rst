@@ -478,6 +478,15 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - reset_pair
+     - top
+     - bench runs of a fabric reset right after a short core reset, before and after the counters' ready register, eight sweep clocks and six clock pairs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
    * - signoff_clean_c
      - both
      - both levels from a clean checkout with the tagged counter handshake; tile SIGNOFF PASS, top SIGNOFF FAIL (setup, one slew, TT port skew, record)
