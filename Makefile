@@ -59,6 +59,8 @@ signoff:
 	$(call signoff_step,end); \
 	for level in iex_tile iex_cluster; do \
 	  test "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 || { echo "$$level: sign-off did not pass"; status=1; }; \
+	  $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	    build/signoff/$$level/report.json || { echo "$$level: not signed off, the verdict is not SIGNOFF PASS"; status=1; }; \
 	done; \
 	exit $$status
 

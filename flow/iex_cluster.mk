@@ -319,14 +319,15 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # repairs of design, setup and hold, as in the tile's ECO stage. Slew is repaired 15% inside
 # the library's limit (cluster_route_d left one pin at 0.493 ns against 0.32 ns). A second
 # pass, a stage of its own, sizes the drivers that the first pass's routes leave over the limit
-# and repairs setup again by sizing and SLVT, judged on the first pass's extracted routes
+# and repairs setup and hold again, judged on the first pass's extracted routes
 # (CLUSTER_ECO2_REPAIRS). The first pass judges the nets it changes by wire-load models
 # (EST-0027): in signoff_clean_c its hold buffers and new routes took the payload memory's read
-# data into tile 7's n_rr_sel from -4.2 to -22.4 ps at SS, which its own estimates did not show.
-# Hold is repaired to a margin of 15 ps, which the tile's views read optimistic by about 10 ps
-# against flat timing (flow/iex_cluster/eco.tcl).
+# data into tile 7's n_rr_sel from -4.2 to -22.4 ps at SS, and in signoff_clean_e they left
+# scan_in[1] into tile 0 at -9.6 ps of hold at FF after a repair to +15.0 ps, neither of which
+# its own estimates showed. Hold is repaired to a margin of 15 ps, which the tile's views read
+# optimistic by about 10 ps against flat timing (flow/iex_cluster/eco.tcl).
 CLUSTER_ECO_REPAIRS ?= design setup hold
-CLUSTER_ECO2_REPAIRS ?= slew setup
+CLUSTER_ECO2_REPAIRS ?= slew setup hold
 CLUSTER_ECO_HOLD_MARGIN ?= 15
 $(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/common/extract.tcl flow/common/eco.tcl flow/iex_cluster/eco.tcl \

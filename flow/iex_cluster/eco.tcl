@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set eco_stage [file rootname [file tail $::env(OUT)]]
 set ::clock_tree_built 1
-set iex_views 1
 
 # PARASITICS
 # Extraction drops the router's patches from the database, so the routed top is extracted in a
@@ -15,6 +14,10 @@ set iex_views 1
 # from the extracted trees. Read a second time in the session, as the other stages do after
 # the clock tree, they gave other budgets (shift mode -2146 ps of setup on rst_n).
 read_spef $::env(SPEF)
+
+# The inputs keep the constraints' driving cell, as sign-off times them. Without it the ECO of
+# signoff_clean_e read 14 ps less delay from ldwb_valid[0] into u_tile7 than sign-off did, and
+# left that path at -2.8 ps.
 read_modes
 set ::env(STAGE) ${eco_stage}_before
 source flow/iex_cluster/report.tcl
