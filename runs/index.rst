@@ -505,3 +505,12 @@ record beside this file.
      - 0
      - 0
      - see record
+   * - signoff_clean_e
+     - both
+     - the counters' ready register, tile kept by its stamps; tile SIGNOFF PASS, top SIGNOFF FAIL (setup at an input port, hold at a scan input, record)
+     - -2.8
+     - n/a
+     - -5.4 (FF)
+     - 0
+     - 0
+     - see record
