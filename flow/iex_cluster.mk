@@ -325,10 +325,13 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # data into tile 7's n_rr_sel from -4.2 to -22.4 ps at SS, and in signoff_clean_e they left
 # scan_in[1] into tile 0 at -9.6 ps of hold at FF after a repair to +15.0 ps, neither of which
 # its own estimates showed. Hold is repaired to a margin of 15 ps, which the tile's views read
-# optimistic by about 10 ps against flat timing (flow/iex_cluster/eco.tcl).
+# optimistic by about 10 ps against flat timing (flow/iex_cluster/eco.tcl). The second pass
+# repairs setup to a margin of 15 ps as well: in signoff_clean_f it left the payload memory's
+# read data into u_tile0/n_rr_sel[24] at +7.4 ps by its estimates and -2.4 ps on its routes.
 CLUSTER_ECO_REPAIRS ?= design setup hold
 CLUSTER_ECO2_REPAIRS ?= slew setup hold
 CLUSTER_ECO_HOLD_MARGIN ?= 15
+CLUSTER_ECO2_SETUP_MARGIN ?= 15
 $(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/common/extract.tcl flow/common/eco.tcl flow/iex_cluster/eco.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)" \
@@ -345,13 +348,13 @@ $(CLUSTER_DIR)/5_2_eco_repair.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 
 $(CLUSTER_DIR)/eco2.inputs: $(CLUSTER_DIR)/5_2_eco_repair.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_DIR)/5_2_eco_repair.spef $(CLUSTER_FINAL_TILE_LIBS) flow/common/eco.tcl flow/iex_cluster/eco.tcl \
-	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO2_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)" \
+	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO2_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN)" \
 	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco2.inputs | $(LIBS_ALL)
 	@echo 'iex_cluster: slew and setup on the routes of the repair, log in $(CLUSTER_LOGS)/5_2_eco.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO2_REPAIRS)' ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
-	  IN=$(CLUSTER_DIR)/5_2_eco_repair.odb SPEF=$(CLUSTER_DIR)/5_2_eco_repair.spef OUT=$@ \
+	  SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN) IN=$(CLUSTER_DIR)/5_2_eco_repair.odb SPEF=$(CLUSTER_DIR)/5_2_eco_repair.spef OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
 
 $(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_2_eco.odb FORCE
