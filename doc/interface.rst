@@ -441,13 +441,13 @@ MODE, STATUS and unmapped addresses answer with no wait state. A counter access 
 request crosses to ``clk`` and the answer returns, about three ``hclk`` and four ``clk`` cycles.
 Each request carries a tag, and an access ends only on the answer to its own tag. The core domain
 takes a request in the ``clk`` cycle after it sees it, unless the core reset is active then. After
-a core reset it takes no request that the slave sent before it saw CORE_READY low. The value
-returned is the counter's value in the ``clk`` cycle in which the request is taken. A clear takes
-effect in that cycle, and a count made in the same cycle is lost.
+a core reset it answers the first request that it sees without taking it, and CORE_READY rises
+after that. The value returned is the counter's value in the ``clk`` cycle in which the request
+is taken. A clear takes effect in that cycle, and a count made in the same cycle is lost.
 
 CORE_READY falls at most one ``clk`` and three ``hclk`` cycles after ``cluster_ready`` falls.
-While it reads 0, the slave sends requests that select no counter, and the core domain resumes
-taking requests once it has seen one of them after its reset. So CORE_READY rises at most 8
+While it reads 0, the slave sends requests that select no counter, so that a first request
+reaches the core domain soon after its reset even with the bus idle. CORE_READY rises at most 8
 ``clk`` and 8 ``hclk`` cycles after ``cluster_ready`` rises, if ``hresetn`` is high throughout,
 and it stays 0 while ``hclk`` is stopped.
 

@@ -160,8 +160,8 @@ Clocks and resets
   which answers with the tag of the last request taken and, a cycle later, of the last request
   answered, each bit through one synchronizer; a holding register on ``clk`` is stable until the
   next request is taken. CORE_READY comes from the counters' side of this handshake. After a core
-  reset it rises once a request that selects no counter, sent while the slave sees it low, has
-  reached ``clk``, so no request from before the reset is taken after it.
+  reset it rises once a request has reached ``clk``, which is answered without being taken. The
+  slave sends requests that select no counter while it sees CORE_READY low.
 * The core clock enters at the middle of the north edge. A balanced tree drives the eight tile
   ``clk`` pins at the middle of each tile's north edge, and the top's own registers and the
   payload memories get a tree whose insertion matches a tile's. The skew target across all tiles

@@ -106,7 +106,7 @@ ends with OKAY. Every access of the round that ends with OKAY must return its co
 bench's model has it in a ``clk`` cycle of its own window, and every round must end with such a
 read of RESULTS.
 
-The ``fabric_reset`` run ends with 32 rounds at ``hclk`` 4.0 ns against ``clk`` 1.111 ns, where
+Near its end the ``fabric_reset`` run slows ``hclk`` to 4.0 ns for 32 rounds, where
 the slave still sees the core domain in reset for up to two ``hclk`` cycles after it has left it.
 Each round clears a counter (RESULTS in even rounds) and resets the core for three to four ``clk``
 cycles in full traffic, with ``rst_n`` falling k sixteenths of an ``hclk`` cycle after an ``hclk``
@@ -115,13 +115,20 @@ edge (k = 0 to 15). ``hresetn`` is then low for three ``hclk`` edges, the first 
 STATUS.CORE_READY reads 1, all nine counters are read, and each must hold what was counted since
 the core reset as the model has it in a ``clk`` cycle of the read's own window.
 
+It then speeds ``hclk`` up to 0.5 ns for 16 rounds in which a counter
+clear waits behind a read that a fabric reset of one edge has cut, and ``rst_n`` falls k quarters
+of an ``hclk`` cycle after the read's address phase (k = 0 to 15). The clear must end, and with
+ERROR if it ends after ``cluster_ready`` has risen again. Without the slave's ERROR for an access
+that has not sent its request when CORE_READY falls, 12 of the 16 clears end OKAY after the
+reset (a hand-made mutant of that branch, seed 1).
+
 The AHB monitor compares STATUS.CORE_READY with ``cluster_ready``, and expects OKAY or ERROR from
 counter accesses, only once ``rst_n``, ``cluster_ready`` and ``hresetn`` have been still for 8
 ``clk`` and 8 ``hclk`` cycles, the bound that the interface specification gives.
 
 The bench takes ``+hclk_period_ns``, ``+hclk_phase_ns`` and ``+pair_hclk_period_ns`` (the
-``hclk`` period of the last part of ``fabric_reset``). Sign-off runs the twelve runs at the rated
-clocks, and only that last part at another pair. Runs at other clock pairs are made by hand
+``hclk`` period of the 32 rounds above). Sign-off runs the twelve runs at the rated clocks, but
+for those two parts of ``fabric_reset``. Runs at other clock pairs are made by hand
 (runs/reset_pair.rst) and are not part of sign-off or CI.
 
 Counter wrap
@@ -329,8 +336,14 @@ Known gaps
 * The grant in a cancel's own cycle is seen once in the whole bench.
 * Whether the tiles are actually gated, and when GATE_EN takes effect, cannot be seen at the
   ports; the power run shows it.
-* Clock pairs other than the rated one are run by hand only, but for the last part of
-  ``fabric_reset`` at ``hclk`` 4.0 ns (section Counter handshake).
+* Clock pairs other than the rated one are run by hand only, but for the last two parts of
+  ``fabric_reset`` at ``hclk`` 4.0 and 0.5 ns (section Counter handshake).
+* A counter request that the slave sends just before it sees CORE_READY low, behind another that
+  a short core reset met, can be taken after that reset when ``hclk`` is slower than about four
+  ``clk`` cycles. A fabric reset that restarts the tags then changes select and write, and by
+  reasoning it can do so only when ``hclk`` is faster than about four ``clk`` cycles. The two
+  bounds meet, and the margin between them under metastability has not been proven. No run
+  shows the case.
 
 The reserved bits of MODE and STATUS and the register specifiers at or above ``PREG_COUNT`` were
 gaps here. The interface specification now settles both (sections AHB-Lite registers and Payload

@@ -1856,6 +1856,7 @@ module iex_tb;
     ahb_read(A_MODE, data, error);
     check(data[1:0] == 2'b11, $sformatf("MODE reads %h after the fabric reset", data));
     reset_pair_sweep();
+    held_access_sweep();
 
     htick(30);
     traffic_run = 1'b0;
@@ -1965,6 +1966,65 @@ module iex_tb;
     $display("reset_pair: hclk %0.3f ns, %0d of %0d counter reads after both resets answered OKAY",
              hclk_period, reads_ok, 32 * COUNTERS);
     check(reads_ok == 32 * COUNTERS, "counter reads after both resets answered ERROR");
+  endtask
+
+  // A COUNTER ACCESS HELD BEHIND A CUT REQUEST WHEN CORE_READY FALLS
+  // hclk first speeds up to 0.5 ns, so that an answer from clk takes many hclk cycles. In each
+  // round a read of RESULTS is cut by a fabric reset of one hclk edge right after its address
+  // phase, and a clear of CANCEL[n] is taken in the first cycle after it, where it must wait for
+  // the cut request's answer before it sends its own. rst_n falls k quarters of an hclk cycle
+  // after the read's address phase (k = 0 to 15), for four clk cycles, so CORE_READY can fall
+  // while the clear still waits. The clear must end, and with ERROR if it ends after the core
+  // reset, which met it first then; the counters after the reset are checked as in every run.
+  task automatic held_access_sweep();
+    ahb_rsp_t response;
+    int cut_id;
+    int clear_id;
+    int clear_error;
+    real rise_time;
+    clear_error = 0;
+    @(posedge hclk);
+    hclk_period = 0.5;
+    wait_core_ready("held access sweep");
+    for (int round = 0; round < 16; round++) begin
+      logic [11:0] cleared;
+      cleared = A_CANCEL + 12'(4 * (round % LANES));
+      htick(4);
+      cut_id = ahb_send(request(1'b1, A_RESULTS, T_NONSEQ, 1'b0, 3'd2, '0, 0));
+      while (ahb_rsp[cut_id].accept_hcycle < 0)
+        @(negedge hclk);
+      rise_time = -1.0;
+      fork
+        begin
+          @(negedge cluster_ready);
+          @(posedge cluster_ready);
+          rise_time = $realtime;
+        end
+        begin
+          #(hclk_period * round / 4.0);
+          rst_n = 1'b0;
+          rst_change_time = $realtime;
+          model.rst_fall = cycle;
+          #(clk_period * 4.0);
+          rst_n = 1'b1;
+          rst_change_time = $realtime;
+        end
+      join_none
+      fabric_reset_set(1'b0);
+      clear_id = ahb_send(request(1'b1, cleared, T_NONSEQ, 1'b1, 3'd2, '0, 0));
+      @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+      ahb_wait(clear_id, response);
+      check(response.done, $sformatf("round %0d: clear held behind a cut read never ends", round));
+      check(rise_time < 0.0 || response.error, $sformatf("round %0d: clear held behind a cut read ends OKAY after the core reset",
+                                                       round));
+      if (response.error)
+        clear_error++;
+      wait_core_ready($sformatf("held access sweep, round %0d", round));
+    end
+    $display("held_access: %0d of 16 held clears answered ERROR", clear_error);
+    check(clear_error >= 4, $sformatf("only %0d held clears answered ERROR", clear_error));
   endtask
 
   // WRITE PORT PAIRS
