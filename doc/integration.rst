@@ -10,8 +10,8 @@ integration takes the top, and the tile inside it, as GDS, LEF, Liberty at SS, T
 netlist, SPEF per corner and SDC per mode.
 
 Ports and rules are those of the interface specification. Timing, power and drop come from the
-clean build signoff_clean_c (runs/signoff_clean_c.rst), in which the tile is signed off and the
-top is not (section Open items). The outline, pin and supply tables and the pictures come from
+builds signoff_clean_f and signoff_clean_g (runs/signoff_clean_f.rst, runs/signoff_clean_g.rst),
+in which the tile is signed off and the top is not (section Open items). The outline, pin and supply tables and the pictures come from
 runs tile_route_l and cluster_eco_m, whose outline and pins the current flow keeps.
 
 Outline and placement
@@ -276,26 +276,26 @@ figure is an estimate. The own check ``make check-ir-top`` takes the memory's po
    * - tile power on the workload
      - 10.283 mW
      -
-     - signoff_clean_c
+     - signoff_clean_f
    * - top power on the workload, memories at 4.98 mW
-     - 115.70 mW
+     - 116.2 mW
      -
-     - signoff_clean_c
+     - signoff_clean_f
    * - tile static drop
      - 0.597% (4.2 mV)
      - 0.8%
-     - signoff_clean_c
+     - signoff_clean_f
    * - top static drop, sign-off at 4.98 mW a memory
-     - 2.056%
+     - 1.979%
      - 2.2%
-     - signoff_clean_c, two 2.0 um M8 straps per net, offset bump rows
+     - signoff_clean_f, two 2.0 um M8 straps per net, offset bump rows
    * - top, own check at 2 mW a memory
-     - VDD 1.55%, VSS 0.86%
+     - VDD 1.46%, VSS 0.92%
      - 2.2%
-     - signoff_clean_c
+     - signoff_clean_f
 
 The 3% static drop of each rail is split as 0.8% in the tile and 2.2% in the top, because the
-drops add; signoff_clean_c sums to 2.653%. The core's grid must feed every point of the feed
+drops add; signoff_clean_f sums to 2.576%. The core's grid must feed every point of the feed
 point table above.
 
 Hand-off views
@@ -356,19 +356,20 @@ estimates (sections Clocks and Power and IR drop).
 Open items
 ----------
 
-* The cluster is not signed off. In signoff_clean_c and signoff_clean_d the tile passes
-  sign-off and the top fails it on setup (-20.1 ps at SS from ``ldwb_dest[9]`` into
-  ``u_tile7/n_ld_dest[9]`` after the second ECO pass), on the slew of one scan-enable repeater
-  (``wire8510/A``, 424.4 ps against 320 ps, at the end of a 135 um wire through the tile row),
-  on port skew at TT (55.7 ps against 55.55 ps) and on its record of figures
-  (runs/signoff_clean_c.rst, runs/signoff_clean_d.rst). The repeater needs a site nearer the
-  middle of the row, which the floorplan does not offer.
-* Flat timing of the whole cluster fails setup at SS by 160.9 ps (signoff_clean_c): the top
-  drives the tile's north input ``n_rr_sel`` of tile 7 with a slow slew, and the tile's hold
-  cell behind the pin takes 410.8 ps. The tile's views assume a fast slew at its north inputs,
-  so a timer that uses the views does not see this. Until the north inputs get a slew bound
-  that the views assume and the top holds, time the cluster flat. Tile-to-tile paths meet
-  (setup +39.4 ps at SS, hold +144.0 ps at FF).
+* The cluster is not signed off. In signoff_clean_g the tile passes sign-off and the top fails
+  it on one endpoint only: setup at SS, -1.0 ps from the read data of lane 3's payload memory
+  into ``u_tile0/n_rr_sel[24]`` (runs/signoff_clean_g.rst). That net crosses about 230 um of
+  the north strip, and the top's second ECO pass sizes cells but inserts no buffer. Buffering
+  those read nets in the ECO, or memories of lanes 2 and 3 nearer the west end, are the next
+  steps.
+* Flat timing of the whole cluster fails setup at SS by 158.3 ps (signoff_clean_f): the top
+  drives the tile's north input ``n_ex_sel`` of tile 7 with a slow slew, and the tile's hold
+  cell behind the pin slows down. The tile's views assume a fast slew at its north inputs, so a
+  timer that uses the views does not see this. Until the north inputs get a slew bound that the
+  views assume and the top holds, time the cluster flat. Tile-to-tile paths meet (setup
+  +42.4 ps at SS, hold +142.1 ps at FF).
+* STATUS.CORE_READY rises up to 8 ``clk`` and 8 ``hclk`` cycles after ``cluster_ready``, and
+  only while ``hclk`` runs (interface specification, section AHB-Lite registers).
 * The tile views of the current flow are written without the SDC's port loads, with the
   crossing inputs at a BUFx6f's slew at SS and TT and at their pins' capacitance at FF, and with
   derated checks. On tile_route_l against flat timing each feedthrough hop reads -0.9 to +5.9 ps

@@ -514,3 +514,21 @@ record beside this file.
      - 0
      - 0
      - see record
+   * - signoff_clean_f
+     - top
+     - signoff_clean_e's build with the top's ECO timing the inputs with their driving cell and repairing hold in its second pass; tile SIGNOFF PASS, top SIGNOFF FAIL (setup, one endpoint)
+     - -2.4
+     - n/a
+     - +15.0 (FF)
+     - 0
+     - 0
+     - see record
+   * - signoff_clean_g
+     - top
+     - signoff_clean_f's build with a setup margin of 15 ps in the top's second ECO pass; tile SIGNOFF PASS, top SIGNOFF FAIL (setup, one endpoint)
+     - -1.0
+     - n/a
+     - +15.0 (FF)
+     - 0
+     - 0
+     - see record

@@ -8,37 +8,36 @@ for mode bits and replay counters. A result predicted at most 16 bits wide reach
 dependents the next cycle, any other two cycles later, and a wrong prediction replays the
 dependents. The latency from grant to result is a fixed 7 cycles.
 
-![The top of run signoff_clean_c: the eight tiles in one row with their 4 um channels, the four payload memories in the north strip, the top's cells coloured by kind over the north and south strips](runs/signoff_clean_c.png)
+![The top of run signoff_clean_g: the eight tiles in one row with their 4 um channels, the four payload memories in the north strip, the top's cells coloured by kind over the north and south strips](runs/signoff_clean_g.png)
 
-**Status: the design is not signed off, and release 1.0 has not been made.** The clean build
-signoff_clean_c (`runs/signoff_clean_c.rst`, 25 December 2026, commits 08f0597 to aa3abe1) gives
-`SIGNOFF PASS iex_tile` and `SIGNOFF FAIL iex_cluster`. Its top, after a second ECO pass that
-repairs setup as well (signoff_clean_d, `runs/signoff_clean_d.rst`, commit 8d68df5), still
-fails on four checks:
+**Status: the design is not signed off, and release 1.0 has not been made.** The last builds,
+signoff_clean_e to signoff_clean_g (`runs/signoff_clean_e.rst` to `runs/signoff_clean_g.rst`,
+25 December 2026, commits 625793c to 982c050), give `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL
+iex_cluster` on one endpoint: setup at SS, -1.0 ps from the read data of lane 3's payload memory
+into `u_tile0/n_rr_sel[24]` (signoff_clean_g), a net of about 230 um that the top's ECO sizes but
+does not buffer. Every other check of the top passes, hold (+15.0 ps at FF), slew, port skew, IR
+(1.979%) and the record of figures included.
 
-- setup at SS, -20.1 ps from the input `ldwb_dest[9]` into `u_tile7/n_ld_dest[9]`, 10
-  endpoints (-22.4 ps from a payload memory into `u_tile7/n_rr_sel[28]` before that pass);
-- slew, one pin: the scan-enable repeater `wire8510/A` in the south strip reads 424.4 ps
-  against 320 ps, at the end of a 135 um wire through the tile row from the kit's strongest
-  buffer, which no sizing mends;
-- port skew at TT, 55.7 ps against 55.55 ps, the result registers clocked late by the south
-  tree's insertion match;
-- the record of figures, against an earlier build's (`runs/signoff.csv` now holds
-  signoff_clean_d's).
+The own flat timing fails setup at SS by 158.3 ps into tile 7 behind its north input `n_ex_sel`
+(signoff_clean_f), where the top's driver reaches the tile with a slow slew and the tile's hold
+cell behind the pin slows down. The tile's views assume a fast slew at the north inputs, so
+neither sign-off run sees it. Tile-to-tile timing meets (setup +42.4 ps at SS, hold +142.1 ps at
+FF). Both own IR checks and the IR split pass (0.597% + 1.979%). `signoff/pending` lists both
+misses.
 
-The own flat timing fails setup at SS by 160.9 ps into tile 7 behind its north input
-`n_rr_sel`, where the top's driver reaches the tile with a slow slew and the tile's hold cell
-behind the pin takes 410.8 ps; the tile's views assume a fast slew at the north inputs, so
-neither sign-off run sees it. Tile-to-tile timing meets (setup +39.4 ps at SS, hold +144.0 ps at
-FF), now with the registers behind the operand clock gates of tiles 0 and 1, which earlier flat
-runs left without a clock. Both own IR checks and the IR split pass (0.597% + 2.056%).
-
-The counter handshake now tags each request, so an acknowledge answers only its own request
-(doc/interface.rst, section AHB-Lite registers; doc/verification.rst, section Counter
-handshake). The layout of signoff_clean_c holds that RTL.
+After a core reset the counters answer the first request they see without taking it, and the
+slave sends requests that select no counter while it sees the core domain not ready, so a
+fabric reset right after a short core reset no longer repeats the last counter clear
+(doc/interface.rst, section AHB-Lite registers; `runs/reset_pair.rst`). STATUS.CORE_READY now
+trails `cluster_ready` by up to 8 `clk` and 8 `hclk` cycles. The layouts of signoff_clean_e to
+signoff_clean_g hold that RTL. No ECO script or patch of an earlier layout is kept, since both
+ECO passes are stages of the flow that run on each new database. The bench's sweep of a counter
+clear held behind a cut read (commit b7fffa7) came after these layouts. Sign-off's bench,
+coverage and mutants pass with it (`signoff run --only lock,design,bench,coverage,mutants`), and
+the layouts do not depend on the bench.
 
 RTL freeze is declared on the RTL of commit 7cc89c1 (doc/plan.rst, section Floorplan); the
-counter handshake is the one change since, in the top. The tile's outline of 48.816 x
+counter handshake (commits 1652d68 and 625793c) is the one change since, in the top. The tile's outline of 48.816 x
 120.420 um holds at 53.66% utilization after routing, and the die of the row is 432.000 x
 184.950 um. The figures below name the run that made each, and `runs/index.rst` lists the runs.
 
@@ -46,40 +45,40 @@ counter handshake is the one change since, in the top. The tile's outline of 48.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 1.111 ns | tile +1.7 ps routed and extracted (sign-off, met); top -20.1 ps through the tile's views, 10 endpoints (sign-off of signoff_clean_d, not met); flat -160.9 ps into tile 7 behind its north input `n_rr_sel` (not met), tile-to-tile setup +39.4 ps | signoff_clean_c (sign-off; `make check-flat-timing`) |
-| hold, SS and FF | 0 | tile +2.0 ps at FF, shift +5.1 ps at FF (sign-off, met); top +11.8 ps at FF (sign-off of signoff_clean_c and signoff_clean_d, met); flat +8.0 ps at FF at `u_tile0/load_data[2]_reg`, tile to tile +144.0 ps at FF (met) | signoff_clean_c (sign-off; `make check-flat-timing`) |
-| fabric clock | 500 MHz | flat: SS setup +550.4 ps, hold +40.7 ps; FF setup +762.3 ps, hold +15.3 ps (met) | signoff_clean_c (`make check-flat-timing`) |
-| scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 flops, 256 bits, 0 errors; top chains 0 to 3 through the eight tiles (3,144 to 3,152 flops), chain 4 (1,968 flops, clk) and chain 5 (60 flops, hclk), 384 bits, 0 errors (met) | signoff_clean_c (`make check-scan`) |
-| grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` (sign-off of signoff_clean_c) |
-| throughput | 4 per cycle | 4,000 results per 1,000 cycles | bench `workload` (sign-off of signoff_clean_c) |
-| dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` (sign-off of signoff_clean_c) |
-| cells per tile | about 24,000 | 24,493 at synthesis, 25,939 placed | signoff_clean_c (sign-off size and placement) |
-| cells, all levels | about 204,000 | 229,458 in the flat final netlists (eight tiles and the top) | signoff_clean_c (`make check-slvt`) |
-| tile utilization | 54% | 53.66% after routing and the ECO (met; 50.20% placed) | signoff_clean_c (`make check-utilization`) |
-| skew across tiles | 100 ps (target 40) | flat 54.7 ps at SS, 38.8 ps at FF over all 12,592 tile registers, none without a clock (met; target missed at SS, where tiles 6 and 7 are clocked about 15 ps later on purpose); 88.6 ps with the top's flip-flops and 148.1 ps with the payload memories, which the top clocks early on purpose (not judged) | signoff_clean_c (`make check-skew`) |
-| flat tile-to-tile timing | setup and hold met | routed and extracted: SS setup +39.4 ps, hold +279.7 ps; FF hold +144.0 ps, over every pair of tiles with paths, tiles 0 and 1 included (met); the whole cluster flat fails setup at SS by 160.9 ps (above) | signoff_clean_c (`make check-flat-timing`) |
-| channel width | at most 10 um | 4.032 um | signoff_clean_c (`make check-row-nets`) |
-| facing pins and channels | within one track, each net in its own channel | 3,612 pairs 0 tracks apart; 3,588 tile-to-tile nets routed, each in its own channel | signoff_clean_c (`make check-row-nets`) |
-| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist (84 control samples after reset, 0 errors) | signoff_clean_c (`make check-x-reset`) |
-| SLVT share | at most 28% | tile 4.24%, top 4.10%, all levels 4.23% (final netlists) | signoff_clean_c (`make check-slvt`) |
-| static IR drop | 3% per rail (tile 0.8%, top 2.2%) | tile 0.597% (sign-off, met); top 2.056% with each memory at its Liberty power 4.98 mW (sign-off, met); sum 2.653% (met); own check of the top with each memory at 2 mW: VDD 1.55%, VSS 0.86% | signoff_clean_c (sign-off; `make check-ir-split check-ir-top`) |
-| power | from the workload, with the gating saving | tile 10.283 mW over 2,386 ns (24.54 nJ); top 115.70 mW with each memory at its Liberty power (sign-off power check, passed); on equally long runs the gating saves 0.24% of the tile's energy on the workload and 0.12% with the paper's width mix, for 356 cells and 40.4 um2 | signoff_clean_c (sign-off); runs/power_width_mix.rst for the saving |
-| routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations at sign-off | signoff_clean_c |
-| RTL coverage | 90% lines and branches | 100% and 100% | sign-off coverage on the bench, signoff_clean_c |
-| mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 (passed); survivors listed in doc/verification.rst | sign-off mutants of signoff_clean_c |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile +1.7 ps routed and extracted (sign-off, met); top -1.0 ps at one endpoint through the tile's views (sign-off of signoff_clean_g, not met); flat -158.3 ps into tile 7 behind its north input `n_ex_sel` (not met), tile-to-tile setup +42.4 ps | signoff_clean_g (sign-off); signoff_clean_f (`make check-flat-timing`) |
+| hold, SS and FF | 0 | tile +2.0 ps at FF, shift +5.1 ps at FF (sign-off, met); top +15.0 ps at FF (sign-off of signoff_clean_f and signoff_clean_g, met); flat +8.0 ps at FF at `u_tile0/load_data[2]_reg`, tile to tile +142.1 ps at FF (met) | signoff_clean_g (sign-off); signoff_clean_f (`make check-flat-timing`) |
+| fabric clock | 500 MHz | flat: SS setup +714.7 ps, hold +41.4 ps; FF setup +898.1 ps, hold +15.6 ps (met) | signoff_clean_f (`make check-flat-timing`) |
+| scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 flops, 256 bits, 0 errors; top chains 0 to 3 through the eight tiles (3,144 to 3,152 flops), chain 4 (1,969 flops, clk) and chain 5 (60 flops, hclk), 384 bits, 0 errors (met) | signoff_clean_f (`make check-scan`) |
+| grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` (sign-off of signoff_clean_g) |
+| throughput | 4 per cycle | 4,000 results per 1,000 cycles | bench `workload` (sign-off of signoff_clean_g) |
+| dependent narrow adds | 1 per cycle | 1,000 per 1,000 cycles | bench `chain` (sign-off of signoff_clean_g) |
+| cells per tile | about 24,000 | 24,493 at synthesis, 25,939 placed | signoff_clean_g (sign-off size and placement) |
+| cells, all levels | about 204,000 | 230,548 in the flat final netlists (eight tiles and the top) | signoff_clean_f (`make check-slvt`) |
+| tile utilization | 54% | 53.66% after routing and the ECO (met; 50.20% placed) | signoff_clean_f (`make check-utilization`) |
+| skew across tiles | 100 ps (target 40) | flat 58.0 ps at SS, 40.9 ps at FF over all 12,592 tile registers, none without a clock (met; target missed, where tiles 6 and 7 are clocked about 15 ps later on purpose); 75.9 ps with the top's flip-flops and 125.4 ps with the payload memories, which the top clocks early on purpose (not judged) | signoff_clean_f (`make check-skew`) |
+| flat tile-to-tile timing | setup and hold met | routed and extracted: SS setup +42.4 ps, hold +277.0 ps; FF hold +142.1 ps, over every pair of tiles with paths, tiles 0 and 1 included (met); the whole cluster flat fails setup at SS by 158.3 ps (above) | signoff_clean_f (`make check-flat-timing`) |
+| channel width | at most 10 um | 4.032 um | signoff_clean_f (`make check-row-nets`) |
+| facing pins and channels | within one track, each net in its own channel | 3,612 pairs 0 tracks apart; 3,588 tile-to-tile nets routed, each in its own channel | signoff_clean_f (`make check-row-nets`) |
+| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist (84 control samples after reset, 0 errors) | signoff_clean_f (`make check-x-reset`) |
+| SLVT share | at most 28% | tile 4.24%, top 6.17%, all levels 4.43% (final netlists) | signoff_clean_f (`make check-slvt`) |
+| static IR drop | 3% per rail (tile 0.8%, top 2.2%) | tile 0.597% (sign-off, met); top 1.979% with each memory at its Liberty power 4.98 mW (sign-off, met); sum 2.576% (met); own check of the top with each memory at 2 mW: VDD 1.46%, VSS 0.92% | signoff_clean_f (sign-off; `make check-ir-split check-ir-top`) |
+| power | from the workload, with the gating saving | tile 10.283 mW over 2,386 ns (24.54 nJ); top 116.2 mW with each memory at its Liberty power (sign-off power check, passed); on equally long runs the gating saves 0.24% of the tile's energy on the workload and 0.12% with the paper's width mix, for 356 cells and 40.4 um2 | signoff_clean_f (sign-off); runs/power_width_mix.rst for the saving |
+| routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations at sign-off | signoff_clean_g |
+| RTL coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% with the bench of b7fffa7 (99.4% and 99.2% with the bench of signoff_clean_g) | sign-off coverage on the bench, signoff_clean_g and `signoff run --only` at b7fffa7 |
+| mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 (passed); survivors listed in doc/verification.rst | sign-off mutants of signoff_clean_g; `signoff run --only` at b7fffa7 for the top |
 
 ## Exit criteria
 
 | criterion | check | run | state |
 | --- | --- | --- | --- |
-| tile and top signed off, flat timing met on every tile-to-tile path | `signoff run` on each level; `make check-flat-timing` | signoff_clean_c and signoff_clean_d: SIGNOFF PASS iex_tile, SIGNOFF FAIL iex_cluster (slack, slew, port skew, record); flat tile to tile +39.4 ps setup at SS, +144.0 ps hold at FF; the whole cluster -160.9 ps at SS | not met: the top is not signed off, and the whole cluster fails flat setup |
-| each tile-to-tile net in its own channel, facing pins within one track | `make check-row-nets` | signoff_clean_c: 3,588 nets each in its own channel, 3,612 pairs 0 tracks apart | met |
+| tile and top signed off, flat timing met on every tile-to-tile path | `signoff run` on each level; `make check-flat-timing` | signoff_clean_g: SIGNOFF PASS iex_tile, SIGNOFF FAIL iex_cluster (setup -1.0 ps at one endpoint); signoff_clean_f: flat tile to tile +42.4 ps setup at SS, +142.1 ps hold at FF; the whole cluster -158.3 ps at SS | not met: the top is not signed off, and the whole cluster fails flat setup |
+| each tile-to-tile net in its own channel, facing pins within one track | `make check-row-nets` | signoff_clean_f: 3,588 nets each in its own channel, 3,612 pairs 0 tracks apart | met |
 | latency bound, four results per cycle, a correct replay for every misprediction | sign-off bench and goals; `make check-bench-figures` for the replay cases | bench `workload` and `chain` (7 cycles, 4,000 results per 1,000 cycles) | met on the RTL |
 
 ## Release 1.0
 
 Not made. Release 1.0 is the commit whose `make signoff` from a clean checkout gives `SIGNOFF
-PASS` at both levels with every own check passing; signoff_clean_c and signoff_clean_d do not, so `signoff run
+PASS` at both levels with every own check passing; signoff_clean_c to signoff_clean_g do not, so `signoff run
 --release` and `make handoff` have not been run on a release build. The mutant survivors and the
 counter wrap test are settled in doc/verification.rst.
 
