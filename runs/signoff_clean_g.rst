@@ -16,7 +16,7 @@ Sign-off
 
 ``SIGNOFF PASS iex_tile`` (14:37:53), with the figures of signoff_clean_c.
 
-``SIGNOFF FAIL iex_cluster``, on slack only:
+``SIGNOFF FAIL iex_cluster`` (15:09:15; 28 passed; failed: slack):
 
 * setup -1.0 ps at SS from ``gen_lane[3].u_issue.u_payload_ram.u_memory/rdata_out[21]`` to
   ``u_tile0/n_rr_sel[24]``, 1 of 8,890 endpoints (-2.4 ps in signoff_clean_f). The read data of
@@ -24,8 +24,8 @@ Sign-off
   pins. The second pass sizes cells and swaps threshold voltages but inserts no buffer, so it
   cannot shorten that wire.
 
-Electrical, clocks, IR, power, bench, gatesim, coverage, crossings, equivalence, DRC, LVS and
-routing pass, as in signoff_clean_f.
+Electrical, clocks, IR, power, bench, gatesim, coverage, mutants, crossings, equivalence, DRC,
+LVS, routing and the record pass, as in signoff_clean_f.
 
 Not run in this session: a third attempt on that path, for which the second pass would have to
 buffer the long nets of the payload memories' read data, or the floorplan would have to bring
