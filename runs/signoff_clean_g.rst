@@ -30,3 +30,13 @@ LVS, routing and the record pass, as in signoff_clean_f.
 Not run in this session: a third attempt on that path, for which the second pass would have to
 buffer the long nets of the payload memories' read data, or the floorplan would have to bring
 the memories of lanes 2 and 3 nearer the west end of the row.
+
+Own checks
+----------
+
+Run by the same ``make signoff``, which ended at 15:31:37 with exit status 2 on the top's
+verdict and flat timing. Every figure is that of signoff_clean_f: flat timing fails the whole
+cluster by 158.3 ps at SS behind tile 7's north input ``n_ex_sel``, with tile to tile setup
++42.4 ps at SS and hold +142.1 ps at FF. Row nets, skew (58.0 ps at SS), utilization, SLVT (top
+6.17%), IR of the top (VDD 1.46%), IR split (2.576%), X after reset, scan shift and bench figures
+pass.
