@@ -607,18 +607,25 @@ module iex_tb;
   endfunction
 
   // STATUS.CORE_READY follows cluster_ready within 8 clk and 8 hclk cycles while
-  // hresetn is high, so it is known once rst_n, cluster_ready and hresetn have
-  // been still that long.
+  // hresetn is high, and a tag restart in a fabric reset holds it at 0 for up to 18
+  // clk and 16 hclk cycles after hresetn rises, so it is known once rst_n and
+  // cluster_ready have been still for the first time and hresetn for the second.
+  // hresetn changes just after an hclk edge, so the falling edge after it dates the change to
+  // within half an hclk cycle, which the record takes as the edge before.
   real hresetn_change_time = -1000.0;
+  logic hresetn_before = 1'b0;
 
-  always @(hresetn)
-    hresetn_change_time = $realtime;
+  always @(negedge hclk) begin
+    if (hresetn !== hresetn_before)
+      hresetn_change_time = $realtime - hclk_period / 2.0;
+    hresetn_before = hresetn;
+  end
 
   function automatic bit ready_sure(real since);
     real last;
     last = ready_change_time > rst_change_time ? ready_change_time : rst_change_time;
-    last = hresetn_change_time > last ? hresetn_change_time : last;
-    return hresetn && last < since - 8.0 * (hclk_period + clk_period);
+    return hresetn && last < since - 8.0 * (hclk_period + clk_period)
+           && hresetn_change_time < since - (18.0 * clk_period + 16.0 * hclk_period);
   endfunction
 
   function automatic void ahb_response(bit error, logic [31:0] rdata, logic [31:0] wdata);
@@ -656,7 +663,7 @@ module iex_tb;
                             seen_cycle - 2, cycle - 1, model.counts.range_text(index, seen_cycle - 2, cycle - 1)));
       end
       if (seen_clearing)
-        model.counts.end_clear(index);
+        model.counts.end_clear(index, error ? CLEAR_ERROR : CLEAR_OKAY);
     end else begin
       ahb_check(!error && seen_waits == 0, $sformatf("%s: error %0d after %0d wait states", what, error, seen_waits));
       if (!seen_write)
@@ -677,7 +684,7 @@ module iex_tb;
                   $sformatf("outputs in fabric reset: hreadyout %0d hresp %0d hrdata %h", ahb_hreadyout, ahb_hresp, ahb_hrdata));
       end
       if (seen_busy && seen_clearing)
-        model.counts.end_clear(counter_index(seen_addr));
+        model.counts.end_clear(counter_index(seen_addr), CLEAR_CUT);
       seen_busy = 1'b0;
     end else begin
       hreset_edges = 0;
@@ -1857,6 +1864,9 @@ module iex_tb;
     check(data[1:0] == 2'b11, $sformatf("MODE reads %h after the fabric reset", data));
     reset_pair_sweep();
     held_access_sweep();
+    restart_sweep(2.0);
+    restart_sweep(0.7);
+    restart_sweep(3.3);
 
     htick(30);
     traffic_run = 1'b0;
@@ -2025,6 +2035,115 @@ module iex_tb;
     end
     $display("held_access: %0d of 16 held clears answered ERROR", clear_error);
     check(clear_error >= 4, $sformatf("only %0d held clears answered ERROR", clear_error));
+  endtask
+
+  // A FABRIC RESET RIGHT AFTER A SHORT CORE RESET, WITH A CLEAR AT ONCE
+  // For each hclk period in turn, 88 rounds in full traffic. rst_n falls for 3.1 to 3.7 clk
+  // cycles, one clk cycle to three clk and two hclk cycles before the address phase of a counter
+  // read, and the fabric is reset for one or two hclk edges from the first edge after that address
+  // phase or a later one, the first, second or third where the period allows, so that the fabric
+  // reset acts 3.0 to 13.75 ns after rst_n falls, in steps of 0.25 ns. A clear of RESULTS takes
+  // the first cycle after hresetn rises. Zero to three counter reads go before each round. Once
+  // STATUS.CORE_READY reads 1, every counter is read and must hold, as it stood in a clk cycle of
+  // the read's own window, what the model counts: a clear answered OKAY was taken, one answered
+  // ERROR had no effect.
+  localparam int RESTART_STEPS = 44;
+
+  task automatic restart_sweep(real period);
+    localparam logic [11:0] COUNTER_ADDR[COUNTERS] = '{
+      A_MISPREDICT, A_MISPREDICT + 12'h4, A_MISPREDICT + 12'h8, A_MISPREDICT + 12'hc,
+      A_CANCEL, A_CANCEL + 12'h4, A_CANCEL + 12'h8, A_CANCEL + 12'hc, A_RESULTS};
+    ahb_rsp_t response;
+    bit ok;
+    int reads_ok;
+    int clear_ok;
+    int clear_error;
+    int read_id;
+    int clear_id;
+    int reads;
+    reads = 0;
+    reads_ok = 0;
+    clear_ok = 0;
+    clear_error = 0;
+    planner.grant_percent = 100;
+    @(posedge hclk);
+    hclk_period = period;
+    wait_core_ready($sformatf("restart sweep at hclk %0.3f ns", period));
+
+    for (int round = 0; round < 2 * RESTART_STEPS; round++) begin
+      real acts;
+      real lead;
+      real lead_most;
+      real low_cycles;
+      int ahead;
+      int first_edge;
+      int edges;
+      acts = 3.0 + 0.25 * (round / 2);
+      edges = 1 + round % 2;
+      low_cycles = 3.1 + 0.3 * (round % 3);
+      lead_most = 3.0 * clk_period + 2.0 * hclk_period;
+      first_edge = acts - lead_most > hclk_period ? int'($ceil((acts - lead_most) / hclk_period)) : 1;
+      lead = acts - first_edge * hclk_period;
+      if (lead < clk_period)
+        lead = clk_period;
+      for (int n = 0; n < round % 4; n++) begin
+        read_counter_checked(COUNTER_ADDR[(round + n) % COUNTERS], round, ok);
+        reads_ok += ok;
+        reads++;
+      end
+
+      // CORE RESET AND THE COUNTER READ
+      // The read takes its address phase ahead hclk edges from now, and rst_n falls lead before it.
+      @(posedge hclk);
+      ahead = $ceil((lead + 0.2) / hclk_period) + 1;
+      fork
+        begin
+          #(ahead * hclk_period - lead);
+          rst_n = 1'b0;
+          rst_change_time = $realtime;
+          model.rst_fall = cycle;
+          #(clk_period * low_cycles);
+          rst_n = 1'b1;
+          rst_change_time = $realtime;
+        end
+      join_none
+      repeat (ahead - 1)
+        @(posedge hclk);
+      #0.1;
+      read_id = ahb_send(request(1'b1, COUNTER_ADDR[round % COUNTERS], T_NONSEQ, 1'b0, 3'd2, '0, 0));
+
+      // FABRIC RESET, AND THE CLEAR IN THE FIRST CYCLE AFTER IT
+      @(posedge hclk);
+      repeat (first_edge - 1)
+        @(posedge hclk);
+      #0.1;
+      hresetn = 1'b0;
+      clear_id = ahb_send(request(1'b1, A_RESULTS, T_NONSEQ, 1'b1, 3'd2, '0, 0));
+      repeat (edges)
+        @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+      ahb_wait(read_id, response);
+      ahb_wait(clear_id, response);
+      check(response.done, $sformatf("round %0d: clear after the fabric reset never ends", round));
+      if (response.done && !response.error)
+        clear_ok++;
+      if (response.done && response.error)
+        clear_error++;
+      if (rst_n !== 1'b1)
+        @(posedge rst_n);
+
+      // EVERY COUNTER
+      wait_core_ready($sformatf("restart sweep round %0d, after both resets", round));
+      for (int n = 0; n < COUNTERS; n++) begin
+        read_counter_checked(COUNTER_ADDR[(round + n) % COUNTERS], round, ok);
+        reads_ok += ok;
+        reads++;
+      end
+    end
+    $display("restart: hclk %0.3f ns, %0d rounds, %0d clears after both resets answered OKAY and %0d ERROR, %0d of %0d counter reads answered OKAY",
+             hclk_period, 2 * RESTART_STEPS, clear_ok, clear_error, reads_ok, reads);
+    check(reads_ok == reads, "counter reads in the restart sweep answered ERROR");
   endtask
 
   // WRITE PORT PAIRS
@@ -2709,7 +2828,7 @@ module iex_tb;
       end
     join_none
 
-    watchdog_cycles = test_name == "counters" ? 80000 : 40000;
+    watchdog_cycles = test_name == "fabric_reset" ? 200000 : test_name == "counters" ? 80000 : 40000;
     fork
       begin
         #(watchdog_cycles * clk_period);

@@ -321,10 +321,16 @@ package iex_tb_pkg;
   // REPLAY COUNTERS
   // lo counts what is surely counted, hi what may be. Reads are matched against
   // the snapshots of the clk cycles in which the request can have been taken.
+  // plain_lo and plain_hi count the same as if no clear had been asked for, so that
+  // a clear answered with ERROR, which has no effect, leaves them in force.
+
+  typedef enum {CLEAR_OKAY, CLEAR_ERROR, CLEAR_CUT} clear_end_t;
 
   class counter_model;
     int unsigned lo[COUNTERS];
     int unsigned hi[COUNTERS];
+    int unsigned plain_lo[COUNTERS];
+    int unsigned plain_hi[COUNTERS];
     bit clearing[COUNTERS];
     int unsigned snap_lo[HISTORY][COUNTERS];
     int unsigned snap_hi[HISTORY][COUNTERS];
@@ -344,6 +350,8 @@ package iex_tb_pkg;
       for (int i = 0; i < COUNTERS; i++) begin
         lo[i] = 0;
         hi[i] = 0;
+        plain_lo[i] = 0;
+        plain_hi[i] = 0;
         clearing[i] = 1'b0;
       end
     endfunction
@@ -352,6 +360,9 @@ package iex_tb_pkg;
       if (sure && !clearing[index])
         lo[index]++;
       hi[index]++;
+      if (sure)
+        plain_lo[index]++;
+      plain_hi[index]++;
     endfunction
 
     function void begin_clear(int index);
@@ -360,13 +371,31 @@ package iex_tb_pkg;
       clearing[index] = 1'b1;
     endfunction
 
-    function void end_clear(int index);
+    // A clear ends answered OKAY (taken), ERROR (no effect) or cut by a fabric reset
+    // (taken or not).
+    function void end_clear(int index, clear_end_t how);
+      case (how)
+        CLEAR_OKAY: begin
+          plain_lo[index] = lo[index];
+          plain_hi[index] = hi[index];
+        end
+        CLEAR_ERROR: begin
+          lo[index] = plain_lo[index];
+          hi[index] = plain_hi[index];
+        end
+        default: begin
+          hi[index] = plain_hi[index];
+          plain_lo[index] = lo[index];
+        end
+      endcase
       clearing[index] = 1'b0;
     endfunction
 
     function void preset(int index, int unsigned value);
       lo[index] = value;
       hi[index] = value;
+      plain_lo[index] = value;
+      plain_hi[index] = value;
     endfunction
 
     function void end_cycle(int c);
