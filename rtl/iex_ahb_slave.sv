@@ -25,7 +25,10 @@ module iex_ahb_slave (
   output logic        request_write,
   input  logic [1:0]  taken_tag,        // clk register
   input  logic [1:0]  answered_tag,     // clk register, one clk cycle behind taken_tag
-  input  logic [31:0] holding           // clk register, stable once taken_tag is seen
+  input  logic [31:0] holding,          // clk register, stable once taken_tag is seen
+  output logic        pause,            // asks the clk side to take no request, for a tag restart
+  input  logic        paused,           // clk register, pause seen
+  input  logic        paused_restarted  // clk register, paused and only the restarted tag seen
 );
 
   // SYNCHRONIZERS
@@ -36,6 +39,8 @@ module iex_ahb_slave (
   logic       core_ready_seen;
   logic [1:0] taken_seen;
   logic [1:0] answered_seen;
+  logic       paused_seen;
+  logic       restarted_seen;
 
   assign hreset = !hresetn;
 
@@ -46,6 +51,24 @@ module iex_ahb_slave (
     .reset    (1'b0),
     .async_in (core_ready),
     .sync_out (core_ready_seen)
+  );
+
+  iex_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_paused_sync (
+    .clk      (hclk),
+    .reset    (1'b0),
+    .async_in (paused),
+    .sync_out (paused_seen)
+  );
+
+  iex_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_restarted_sync (
+    .clk      (hclk),
+    .reset    (1'b0),
+    .async_in (paused_restarted),
+    .sync_out (restarted_seen)
   );
 
   for (genvar b = 0; b < 2; b++) begin : gen_tag_sync
@@ -67,6 +90,21 @@ module iex_ahb_slave (
       .sync_out (answered_seen[b])
     );
   end
+
+  // TAG RESTART
+  // A fabric reset while the core domain is seen not ready restarts the tags, which is also how
+  // they leave an unknown state. The slave first asks the clk side to pause, and changes tag,
+  // select and write only once it sees the clk side paused, so the clk side takes none of them.
+  // It ends the pause once the clk side has seen the restarted tag twice in a row after pausing,
+  // so every answer still on its way from before the restart has arrived, and it sends nothing
+  // more until it sees the clk side no longer paused. A restart counts as the core domain not
+  // ready: STATUS.CORE_READY reads 0 and counter accesses end with ERROR.
+  logic restarted;           // the tag has been restarted in the current pause
+  logic restarting;
+  logic core_ready_now;      // as STATUS.CORE_READY shows it
+
+  assign restarting = pause || paused_seen;
+  assign core_ready_now = core_ready_seen && !restarting;
 
   // ADDRESS PHASE DECODE
   logic        access;
@@ -96,7 +134,7 @@ module iex_ahb_slave (
       read_value[1:0] = mode_next;
     end
     if (status_access) begin
-      read_value[0] = core_ready_seen;
+      read_value[0] = core_ready_now;
     end
   end
 
@@ -104,9 +142,10 @@ module iex_ahb_slave (
   // hreadyout low with hresp low is a counter access waiting, and hreadyout low with hresp high is
   // the first cycle of an ERROR response. A counter access sends its request once the clk side has
   // answered the one before (answered), which can be later than its address phase only after a
-  // reset, and ends when its own tag is answered: OKAY if it was taken, ERROR if a core
-  // reset met it first. One that has not sent its request when the core domain is seen not ready
-  // ends with ERROR at once, so that every request sent then selects no counter.
+  // fabric reset that kept the tags, and ends when its own tag is answered: OKAY if it was taken,
+  // ERROR if a core reset met it first. One that has not sent its request when the core domain is
+  // seen not ready ends with ERROR at once, so that every request sent then selects no counter.
+  // No access waits during a restart, which only a fabric reset begins.
   logic       waiting;
   logic       error_first;
   logic       error;
@@ -119,7 +158,7 @@ module iex_ahb_slave (
 
   assign waiting = !ahb_hreadyout && !ahb_hresp;
   assign error_first = !ahb_hreadyout && ahb_hresp;
-  assign error = !size_ok || (counter_access && !core_ready_seen);
+  assign error = !size_ok || (counter_access && !core_ready_now);
   assign start = ahb_hreadyout && access && !error && counter_access;
   assign answered = answered_seen == request_tag;
   assign tag_next = {request_tag[0], !request_tag[1]};
@@ -167,20 +206,28 @@ module iex_ahb_slave (
   end
 
   // REQUEST
-  // The tag steps, and select and write change, only when the clk side has answered the tag, so
-  // they are stable whenever the clk side can take them. A fabric reset while the core domain is
-  // seen not ready starts the tags again from zero; this is also how they leave an unknown state.
-  // While the core domain is seen not ready, the tag steps with no counter selected, which the
-  // clk side needs after a core reset before it takes a request.
+  // Outside a restart the tag steps, and select and write change, only when the clk side has
+  // answered the tag, so they are stable whenever the clk side can take them. While the core
+  // domain is seen not ready, the tag steps with no counter selected, which the clk side needs
+  // after a core reset before it takes a request. A fabric reset while the core domain is seen
+  // ready keeps the tags, and the next request waits for the answer to the last one.
   localparam logic [3:0] NO_COUNTER = 4'hf;
 
   always_ff @(posedge hclk) begin
-    if (hreset) begin
-      if (!core_ready_seen) begin
+    if (hreset && !core_ready_seen) begin
+      pause <= 1'b1;
+      restarted <= 1'b0;
+    end else if (pause) begin
+      if (!restarted && paused_seen) begin
+        restarted <= 1'b1;
         request_tag <= 2'b00;
         request_select <= NO_COUNTER;
         request_write <= 1'b1;
+      end else if (restarted && restarted_seen) begin
+        pause <= 1'b0;
       end
+    end else if (hreset || restarting) begin
+      // no request while the bus is in reset or the clk side is still seen paused
     end else if (start) begin
       sent <= answered;
       held_select <= counter_select;

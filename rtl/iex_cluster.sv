@@ -223,6 +223,9 @@ module iex_cluster
   logic [1:0]  answered_tag;
   logic [31:0] holding;
   logic        counters_ready;
+  logic        pause;
+  logic        paused;
+  logic        paused_restarted;
 
   iex_counters u_counters (
     .clk            (clk),
@@ -237,7 +240,10 @@ module iex_cluster
     .taken_tag      (taken_tag),
     .answered_tag   (answered_tag),
     .holding        (holding),
-    .ready          (counters_ready)
+    .ready          (counters_ready),
+    .pause          (pause),
+    .paused         (paused),
+    .paused_restarted (paused_restarted)
   );
 
   iex_ahb_slave u_ahb_slave (
@@ -260,7 +266,10 @@ module iex_cluster
     .request_write  (request_write),
     .taken_tag      (taken_tag),
     .answered_tag   (answered_tag),
-    .holding        (holding)
+    .holding        (holding),
+    .pause          (pause),
+    .paused         (paused),
+    .paused_restarted (paused_restarted)
   );
 
   // TILE BYTES

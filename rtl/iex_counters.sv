@@ -21,7 +21,10 @@ module iex_counters
   output logic [1:0]       taken_tag,
   output logic [1:0]       answered_tag,     // one clk cycle behind taken_tag
   output logic [31:0]      holding,          // stable until the next request is taken
-  output logic             ready             // out of reset and taking requests
+  output logic             ready,            // out of reset and taking requests
+  input  logic             pause,            // hclk register: take no request
+  output logic             paused,           // pause seen
+  output logic             paused_restarted  // pause seen, and then only the restarted tag, twice
 );
 
   // MISPREDICT[0-3], CANCEL[0-3], RESULTS
@@ -35,12 +38,16 @@ module iex_counters
   // that sees it has seen taken_tag too.
   // After a core reset nothing is taken until a tag change has been seen. That change is either a
   // request sent before the hclk side saw ready low or one made while it sees ready low, which
-  // selects no counter. A fabric reset in that time restarts the tags at zero and changes select
-  // and write without an answer, so no request from before it may be taken afterwards.
+  // selects no counter.
+  // While pause is seen nothing is taken. The hclk side restarts the tags only once it sees
+  // paused, and ends the pause once it sees paused_restarted: pause was seen, and the synchronizer
+  // has since shown the restarted tag in two cycles in a row, so no tag from before the restart
+  // is still on its way to answered_tag.
   logic [1:0] request_seen;
   logic [1:0] seen_before;
   logic       changed;
   logic       take;
+  logic       pause_seen;
 
   for (genvar b = 0; b < 2; b++) begin : gen_request_sync
     iex_sync #(
@@ -53,8 +60,17 @@ module iex_counters
     );
   end
 
+  iex_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_pause_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (pause),
+    .sync_out (pause_seen)
+  );
+
   assign changed = request_seen != seen_before;
-  assign take = !core_reset && ready && changed;
+  assign take = !core_reset && ready && changed && !pause_seen;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -67,6 +83,8 @@ module iex_counters
   always_ff @(posedge clk) begin
     seen_before <= request_seen;
     answered_tag <= seen_before;
+    paused <= pause_seen;
+    paused_restarted <= pause_seen && request_seen == 2'b00 && seen_before == 2'b00;
     if (core_reset || !ready) begin
       taken_tag <= {!request_seen[0], request_seen[1]};  // the Gray tag before it
     end else if (take) begin
