@@ -111,7 +111,17 @@ reason = "taken_tag and answered_tag of u_counters (named here by the nets they 
 [[crossing]]
 scheme = "qualified"
 from = ["request_select*_reg", "request_write_reg"]
-reason = "counter select and write flag, which change on hclk with a new tag, when the clk side has answered the current tag or is seen not ready, and are taken on clk only when u_counters.gen_request_sync shows a new tag after the first one since a core reset"
+reason = "counter select and write flag, which change on hclk with a new tag, only when the clk side has answered the current tag or, in a tag restart, is seen paused, and are taken on clk only when u_counters.gen_request_sync shows a new tag after the first one since a core reset, with no pause seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pause_reg"]
+reason = "pause of the tag restart, a level on hclk in u_ahb_slave, into clk through u_counters.u_pause_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["paused_reg", "paused_restarted_reg"]
+reason = "paused and paused_restarted of u_counters, levels on clk, into hclk through u_ahb_slave.u_paused_sync and u_restarted_sync"
 
 [[crossing]]
 scheme = "qualified"
