@@ -57,7 +57,9 @@ run that covers the finding, and runs/ says whether it has passed.
        transfer ends during the core reset. A new request waits for the answer to the last one,
        after a fabric reset too. After a core reset the ``clk`` side takes nothing until it has
        seen a tag change, and every tag change that the ``hclk`` side makes while it sees the core
-       domain not ready, a fabric reset's restart of the tags included, selects no counter.
+       domain not ready selects no counter. A fabric reset's restart of the tags changes them only
+       while the ``clk`` side is paused and takes nothing, and the pause ends once every older
+       answer has arrived.
      - bench ``core_reset``, ``fabric_reset``
    * - R6
      - With a 50 ps hold allowance between tiles, skew plus derate on unshared insertion (62 ps

@@ -369,7 +369,9 @@ Open items
   views assume and the top holds, time the cluster flat. Tile-to-tile paths meet (setup
   +42.4 ps at SS, hold +142.1 ps at FF).
 * STATUS.CORE_READY rises up to 8 ``clk`` and 8 ``hclk`` cycles after ``cluster_ready``, and
-  only while ``hclk`` runs (interface specification, section AHB-Lite registers).
+  only while ``hclk`` runs. After a fabric reset that met it at 0 it stays 0 for up to 18 ``clk``
+  and 16 ``hclk`` cycles after ``hresetn`` rises, and only while ``clk`` runs (interface
+  specification, section AHB-Lite registers).
 * The tile views of the current flow are written without the SDC's port loads, with the
   crossing inputs at a BUFx6f's slew at SS and TT and at their pins' capacitance at FF, and with
   derated checks. On tile_route_l against flat timing each feedthrough hop reads -0.9 to +5.9 ps

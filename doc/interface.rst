@@ -449,7 +449,10 @@ CORE_READY falls at most one ``clk`` and three ``hclk`` cycles after ``cluster_r
 While it reads 0, the slave sends requests that select no counter, so that a first request
 reaches the core domain soon after its reset even with the bus idle. CORE_READY rises at most 8
 ``clk`` and 8 ``hclk`` cycles after ``cluster_ready`` rises, if ``hresetn`` is high throughout,
-and it stays 0 while ``hclk`` is stopped.
+and it stays 0 while ``hclk`` is stopped. A fabric reset while CORE_READY reads 0 restarts the
+request tags (see the end of this section), which holds CORE_READY at 0 until at most 18 ``clk``
+and 16 ``hclk`` cycles after ``hresetn`` rises, or 8 ``clk`` and 8 ``hclk`` cycles after
+``cluster_ready`` rises, whichever is later.
 
 ERROR, with the usual two-cycle response, answers:
 
@@ -474,6 +477,12 @@ reset on the same ``hclk`` edge as the fabric, so a transfer in the first cycle 
 rises is taken. A counter access that was in flight is dropped on the ``hclk`` side; the core
 domain still answers its request, and a clear in it may or may not take effect. The next counter
 access sends its request once that answer is seen, so an old value is never returned.
+
+If CORE_READY reads 0 when the fabric reset acts, the slave restarts the request tags instead.
+It first has the core domain pause, so that the core domain takes no request while the tag
+changes, and it ends the pause only once every answer sent before the restart has arrived. Until
+the core domain is seen out of the pause, CORE_READY reads 0 and counter accesses end with ERROR.
+``clk`` must run for the restart to end.
 
 Scan
 ----

@@ -40,8 +40,9 @@ Runs
    * - ``fabric_reset``
      - twenty fabric resets cutting a counter read, a fabric model whose ``ahb_hready`` is high
        in the first cycle after reset, MODE reset values, the next read returning the right
-       counter (R5, C2), and fabric resets right after short core resets at ``hclk`` 4.0 ns
-       (section Counter handshake)
+       counter (R5, C2), fabric resets right after short core resets at ``hclk`` 4.0 ns, a held
+       clear at 0.5 ns, and the tag restart sweep at 2.0, 0.7 and 3.3 ns (section Counter
+       handshake)
    * - ``collisions``
      - every pair of write ports on every register, reads in the cycle of a lane and of a load
        write, dispatch against grant of one entry (C1), gated adds and subtracts with both copied
@@ -122,14 +123,28 @@ ERROR if it ends after ``cluster_ready`` has risen again. Without the slave's ER
 that has not sent its request when CORE_READY falls, 12 of the 16 clears end OKAY after the
 reset (a hand-made mutant of that branch, seed 1).
 
+The run ends with the tag restart sweep, 88 rounds at each of ``hclk`` 2.0, 0.7 and 3.3 ns in
+full traffic. ``rst_n`` falls for 3.1 to 3.7 ``clk`` cycles, one ``clk`` cycle to three ``clk``
+and two ``hclk`` cycles before the address phase of a counter read, and ``hresetn`` is low for
+one or two ``hclk`` edges from the first edge after that address phase or a later one (the first
+to the third at 2.0 and 3.3 ns), so that the fabric reset acts 3.0 to 13.75 ns after ``rst_n``
+falls, in steps of 0.25 ns. A clear of RESULTS takes the first cycle after ``hresetn`` rises.
+Zero to three counter reads go before each round, and after it, once STATUS.CORE_READY reads 1,
+all nine counters are read and checked against the model as above. The model counts a clear
+answered OKAY as taken and restores the counts for one answered ERROR, which has no effect; for
+one cut by a fabric reset it allows either. With the RTL from before the slave's pause (commit
+2249ec0) the sweep fails at all three periods; with the pause it passes (runs/tag_restart.rst).
+
 The AHB monitor compares STATUS.CORE_READY with ``cluster_ready``, and expects OKAY or ERROR from
-counter accesses, only once ``rst_n``, ``cluster_ready`` and ``hresetn`` have been still for 8
-``clk`` and 8 ``hclk`` cycles, the bound that the interface specification gives.
+counter accesses, only once ``rst_n`` and ``cluster_ready`` have been still for 8 ``clk`` and 8
+``hclk`` cycles and ``hresetn`` for 18 ``clk`` and 16 ``hclk`` cycles, the bounds that the
+interface specification gives.
 
 The bench takes ``+hclk_period_ns``, ``+hclk_phase_ns`` and ``+pair_hclk_period_ns`` (the
 ``hclk`` period of the 32 rounds above). Sign-off runs the twelve runs at the rated clocks, but
-for those two parts of ``fabric_reset``. Runs at other clock pairs are made by hand
-(runs/reset_pair.rst) and are not part of sign-off or CI.
+for those parts of ``fabric_reset`` that set their own ``hclk`` period. Runs at other clock pairs
+are made by hand (runs/reset_pair.rst, runs/tag_restart.rst) and are not part of sign-off or
+CI.
 
 Counter wrap
 ------------
@@ -336,14 +351,16 @@ Known gaps
 * The grant in a cancel's own cycle is seen once in the whole bench.
 * Whether the tiles are actually gated, and when GATE_EN takes effect, cannot be seen at the
   ports; the power run shows it.
-* Clock pairs other than the rated one are run by hand only, but for the last two parts of
-  ``fabric_reset`` at ``hclk`` 4.0 and 0.5 ns (section Counter handshake).
-* A counter request that the slave sends just before it sees CORE_READY low, behind another that
-  a short core reset met, can be taken after that reset when ``hclk`` is slower than about four
-  ``clk`` cycles. A fabric reset that restarts the tags then changes select and write, and by
-  reasoning it can do so only when ``hclk`` is faster than about four ``clk`` cycles. The two
-  bounds meet, and the margin between them under metastability has not been proven. No run
-  shows the case.
+* Clock pairs other than the rated one are run by hand only, but for the last parts of
+  ``fabric_reset`` at ``hclk`` 4.0, 0.5, 0.7 and 3.3 ns (section Counter handshake).
+* The tag restart rests on an ordering argument, written in the comments of ``iex_ahb_slave`` and
+  ``iex_counters``: the slave changes the tags only once it sees the core domain paused, and the
+  core domain reports the restarted tag only after its synchronizer has shown it in two cycles in
+  a row while paused, so no older tag follows. It is not proven formally. In simulation every
+  synchronizer resolves in two cycles, so no run shows a stage that resolves a cycle late, which
+  the argument allows for. The bound on CORE_READY after a restart (18 ``clk`` and 16 ``hclk``
+  cycles) is derived from the same stages and checked by the AHB monitor in every run, not
+  proven.
 
 The reserved bits of MODE and STATUS and the register specifiers at or above ``PREG_COUNT`` were
 gaps here. The interface specification now settles both (sections AHB-Lite registers and Payload
