@@ -92,3 +92,58 @@ proc rewrite_view {lib deltas {caps {}}} {
   close $file
   puts "views: $changed setup and hold values derated in [file tail $lib]"
 }
+
+# NORTH INPUTS
+# The top drives the tile's north inputs over wires up to the row's length. On the top of
+# signoff_clean_g, whose views set no limit there, 1,904 of the 6,616 tile input pins saw more
+# than 100 ps of slew at SS, up to 750 ps, and flat timing of the cluster failed setup by
+# 158.3 ps behind u_tile7/n_ex_sel[71] (575 ps), where the hold cell at the pin slowed down
+# (signoff_clean_f, check-flat-timing). The views now bound those pins: each takes
+# north_input_slew as its max_transition, which the top's repair and sign-off hold, and at SS
+# and TT the view's checks are taken at that slew, the worst that the top may give. At FF,
+# where hold binds, the pins keep the ideal slew, the fastest.
+proc north_input_slew {} {
+  return 80.0
+}
+
+proc north_inputs {} {
+  return [get_ports n_*]
+}
+
+proc set_north_input_slew {corner} {
+  if {$corner ne "FF"} {
+    set_input_transition [north_input_slew] [north_inputs]
+  }
+}
+
+# Writes max_transition into each north input pin of the model lib, after its capacitance.
+proc add_north_limits {lib} {
+  set names [dict create]
+  foreach port [north_inputs] {
+    dict set names [get_full_name $port] 1
+  }
+  set file [open $lib]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set pin ""
+  set added 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*(pin|bus|cell) ?\("?([^")]+)"?\)} $line -> group name]} {
+      set pin [expr {$group eq "pin" ? $name : ""}]
+    }
+    lappend out $line
+    if {$pin ne "" && [dict exists $names $pin] && [regexp {^(\s*)capacitance : [0-9.eE+-]+;$} $line -> indent]} {
+      lappend out [format "%smax_transition : %.1f;" $indent [north_input_slew]]
+      incr added
+      set pin ""
+    }
+  }
+  if {$added != [dict size $names]} {
+    error "add_north_limits: $added of [dict size $names] north inputs took a max_transition in [file tail $lib]"
+  }
+  set file [open $lib w]
+  puts $file [join $out \n]
+  close $file
+  puts "views: max_transition [north_input_slew] ps on $added north inputs in [file tail $lib]"
+}
