@@ -487,6 +487,15 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - tag_restart
+     - top
+     - bench runs of the tag restart sweep before and after the slave's pause, at hclk 2.0, 0.7 and 3.3 ns, six clock pairs and eight reset pair clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
    * - signoff_clean_c
      - both
      - both levels from a clean checkout with the tagged counter handshake; tile SIGNOFF PASS, top SIGNOFF FAIL (setup, one slew, TT port skew, record)
