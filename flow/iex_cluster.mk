@@ -39,7 +39,7 @@ $(CLUSTER_STANDIN_VIEWS)/iex_tile.lef: $(CLUSTER_STANDIN_SOURCE)
 	@mkdir -p $(@D)/reports
 	@$(CLUSTER_STANDIN_RUN) OUT=$@ $(call run_backend,$(@D)/abstract.log,flow/iex_tile/abstract.tcl)
 
-$(CLUSTER_STANDIN_VIEWS)/iex_tile_%.lib: $(CLUSTER_STANDIN_SOURCE) flow/iex_cluster/standin_model.tcl flow/common/views.tcl | $(LIBS_ALL)
+$(CLUSTER_STANDIN_VIEWS)/iex_tile_%.lib: $(CLUSTER_STANDIN_SOURCE) flow/iex_cluster/standin_model.tcl | $(LIBS_ALL)
 	@mkdir -p $(@D)/reports
 	@$(CLUSTER_STANDIN_RUN) OUT=$@ STA_CORNERS=$* STA_MODES= \
 	  $(call run_backend,$(@D)/timing_model_$*.log,flow/iex_cluster/standin_model.tcl)

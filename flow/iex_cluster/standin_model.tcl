@@ -24,11 +24,5 @@ puts "clock: mean insertion at $corner [format %.1f [mean_clock_arrival clk]] ps
 source flow/common/clock_spread.tcl
 report_clock_spread
 
-# NORTH INPUTS
-# Bounded as in the routed tile's views (flow/common/views.tcl).
-source flow/common/views.tcl
-set_north_input_slew $corner
-
 # TIMING MODEL
 write_timing_model -library_name iex_tile_$corner -cell_name $::env(DESIGN) $::env(OUT)
-add_north_limits $::env(OUT)

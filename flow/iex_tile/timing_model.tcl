@@ -56,10 +56,6 @@ if {[dict exists $crossing_slews $corner]} {
   }
 }
 
-# NORTH INPUTS
-set_north_input_slew $corner
-
 # TIMING MODEL
 write_timing_model -library_name iex_tile_$corner -cell_name $::env(DESIGN) $::env(OUT)
 rewrite_view $::env(OUT) [check_derate_deltas] $caps
-add_north_limits $::env(OUT)
