@@ -496,6 +496,15 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - north_slew_a
+     - both
+     - trial of an 80 ps slew bound on the tile's north inputs in the views; stopped at the top's global-route floor
+     - -72.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
    * - signoff_clean_c
      - both
      - both levels from a clean checkout with the tagged counter handshake; tile SIGNOFF PASS, top SIGNOFF FAIL (setup, one slew, TT port skew, record)
