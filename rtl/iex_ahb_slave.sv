@@ -27,6 +27,7 @@ module iex_ahb_slave (
   input  logic [1:0]  answered_tag,     // clk register, one clk cycle behind taken_tag
   input  logic [31:0] holding,          // clk register, stable once taken_tag is seen
   output logic        pause,            // asks the clk side to take no request, for a tag restart
+  output logic        restarted,        // the tags have been restarted in the current pause
   input  logic        paused,           // clk register, pause seen
   input  logic        paused_restarted  // clk register, paused and only the restarted tag seen
 );
@@ -95,11 +96,11 @@ module iex_ahb_slave (
   // A fabric reset while the core domain is seen not ready restarts the tags, which is also how
   // they leave an unknown state. The slave first asks the clk side to pause, and changes tag,
   // select and write only once it sees the clk side paused, so the clk side takes none of them.
-  // It ends the pause once the clk side has seen the restarted tag twice in a row after pausing,
-  // so every answer still on its way from before the restart has arrived, and it sends nothing
-  // more until it sees the clk side no longer paused. A restart counts as the core domain not
-  // ready: STATUS.CORE_READY reads 0 and counter accesses end with ERROR.
-  logic restarted;           // the tag has been restarted in the current pause
+  // restarted tells the clk side that the tags have changed. The slave ends the pause once the
+  // clk side, paused and seeing restarted, has seen the restarted tag twice in a row, so every
+  // answer still on its way from before the restart has arrived, and it sends nothing more until
+  // it sees the clk side no longer paused. A restart counts as the core domain not ready:
+  // STATUS.CORE_READY reads 0 and counter accesses end with ERROR.
   logic restarting;
   logic core_ready_now;      // as STATUS.CORE_READY shows it
 

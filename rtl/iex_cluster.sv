@@ -224,6 +224,7 @@ module iex_cluster
   logic [31:0] holding;
   logic        counters_ready;
   logic        pause;
+  logic        restarted;
   logic        paused;
   logic        paused_restarted;
 
@@ -242,6 +243,7 @@ module iex_cluster
     .holding        (holding),
     .ready          (counters_ready),
     .pause          (pause),
+    .restarted      (restarted),
     .paused         (paused),
     .paused_restarted (paused_restarted)
   );
@@ -268,6 +270,7 @@ module iex_cluster
     .answered_tag   (answered_tag),
     .holding        (holding),
     .pause          (pause),
+    .restarted      (restarted),
     .paused         (paused),
     .paused_restarted (paused_restarted)
   );

@@ -23,6 +23,7 @@ module iex_counters
   output logic [31:0]      holding,          // stable until the next request is taken
   output logic             ready,            // out of reset and taking requests
   input  logic             pause,            // hclk register: take no request
+  input  logic             restarted,        // hclk register: the tags have been restarted in this pause
   output logic             paused,           // pause seen
   output logic             paused_restarted  // pause seen, and then only the restarted tag, twice
 );
@@ -39,15 +40,18 @@ module iex_counters
   // After a core reset nothing is taken until a tag change has been seen. That change is either a
   // request sent before the hclk side saw ready low or one made while it sees ready low, which
   // selects no counter.
-  // While pause is seen nothing is taken. The hclk side restarts the tags only once it sees
-  // paused, and ends the pause once it sees paused_restarted: pause was seen, and the synchronizer
-  // has since shown the restarted tag in two cycles in a row, so no tag from before the restart
-  // is still on its way to answered_tag.
+  // While pause is seen nothing is taken, and ready does not rise. The hclk side restarts the
+  // tags only once it sees paused, and ends the pause once it sees paused_restarted: pause and
+  // restarted are seen, and the synchronizer has shown the restarted tag in two cycles in a row,
+  // so no tag from before the restart is still on its way to answered_tag. The tags are unknown
+  // at power-up until the first restart reaches clk; the two gates keep ready and
+  // paused_restarted known meanwhile.
   logic [1:0] request_seen;
   logic [1:0] seen_before;
   logic       changed;
   logic       take;
   logic       pause_seen;
+  logic       restarted_seen;
 
   for (genvar b = 0; b < 2; b++) begin : gen_request_sync
     iex_sync #(
@@ -69,13 +73,22 @@ module iex_counters
     .sync_out (pause_seen)
   );
 
+  iex_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_tag_restarted_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (restarted),
+    .sync_out (restarted_seen)
+  );
+
   assign changed = request_seen != seen_before;
   assign take = !core_reset && ready && changed && !pause_seen;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ready <= 1'b0;
-    end else if (changed) begin
+    end else if (changed && !pause_seen) begin
       ready <= 1'b1;
     end
   end
@@ -84,7 +97,7 @@ module iex_counters
     seen_before <= request_seen;
     answered_tag <= seen_before;
     paused <= pause_seen;
-    paused_restarted <= pause_seen && request_seen == 2'b00 && seen_before == 2'b00;
+    paused_restarted <= pause_seen && restarted_seen && request_seen == 2'b00 && seen_before == 2'b00;
     if (core_reset || !ready) begin
       taken_tag <= {!request_seen[0], request_seen[1]};  // the Gray tag before it
     end else if (take) begin

@@ -115,8 +115,8 @@ reason = "counter select and write flag, which change on hclk with a new tag, on
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["pause_reg"]
-reason = "pause of the tag restart, a level on hclk in u_ahb_slave, into clk through u_counters.u_pause_sync"
+from = ["pause_reg", "restarted_reg"]
+reason = "pause and restarted of the tag restart, levels on hclk in u_ahb_slave, into clk through u_counters.u_pause_sync and u_tag_restarted_sync"
 
 [[crossing]]
 scheme = "synchroniser"
