@@ -49,6 +49,12 @@ if {[llength $repairs] > 0} {
 }
 if {"slew" in $repairs} {
   eco_fix_slew 6
+  # The drivers that it sized have other pins than the global routes of their nets reach, and
+  # setup repair, which estimates the nets it edits from their global routes, stopped on one of
+  # them in signoff_clean_h and signoff_clean_h2 (RSZ-0074, a route to 1 of 2 pins, after six
+  # sizings of place6897). Their nets are routed globally again first.
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
 }
 
 # ELECTRICAL AND SETUP REPAIR
