@@ -162,9 +162,9 @@ Clocks and resets
   next request is taken. CORE_READY comes from the counters' side of this handshake. After a core
   reset it rises once a request has reached ``clk``, which is answered without being taken. The
   slave sends requests that select no counter while it sees CORE_READY low. A fabric reset while
-  it sees CORE_READY low restarts the tags inside a pause: a pause level crosses to ``clk``, and
-  two levels from ``clk`` (paused, and paused with only the restarted tag seen) cross back, each
-  through one synchronizer.
+  it sees CORE_READY low restarts the tags inside a pause: two levels cross to ``clk`` (pause,
+  and restarted once the tags have changed), and two from ``clk`` cross back (paused, and paused
+  with only the restarted tag seen), each through one synchronizer.
 * The core clock enters at the middle of the north edge. A balanced tree drives the eight tile
   ``clk`` pins at the middle of each tile's north edge, and the top's own registers and the
   payload memories get a tree whose insertion matches a tile's. The skew target across all tiles

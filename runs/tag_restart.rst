@@ -1,7 +1,10 @@
 tag_restart
 ===========
 
-Bench runs of the tag restart sweep before and after commit 4f2c991. Verilator 5, ``tb/iex_tb.sv``
+Bench runs of the tag restart sweep before and after commit 4f2c991. Commit ac93751 then gated
+``ready`` and ``paused_restarted`` so that the top's netlist stays known after power-up; the
+twelve runs at the rated clocks, the restart sweep included, pass on it as well (seed 1), and the
+clock pairs below were run on 4f2c991 only. Verilator 5, ``tb/iex_tb.sv``
 of b0b1a98 (the sweep's own commit, the same bench as 4f2c991), built with ``iex_tb`` as the top as
 ``make bench-counter-wrap`` builds its bench. "Before" is that bench on the RTL of 2249ec0, "after"
 on the RTL of 4f2c991. The clock pairs are set with ``+period_ns``, ``+hclk_period_ns``,
@@ -23,8 +26,9 @@ Fix
 A fabric reset while the slave sees CORE_READY low now raises ``pause``. The core domain takes no
 request while it sees ``pause``, and reports ``paused``. Only once the slave sees ``paused`` does
 it change the tag, select and write (tag 00, no counter, write). The core domain reports
-``paused_restarted`` once its synchronizer has shown tag 00 in two cycles in a row after it saw
-``pause``, so no older tag can follow; the slave then drops ``pause`` and sends nothing more until
+``paused_restarted`` once its synchronizer has shown tag 00 in two cycles in a row while it sees
+``pause`` and ``restarted`` (the slave's sign that the tags have changed), so no older tag can
+follow; the slave then drops ``pause`` and sends nothing more until
 it sees ``paused`` low. Until then STATUS.CORE_READY reads 0 and counter accesses end with ERROR.
 The interface specification gives the cost: CORE_READY stays 0 for up to 18 ``clk`` and 16
 ``hclk`` cycles after ``hresetn`` rises.
