@@ -496,6 +496,15 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - signoff_clean_h
+     - top
+     - the tag restart of 4f2c991 laid out twice (hold margins 15 and 10 ps); the first ECO pass stalled at 350 router violations at 15 ps, and the second pass stopped with RSZ-0074 in both
+     - -1.9 (global route)
+     - n/a
+     - n/a
+     - 0
+     - 350 (ECO, margin 15)
+     - see record
    * - north_slew_a
      - both
      - trial of an 80 ps slew bound on the tile's north inputs in the views; stopped at the top's global-route floor
