@@ -367,7 +367,10 @@ Open items
   cell behind the pin slows down. The tile's views assume a fast slew at its north inputs, so a
   timer that uses the views does not see this. Until the north inputs get a slew bound that the
   views assume and the top holds, time the cluster flat. Tile-to-tile paths meet (setup
-  +42.4 ps at SS, hold +142.1 ps at FF).
+  +42.4 ps at SS, hold +142.1 ps at FF). Read by hand on signoff_clean_g, 245 endpoints fail flat
+  setup at SS, in every tile, and 1,904 tile input pins see more than 100 ps of slew, up to
+  750 ps. A bound of 80 ps in the views cost every north input 17 to 30 ps of setup and left the
+  top at -72.6 ps at global route, so it was taken out again (runs/north_slew_a.rst).
 * STATUS.CORE_READY rises up to 8 ``clk`` and 8 ``hclk`` cycles after ``cluster_ready``, and
   only while ``hclk`` runs. After a fabric reset that met it at 0 it stays 0 for up to 18 ``clk``
   and 16 ``hclk`` cycles after ``hresetn`` rises, and only while ``clk`` runs (interface
