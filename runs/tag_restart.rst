@@ -3,8 +3,8 @@ tag_restart
 
 Bench runs of the tag restart sweep before and after commit 4f2c991. Commit ac93751 then gated
 ``ready`` and ``paused_restarted`` so that the top's netlist stays known after power-up; the
-twelve runs at the rated clocks, the restart sweep included, pass on it as well (seed 1), and the
-clock pairs below were run on 4f2c991 only. Verilator 5, ``tb/iex_tb.sv``
+twelve runs at the rated clocks, the restart sweep included, and the 32 runs of the clock pairs
+below pass on it as well (seed 1). Verilator 5, ``tb/iex_tb.sv``
 of b0b1a98 (the sweep's own commit, the same bench as 4f2c991), built with ``iex_tb`` as the top as
 ``make bench-counter-wrap`` builds its bench. "Before" is that bench on the RTL of 2249ec0, "after"
 on the RTL of 4f2c991. The clock pairs are set with ``+period_ns``, ``+hclk_period_ns``,
