@@ -10,34 +10,50 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 
 ![The top of run signoff_clean_g: the eight tiles in one row with their 4 um channels, the four payload memories in the north strip, the top's cells coloured by kind over the north and south strips](runs/signoff_clean_g.png)
 
-**Status: the design is not signed off, and release 1.0 has not been made.** The last builds,
-signoff_clean_e to signoff_clean_g (`runs/signoff_clean_e.rst` to `runs/signoff_clean_g.rst`,
-25 December 2026, commits 625793c to 982c050), give `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL
-iex_cluster` on one endpoint: setup at SS, -1.0 ps from the read data of lane 3's payload memory
-into `u_tile0/n_rr_sel[24]` (signoff_clean_g), a net of about 230 um that the top's ECO sizes but
-does not buffer. Every other check of the top passes, hold (+15.0 ps at FF), slew, port skew, IR
-(1.979%) and the record of figures included.
+**Status: the design is not signed off, and release 1.0 has not been made.** The last complete
+builds, signoff_clean_e to signoff_clean_g (`runs/signoff_clean_e.rst` to
+`runs/signoff_clean_g.rst`, 25 December 2026, commits 625793c to 982c050), hold the RTL of
+625793c and give `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL iex_cluster` on one endpoint: setup at
+SS, -1.0 ps from the read data of lane 3's payload memory into `u_tile0/n_rr_sel[24]`
+(signoff_clean_g), a net of about 230 um that the top's ECO sizes but does not buffer. Every
+other check of the top passes there, hold (+15.0 ps at FF), slew, port skew, IR (1.979%) and the
+record of figures included.
+
+The current RTL has no complete layout. It restarts the counter request tags inside a pause of
+the core domain (issue 35, commits 4f2c991 and ac93751, below), a change in the top only. Two
+builds of 4f2c991 stopped in the top's ECO (`runs/signoff_clean_h.rst`): at a hold margin of
+15 ps the first pass inserted 904 hold buffers and the router stalled at 350 violations in the
+north strip, and in both the second pass stopped with RSZ-0074 after sizing a driver for slew,
+which commit 7c01211 mends. The tile's layout is unchanged.
 
 The own flat timing fails setup at SS by 158.3 ps into tile 7 behind its north input `n_ex_sel`
 (signoff_clean_f), where the top's driver reaches the tile with a slow slew and the tile's hold
-cell behind the pin slows down. The tile's views assume a fast slew at the north inputs, so
-neither sign-off run sees it. Tile-to-tile timing meets (setup +42.4 ps at SS, hold +142.1 ps at
+cell behind the pin slows down. Read by hand on signoff_clean_g, 245 endpoints fail flat setup
+at SS, in every tile, and tile input pins see up to 750 ps of slew. The tile's views assume the
+ideal slew at the north inputs and set no limit there, so neither sign-off run sees it; a bound
+of 80 ps in the views left the top at -72.6 ps at global route and was taken out again
+(`runs/north_slew_a.rst`). Tile-to-tile timing meets (setup +42.4 ps at SS, hold +142.1 ps at
 FF). Both own IR checks and the IR split pass (0.597% + 1.979%). `signoff/pending` lists both
 misses.
 
-After a core reset the counters answer the first request they see without taking it, and the
-slave sends requests that select no counter while it sees the core domain not ready, so a
-fabric reset right after a short core reset no longer repeats the last counter clear
-(doc/interface.rst, section AHB-Lite registers; `runs/reset_pair.rst`). STATUS.CORE_READY now
-trails `cluster_ready` by up to 8 `clk` and 8 `hclk` cycles. The layouts of signoff_clean_e to
-signoff_clean_g hold that RTL. No ECO script or patch of an earlier layout is kept, since both
-ECO passes are stages of the flow that run on each new database. The bench's sweep of a counter
-clear held behind a cut read (commit b7fffa7) came after these layouts. Sign-off's bench,
-coverage and mutants pass with it (`signoff run --only lock,design,bench,coverage,mutants`), and
-the layouts do not depend on the bench.
+A fabric reset while STATUS.CORE_READY reads 0 now restarts the request tags only while the core
+domain is paused and takes nothing, and ends the pause once every answer from before the restart
+has arrived, so a counter access ends on the answer to its own request and a clear answered
+ERROR has no effect (doc/interface.rst, section AHB-Lite registers; `runs/tag_restart.rst`). The
+bench's restart sweep fails on the RTL from before (13 errors at `hclk` 2.0, 0.7 and 3.3 ns) and
+passes on the current one, with all runs at six clock pairs. CORE_READY stays 0 for up to 18
+`clk` and 16 `hclk` cycles after `hresetn` rises then. After a core reset the counters answer
+the first request they see without taking it, and the slave sends requests that select no
+counter while it sees the core domain not ready (`runs/reset_pair.rst`). On the current RTL and
+bench, sign-off's bench, coverage (100% of lines and branches of the top) and mutants (29 of 30
+and 19 of 20, the two listed survivors) pass (`signoff run --only
+lock,design,bench,coverage,mutants` at ac93751), and the four-state x-reset check passes on the
+RTL and on the top's netlist from the flow's synthesis. No ECO script or patch of an earlier
+layout is kept, since both ECO passes are stages of the flow that run on each new database.
 
 RTL freeze is declared on the RTL of commit 7cc89c1 (doc/plan.rst, section Floorplan); the
-counter handshake (commits 1652d68 and 625793c) is the one change since, in the top. The tile's outline of 48.816 x
+counter handshake (commits 1652d68, 625793c, 4f2c991 and ac93751) is the one change since, in the
+top. The tile's outline of 48.816 x
 120.420 um holds at 53.66% utilization after routing, and the die of the row is 432.000 x
 184.950 um. The figures below name the run that made each, and `runs/index.rst` lists the runs.
 
