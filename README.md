@@ -75,13 +75,13 @@ top. The tile's outline of 48.816 x
 | flat tile-to-tile timing | setup and hold met | routed and extracted: SS setup +42.4 ps, hold +277.0 ps; FF hold +142.1 ps, over every pair of tiles with paths, tiles 0 and 1 included (met); the whole cluster flat fails setup at SS by 158.3 ps (above) | signoff_clean_f (`make check-flat-timing`) |
 | channel width | at most 10 um | 4.032 um | signoff_clean_f (`make check-row-nets`) |
 | facing pins and channels | within one track, each net in its own channel | 3,612 pairs 0 tracks apart; 3,588 tile-to-tile nets routed, each in its own channel | signoff_clean_f (`make check-row-nets`) |
-| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist (84 control samples after reset, 0 errors) | signoff_clean_f (`make check-x-reset`) |
+| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist (84 control samples after reset, 0 errors); the same on the RTL of ac93751 and its synthesized top, where the top's netlist of 4f2c991 failed | signoff_clean_f (`make check-x-reset`); `checks/x_reset.py` at ac93751 |
 | SLVT share | at most 28% | tile 4.24%, top 6.17%, all levels 4.43% (final netlists) | signoff_clean_f (`make check-slvt`) |
 | static IR drop | 3% per rail (tile 0.8%, top 2.2%) | tile 0.597% (sign-off, met); top 1.979% with each memory at its Liberty power 4.98 mW (sign-off, met); sum 2.576% (met); own check of the top with each memory at 2 mW: VDD 1.46%, VSS 0.92% | signoff_clean_f (sign-off; `make check-ir-split check-ir-top`) |
 | power | from the workload, with the gating saving | tile 10.283 mW over 2,386 ns (24.54 nJ); top 116.2 mW with each memory at its Liberty power (sign-off power check, passed); on equally long runs the gating saves 0.24% of the tile's energy on the workload and 0.12% with the paper's width mix, for 356 cells and 40.4 um2 | signoff_clean_f (sign-off); runs/power_width_mix.rst for the saving |
 | routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations at sign-off | signoff_clean_g |
-| RTL coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% with the bench of b7fffa7 (99.4% and 99.2% with the bench of signoff_clean_g) | sign-off coverage on the bench, signoff_clean_g and `signoff run --only` at b7fffa7 |
-| mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 (passed); survivors listed in doc/verification.rst | sign-off mutants of signoff_clean_g; `signoff run --only` at b7fffa7 for the top |
+| RTL coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% on the RTL and bench of ac93751 (99.4% and 99.2% with the bench of signoff_clean_g) | sign-off coverage of signoff_clean_g; `signoff run --only` at ac93751 for the top |
+| mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 (passed); survivors listed in doc/verification.rst | sign-off mutants of signoff_clean_g; `signoff run --only` at ac93751 for the top |
 
 ## Exit criteria
 
