@@ -356,7 +356,8 @@ Known gaps
 * The tag restart rests on an ordering argument, written in the comments of ``iex_ahb_slave`` and
   ``iex_counters``: the slave changes the tags only once it sees the core domain paused, and the
   core domain reports the restarted tag only after its synchronizer has shown it in two cycles in
-  a row while paused, so no older tag follows. It is not proven formally. In simulation every
+  a row while it sees both pause and restarted, so no older tag follows. It is not proven
+  formally. In simulation every
   synchronizer resolves in two cycles, so no run shows a stage that resolves a cycle late, which
   the argument allows for. The bound on CORE_READY after a restart (18 ``clk`` and 16 ``hclk``
   cycles) is derived from the same stages and checked by the AHB monitor in every run, not
