@@ -496,6 +496,15 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - signoff_clean_j
+     - both
+     - both levels with the tag restart of ac93751; tile SIGNOFF PASS, top SIGNOFF FAIL on one slew pin (337.6 ps), a stale pending row and the record, OPEN on the slew pin once both files are brought up to date
+     - +0.7
+     - n/a
+     - +15.6 (FF, top)
+     - 0
+     - 0
+     - see record
    * - signoff_clean_h
      - top
      - the tag restart of 4f2c991 laid out twice (hold margins 15 and 10 ps); the first ECO pass stalled at 350 router violations at 15 ps, and the second pass stopped with RSZ-0074 in both

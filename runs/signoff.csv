@@ -3,20 +3,20 @@ iex_cluster,bench_chain_per_kcycle,1000
 iex_cluster,bench_latency_max,7
 iex_cluster,bench_latency_min,7
 iex_cluster,bench_ops_per_kcycle,4000
-iex_cluster,cell_area_um2,2751.84
+iex_cluster,cell_area_um2,2706.92
 iex_cluster,core_area_um2,78570.5
 iex_cluster,die_area_um2,79898.4
-iex_cluster,excepted_endpoints,1446
+iex_cluster,excepted_endpoints,1462
 iex_cluster,exceptions,14
-iex_cluster,hold_slack_ns,-0.005377
+iex_cluster,hold_slack_ns,0.015593
 iex_cluster,latency_spread,0
 iex_cluster,max_delays_ns,1
 iex_cluster,period_ns,1.111
-iex_cluster,power_mw,116.171
-iex_cluster,setup_slack_ns,-0.00278
-iex_cluster,synth_cells,14502
-iex_cluster,timed_endpoints,18510
-iex_cluster,wire_length_um,334085
+iex_cluster,power_mw,115.9
+iex_cluster,setup_slack_ns,0.000689
+iex_cluster,synth_cells,14653
+iex_cluster,timed_endpoints,18558
+iex_cluster,wire_length_um,328242
 iex_tile,bench_chain_per_kcycle,1000
 iex_tile,bench_latency_max,7
 iex_tile,bench_latency_min,7

@@ -8,33 +8,34 @@ for mode bits and replay counters. A result predicted at most 16 bits wide reach
 dependents the next cycle, any other two cycles later, and a wrong prediction replays the
 dependents. The latency from grant to result is a fixed 7 cycles.
 
-![The top of run signoff_clean_g: the eight tiles in one row with their 4 um channels, the four payload memories in the north strip, the top's cells coloured by kind over the north and south strips](runs/signoff_clean_g.png)
+![The top of run signoff_clean_j: the eight tiles in one row with their 4 um channels, the four payload memories in the north strip, the top's cells coloured by kind over the north and south strips](runs/signoff_clean_j.png)
 
-**Status: the design is not signed off, and release 1.0 has not been made.** The last complete
-builds, signoff_clean_e to signoff_clean_g (`runs/signoff_clean_e.rst` to
-`runs/signoff_clean_g.rst`, 25 December 2026, commits 625793c to 982c050), hold the RTL of
-625793c and give `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL iex_cluster` on one endpoint: setup at
-SS, -1.0 ps from the read data of lane 3's payload memory into `u_tile0/n_rr_sel[24]`
-(signoff_clean_g), a net of about 230 um that the top's ECO sizes but does not buffer. Every
-other check of the top passes there, hold (+15.0 ps at FF), slew, port skew, IR (1.979%) and the
-record of figures included.
+**Status: the design is not signed off, and release 1.0 has not been made.** The last build,
+signoff_clean_j (`runs/signoff_clean_j.rst`, 25 December 2026, commit ac93751 with the top's ECO
+fix of 7c01211), holds the current RTL and gives `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL
+iex_cluster`. Setup at SS is now met (+0.7 ps), with hold (+15.6 ps at FF), crossings, IR
+(1.874%), DRC and the rest; the top fails on one pin over the slew limit at SS, `output8400/A`
+at 337.6 ps against 320 ps, left by the second ECO pass's own routes, and on two files that this
+landing brings up to date: the pending row of the earlier setup miss and the record of figures.
+With them, sign-off of that build reads OPEN on the slew pin alone (`signoff run --only
+slack,electrical,record`). Sizing that pin's driver needs one more ECO round and sign-off.
 
-The current RTL has no complete layout. It restarts the counter request tags inside a pause of
-the core domain (issue 35, commits 4f2c991 and ac93751, below), a change in the top only. Two
-builds of 4f2c991 stopped in the top's ECO (`runs/signoff_clean_h.rst`): at a hold margin of
-15 ps the first pass inserted 904 hold buffers and the router stalled at 350 violations in the
-north strip, and in both the second pass stopped with RSZ-0074 after sizing a driver for slew,
-which commit 7c01211 mends. The tile's layout is unchanged.
+The two earlier builds of the tag restart, of 4f2c991, stopped in the top's ECO
+(`runs/signoff_clean_h.rst`): at the hold margin of 15 ps the first pass inserted 904 hold
+buffers and the router stalled at 350 violations in the north strip, and in both the second pass
+stopped with RSZ-0074 after sizing a driver for slew, which commit 7c01211 mends. In
+signoff_clean_j the same margin gave 871 buffers and routed clean. The tile's layout is the one
+of signoff_clean_g.
 
-The own flat timing fails setup at SS by 158.3 ps into tile 7 behind its north input `n_ex_sel`
-(signoff_clean_f), where the top's driver reaches the tile with a slow slew and the tile's hold
+The own flat timing fails setup at SS by 132.0 ps in signoff_clean_j, and by 158.3 ps into tile
+7 behind its north input `n_ex_sel` in signoff_clean_f, where the top's driver reaches the tile with a slow slew and the tile's hold
 cell behind the pin slows down. Read by hand on signoff_clean_g, 245 endpoints fail flat setup
 at SS, in every tile, and tile input pins see up to 750 ps of slew. The tile's views assume the
 ideal slew at the north inputs and set no limit there, so neither sign-off run sees it; a bound
 of 80 ps in the views left the top at -72.6 ps at global route and was taken out again
-(`runs/north_slew_a.rst`). Tile-to-tile timing meets (setup +42.4 ps at SS, hold +142.1 ps at
-FF). Both own IR checks and the IR split pass (0.597% + 1.979%). `signoff/pending` lists both
-misses.
+(`runs/north_slew_a.rst`). Tile-to-tile timing meets (setup +37.4 ps and hold +276.0 ps at SS in
+signoff_clean_j, hold +142.1 ps at FF in signoff_clean_f). Both own IR checks and the IR split pass on signoff_clean_f (0.597% + 1.979%). `signoff/pending`
+lists the slew pin and the flat miss.
 
 A fabric reset while STATUS.CORE_READY reads 0 now restarts the request tags only while the core
 domain is paused and takes nothing, and ends the pause once every answer from before the restart
@@ -61,8 +62,8 @@ top. The tile's outline of 48.816 x
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C | 1.111 ns | tile +1.7 ps routed and extracted (sign-off, met); top -1.0 ps at one endpoint through the tile's views (sign-off of signoff_clean_g, not met); flat -158.3 ps into tile 7 behind its north input `n_ex_sel` (not met), tile-to-tile setup +42.4 ps | signoff_clean_g (sign-off); signoff_clean_f (`make check-flat-timing`) |
-| hold, SS and FF | 0 | tile +2.0 ps at FF, shift +5.1 ps at FF (sign-off, met); top +15.0 ps at FF (sign-off of signoff_clean_f and signoff_clean_g, met); flat +8.0 ps at FF at `u_tile0/load_data[2]_reg`, tile to tile +142.1 ps at FF (met) | signoff_clean_g (sign-off); signoff_clean_f (`make check-flat-timing`) |
+| core clock, SS 0.63 V 100 C | 1.111 ns | tile +1.7 ps routed and extracted (sign-off, met); top +0.7 ps through the tile's views (sign-off of signoff_clean_j, met); flat -132.0 ps at `u_tile7/g_lane[1].u_lane.rr_sel_rr[2]_reg` (not met), tile-to-tile setup +37.4 ps | signoff_clean_g (tile sign-off); signoff_clean_j (top sign-off, `make check-flat-timing`) |
+| hold, SS and FF | 0 | tile +2.0 ps at FF, shift +5.1 ps at FF (sign-off, met); top +15.6 ps at FF (sign-off of signoff_clean_j, met); flat +8.0 ps at FF at `u_tile0/load_data[2]_reg`, tile to tile +142.1 ps at FF (met) | signoff_clean_g (sign-off); signoff_clean_f (`make check-flat-timing`) |
 | fabric clock | 500 MHz | flat: SS setup +714.7 ps, hold +41.4 ps; FF setup +898.1 ps, hold +15.6 ps (met) | signoff_clean_f (`make check-flat-timing`) |
 | scan shift | 100 MHz, full scan | every flop a scan flop; netlist shift of the final netlists: tile chains 4 x 393 to 394 flops, 256 bits, 0 errors; top chains 0 to 3 through the eight tiles (3,144 to 3,152 flops), chain 4 (1,969 flops, clk) and chain 5 (60 flops, hclk), 384 bits, 0 errors (met) | signoff_clean_f (`make check-scan`) |
 | grant to result | at most 8 cycles, fixed | 7 cycles, spread 0 | bench `workload` (sign-off of signoff_clean_g) |
@@ -77,8 +78,8 @@ top. The tile's outline of 48.816 x
 | facing pins and channels | within one track, each net in its own channel | 3,612 pairs 0 tracks apart; 3,588 tile-to-tile nets routed, each in its own channel | signoff_clean_f (`make check-row-nets`) |
 | control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist (84 control samples after reset, 0 errors); the same on the RTL of ac93751 and its synthesized top, where the top's netlist of 4f2c991 failed | signoff_clean_f (`make check-x-reset`); `checks/x_reset.py` at ac93751 |
 | SLVT share | at most 28% | tile 4.24%, top 6.17%, all levels 4.43% (final netlists) | signoff_clean_f (`make check-slvt`) |
-| static IR drop | 3% per rail (tile 0.8%, top 2.2%) | tile 0.597% (sign-off, met); top 1.979% with each memory at its Liberty power 4.98 mW (sign-off, met); sum 2.576% (met); own check of the top with each memory at 2 mW: VDD 1.46%, VSS 0.92% | signoff_clean_f (sign-off; `make check-ir-split check-ir-top`) |
-| power | from the workload, with the gating saving | tile 10.283 mW over 2,386 ns (24.54 nJ); top 116.2 mW with each memory at its Liberty power (sign-off power check, passed); on equally long runs the gating saves 0.24% of the tile's energy on the workload and 0.12% with the paper's width mix, for 356 cells and 40.4 um2 | signoff_clean_f (sign-off); runs/power_width_mix.rst for the saving |
+| static IR drop | 3% per rail (tile 0.8%, top 2.2%) | tile 0.597% (sign-off, met); top 1.874% with each memory at its Liberty power 4.98 mW (sign-off of signoff_clean_j, met; 1.979% in signoff_clean_f); sum 2.576% (met); own check of the top with each memory at 2 mW: VDD 1.46%, VSS 0.92% | signoff_clean_f (sign-off; `make check-ir-split check-ir-top`) |
+| power | from the workload, with the gating saving | tile 10.283 mW over 2,386 ns (24.54 nJ); top 115.9 mW with each memory at its Liberty power (sign-off power check of signoff_clean_j, passed; 116.2 mW in signoff_clean_f); on equally long runs the gating saves 0.24% of the tile's energy on the workload and 0.12% with the paper's width mix, for 356 cells and 40.4 um2 | signoff_clean_f (sign-off); runs/power_width_mix.rst for the saving |
 | routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations at sign-off | signoff_clean_g |
 | RTL coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% on the RTL and bench of ac93751 (99.4% and 99.2% with the bench of signoff_clean_g) | sign-off coverage of signoff_clean_g; `signoff run --only` at ac93751 for the top |
 | mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 (passed); survivors listed in doc/verification.rst | sign-off mutants of signoff_clean_g; `signoff run --only` at ac93751 for the top |
@@ -87,14 +88,14 @@ top. The tile's outline of 48.816 x
 
 | criterion | check | run | state |
 | --- | --- | --- | --- |
-| tile and top signed off, flat timing met on every tile-to-tile path | `signoff run` on each level; `make check-flat-timing` | signoff_clean_g: SIGNOFF PASS iex_tile, SIGNOFF FAIL iex_cluster (setup -1.0 ps at one endpoint); signoff_clean_f: flat tile to tile +42.4 ps setup at SS, +142.1 ps hold at FF; the whole cluster -158.3 ps at SS | not met: the top is not signed off, and the whole cluster fails flat setup |
+| tile and top signed off, flat timing met on every tile-to-tile path | `signoff run` on each level; `make check-flat-timing` | signoff_clean_j: SIGNOFF PASS iex_tile, SIGNOFF FAIL iex_cluster (one slew pin, OPEN on it once pending and record are up to date); flat tile to tile +37.4 ps setup at SS; the whole cluster -132.0 ps at SS | not met: the top is not signed off, and the whole cluster fails flat setup |
 | each tile-to-tile net in its own channel, facing pins within one track | `make check-row-nets` | signoff_clean_f: 3,588 nets each in its own channel, 3,612 pairs 0 tracks apart | met |
 | latency bound, four results per cycle, a correct replay for every misprediction | sign-off bench and goals; `make check-bench-figures` for the replay cases | bench `workload` and `chain` (7 cycles, 4,000 results per 1,000 cycles) | met on the RTL |
 
 ## Release 1.0
 
 Not made. Release 1.0 is the commit whose `make signoff` from a clean checkout gives `SIGNOFF
-PASS` at both levels with every own check passing; signoff_clean_c to signoff_clean_g do not, so `signoff run
+PASS` at both levels with every own check passing; signoff_clean_c to signoff_clean_j do not, so `signoff run
 --release` and `make handoff` have not been run on a release build. The mutant survivors and the
 counter wrap test are settled in doc/verification.rst.
 
