@@ -357,12 +357,26 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco2.inputs | $(LIBS_ALL)
 	  SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN) IN=$(CLUSTER_DIR)/5_2_eco_repair.odb SPEF=$(CLUSTER_DIR)/5_2_eco_repair.spef OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
 
-$(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_2_eco.odb FORCE
+# A third pass sizes the drivers of the pins that the second pass's own routes leave over the
+# slew limit, judged on its extracted routes (signoff_clean_j: output8400/A, 337.6 ps against
+# 320 ps at SS). With no pin over the limit the database goes on as it is.
+$(CLUSTER_DIR)/eco3.inputs: $(CLUSTER_DIR)/5_2_eco.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
+	@$(STAMP) $@ $< $(CLUSTER_DIR)/5_2_eco.spef $(CLUSTER_FINAL_TILE_LIBS) flow/common/eco.tcl flow/iex_cluster/eco.tcl \
+	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=slew" \
+	  --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_DIR)/5_3_eco_slew.odb: $(CLUSTER_DIR)/eco3.inputs | $(LIBS_ALL)
+	@echo 'iex_cluster: slew on the routes of the second pass, log in $(CLUSTER_LOGS)/5_3_eco_slew.log'
+	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' ECO_REPAIRS=slew ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
+	  SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN) IN=$(CLUSTER_DIR)/5_2_eco.odb SPEF=$(CLUSTER_DIR)/5_2_eco.spef OUT=$@ \
+	  $(call run_backend,$(CLUSTER_LOGS)/5_3_eco_slew.log,flow/iex_cluster/eco.tcl)
+
+$(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_3_eco_slew.odb FORCE
 	@$(STAMP) $@ $< flow/iex_cluster/final.tcl --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/final.inputs
 	@echo 'iex_cluster: final database, DEF and netlists, log in $(CLUSTER_LOGS)/6_final.log'
-	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_2_eco.odb OUT=$@ \
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_3_eco_slew.odb OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/6_final.log,flow/iex_cluster/final.tcl)
 
 # GDS
@@ -444,7 +458,7 @@ cluster-row-ends: $(CLUSTER_DIR)/1_synth.v $(CLUSTER_TILE_NETLIST) | $(LIBS_SS)
 cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-grt: $(CLUSTER_DIR)/5_1_grt.odb
 cluster-route: $(CLUSTER_DIR)/5_route.odb
-cluster-eco: $(CLUSTER_DIR)/5_2_eco.odb
+cluster-eco: $(CLUSTER_DIR)/5_3_eco_slew.odb
 cluster-final: $(CLUSTER_DIR)/6_final.odb
 cluster-gds: $(CLUSTER_DIR)/6_final.gds
 cluster-views: $(CLUSTER_VIEW_FILES)
