@@ -67,4 +67,20 @@ Own checks
 ``make checks`` ran after sign-off on this build. Flat timing at SS: tile to tile setup +37.4 ps
 and hold +276.0 ps over 36 pairs of tiles; the whole cluster fails setup by 132.0 ps at
 ``u_tile7/g_lane[1].u_lane.rr_sel_rr[2]_reg`` (runs/north_slew_a.rst gives the cause); fabric
-clock setup +667.5 ps, hold +40.8 ps. CHECKS_STATUS
+clock setup +667.5 ps, hold +40.8 ps. At FF: tile to tile hold +141.1 ps, the whole cluster
+hold +8.0 ps (met). Row nets and skew (53.4 ps at SS) pass. The other own checks had not ended
+at landing.
+
+signoff_clean_j3
+----------------
+
+The same build continued with commit 73793dc, whose third ECO pass read the second pass's
+extracted routes, found the one pin over the slew limit and sized its driver (1 cell resized, 2
+nets routed again). Its ``make signoff``: ``SIGNOFF PASS iex_tile`` (27 passed) and ``SIGNOFF
+FAIL iex_cluster``, 28 passed, failed electrical, whose only failing items were the two pending
+rows of that pin: nothing failed under them. Slack passed (36 of 36), record, DRC, crossings and
+the rest passed. signoff/pending no longer holds those rows. A second sign-off run of this build
+with the new pending file, made with its own ``--out`` outside the build, failed ``levels`` (it
+found no run of the tile's own for this GDS there) and the record's power (33.6 mW, the tile's
+power not counted), both from where it ran; its other checks passed. No run at the build's own
+sign-off folder with the new pending file was made before landing.

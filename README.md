@@ -11,14 +11,15 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 ![The top of run signoff_clean_j: the eight tiles in one row with their 4 um channels, the four payload memories in the north strip, the top's cells coloured by kind over the north and south strips](runs/signoff_clean_j.png)
 
 **Status: the design is not signed off, and release 1.0 has not been made.** The last build,
-signoff_clean_j (`runs/signoff_clean_j.rst`, 25 December 2026, commit ac93751 with the top's ECO
-fix of 7c01211), holds the current RTL and gives `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL
-iex_cluster`. Setup at SS is now met (+0.7 ps), with hold (+15.6 ps at FF), crossings, IR
-(1.874%), DRC and the rest; the top fails on one pin over the slew limit at SS, `output8400/A`
-at 337.6 ps against 320 ps, left by the second ECO pass's own routes, and on two files that this
-landing brings up to date: the pending row of the earlier setup miss and the record of figures.
-With them, sign-off of that build reads OPEN on the slew pin alone (`signoff run --only
-slack,electrical,record`). Sizing that pin's driver needs one more ECO round and sign-off.
+signoff_clean_j3 (`runs/signoff_clean_j.rst`, 25 December 2026, commit 73793dc), holds the
+current RTL. Its `make signoff` gives `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL iex_cluster: 28
+passed; failed: electrical`, where the only failing items are the two pending rows for the slew
+pin `output8400/A` that its third ECO pass had fixed ("nothing fails under the pending row:
+remove the row"). This landing removes those rows. Setup at SS is met through the views, hold,
+slew, crossings, IR, DRC and the record pass. Sign-off of that build with the updated pending
+file was not run again before landing, so no `SIGNOFF PASS iex_cluster` line exists yet.
+signoff_clean_j, the same build before the third pass, gave +0.7 ps of setup at SS, +15.6 ps of
+hold at FF, IR 1.874% and 115.9 mW.
 
 The two earlier builds of the tag restart, of 4f2c991, stopped in the top's ECO
 (`runs/signoff_clean_h.rst`): at the hold margin of 15 ps the first pass inserted 904 hold
