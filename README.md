@@ -51,7 +51,7 @@ bench, sign-off's bench, coverage (100% of lines and branches of the top) and mu
 and 19 of 20, the two listed survivors) pass (`signoff run --only
 lock,design,bench,coverage,mutants` at ac93751), and the four-state x-reset check passes on the
 RTL and on the top's netlist from the flow's synthesis. No ECO script or patch of an earlier
-layout is kept, since both ECO passes are stages of the flow that run on each new database.
+layout is kept, since the three ECO passes are stages of the flow that run on each new database.
 
 RTL freeze is declared on the RTL of commit 7cc89c1 (doc/plan.rst, section Floorplan); the
 counter handshake (commits 1652d68, 625793c, 4f2c991 and ac93751) is the one change since, in the
