@@ -150,28 +150,46 @@ check-scan:
 	@$(PYTHON) checks/scan_shift.py --build $(CHECKS)/scan --kit-verilog $(KIT_VERILOG) \
 	  --tile $(TILE_CHECK_NETLIST) --top $(CLUSTER_CHECK_NETLIST)
 
-# COUNTER WRAP RUN
-# The counter_wrap run presets counters by a deposit inside dut, which sign-off's benches may not
-# make, so it is built apart with tb/iex_tb_preset.sv as its top and the kit's model of the
-# clock gate. It needs only the sources.
+# RUNS WITH DEPOSITS INSIDE DUT
+# The counter_wrap run presets counters, and the power_up runs set the counter handshake's
+# power-up state, by deposits inside dut, which sign-off's benches may not make. Both are built
+# apart with tb/iex_tb_preset.sv as their top and the kit's model of the clock gate, and need
+# only the sources.
 VERILATOR ?= verilator
 BENCH_THREADS ?= 2
 WRAP_BENCH := $(BUILD)/bench_wrap
 WRAP_PERIOD_NS ?= 1.111
 WRAP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/iex_cluster.json"))["files"] if not f.endswith("_ports.v")))')
 
-.PHONY: bench-counter-wrap
-bench-counter-wrap:
+$(WRAP_BENCH)/obj/bench: $(WRAP_RTL) tb/iex_tb.sv tb/iex_tb_pkg.svh tb/iex_tb_preset.sv ip/fakeregfile_64x64.v
 	@mkdir -p $(WRAP_BENCH)
 	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -j $(BENCH_THREADS) --Mdir $(WRAP_BENCH)/obj --top-module iex_tb_preset \
 	  -o bench --x-initial unique --x-assign unique -Itb -Irtl $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  ip/fakeregfile_64x64.v $(WRAP_RTL) tb/iex_tb.sv tb/iex_tb_preset.sv > $(WRAP_BENCH)/build.log 2>&1 \
-	  || { echo "FAIL bench-counter-wrap: Verilator failed, see $(WRAP_BENCH)/build.log"; exit 1; }
-	@$(WRAP_BENCH)/obj/bench +verilator+seed+1 +test=counter_wrap +period_ns=$(WRAP_PERIOD_NS) > $(WRAP_BENCH)/counter_wrap.log 2>&1; \
-	  grep -h '^counter_wrap:\|^ERROR\|^BENCH' $(WRAP_BENCH)/counter_wrap.log; \
-	  if grep -qx 'BENCH PASS' $(WRAP_BENCH)/counter_wrap.log && ! grep -q 'BENCH FAIL' $(WRAP_BENCH)/counter_wrap.log; then \
-	    echo "PASS bench-counter-wrap"; else echo "FAIL bench-counter-wrap, see $(WRAP_BENCH)/counter_wrap.log"; exit 1; fi
+	  || { echo "FAIL: Verilator failed on the bench with deposits, see $(WRAP_BENCH)/build.log"; exit 1; }
+
+# wrap_run: name, plusargs. Passes on a line BENCH PASS and no BENCH FAIL.
+wrap_run = $(WRAP_BENCH)/obj/bench +verilator+seed+1 $(2) > $(WRAP_BENCH)/$(1).log 2>&1; \
+  grep -h '^counter_wrap:\|^power_up:\|^ERROR\|^BENCH' $(WRAP_BENCH)/$(1).log | head -20; \
+  if grep -qx 'BENCH PASS' $(WRAP_BENCH)/$(1).log && ! grep -q 'BENCH FAIL' $(WRAP_BENCH)/$(1).log; then \
+    echo "PASS $(1)"; else echo "FAIL $(1), see $(WRAP_BENCH)/$(1).log"; failed=1; fi
+
+.PHONY: bench-counter-wrap bench-power-up
+bench-counter-wrap: $(WRAP_BENCH)/obj/bench
+	@failed=0; $(call wrap_run,counter_wrap,+test=counter_wrap +period_ns=$(WRAP_PERIOD_NS)); exit $$failed
+
+# The two power-up cases at the rated clocks with the interface specification's clk period
+# rounded to 1.112 ns, then the sweep of random power-up states at hclk 2.0, 0.556 and 4.448 ns.
+POWER_UP_CASE = +test=power_up +period_ns=1.112 +clk_phase_ns=0.556 +hclk_period_ns=2.0
+bench-power-up: $(WRAP_BENCH)/obj/bench
+	@failed=0; \
+	$(call wrap_run,power_up_1,$(POWER_UP_CASE) +power_up=1 +hclk_phase_ns=0.814); \
+	$(call wrap_run,power_up_2,$(POWER_UP_CASE) +power_up=2 +hclk_phase_ns=1.753); \
+	$(call wrap_run,power_up_sweep_2000,+test=power_up +power_up=0 +seed=1 +hclk_period_ns=2.0 +period_ns=$(WRAP_PERIOD_NS)); \
+	$(call wrap_run,power_up_sweep_556,+test=power_up +power_up=0 +seed=2 +hclk_period_ns=0.556 +period_ns=$(WRAP_PERIOD_NS)); \
+	$(call wrap_run,power_up_sweep_4448,+test=power_up +power_up=0 +seed=3 +hclk_period_ns=4.448 +period_ns=$(WRAP_PERIOD_NS)); \
+	exit $$failed
 
 # ALL CHECKS
 # Every check runs, and the target fails if any of them did.

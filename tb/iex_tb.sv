@@ -2794,12 +2794,245 @@ module iex_tb;
     finish_run(bench_checks >= 9 && counter_reads >= 8, "too few counter checks");
   endtask
 
+  // RUN: POWER-UP
+  // Both resets after a power-up, from a state of the counter handshake set by a deposit that
+  // only the top in tb/iex_tb_preset.sv makes (the bits are listed there). Sign-off builds this
+  // bench without that top, because its benches may not reach inside dut, and there the run
+  // fails. Each case ends, once CORE_READY is known by the interface specification's bounds,
+  // with a STATUS read that must show 1, a clear that must end OKAY, and a read of every counter
+  // that must end OKAY and hold what the model counts since the core reset.
+  // +power_up=1 and +power_up=2 start at time 0, with clk rising at multiples of 1.112 ns
+  // (+period_ns=1.112 +clk_phase_ns=0.556) and hclk at 2.0 ns. In both the slave powers up with
+  // pause and restarted set, request tag 10 and its CORE_READY synchronizer at 1, and the core
+  // domain with ready set, paused set and the restarted flag seen.
+  //   1 (+hclk_phase_ns=0.814): the core reset synchronizer powers up at 0. rst_n and hresetn
+  //     fall at 0.04 ns; hresetn rises after the hclk edges of 0.814 and 2.814 ns, rst_n at
+  //     8.197 ns. STATUS is read at the hclk edge of 80.814 ns.
+  //   2 (+hclk_phase_ns=1.753): the core domain powers up out of reset. hresetn is low from
+  //     0.04 ns for the seven hclk edges from 1.753 to 13.753 ns, and rst_n from 23.985 to
+  //     29.496 ns. STATUS is read at the hclk edge of 71.753 ns.
+  // +power_up=0 is a sweep at the bench's clocks of POWER_UP_ROUNDS power-ups of the handshake,
+  // each from random bits of the bench's seed on all of its registers, in three kinds by turns:
+  // both resets falling together, hresetn low for one to three hclk edges and rst_n for 3.1 clk
+  // cycles up to six clk cycles past hresetn's rise; the fabric reset first, for one to eight
+  // edges, and the core reset 0 to 20 ns after it; the core reset first, the fabric reset
+  // falling 0 to 30 ns after rst_n, with hresetn high at power-up. The core reset synchronizer
+  // takes random bits too where rst_n falls at power-up.
+  localparam int POWER_UP_ROUNDS = 300;
+  localparam logic [63:0] POWER_UP_ISSUE = {11'd0, 2'b00,                  // core reset synchronizer
+                                            2'b11, 2'b11, 4'b1100,         // counters: synchronizers
+                                            1'b0, 1'b1, 2'b10, 2'b10, 2'b10, 1'b1,
+                                            4'b1100, 4'b1100, 2'b00, 2'b11, 2'b11,  // slave: synchronizers
+                                            1'b0, 2'b11, 1'b0, 1'b1, 1'b0, 4'h0, 1'b0,
+                                            1'b1, 4'hf, 2'b10, 1'b1, 1'b1};
+  bit powerup_request = 1'b0;
+  bit powerup_reset_sync = 1'b0;
+  int powerup_done = 0;
+  logic [63:0] powerup_bits = '0;
+  real clk_phase = 0.0;
+
+  task automatic power_up_deposit(logic [63:0] bits, bit reset_sync);
+    int deposits;
+    deposits = powerup_done;
+    powerup_bits = bits;
+    powerup_reset_sync = reset_sync;
+    powerup_request = 1'b1;
+    #0.001;
+    powerup_request = 1'b0;
+    check(powerup_done == deposits + 1, "no power-up deposit in this build, power_up runs with tb/iex_tb_preset.sv as top");
+  endtask
+
+  task automatic set_rst_n(logic value);
+    rst_n = value;
+    rst_change_time = $realtime;
+    if (!value)
+      model.rst_fall = cycle;
+  endtask
+
+  // The latest time at which STATUS.CORE_READY may still differ from cluster_ready.
+  function automatic real ready_bound(real hresetn_rise, real ready_rise);
+    real fabric;
+    real core;
+    fabric = hresetn_rise + 18.0 * clk_period + 16.0 * hclk_period;
+    core = ready_rise + 8.0 * clk_period + 8.0 * hclk_period;
+    return fabric > core ? fabric : core;
+  endfunction
+
+  task automatic power_up_checks(string where, int round, output int reads_ok);
+    localparam logic [11:0] COUNTER_ADDR[COUNTERS] = '{
+      A_MISPREDICT, A_MISPREDICT + 12'h4, A_MISPREDICT + 12'h8, A_MISPREDICT + 12'hc,
+      A_CANCEL, A_CANCEL + 12'h4, A_CANCEL + 12'h8, A_CANCEL + 12'hc, A_RESULTS};
+    logic [31:0] data;
+    bit error;
+    bit ok;
+    logic [11:0] cleared;
+    reads_ok = 0;
+    ahb_read(A_STATUS, data, error);
+    check(!error && data == 32'd1, $sformatf("%s: STATUS reads %h (error %0d) past the bounds, expected CORE_READY 1",
+                                            where, data, error));
+    cleared = COUNTER_ADDR[round % COUNTERS];
+    ahb_write(cleared, '0, error);
+    check(!error, $sformatf("%s: clear of %h answered ERROR", where, cleared));
+    for (int n = 0; n < COUNTERS; n++) begin
+      read_counter_checked(COUNTER_ADDR[(round + n) % COUNTERS], round, ok);
+      reads_ok += ok;
+    end
+  endtask
+
+  task automatic run_power_up_case(int which);
+    real read_at;
+    int reads_ok;
+    #0.01;
+    power_up_deposit(POWER_UP_ISSUE | (which == 2 ? 64'(3) << 51 : 64'd0), 1'b1);
+    #(0.04 - $realtime);
+    if (which == 1) begin
+      set_rst_n(1'b0);
+      hresetn = 1'b0;
+      repeat (2)
+        @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+      #(8.197 - $realtime);
+      set_rst_n(1'b1);
+      read_at = 79.0;
+    end else begin
+      hresetn = 1'b0;
+      repeat (7)
+        @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+      #(23.985 - $realtime);
+      set_rst_n(1'b0);
+      repeat (3)
+        @(posedge clk);
+      #0.01;
+      monitor_on = 1'b1;
+      #(29.496 - $realtime);
+      set_rst_n(1'b1);
+      read_at = 70.0;
+    end
+    #(read_at - $realtime);
+    check(cluster_ready, $sformatf("power-up case %0d: cluster_ready low at %0.3f ns", which, $realtime));
+    power_up_checks($sformatf("power-up case %0d", which), 0, reads_ok);
+    $display("power_up: case %0d, STATUS read from %0.3f ns, %0d of %0d counter reads answered OKAY",
+             which, read_at, reads_ok, COUNTERS);
+    finish_run(powerup_done == 1 && reads_ok == COUNTERS, "power-up case did not end with every counter read OKAY");
+  endtask
+
+  task automatic run_power_up_sweep();
+    int reads_ok;
+    int all_ok;
+    int kinds[3];
+    all_ok = 0;
+    kinds = '{0, 0, 0};
+    for (int round = 0; round < POWER_UP_ROUNDS; round++) begin
+      int kind;
+      int edges;
+      real fall;
+      real hresetn_rise;
+      real rst_rise;
+      real rst_low;
+      real gap;
+      kind = round % 3;
+      kinds[kind]++;
+      htick(2 + rng.below(4));
+      #(rng.below(1000) * 0.002);
+      fall = $realtime;
+      case (kind)
+        0: begin
+          // BOTH TOGETHER
+          edges = 1 + rng.below(3);
+          rst_low = clk_period * 3.1 + rng.below(1000) * 0.001 * (edges * hclk_period + 6.0 * clk_period);
+          set_rst_n(1'b0);
+          hresetn = 1'b0;
+          power_up_deposit(rng.next(), 1'b1);
+          fork
+            begin
+              #(rst_low);
+              set_rst_n(1'b1);
+            end
+          join_none
+          repeat (edges)
+            @(posedge hclk);
+          #0.1;
+          hresetn = 1'b1;
+          hresetn_rise = $realtime;
+        end
+        1: begin
+          // FABRIC RESET FIRST
+          edges = 1 + rng.below(8);
+          gap = rng.below(1000) * 0.02;
+          rst_low = clk_period * (3.1 + rng.below(1000) * 0.005);
+          hresetn = 1'b0;
+          power_up_deposit(rng.next(), 1'b0);
+          repeat (edges)
+            @(posedge hclk);
+          #0.1;
+          hresetn = 1'b1;
+          hresetn_rise = $realtime;
+          #(gap);
+          set_rst_n(1'b0);
+          #(rst_low);
+          set_rst_n(1'b1);
+        end
+        default: begin
+          // CORE RESET FIRST
+          edges = 1 + rng.below(8);
+          gap = rng.below(1000) * 0.03;
+          rst_low = clk_period * (3.1 + rng.below(1000) * 0.005);
+          set_rst_n(1'b0);
+          power_up_deposit(rng.next(), 1'b1);
+          fork
+            begin
+              #(rst_low);
+              set_rst_n(1'b1);
+            end
+          join_none
+          #(gap);
+          @(posedge hclk);
+          #0.1;
+          hresetn = 1'b0;
+          repeat (edges)
+            @(posedge hclk);
+          #0.1;
+          hresetn = 1'b1;
+          hresetn_rise = $realtime;
+        end
+      endcase
+      if (rst_n !== 1'b1)
+        @(posedge rst_n);
+      rst_rise = $realtime;
+      if (cluster_ready !== 1'b1)
+        @(posedge cluster_ready);
+      if (ready_bound(hresetn_rise, $realtime) > $realtime)
+        #(ready_bound(hresetn_rise, $realtime) - $realtime);
+      power_up_checks($sformatf("power-up round %0d (kind %0d, %0d hclk edges, rst_n low %0.3f ns from %0.3f ns)",
+                                round, kind, edges, rst_rise - fall, fall), round, reads_ok);
+      if (reads_ok == COUNTERS)
+        all_ok++;
+    end
+    $display("power_up: %0d rounds (%0d both together, %0d fabric reset first, %0d core reset first), %0d with every counter read OKAY",
+             POWER_UP_ROUNDS, kinds[0], kinds[1], kinds[2], all_ok);
+    finish_run(powerup_done == POWER_UP_ROUNDS && all_ok == POWER_UP_ROUNDS, "power-up rounds without every counter read OKAY");
+  endtask
+
+  task automatic run_power_up();
+    int which;
+    which = 0;
+    void'($value$plusargs("power_up=%d", which));
+    if (which == 0)
+      run_power_up_sweep();
+    else
+      run_power_up_case(which);
+  endtask
+
   // MAIN
   initial begin
     int watchdog_cycles;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("hclk_period_ns=%f", hclk_period));
     void'($value$plusargs("hclk_phase_ns=%f", hclk_phase));
+    void'($value$plusargs("clk_phase_ns=%f", clk_phase));
     void'($value$plusargs("pair_hclk_period_ns=%f", pair_hclk_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2815,9 +3048,12 @@ module iex_tb;
     $display("run %s, clk period %0.3f ns, hclk period %0.3f ns, seed %0d", test_name, clk_period, hclk_period, seed);
 
     fork
-      forever begin
-        #(clk_period / 2.0);
-        clk = ~clk;
+      begin
+        #(clk_phase);
+        forever begin
+          #(clk_period / 2.0);
+          clk = ~clk;
+        end
       end
       begin
         #(hclk_phase);
@@ -2828,7 +3064,7 @@ module iex_tb;
       end
     join_none
 
-    watchdog_cycles = test_name == "fabric_reset" ? 200000 : test_name == "counters" ? 80000 : 40000;
+    watchdog_cycles = test_name == "fabric_reset" || test_name == "power_up" ? 200000 : test_name == "counters" ? 80000 : 40000;
     fork
       begin
         #(watchdog_cycles * clk_period);
@@ -2837,6 +3073,13 @@ module iex_tb;
         $finish;
       end
     join_none
+
+    // POWER-UP CASES, WHICH SET BOTH RESETS FROM TIME 0
+    if (test_name == "power_up" && $test$plusargs("power_up=") && !$test$plusargs("power_up=0")) begin
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+      run_power_up();
+    end
 
     // RESETS AT START
     repeat (4) @(posedge hclk);
@@ -2860,6 +3103,7 @@ module iex_tb;
       "models": run_models();
       "counters": run_counters();
       "counter_wrap": run_counter_wrap();
+      "power_up": run_power_up();
       default: finish_run(1'b0, $sformatf("unknown run '%s'", test_name));
     endcase
   end

@@ -21,6 +21,8 @@ FUNCTION_STEPS = [
      [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "model"]),
     ("counter wrap run, built apart from sign-off",
      MAKE + ["bench-counter-wrap"]),
+    ("power-up runs, built apart from sign-off",
+     MAKE + ["bench-power-up"]),
 ]
 FLOW_STEPS = [
     ("generated hop budgets against the tile's constraints",
