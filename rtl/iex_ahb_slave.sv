@@ -93,14 +93,16 @@ module iex_ahb_slave (
   end
 
   // TAG RESTART
-  // A fabric reset while the core domain is seen not ready restarts the tags, which is also how
-  // they leave an unknown state. The slave first asks the clk side to pause, and changes tag,
-  // select and write only once it sees the clk side paused, so the clk side takes none of them.
-  // restarted tells the clk side that the tags have changed. The slave ends the pause once the
-  // clk side, paused and seeing restarted, has seen the restarted tag twice in a row, so every
-  // answer still on its way from before the restart has arrived, and it sends nothing more until
-  // it sees the clk side no longer paused. A restart counts as the core domain not ready:
-  // STATUS.CORE_READY reads 0 and counter accesses end with ERROR.
+  // A fabric reset while STATUS.CORE_READY reads 0 restarts the tags: while the core domain is
+  // seen not ready, which is also how the tags leave an unknown state, and while a restart is
+  // under way, which it starts again from its first step, so that pause and restarted leave their
+  // power-up state too. The slave first asks the clk side to pause, and changes tag, select and
+  // write only once it sees the clk side paused, so the clk side takes none of them. restarted
+  // tells the clk side that the tags have changed. The slave ends the pause once the clk side,
+  // paused and seeing restarted, has seen the restarted tag twice in a row, so every answer still
+  // on its way from before the restart has arrived, and it sends nothing more until it sees the
+  // clk side no longer paused. A restart counts as the core domain not ready: STATUS.CORE_READY
+  // reads 0 and counter accesses end with ERROR.
   logic restarting;
   logic core_ready_now;      // as STATUS.CORE_READY shows it
 
@@ -210,12 +212,12 @@ module iex_ahb_slave (
   // Outside a restart the tag steps, and select and write change, only when the clk side has
   // answered the tag, so they are stable whenever the clk side can take them. While the core
   // domain is seen not ready, the tag steps with no counter selected, which the clk side needs
-  // after a core reset before it takes a request. A fabric reset while the core domain is seen
-  // ready keeps the tags, and the next request waits for the answer to the last one.
+  // after a core reset before it takes a request. A fabric reset while CORE_READY reads 1 keeps
+  // the tags, and the next request waits for the answer to the last one.
   localparam logic [3:0] NO_COUNTER = 4'hf;
 
   always_ff @(posedge hclk) begin
-    if (hreset && !core_ready_seen) begin
+    if (hreset && !core_ready_now) begin
       pause <= 1'b1;
       restarted <= 1'b0;
     end else if (pause) begin
