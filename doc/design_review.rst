@@ -59,8 +59,9 @@ run that covers the finding, and runs/ says whether it has passed.
        seen a tag change, and every tag change that the ``hclk`` side makes while it sees the core
        domain not ready selects no counter. A fabric reset's restart of the tags changes them only
        while the ``clk`` side is paused and takes nothing, and the pause ends once every older
-       answer has arrived.
-     - bench ``core_reset``, ``fabric_reset``
+       answer has arrived. A fabric reset during a restart starts it again, so after power-up
+       the handshake leaves whatever state it powered up in.
+     - bench ``core_reset``, ``fabric_reset``; ``power_up`` (built apart from sign-off)
    * - R6
      - With a 50 ps hold allowance between tiles, skew plus derate on unshared insertion (62 ps
        at the 40 ps target) fails flat hold on short crossings.

@@ -375,6 +375,13 @@ Open items
   only while ``hclk`` runs. After a fabric reset that met it at 0 it stays 0 for up to 18 ``clk``
   and 16 ``hclk`` cycles after ``hresetn`` rises, and only while ``clk`` runs (interface
   specification, section AHB-Lite registers).
+* After power-up both resets must act, in either order and each of any length that the
+  specification allows; until the fabric reset has acted the AHB-Lite port's state is unknown,
+  and CORE_READY may read 0 at that reset with the core domain up, which restarts the tags and
+  costs the bound above. CORE_READY then reads 1 within the bounds and counter accesses end
+  with OKAY (interface specification, section AHB-Lite registers). The ``power_up`` runs test
+  this from two fixed power-up states and 900 random ones, with no formal proof
+  (doc/verification.rst, section Power-up).
 * The tile views of the current flow are written without the SDC's port loads, with the
   crossing inputs at a BUFx6f's slew at SS and TT and at their pins' capacitance at FF, and with
   derated checks. On tile_route_l against flat timing each feedthrough hop reads -0.9 to +5.9 ps

@@ -482,7 +482,14 @@ If CORE_READY reads 0 when the fabric reset acts, the slave restarts the request
 It first has the core domain pause, so that the core domain takes no request while the tag
 changes, and it ends the pause only once every answer sent before the restart has arrived. Until
 the core domain is seen out of the pause, CORE_READY reads 0 and counter accesses end with ERROR.
-``clk`` must run for the restart to end.
+``clk`` must run for the restart to end. A fabric reset during a restart starts it again.
+
+After power-up both resets must act, in either order, each of any length that section Ports and
+section Core reset and ``cluster_ready`` allow. Until then the slave's state is unknown, and
+CORE_READY may read 0 at a fabric reset even while the core domain is up. Whatever state the
+cluster powered up in, the rules and bounds of this section hold once both resets have acted:
+with ``cluster_ready`` high, CORE_READY reads 1 within the bounds above, and counter accesses
+end with OKAY and return the counts made since the core reset.
 
 Scan
 ----

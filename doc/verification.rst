@@ -2,8 +2,9 @@ Verification
 ============
 
 The testbench (``tb/iex_tb.sv``) drives ``iex_cluster`` at its ports only and checks every
-result and cancel against its own model of the interface specification. The one exception is the
-counter preset of the ``counter_wrap`` run (section Counter wrap). It was written from the
+result and cancel against its own model of the interface specification. The exceptions are the
+counter preset of the ``counter_wrap`` run (section Counter wrap) and the power-up states of the
+``power_up`` runs (section Power-up), which are deposited inside the design. It was written from the
 specification, not from the RTL. The tiles are tested where they stand. The reference model
 (``model/iex_model.py``) generates the ALU vectors and a replay trace (``tests/cases/``), which
 the bench plays as a cross-check of its own model.
@@ -60,6 +61,11 @@ Runs
      - RESULTS, MISPREDICT[0] and CANCEL[1] preset just below the wrap, four results in one cycle
        across it, a misprediction and four cancels across it, a clear after it. Built and run
        apart from sign-off (section Counter wrap)
+   * - ``power_up``
+     - both resets after a power-up, from power-up states of the counter handshake set by a
+       deposit: the two cases with the slave paused and restarted set while it sees the core
+       domain ready, and a sweep of 300 random power-up states in three orders of the resets.
+       Built and run apart from sign-off (section Power-up)
 
 Every run prints ``COVER replay <case> <count>`` for the replay cases it saw (distance-1
 misprediction, cancelled producer at distances 1 to 4, poison, cancel of a replay, grant in the
@@ -203,6 +209,42 @@ We saw the run fail on a bad input. A copy of ``iex_counters.sv`` in the build f
 at 0xFFFF_FFFF in place of the wrap, built by the same target with ``WRAP_RTL`` naming it, read
 0xFFFF_FFFF four times where the table has 1, 0, 2 and 7. The directed checks and the AHB monitor
 both reported it, and the run ended with ``BENCH FAIL``.
+
+Power-up
+--------
+
+The ``power_up`` runs set the power-up state of the counter handshake by a deposit from
+``tb/iex_tb_preset.sv``, the top of section Counter wrap: every register of the handshake on
+both sides, the stages of its seven synchronizers, the slave's response registers and MODE, and
+where ``rst_n`` falls at power-up the core reset synchronizer. The bench cannot reach these
+states through the ports, since a reset sets them. Each case ends, once the bounds of the
+interface specification (section AHB-Lite registers) have passed, with a STATUS read that must
+show CORE_READY 1, a clear that must end OKAY and a read of all nine counters that must end OKAY
+and hold what the model counts since the core reset.
+
+* ``+power_up=1``: clk rising at multiples of 1.112 ns, hclk at 0.814 ns and every 2.0 ns. The
+  slave powers up paused with restarted set, request tag 10 and its CORE_READY synchronizer at 1;
+  the core domain with ready and paused set and its core reset synchronizer at 0. ``rst_n`` and
+  ``hresetn`` fall at 0.04 ns, ``hresetn`` rises after the hclk edges of 0.814 and 2.814 ns,
+  ``rst_n`` at 8.197 ns; STATUS is read at the hclk edge of 80.814 ns.
+* ``+power_up=2``: the same clk, hclk at 1.753 ns and every 2.0 ns, the same slave state, the core
+  domain out of reset. ``hresetn`` is low for the seven hclk edges from 1.753 to 13.753 ns,
+  ``rst_n`` from 23.985 to 29.496 ns; STATUS is read at the hclk edge of 71.753 ns.
+* ``+power_up=0``: 300 power-ups at clk 1.111 ns, each from random bits of the run's seed on all
+  the registers above, in turn: both resets falling together, ``hresetn`` low for one to three
+  hclk edges and ``rst_n`` low from 3.1 clk cycles up to six clk cycles past the rise of
+  ``hresetn``; the fabric reset first, for one to eight edges, and the core reset 0 to 20 ns after
+  it; the core reset first, with ``hresetn`` high at power-up and falling 0 to 30 ns after
+  ``rst_n``, for one to eight edges. ``make bench-power-up`` runs it at hclk 2.0, 0.556 and
+  4.448 ns with seeds 1, 2 and 3.
+
+``make bench-power-up`` builds the top as ``make bench-counter-wrap`` does, runs the five and
+passes when each prints ``BENCH PASS``. CI runs it in its function stream.
+
+No traffic runs during these runs, so every count read is 0 and the clear has nothing to clear;
+the counts themselves are tested by the other runs. All five pass on the current RTL. On the RTL
+of commit d684182, where only a fabric reset that met the core domain seen not ready restarted
+the tags, all five fail (runs/power_up.rst).
 
 Power workloads
 ---------------
@@ -353,6 +395,11 @@ Known gaps
   ports; the power run shows it.
 * Clock pairs other than the rated one are run by hand only, but for the last parts of
   ``fabric_reset`` at ``hclk`` 4.0, 0.5, 0.7 and 3.3 ns (section Counter handshake).
+* The ``power_up`` sweep draws the handshake's power-up state at random, and on the RTL of
+  d684182 only 1, 1 and 3 of its 300 rounds at the three periods met the state that stays paused;
+  the two fixed cases are what shows that state each time. The rest of the design starts the run
+  from the bench's own reset, not from a random state; sign-off's gate-level runs start the
+  netlists from random states, but only with the bench's own reset order.
 * The tag restart rests on an ordering argument, written in the comments of ``iex_ahb_slave`` and
   ``iex_counters``: the slave changes the tags only once it sees the core domain paused, and the
   core domain reports the restarted tag only after its synchronizer has shown it in two cycles in

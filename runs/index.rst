@@ -496,6 +496,15 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - power_up
+     - top
+     - bench runs from power-up states of the counter handshake, two fixed cases and three sweeps of 300, before and after the restart in a restart under way
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
    * - signoff_clean_j
      - both
      - both levels with the tag restart of ac93751; tile SIGNOFF PASS, top SIGNOFF FAIL on one slew pin (337.6 ps), a stale pending row and the record, OPEN on the slew pin once both files are brought up to date
