@@ -420,6 +420,8 @@ module iex_tb;
     bit error;
     int waits;
     int accept_hcycle;
+    int accept_cycle;                    // clk cycles at the address phase and at the end
+    int done_cycle;
   } ahb_rsp_t;
 
   ahb_req_t ahb_queue[$];
@@ -457,6 +459,7 @@ module iex_tb;
         ahb_rsp[data_phase.id].rdata = select_dut ? ahb_hrdata : {20'hdef00, data_phase.addr};
         ahb_rsp[data_phase.id].error = select_dut ? ahb_hresp : 1'b0;
         ahb_rsp[data_phase.id].waits = data_waits;
+        ahb_rsp[data_phase.id].done_cycle = cycle;
       end
       data_valid = 1'b0;
       other_busy = 1'b0;
@@ -466,6 +469,7 @@ module iex_tb;
         data_valid = 1'b1;
         data_waits = 0;
         ahb_rsp[address_phase.id].accept_hcycle = hcycle;
+        ahb_rsp[address_phase.id].accept_cycle = cycle;
         if (!address_phase.to_dut && address_phase.trans[1]) begin
           other_busy = 1'b1;
           other_wait = address_phase.waits;
@@ -531,6 +535,8 @@ module iex_tb;
     blank.error = 1'b0;
     blank.waits = 0;
     blank.accept_hcycle = -1;
+    blank.accept_cycle = -1;
+    blank.done_cycle = -1;
     r.id = ahb_ids;
     ahb_ids++;
     ahb_rsp[r.id] = blank;
@@ -1755,6 +1761,19 @@ module iex_tb;
   endtask
 
   // RUN: FABRIC RESET
+  // A counter read that ended OKAY returns its own counter as it stood in a clk cycle of its
+  // window, also when it sent its request only once the answer to a cut request had arrived.
+  // The AHB monitor leaves such a read unjudged, since it comes right after a fabric reset.
+  function automatic void check_counter_read(int id, logic [11:0] addr, int round);
+    ahb_rsp_t r;
+    r = ahb_rsp[id];
+    if (!r.done || r.error)
+      return;
+    check(model.counts.fits(counter_index(addr), r.rdata, r.accept_cycle - 2, r.done_cycle),
+          $sformatf("round %0d: %h reads %0d after the fabric reset; cycles %0d to %0d allow%s", round, addr, r.rdata,
+                    r.accept_cycle - 2, r.done_cycle, model.counts.range_text(counter_index(addr), r.accept_cycle - 2, r.done_cycle)));
+  endfunction
+
   task automatic run_fabric_reset();
     logic [31:0] data;
     bit error;
@@ -1822,8 +1841,10 @@ module iex_tb;
       if (counter_first) begin
         check(ahb_rsp[ids[0]].rdata[1:0] == 2'b11, $sformatf("MODE reads %h after the fabric reset", ahb_rsp[ids[0]].rdata));
         check(ahb_rsp[ids[2]].rdata[1:0] == 2'b10, $sformatf("MODE reads %h after writing 2", ahb_rsp[ids[2]].rdata));
+        check_counter_read(first_id, other, n);
       end else begin
         check(ahb_rsp[ids[0]].rdata[1:0] == 2'b01, $sformatf("MODE reads %h after writing 1 first", ahb_rsp[ids[0]].rdata));
+        check_counter_read(ids[1], other, n);
       end
       htick(7 + n % 5);
     end
