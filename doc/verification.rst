@@ -278,10 +278,10 @@ Coverage and mutants
 twelve runs of this bench, in the top's sign-off of ``make ci``, and the mutant check passed its
 bars there.
 
-We ran the mutants of both levels on this bench, one level after the other, with
-``signoff run signoff/iex_tile.toml --only bench,mutants`` and the same for the top. The RTL is
-the frozen RTL, and the bench is the one committed in 0821fde. The
-outputs are not committed.
+The mutants of both levels were run with ``signoff run signoff/iex_tile.toml --only
+bench,mutants`` and the same for the top: the tile on the frozen RTL with the bench of commit
+0821fde, the top on the RTL of commit dac629c with the bench of commit f93605f. The outputs are
+not committed.
 
 .. list-table::
    :header-rows: 1
@@ -293,14 +293,15 @@ outputs are not committed.
      - survivors
    * - top
      - 29 of 30 caught, 4 proved equivalent (bar 26)
-     - 19 of 20 caught, 1 proved equivalent (bar 14)
-     - 2, the same verdicts as before this bench
+     - 18 of 20 caught, 1 proved equivalent (bar 14)
+     - 3
    * - tile
      - 28 of 30 caught, 2 proved equivalent (bar 26)
      - 18 of 20 caught, 1 proved equivalent (bar 14)
      - 4, one fewer than before this bench
 
-Two mutants of the top survive, and no test at the ports can show either:
+Three mutants of the top survive. For the first two no test at the ports can show the change;
+the third changes only how soon CORE_READY rises, within the specification's bound:
 
 * ``u_width_tags`` ``|tag_hit`` stuck at 0, so the tag write is off, every tag stays at 64 bits
   and no operand is ever gated. The tags feed only the gating decision, and gating changes no
@@ -309,6 +310,19 @@ Two mutants of the top survive, and no test at the ports can show either:
   their valid bits from inputs that are already masked by ``cluster_ready``, and they flush in
   three cycles, so under the specification's minimum reset of three cycles the ports cannot
   show it.
+* ``u_counters.restarted_seen`` stuck at 1 in ``paused_restarted``, so the core domain reports
+  the restarted tag as soon as it sees pause and tag 00 twice, without waiting to see
+  restarted. This differs from the design only in a restart that begins with tag 00 already
+  sent and seen: there the restart changes neither the tag nor what the core domain has seen,
+  the core domain takes a request only on a tag change, and the pause ends up to about two
+  ``clk`` and two ``hclk`` cycles sooner, so CORE_READY rises sooner. The specification bounds
+  that rise from above only. This is by reasoning; the mutant check's proof did not settle it.
+
+The draw on the RTL of dac629c also held the restart condition inverted in the logic of
+``held_select``, so that a counter access that waits for the answer to a cut request sends a
+select that was never written. It survived the bench of d81389a, whose AHB monitor leaves reads
+right after a fabric reset unjudged. The ``fabric_reset`` run now checks the counter read of
+each R5 round against the model, and the mutant is caught.
 
 Sign-off tests the tile through the top, and its note names all eight tile instances. The
 failing runs of the regfile mutant show the wrong value in every byte, so each mutant is in all
