@@ -131,6 +131,7 @@ under `$FLOW_HOME/platforms/asap7`, and, for `make model` only, the Debian packa
 | `make model` | the Murphi models of the replay protocol and pipeline (outside CI) |
 | `make handoff` | copies the GDS and views of both levels into `build/handoff` with a `MANIFEST` of sizes and SHA-256 sums; it builds nothing and fails on a missing view |
 | `make bench-counter-wrap` | the bench's `counter_wrap` run, which presets counters inside the design and so is built apart from sign-off (doc/verification.rst) |
+| `make bench-power-up` | the bench's `power_up` runs, which set power-up states of the counter handshake inside the design and so are built apart from sign-off (doc/verification.rst, section Power-up) |
 
 The hand-off views of each level come from its final database. `make tile-views` writes them to
 `build/iex_tile/views` and `make cluster-views` to `build/iex_cluster/views`, and `make tile-gds`
