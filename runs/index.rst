@@ -496,6 +496,15 @@ record beside this file.
      - n/a
      - n/a
      - see record
+   * - signoff_clean_k
+     - both
+     - both levels from a clean checkout with the RTL of dac629c; the top routed with 0 violations against the tile's stand-in views, the tile still in detailed route at landing; no sign-off
+     - +6.5 (top, global route)
+     - 0.0
+     - +5.0 (FF, top, global route)
+     - 0
+     - 0 (top)
+     - see record
    * - power_up
      - top
      - bench runs from power-up states of the counter handshake, two fixed cases and three sweeps of 300, before and after the restart in a restart under way

@@ -10,23 +10,21 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 
 ![The top of run signoff_clean_j: the eight tiles in one row with their 4 um channels, the four payload memories in the north strip, the top's cells coloured by kind over the north and south strips](runs/signoff_clean_j.png)
 
-**Status: the design is not signed off, and release 1.0 has not been made.** The last build,
-signoff_clean_j3 (`runs/signoff_clean_j.rst`, 25 December 2026, commit 73793dc), holds the
-current RTL. Its `make signoff` gives `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL iex_cluster: 28
-passed; failed: electrical`, where the only failing items are the two pending rows for the slew
-pin `output8400/A` that its third ECO pass had fixed ("nothing fails under the pending row:
-remove the row"). This landing removes those rows. Setup at SS is met through the views, hold,
-slew, crossings, IR, DRC and the record pass. Sign-off of that build with the updated pending
-file was not run again before landing, so no `SIGNOFF PASS iex_cluster` line exists yet.
-signoff_clean_j, the same build before the third pass, gave +0.7 ps of setup at SS, +15.6 ps of
-hold at FF, IR 1.874% and 115.9 mW.
-
-The two earlier builds of the tag restart, of 4f2c991, stopped in the top's ECO
-(`runs/signoff_clean_h.rst`): at the hold margin of 15 ps the first pass inserted 904 hold
-buffers and the router stalled at 350 violations in the north strip, and in both the second pass
-stopped with RSZ-0074 after sizing a driver for slew, which commit 7c01211 mends. In
-signoff_clean_j the same margin gave 871 buffers and routed clean. The tile's layout is the one
-of signoff_clean_g.
+**Status: the design is not signed off, and release 1.0 has not been made.** The current RTL
+(commit dac629c, issue 39) has no finished layout. Its build, signoff_clean_k
+(`runs/signoff_clean_k.rst`, 26 December 2026), had routed the top with 0 violations against the
+tile's stand-in views (setup +6.5 ps at SS and hold +5.0 ps at FF at global route) and was still
+in the tile's detailed route when this landing was made, so it has no sign-off verdict. The last
+finished layout is signoff_clean_j3 (`runs/signoff_clean_j.rst`, 25 December 2026), of commit
+73793dc with the RTL of ac93751, which the current RTL changes in one condition of the top's
+`iex_ahb_slave`. Its `make signoff` gave `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL iex_cluster:
+28 passed; failed: electrical`, where the only failing items were two pending rows for the slew
+pin `output8400/A` that its third ECO pass had fixed; d684182 removed those rows, and no sign-off
+run with the updated pending file followed, so no `SIGNOFF PASS iex_cluster` line exists. In that
+layout setup at SS is met through the views (+0.7 ps in signoff_clean_j, before the third pass),
+and hold (+15.6 ps at FF), slew, crossings, IR (1.874%), DRC and the record pass; power 115.9 mW.
+The tile's layout is the one of signoff_clean_g. No ECO script or patch of an earlier layout is
+kept: the three ECO passes of the top are stages of the flow that run on each new database.
 
 The own flat timing fails setup at SS by 132.0 ps in signoff_clean_j, and by 158.3 ps into tile
 7 behind its north input `n_ex_sel` in signoff_clean_f, where the top's driver reaches the tile with a slow slew and the tile's hold
@@ -35,27 +33,27 @@ at SS, in every tile, and tile input pins see up to 750 ps of slew. The tile's v
 ideal slew at the north inputs and set no limit there, so neither sign-off run sees it; a bound
 of 80 ps in the views left the top at -72.6 ps at global route and was taken out again
 (`runs/north_slew_a.rst`). Tile-to-tile timing meets (setup +37.4 ps and hold +276.0 ps at SS in
-signoff_clean_j, hold +142.1 ps at FF in signoff_clean_f). Both own IR checks and the IR split pass on signoff_clean_f (0.597% + 1.979%). `signoff/pending`
-lists the slew pin and the flat miss.
+signoff_clean_j, hold +142.1 ps at FF in signoff_clean_f). Both own IR checks and the IR split
+pass on signoff_clean_f (0.597% + 1.979%). `signoff/pending` lists the flat miss.
 
-A fabric reset while STATUS.CORE_READY reads 0 now restarts the request tags only while the core
-domain is paused and takes nothing, and ends the pause once every answer from before the restart
-has arrived, so a counter access ends on the answer to its own request and a clear answered
-ERROR has no effect (doc/interface.rst, section AHB-Lite registers; `runs/tag_restart.rst`). The
-bench's restart sweep fails on the RTL from before (13 errors at `hclk` 2.0, 0.7 and 3.3 ns) and
-passes on the current one, with all runs at six clock pairs. CORE_READY stays 0 for up to 18
-`clk` and 16 `hclk` cycles after `hresetn` rises then. After a core reset the counters answer
-the first request they see without taking it, and the slave sends requests that select no
-counter while it sees the core domain not ready (`runs/reset_pair.rst`). On the current RTL and
-bench, sign-off's bench, coverage (100% of lines and branches of the top) and mutants (29 of 30
-and 19 of 20, the two listed survivors) pass (`signoff run --only
-lock,design,bench,coverage,mutants` at ac93751), and the four-state x-reset check passes on the
-RTL and on the top's netlist from the flow's synthesis. No ECO script or patch of an earlier
-layout is kept, since the three ECO passes are stages of the flow that run on each new database.
+A fabric reset while STATUS.CORE_READY reads 0 restarts the request tags inside a pause, in
+which the core domain takes nothing, and ends the pause once every answer from before the restart
+has arrived; a fabric reset during a restart starts it again. So after power-up, with both resets
+applied in either order, CORE_READY reads 1 within the specification's bounds and counter
+accesses end with OKAY, whatever state the handshake powered up in (doc/interface.rst, section
+AHB-Lite registers); this is tested from two fixed power-up states and 900 random ones, not
+proven. CORE_READY stays 0 for up to 18 `clk` and 16 `hclk` cycles after `hresetn`
+rises when a fabric reset met it at 0. The bench's `power_up` runs, built apart from sign-off
+because they set the power-up state inside the design (`make bench-power-up`, in CI), fail on the
+RTL of d684182 and pass on the current one (`runs/power_up.rst`); the restart sweep and the runs
+at six clock pairs are in `runs/tag_restart.rst`. On the current RTL, sign-off's bench, coverage
+(100% of lines and branches of the top), mutants (29 of 30 and 18 of 20, the three listed
+survivors) and gate-level runs of the synthesized top pass, and the four-state x-reset check
+passes on the RTL and on the synthesized top (`runs/signoff_clean_k.rst`).
 
 RTL freeze is declared on the RTL of commit 7cc89c1 (doc/plan.rst, section Floorplan); the
-counter handshake (commits 1652d68, 625793c, 4f2c991 and ac93751) is the one change since, in the
-top. The tile's outline of 48.816 x
+counter handshake (commits 1652d68, 625793c, 4f2c991, ac93751 and dac629c) is the one change
+since, in the top. The tile's outline of 48.816 x
 120.420 um holds at 53.66% utilization after routing, and the die of the row is 432.000 x
 184.950 um. The figures below name the run that made each, and `runs/index.rst` lists the runs.
 
@@ -77,26 +75,26 @@ top. The tile's outline of 48.816 x
 | flat tile-to-tile timing | setup and hold met | routed and extracted: SS setup +42.4 ps, hold +277.0 ps; FF hold +142.1 ps, over every pair of tiles with paths, tiles 0 and 1 included (met); the whole cluster flat fails setup at SS by 158.3 ps (above) | signoff_clean_f (`make check-flat-timing`) |
 | channel width | at most 10 um | 4.032 um | signoff_clean_f (`make check-row-nets`) |
 | facing pins and channels | within one track, each net in its own channel | 3,612 pairs 0 tracks apart; 3,588 tile-to-tile nets routed, each in its own channel | signoff_clean_f (`make check-row-nets`) |
-| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist (84 control samples after reset, 0 errors); the same on the RTL of ac93751 and its synthesized top, where the top's netlist of 4f2c991 failed | signoff_clean_f (`make check-x-reset`); `checks/x_reset.py` at ac93751 |
+| control outputs after reset | never unknown | none unknown in a four-state simulation of the RTL and of the top's netlist (84 control samples after reset, 0 errors); the same on the RTL of dac629c and its synthesized top | signoff_clean_f (`make check-x-reset`); `checks/x_reset.py` on signoff_clean_k's synthesized top |
 | SLVT share | at most 28% | tile 4.24%, top 6.17%, all levels 4.43% (final netlists) | signoff_clean_f (`make check-slvt`) |
 | static IR drop | 3% per rail (tile 0.8%, top 2.2%) | tile 0.597% (sign-off, met); top 1.874% with each memory at its Liberty power 4.98 mW (sign-off of signoff_clean_j, met; 1.979% in signoff_clean_f); sum 2.576% (met); own check of the top with each memory at 2 mW: VDD 1.46%, VSS 0.92% | signoff_clean_f (sign-off; `make check-ir-split check-ir-top`) |
 | power | from the workload, with the gating saving | tile 10.283 mW over 2,386 ns (24.54 nJ); top 115.9 mW with each memory at its Liberty power (sign-off power check of signoff_clean_j, passed; 116.2 mW in signoff_clean_f); on equally long runs the gating saves 0.24% of the tile's energy on the workload and 0.12% with the paper's width mix, for 356 cells and 40.4 um2 | signoff_clean_f (sign-off); runs/power_width_mix.rst for the saving |
 | routing layers | tile M1-M6, top M1-M7 | tile routed on M2 to M6, top on M2 to M7, zero router violations at sign-off | signoff_clean_g |
-| RTL coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% on the RTL and bench of ac93751 (99.4% and 99.2% with the bench of signoff_clean_g) | sign-off coverage of signoff_clean_g; `signoff run --only` at ac93751 for the top |
-| mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 (passed); survivors listed in doc/verification.rst | sign-off mutants of signoff_clean_g; `signoff run --only` at ac93751 for the top |
+| RTL coverage | 90% lines and branches | tile 100% and 100%; top 100% (363 of 363 lines) and 100% (126 of 126 branches) on the RTL of dac629c | sign-off coverage of signoff_clean_g; `signoff run --only` at dac629c for the top |
+| mutants | 26 of 30, 14 of 20 | tile 28 of 30 and 18 of 20, top 29 of 30 and 18 of 20 (passed); survivors listed in doc/verification.rst | sign-off mutants of signoff_clean_g; `signoff run --only` on the RTL of dac629c and the bench of f93605f for the top |
 
 ## Exit criteria
 
 | criterion | check | run | state |
 | --- | --- | --- | --- |
-| tile and top signed off, flat timing met on every tile-to-tile path | `signoff run` on each level; `make check-flat-timing` | signoff_clean_j: SIGNOFF PASS iex_tile, SIGNOFF FAIL iex_cluster (one slew pin, OPEN on it once pending and record are up to date); flat tile to tile +37.4 ps setup at SS; the whole cluster -132.0 ps at SS | not met: the top is not signed off, and the whole cluster fails flat setup |
+| tile and top signed off, flat timing met on every tile-to-tile path | `signoff run` on each level; `make check-flat-timing` | signoff_clean_j3 (RTL of ac93751): SIGNOFF PASS iex_tile, SIGNOFF FAIL iex_cluster only on two pending rows that its own ECO had made stale, removed since; signoff_clean_j: flat tile to tile +37.4 ps setup at SS, the whole cluster -132.0 ps at SS; signoff_clean_k (current RTL): not finished | not met: the top is not signed off, the current RTL has no finished layout, and the whole cluster fails flat setup |
 | each tile-to-tile net in its own channel, facing pins within one track | `make check-row-nets` | signoff_clean_f: 3,588 nets each in its own channel, 3,612 pairs 0 tracks apart | met |
 | latency bound, four results per cycle, a correct replay for every misprediction | sign-off bench and goals; `make check-bench-figures` for the replay cases | bench `workload` and `chain` (7 cycles, 4,000 results per 1,000 cycles) | met on the RTL |
 
 ## Release 1.0
 
 Not made. Release 1.0 is the commit whose `make signoff` from a clean checkout gives `SIGNOFF
-PASS` at both levels with every own check passing; signoff_clean_c to signoff_clean_j do not, so `signoff run
+PASS` at both levels with every own check passing; signoff_clean_c to signoff_clean_j3 do not, and signoff_clean_k did not finish, so `signoff run
 --release` and `make handoff` have not been run on a release build. The mutant survivors and the
 counter wrap test are settled in doc/verification.rst.
 
