@@ -4,8 +4,8 @@ Verification
 The testbench (``tb/iex_tb.sv``) drives ``iex_cluster`` at its ports only and checks every
 result and cancel against its own model of the interface specification. The exceptions are the
 counter preset of the ``counter_wrap`` run (section Counter wrap) and the power-up states of the
-``power_up`` runs (section Power-up), which are deposited inside the design. It was written from the
-specification, not from the RTL. The tiles are tested where they stand. The reference model
+``power_up`` runs (section Power-up), which are deposited inside the design. The bench was
+written from the specification, not from the RTL. The tiles are tested where they stand. The reference model
 (``model/iex_model.py``) generates the ALU vectors and a replay trace (``tests/cases/``), which
 the bench plays as a cross-check of its own model.
 
