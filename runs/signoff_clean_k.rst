@@ -26,7 +26,7 @@ Stage times
      - 06:28:19 to 06:45:11
      - 06:56:37 (synthesis) to 07:51:17, against the stand-in views of the tile's clock tree
    * - detailed route
-     - from 06:45:11; 17,181 violations after the first pass (07:14), 4,700 after the third (08:35), 61 after the tenth (10:42); still running at landing
+     - from 06:45:11; 17,181 violations after the first pass (07:14), 4,700 after the third (08:35), 61 after the tenth (10:42), 20 after the twelfth (11:21); still running at landing
      - 07:51:17 to 09:58:42, 0 violations
    * - ECO, views, GDS, sign-off
      - not reached
