@@ -59,8 +59,10 @@ signoff:
 	$(call signoff_step,end); \
 	for level in iex_tile iex_cluster; do \
 	  test "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 || { echo "$$level: sign-off did not pass"; status=1; }; \
-	  $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-	    build/signoff/$$level/report.json || { echo "$$level: not signed off, the verdict is not SIGNOFF PASS"; status=1; }; \
+	  if test ! -f build/signoff/$$level/report.json; then \
+	    echo "$$level: not signed off, sign-off wrote no report (build/signoff/$$level/report.json)"; status=1; \
+	  else $(PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	    build/signoff/$$level/report.json || { echo "$$level: not signed off, the verdict is not SIGNOFF PASS"; status=1; }; fi; \
 	done; \
 	exit $$status
 

@@ -357,18 +357,25 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco2.inputs | $(LIBS_ALL)
 	  SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN) IN=$(CLUSTER_DIR)/5_2_eco_repair.odb SPEF=$(CLUSTER_DIR)/5_2_eco_repair.spef OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
 
-# A third pass sizes the drivers of the pins that the second pass's own routes leave over the
-# slew limit, judged on its extracted routes (signoff_clean_j: output8400/A, 337.6 ps against
-# 320 ps at SS). With no pin over the limit the database goes on as it is.
+# A third pass repairs what the second pass's own routes still miss, judged on its extracted
+# routes: the drivers of pins over the slew limit are sized (signoff_clean_j: output8400/A,
+# 337.6 ps against 320 ps at SS), and with setup missed at any scene, paths are sized to
+# CLUSTER_ECO3_SETUP_MARGIN (make signoff of 311e3c9 ended its ECO at -8.8 ps at SS). Sizing
+# keeps the wires whose extracted parasitics it judges by, so its margin is smaller than the
+# second pass's. With nothing missed the database goes on as it is.
+CLUSTER_ECO3_REPAIRS ?= slew setup
+CLUSTER_ECO3_SETUP_MARGIN ?= 10
+CLUSTER_ECO3_ENV := 'ECO_REPAIRS=$(CLUSTER_ECO3_REPAIRS)' ECO_ONLY_MISSED=1 ECO_SLEW_MARGIN=15 \
+  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) SETUP_MARGIN=$(CLUSTER_ECO3_SETUP_MARGIN)
 $(CLUSTER_DIR)/eco3.inputs: $(CLUSTER_DIR)/5_2_eco.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_DIR)/5_2_eco.spef $(CLUSTER_FINAL_TILE_LIBS) flow/common/eco.tcl flow/iex_cluster/eco.tcl \
-	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=slew" \
+	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) $(CLUSTER_ECO3_ENV)" \
 	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/5_3_eco_slew.odb: $(CLUSTER_DIR)/eco3.inputs | $(LIBS_ALL)
-	@echo 'iex_cluster: slew on the routes of the second pass, log in $(CLUSTER_LOGS)/5_3_eco_slew.log'
-	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' ECO_REPAIRS=slew ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
-	  SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN) IN=$(CLUSTER_DIR)/5_2_eco.odb SPEF=$(CLUSTER_DIR)/5_2_eco.spef OUT=$@ \
+	@echo 'iex_cluster: slew and setup on the routes of the second pass, log in $(CLUSTER_LOGS)/5_3_eco_slew.log'
+	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' $(CLUSTER_ECO3_ENV) \
+	  IN=$(CLUSTER_DIR)/5_2_eco.odb SPEF=$(CLUSTER_DIR)/5_2_eco.spef OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_3_eco_slew.log,flow/iex_cluster/eco.tcl)
 
 $(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_3_eco_slew.odb FORCE

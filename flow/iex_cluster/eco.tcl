@@ -37,12 +37,39 @@ set repairs $::env(ECO_REPAIRS)
 # pass ("slew") reads the first pass's routed and extracted database, and each driver of a pin
 # over the limit takes the next drive strength (flow/common/eco.tcl). With no pin over the
 # limit the database goes on as it is.
-if {$repairs eq "slew"} {
-  set violators [dict size [eco_slew_violators]]
-  puts "slew: $violators pins over the limit on the extracted routes"
-  if {$violators == 0} {
-    set repairs {}
+#
+# SETUP ON THE ROUTES OF AN ECO
+# With ECO_ONLY_MISSED=1 (the third pass) each named repair runs only where the extracted
+# routes still miss it: slew with a pin over the limit, setup with a negative worst slack at
+# any scene. Setup is then repaired by sizing and SLVT alone, to SETUP_MARGIN, judged on the
+# extracted routes of the pass before, whose wires sizing keeps. The second pass judges the nets
+# that its hold buffers add by wire-load models: make signoff of 311e3c9, whose third pass
+# repaired slew alone, ended the ECO at -8.8 ps of setup at SS (2 endpoints, payload memory read
+# data into u_tile7/n_ex_sel[17]).
+if {[info exists ::env(ECO_ONLY_MISSED)] && $::env(ECO_ONLY_MISSED)} {
+  set missed {}
+  if {"slew" in $repairs} {
+    set violators [dict size [eco_slew_violators]]
+    puts "slew: $violators pins over the limit on the extracted routes"
+    if {$violators > 0} {
+      lappend missed slew
+    }
   }
+  if {"setup" in $repairs} {
+    set worst_setup {}
+    foreach scene [sta::scenes] {
+      set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+      if {$worst_setup eq "" || $slack < $worst_setup} {
+        set worst_setup $slack
+      }
+    }
+    puts [format "setup: worst slack %.1f ps on the extracted routes" $worst_setup]
+    if {$worst_setup < 0} {
+      lappend missed setup
+    }
+  }
+  set repairs $missed
+  puts "repairs of this pass: [expr {[llength $repairs] ? $repairs : {none}}]"
 }
 if {[llength $repairs] > 0} {
   eco_begin
