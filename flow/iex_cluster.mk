@@ -328,6 +328,8 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # optimistic by about 10 ps against flat timing (flow/iex_cluster/eco.tcl). The second pass
 # repairs setup to a margin of 15 ps as well: in signoff_clean_f it left the payload memory's
 # read data into u_tile0/n_rr_sel[24] at +7.4 ps by its estimates and -2.4 ps on its routes.
+# The second and third passes run through flow/iex_cluster/eco_later.tcl, which makes the
+# global routes anew when a repair stops on a route loaded from the database (RSZ-0074).
 CLUSTER_ECO_REPAIRS ?= design setup hold
 CLUSTER_ECO2_REPAIRS ?= slew setup hold
 CLUSTER_ECO_HOLD_MARGIN ?= 15
@@ -348,6 +350,7 @@ $(CLUSTER_DIR)/5_2_eco_repair.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 
 $(CLUSTER_DIR)/eco2.inputs: $(CLUSTER_DIR)/5_2_eco_repair.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_DIR)/5_2_eco_repair.spef $(CLUSTER_FINAL_TILE_LIBS) flow/common/eco.tcl flow/iex_cluster/eco.tcl \
+	  flow/iex_cluster/eco_later.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO2_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN)" \
 	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
@@ -355,7 +358,7 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco2.inputs | $(LIBS_ALL)
 	@echo 'iex_cluster: slew and setup on the routes of the repair, log in $(CLUSTER_LOGS)/5_2_eco.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO2_REPAIRS)' ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
 	  SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN) IN=$(CLUSTER_DIR)/5_2_eco_repair.odb SPEF=$(CLUSTER_DIR)/5_2_eco_repair.spef OUT=$@ \
-	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco.tcl)
+	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco_later.tcl)
 
 # A third pass repairs what the second pass's own routes still miss, judged on its extracted
 # routes: the drivers of pins over the slew limit are sized (signoff_clean_j: output8400/A,
@@ -369,6 +372,7 @@ CLUSTER_ECO3_ENV := 'ECO_REPAIRS=$(CLUSTER_ECO3_REPAIRS)' ECO_ONLY_MISSED=1 ECO_
   ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) SETUP_MARGIN=$(CLUSTER_ECO3_SETUP_MARGIN)
 $(CLUSTER_DIR)/eco3.inputs: $(CLUSTER_DIR)/5_2_eco.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_DIR)/5_2_eco.spef $(CLUSTER_FINAL_TILE_LIBS) flow/common/eco.tcl flow/iex_cluster/eco.tcl \
+	  flow/iex_cluster/eco_later.tcl \
 	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) $(CLUSTER_ECO3_ENV)" \
 	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
@@ -376,7 +380,7 @@ $(CLUSTER_DIR)/5_3_eco_slew.odb: $(CLUSTER_DIR)/eco3.inputs | $(LIBS_ALL)
 	@echo 'iex_cluster: slew and setup on the routes of the second pass, log in $(CLUSTER_LOGS)/5_3_eco_slew.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' $(CLUSTER_ECO3_ENV) \
 	  IN=$(CLUSTER_DIR)/5_2_eco.odb SPEF=$(CLUSTER_DIR)/5_2_eco.spef OUT=$@ \
-	  $(call run_backend,$(CLUSTER_LOGS)/5_3_eco_slew.log,flow/iex_cluster/eco.tcl)
+	  $(call run_backend,$(CLUSTER_LOGS)/5_3_eco_slew.log,flow/iex_cluster/eco_later.tcl)
 
 $(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_3_eco_slew.odb FORCE
 	@$(STAMP) $@ $< flow/iex_cluster/final.tcl --set "$(CLUSTER_BACKEND_SETTINGS)"
