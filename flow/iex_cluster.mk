@@ -328,8 +328,8 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # optimistic by about 10 ps against flat timing (flow/iex_cluster/eco.tcl). The second pass
 # repairs setup to a margin of 15 ps as well: in signoff_clean_f it left the payload memory's
 # read data into u_tile0/n_rr_sel[24] at +7.4 ps by its estimates and -2.4 ps on its routes.
-# The second and third passes run through flow/iex_cluster/eco_later.tcl, which makes the
-# global routes anew when a repair stops on a route loaded from the database (RSZ-0074).
+# The second and third passes run through flow/iex_cluster/eco_later.tcl, which routes a net
+# globally again when a repair stops on its route as loaded from the database (RSZ-0074).
 CLUSTER_ECO_REPAIRS ?= design setup hold
 CLUSTER_ECO2_REPAIRS ?= slew setup hold
 CLUSTER_ECO_HOLD_MARGIN ?= 15
