@@ -505,6 +505,15 @@ record beside this file.
      - 0
      - 0 (top)
      - see record
+   * - signoff_clean_l
+     - both
+     - both levels from a clean checkout with the RTL of dac629c; tile SIGNOFF PASS; the top's second ECO pass stopped with RSZ-0074 (issue 42) and runs through with 50fe14e; the top's later passes and sign-off had not ended at landing
+     - +1.4 (tile); -5.9 (top, after the first ECO pass)
+     - see record
+     - +0.8 (FF, tile); +14.4 (FF, top, after the first ECO pass)
+     - 0
+     - 0 (tile)
+     - see record
    * - power_up
      - top
      - bench runs from power-up states of the counter handshake, two fixed cases and three sweeps of 300, before and after the restart in a restart under way

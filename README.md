@@ -11,20 +11,24 @@ dependents. The latency from grant to result is a fixed 7 cycles.
 ![The top of run signoff_clean_j: the eight tiles in one row with their 4 um channels, the four payload memories in the north strip, the top's cells coloured by kind over the north and south strips](runs/signoff_clean_j.png)
 
 **Status: the design is not signed off, and release 1.0 has not been made.** The current RTL
-(commit dac629c, issue 39) has no finished layout. Its build, signoff_clean_k
-(`runs/signoff_clean_k.rst`, 26 December 2026), had routed the top with 0 violations against the
-tile's stand-in views (setup +6.5 ps at SS and hold +5.0 ps at FF at global route) and was still
-in the tile's detailed route when this landing was made, so it has no sign-off verdict. The last
-finished layout is signoff_clean_j3 (`runs/signoff_clean_j.rst`, 25 December 2026), of commit
-73793dc with the RTL of ac93751, which the current RTL changes in one condition of the top's
-`iex_ahb_slave`. Its `make signoff` gave `SIGNOFF PASS iex_tile` and `SIGNOFF FAIL iex_cluster:
-28 passed; failed: electrical`, where the only failing items were two pending rows for the slew
-pin `output8400/A` that its third ECO pass had fixed; d684182 removed those rows, and no sign-off
-run with the updated pending file followed, so no `SIGNOFF PASS iex_cluster` line exists. In that
-layout setup at SS is met through the views (+0.7 ps in signoff_clean_j, before the third pass),
-and hold (+15.6 ps at FF), slew, crossings, IR (1.874%), DRC and the record pass; power 115.9 mW.
-The tile's layout is the one of signoff_clean_g. No ECO script or patch of an earlier layout is
-kept: the three ECO passes of the top are stages of the flow that run on each new database.
+(commit dac629c, issue 39) has no finished layout of the top. Its build signoff_clean_l
+(`runs/signoff_clean_l.rst`, 27 December 2026, both levels from a clean checkout) gives
+`SIGNOFF PASS iex_tile` (setup +1.4 ps at SS, hold +0.8 ps at FF). Its top routed with 0
+violations; the first of the top's three ECO passes ran, and the second, which in `make signoff`
+of 311e3c9 and 1052013 stopped with RSZ-0074 so that the top had no final database and no
+sign-off report (issue 42), runs through since 50fe14e. Before that pass the top's paths read
+-5.9 ps at SS and a path from tile 0 to tile 7 along the shift amount -5.8 ps, which has no cell
+of the top on it. The second and third passes, the top's final database and its sign-off had not
+ended when this landing was made, so no verdict of the top exists for the current RTL. The last
+finished layout of the top is signoff_clean_j3 (`runs/signoff_clean_j.rst`, 25 December 2026),
+of commit 73793dc with the RTL of ac93751 and the tile of signoff_clean_g, which the current RTL
+changes in one condition of the top's `iex_ahb_slave`. Its `make signoff` gave `SIGNOFF FAIL iex_cluster: 28 passed; failed:
+electrical`, where the only failing items were two pending rows for the slew pin
+`output8400/A` that its third ECO pass had fixed; no `SIGNOFF PASS iex_cluster` line exists. In
+that layout setup at SS is met through the views (+0.7 ps in signoff_clean_j, before the third
+pass), and hold (+15.6 ps at FF), slew, crossings, IR (1.874%), DRC and the record pass; power
+115.9 mW. No ECO script or patch of an earlier layout is kept: the three ECO passes of the top
+are stages of the flow that run on each new database.
 
 The own flat timing fails setup at SS by 132.0 ps in signoff_clean_j, and by 158.3 ps into tile
 7 behind its north input `n_ex_sel` in signoff_clean_f, where the top's driver reaches the tile with a slow slew and the tile's hold
