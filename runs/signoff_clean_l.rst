@@ -80,10 +80,12 @@ database's guides, and the route it built for that net did not reach its loads.
   (payload memory read data of lane 0 into ``u_tile7/n_gate[0]``), the row paths -6.0 ps
   (``u_tile0/e_shamt[44]`` to ``u_tile7/w_shamt[80]``, 3 endpoints, TNS -13.6 ps), hold at FF
   +15.0 ps on the top's paths, SLVT 810 of 20,095 cells (4.0%).
-* The third pass (07:45) read setup at -6.0 ps on the second pass's routes, so it runs its setup
-  repair as well. It, the top's final database, views and GDS, sign-off of iex_cluster and the
-  own checks had not ended when the session's work was landed (about 08:15), so this build has no
-  verdict of the top.
+* The third pass (07:45) found no pin over the slew limit and setup at -6.0 ps on the second
+  pass's routes (``repairs of this pass: setup``). Its repair resized 2 cells (1 up, 1 to SLVT)
+  and swapped pins on 6, and left the row path at -5.95 ps by its estimate (``RSZ-0062``); 21
+  nets went to its router. That route, the top's final database, views and GDS, sign-off of
+  iex_cluster and the own checks had not ended when the session's work was landed (about 08:15),
+  so this build has no verdict of the top.
 
 The row path at -5.8 ps has no cell of the top on it: tile 0's clock to ``e_shamt[44]`` (509.5
 ps), six tiles' feed-throughs of 32.7 to 46.2 ps each and the 4 um channel wires between them,
