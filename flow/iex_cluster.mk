@@ -336,7 +336,8 @@ CLUSTER_ECO_HOLD_MARGIN ?= 15
 CLUSTER_ECO2_SETUP_MARGIN ?= 15
 $(CLUSTER_DIR)/eco.inputs: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/tile_abstract.check $(CLUSTER_FINAL_TILE_LIBS) FORCE
 	@$(STAMP) $@ $< $(CLUSTER_FINAL_TILE_LIBS) flow/common/extract.tcl flow/common/eco.tcl flow/iex_cluster/eco.tcl \
-	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)" \
+	  flow/iex_cluster/clock_retune.tcl \
+	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS) ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_CLOCK_RETUNE=1" \
 	  --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/5_2_eco_repair.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
@@ -345,7 +346,7 @@ $(CLUSTER_DIR)/5_2_eco_repair.odb: $(CLUSTER_DIR)/eco.inputs | $(LIBS_ALL)
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_extract.log,flow/common/extract.tcl)
 	@echo 'iex_cluster: repair on the routes, log in $(CLUSTER_LOGS)/5_2_eco_repair.log'
 	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' 'ECO_REPAIRS=$(CLUSTER_ECO_REPAIRS)' ECO_SLEW_MARGIN=15 ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
-	  IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$@ \
+	  ECO_CLOCK_RETUNE=1 IN=$(CLUSTER_DIR)/5_route.odb SPEF=$(CLUSTER_DIR)/5_route.spef OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco_repair.log,flow/iex_cluster/eco.tcl)
 
 $(CLUSTER_DIR)/eco2.inputs: $(CLUSTER_DIR)/5_2_eco_repair.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
@@ -360,12 +361,10 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco2.inputs | $(LIBS_ALL)
 	  SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN) IN=$(CLUSTER_DIR)/5_2_eco_repair.odb SPEF=$(CLUSTER_DIR)/5_2_eco_repair.spef OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_2_eco.log,flow/iex_cluster/eco_later.tcl)
 
-# A third pass repairs what the second pass's own routes still miss, judged on its extracted
-# routes: the drivers of pins over the slew limit are sized (signoff_clean_j: output8400/A,
-# 337.6 ps against 320 ps at SS), and with setup missed at any scene, paths are sized to
-# CLUSTER_ECO3_SETUP_MARGIN (make signoff of 311e3c9 ended its ECO at -8.8 ps at SS). Sizing
-# keeps the wires whose extracted parasitics it judges by, so its margin is smaller than the
-# second pass's. With nothing missed the database goes on as it is.
+# A third pass repairs what the second pass's extracted routes still miss: the drivers of pins
+# over the slew limit are sized, and with setup missed at any scene, paths are sized to
+# CLUSTER_ECO3_SETUP_MARGIN. Sizing keeps the wires whose extracted parasitics it judges by, so
+# its margin is smaller than the second pass's. With nothing missed the database goes on as it is.
 CLUSTER_ECO3_REPAIRS ?= slew setup
 CLUSTER_ECO3_SETUP_MARGIN ?= 10
 CLUSTER_ECO3_ENV := 'ECO_REPAIRS=$(CLUSTER_ECO3_REPAIRS)' ECO_ONLY_MISSED=1 ECO_SLEW_MARGIN=15 \

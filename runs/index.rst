@@ -507,7 +507,7 @@ record beside this file.
      - see record
    * - signoff_clean_l
      - both
-     - both levels from a clean checkout with the RTL of dac629c; tile SIGNOFF PASS; the top's second ECO pass stopped with RSZ-0074 (issue 42) and runs through with 50fe14e; the top's later passes and sign-off had not ended at landing
+     - both levels from a clean checkout with the RTL of dac629c; tile SIGNOFF PASS; the top's second ECO pass stopped with RSZ-0074 and runs through with 50fe14e; the top's later passes and sign-off had not ended at landing
      - +1.4 (tile); -5.9 (top, after the first ECO pass)
      - see record
      - +0.8 (FF, tile); +14.4 (FF, top, after the first ECO pass)

@@ -1,7 +1,7 @@
 signoff_clean_h
 ===============
 
-Two builds of the top with the tag restart of commit 4f2c991 (issue 35), on 25 December 2026,
+Two builds of the top with the tag restart of commit 4f2c991 (the restart of the request tags after a fabric reset), on 25 December 2026,
 each from the routed tile of signoff_clean_g, whose RTL and flow did not change. Neither reached
 a final database, and the RTL has changed since (ac93751), so neither is a layout of the current
 design. Figures are read from the builds' logs.

@@ -1,7 +1,7 @@
 signoff_clean_j
 ===============
 
-``make signoff`` of commit ac93751 (the tag restart with its four-state mend, issue 35), with
+``make signoff`` of commit ac93751 (the tag restart with its four-state mend), with
 the top's ECO fix of 7c01211 pulled in before the top's ECO stages, on 25 December 2026. The
 build started from the routed tile of signoff_clean_g, whose RTL and flow did not change; the
 tile's stages were kept and its sign-off ran again. The top ran from synthesis. Figures are

@@ -1,5 +1,5 @@
-signoff_clean_k: both levels from a clean checkout with the restart of issue 39 (not finished)
-==============================================================================================
+signoff_clean_k: both levels from a clean checkout with the tag restart of dac629c (not finished)
+================================================================================================
 
 Commands, in one clone of main with ``build/`` a link to an empty folder under /var/cache and the
 pinned thread counts (tile 8, top 6), every line of make's output stamped with the time, on a

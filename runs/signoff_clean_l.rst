@@ -1,11 +1,11 @@
-signoff_clean_l: both levels from a clean checkout, the failure of issue 42 and its mend
-==========================================================================================
+signoff_clean_l: both levels from a clean checkout, the stop of the top's second ECO pass and its mend
+=====================================================================================================
 
 Commands, in one clone of main with ``build/`` a link to an empty folder under /var/cache and the
 pinned thread counts (tile 8, top 6), every line of make's output stamped with the time, on a
 machine of 15 cores (AMD EPYC, 2.45 GHz) and 47 GB, on 27 December 2026 (UTC):
 
-* 02:21: ``make tile`` at commit 311e3c9, the commit of issue 42;
+* 02:21: ``make tile`` at commit 311e3c9, whose ``make signoff`` had ended with exit 2 and no sign-off of the top;
 * 02:25: ``make cluster-synth``, and at 02:34, after the tile's clock tree, ``make
   cluster-route``, both at 311e3c9;
 * 05:48: ``make signoff`` at commit 1052013 (the third ECO pass of the top repairs setup where
@@ -38,8 +38,8 @@ Stage times
      - 05:38:05 to 05:46:58
      - see below
 
-The failure of issue 42
------------------------
+The stop of the second ECO pass
+-------------------------------
 
 ``make signoff`` of 1052013 (05:48) ended at 06:44 with exit 2. The top's second ECO pass
 stopped at the first step of its setup repair::
@@ -54,11 +54,11 @@ flat timing, row nets, skew, SLVT and IR of the top (missing ``6_final.odb`` or 
 the IR split and the bench figures (no sign-off report of iex_cluster), and the scan shift
 (``iex_cluster: missing build/iex_cluster/6_final.v``, after the tile's chains passed with 0
 errors). Sign-off of the tile passed (``SIGNOFF PASS iex_tile: 27 passed``), and the x-reset
-check passed. The lines that the issue quotes from its run have the form of the second pass's
+check passed. The lines that the report of 311e3c9's failure quotes have the form of the second pass's
 opening report (``5_2_eco_before``): here that report read -5.9 ps at SS on the top's paths
 (payload memory read data of lane 2 into ``u_tile7/n_rr_sel[21]``, 3 endpoints) and -5.8 ps on
 the row paths (``u_tile0/e_shamt[44]`` to ``u_tile7/w_shamt[80]``, 3 endpoints), hold at FF
-+14.4 ps. The issue's output shows the same failures of check-scan and the bench figures and the
++14.4 ps. That report shows the same failures of check-scan and the bench figures and the
 same missing report; its log of the second pass was not available here, so that its run stopped
 at the same error is inferred, not read.
 

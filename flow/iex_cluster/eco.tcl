@@ -26,6 +26,18 @@ source flow/iex_cluster/report.tcl
 source $::env(SETRC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+# LATE TILES' CLOCKS
+# In the first pass, before any repair, the clock chains of the tiles that the tree stage makes
+# late take the threshold-voltage flavour that suits the extracted routes
+# (flow/iex_cluster/clock_retune.tcl).
+if {[info exists ::env(ECO_CLOCK_RETUNE)] && $::env(ECO_CLOCK_RETUNE)
+    && [llength $::env(TILE_CLOCK_OFFSETS)]} {
+  source flow/iex_cluster/clock.tcl
+  source flow/iex_cluster/clock_retune.tcl
+  retune_tile_clocks $::env(TILE_CLOCK_OFFSETS) [lindex [sta::scenes] 0] \
+    $reports/${eco_stage}_clock_retune.rpt
+}
+
 # With no repair named, the routed database goes on as it is.
 set repairs $::env(ECO_REPAIRS)
 
@@ -40,12 +52,10 @@ set repairs $::env(ECO_REPAIRS)
 #
 # SETUP ON THE ROUTES OF AN ECO
 # With ECO_ONLY_MISSED=1 (the third pass) each named repair runs only where the extracted
-# routes still miss it: slew with a pin over the limit, setup with a negative worst slack at
-# any scene. Setup is then repaired by sizing and SLVT alone, to SETUP_MARGIN, judged on the
-# extracted routes of the pass before, whose wires sizing keeps. The second pass judges the nets
-# that its hold buffers add by wire-load models: make signoff of 311e3c9, whose third pass
-# repaired slew alone, ended the ECO at -8.8 ps of setup at SS (2 endpoints, payload memory read
-# data into u_tile7/n_ex_sel[17]).
+# routes of the pass before still miss it: slew with a pin over the limit, setup with a negative
+# worst slack at any scene. Setup is then repaired by sizing and SLVT alone, which keep the
+# wires whose extracted parasitics the repair judges by, to SETUP_MARGIN. The second pass judges
+# the nets that its hold buffers add by wire-load models, so its routes can still miss setup.
 if {[info exists ::env(ECO_ONLY_MISSED)] && $::env(ECO_ONLY_MISSED)} {
   set missed {}
   if {"slew" in $repairs} {

@@ -1,15 +1,10 @@
 # LATER ECO PASSES
-# The second and third passes read a database that an earlier pass has changed and routed
-# again. Their repairs run in the global router's incremental mode on routes that it loads
-# from the database's guides. In make signoff of 1052013 the second pass stopped at the first
-# step of its setup repair with RSZ-0074: the loaded global route of net6733 reached 1 of the 3
-# pins beyond its driver place6734/Y, on a net that neither pass had changed. Routing every net
-# globally anew instead made the session time every net on its global route rather than on its
-# extracted wires (the repair then found no setup violation where the extracted routes read
-# -5.9 ps), so only the net named in the error is routed again: one of its loads is taken off
-# and put back, which makes the incremental router route that net afresh and the timer estimate
-# it from that route, as for a net that the repair edits. The repair then runs again from where
-# it stopped, for at most 20 nets. Any other error stops the stage, as before.
+# The second and third passes repair a database that an earlier pass has routed again, on global
+# routes that the incremental router loads from its guides. When a repair stops because such a
+# route does not reach every pin of a net (RSZ-0074), one load of that net is taken off and put
+# back, so that the router routes the net afresh, and the repair runs again; at most 20 nets,
+# and any other error stops the stage. Routing every net anew instead would time every net on
+# its global route rather than on its extracted wires.
 rename repair_timing eco_repair_timing_once
 proc repair_timing {args} {
   set block [ord::get_db_block]
