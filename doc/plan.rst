@@ -445,7 +445,8 @@ tile_route_h's routed tile judged a pin at 34.4 ps of setup slack that the route
 the SLVT HB1xp67, which takes 1.7 times as long at SS as at FF, to the RVT cells, which take
 2.0 times as long: starting at the RVT cell, about 30 ps at SS, the ECO of tile_route_i left 8
 early results where no pin kept 5 ps of setup slack behind a cell. The top's ECO has three
-passes. The first repairs slew, setup and hold on the routed top's extracted routes. The second,
+passes. The first sets the flavour of the late tiles' clock buffers (below) and repairs slew,
+setup and hold on the routed top's extracted routes. The second,
 on the first pass's extracted routes, sizes the drivers of pins over the slew limit (hold repair
 judges its new nets without wires, and three of its BUFx2 drove loads about 130 um away: 363.7
 ps at SS against 320 ps) and repairs setup and hold again. The third, on the second pass's
@@ -478,7 +479,18 @@ tree stage finds the two tiles by instance (u_tile6 and u_tile7), puts BUFx6f de
 front of their leaf buffers and measures, until each tile's clock pin is reached the offset
 after the mean of the other tiles at the slow scene, within 4 ps. On cluster_route_g's placement
 one buffer each gave 15.0 and 14.0 ps. The offset is a make setting
-(``CLUSTER_TILE_CLOCK_OFFSETS``).
+(``CLUSTER_TILE_CLOCK_OFFSETS``). That match works on global-route estimates of the clock wires,
+and on the extracted routes the lateness comes out smaller: in signoff_clean_l 14.2 ps at the
+clock tree stage became 9.0 ps after the top's second ECO pass (tile 7 against the mean of tiles
+0 to 5 at SS), and the shift amount's chain from tile 0 into tile 7 missed setup by 6.0 ps. So
+the top's first ECO pass sets each late tile's delay and leaf buffers to SLVT, LVT or RVT, a swap
+that keeps outline and pins and so needs no new wire, choosing among every combination of levels
+for the two tiles the one with the largest worst setup slack over the paths that they launch or
+capture, and keeping their hold at or above the ECO's hold margin
+(flow/iex_cluster/clock_retune.tcl). Each RVT step moved a tile's clock pin 5.7 to 6.6 ps
+at SS and 1.9 to 2.5 ps at FF. On signoff_clean_l's second-pass database all four cells went to RVT:
+the tiles' pins 21 ps after the others at SS, the row paths +5.4 ps instead of -6.0 ps, and the
+hold of the two tiles' paths +34.3 ps.
 
 The views read each feedthrough of the row 7 to 11 ps slower at SS than flat timing does
 (runs/views_accuracy.rst): a crossing input carries its whole internal net, 10.9 fF behind

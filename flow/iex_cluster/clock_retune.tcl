@@ -3,11 +3,12 @@
 # the clock wires, in whole BUFx6f delay buffers, and on extracted routes the lateness comes out
 # smaller (9 ps at SS for a target of 15 in signoff_clean_l). Here each late tile's clock chain,
 # its delay buffers and leaf buffer, takes the threshold-voltage flavour that gives the largest
-# worst setup slack over the paths that the late tiles launch or capture, which are the only
-# paths that their clocks move. A flavour swap keeps the cell's outline and pins, so no wire
+# worst setup slack over the tile-to-tile paths that the late tiles launch or capture: the
+# top's repairs cannot reach them, while the paths between those tiles and the top's own cells
+# are repaired after this step. A flavour swap keeps the cell's outline and pins, so no wire
 # changes. Every combination of the tiles' levels is timed; one is taken only if the hold slack
-# of those paths stays at or above the lesser of ECO_HOLD_MARGIN and its value as routed, and
-# ties go to the fewest swaps.
+# of all the late tiles' paths stays at or above the lesser of ECO_HOLD_MARGIN and its value as
+# routed, and ties go to the fewest swaps.
 
 # A tile's clock chain, from its head to the leaf buffer that drives the tile's clock pin.
 proc retune_chain {tile} {
@@ -62,16 +63,23 @@ proc retune_apply {chain level} {
   }
 }
 
-# Worst setup and hold slack, in ps over every scene, of the paths that a tile launches or captures.
+# Worst slacks, in ps over every scene, of the paths that a tile launches or captures: setup of
+# those from tile to tile, and hold of all.
 proc retune_slacks {tile} {
   set inputs [get_pins -filter "direction == input" $tile/*]
   set clock [get_pins $tile/clk]
+  set tile_clocks [get_pins u_tile*/clk]
+  set tile_inputs [get_pins -filter "direction == input" u_tile*/*]
   set result {}
-  foreach delay {max min} {
+  foreach {delay ends} [list max [list -from $tile_clocks -to $inputs -from $clock -to $tile_inputs] \
+      min [list -to $inputs {} {} -from $clock {} {}]] {
     set worst ""
-    foreach {key pins} [list -to $inputs -from $clock] {
-      set paths [find_timing_paths $key $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
-      foreach path $paths {
+    foreach {key pins other_key other_pins} $ends {
+      set options [list $key $pins]
+      if {$other_key ne ""} {
+        lappend options $other_key $other_pins
+      }
+      foreach path [find_timing_paths {*}$options -path_delay $delay -group_path_count 1 -sort_by_slack] {
         set slack [sta::time_sta_ui [$path slack]]
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
@@ -79,7 +87,7 @@ proc retune_slacks {tile} {
       }
     }
     if {$worst eq ""} {
-      error "clock retune: no timed path into or out of $tile"
+      error "clock retune: no timed path into or out of $tile ($delay)"
     }
     lappend result $worst
   }
