@@ -4,14 +4,21 @@
 # route does not reach every pin of a net (RSZ-0074), one load of that net is taken off and put
 # back, so that the router routes the net afresh, and the repair runs again; at most 20 nets,
 # and any other error stops the stage. Routing every net anew instead would time every net on
-# its global route rather than on its extracted wires.
+# its global route rather than on its extracted wires. Setup repair here also removes no buffer:
+# the merged net would be judged without its wire, as the first pass's notes say of new nets,
+# and the removal move builds its estimate from those loaded routes without the check that
+# raises RSZ-0074 (it stopped a second pass with a segmentation fault in stitchTrees).
 rename repair_timing eco_repair_timing_once
 proc repair_timing {args} {
   set block [ord::get_db_block]
   set refreshed {}
   while {1} {
     utl::teeStringBegin
-    set failed [catch {eco_repair_timing_once {*}$args} message]
+    set options $args
+    if {"-setup" in $args && "-skip_buffer_removal" ni $args} {
+      lappend options -skip_buffer_removal
+    }
+    set failed [catch {eco_repair_timing_once {*}$options} message]
     set repair_log [utl::teeStringEnd]
     if {!$failed} {
       return
