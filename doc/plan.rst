@@ -444,14 +444,17 @@ tile_route_h's routed tile judged a pin at 34.4 ps of setup slack that the route
 15.6 ps, and the early results went to -16.4 ps at SS. The delay cells go up a ladder from
 the SLVT HB1xp67, which takes 1.7 times as long at SS as at FF, to the RVT cells, which take
 2.0 times as long: starting at the RVT cell, about 30 ps at SS, the ECO of tile_route_i left 8
-early results where no pin kept 5 ps of setup slack behind a cell. The top's ECO has three
+early results where no pin kept 5 ps of setup slack behind a cell. The top's ECO has four
 passes. The first sets the flavour of the late tiles' clock buffers (below) and repairs slew,
 setup and hold on the routed top's extracted routes. The second,
 on the first pass's extracted routes, sizes the drivers of pins over the slew limit (hold repair
 judges its new nets without wires, and three of its BUFx2 drove loads about 130 um away: 363.7
 ps at SS against 320 ps) and repairs setup and hold again. The third, on the second pass's
 extracted routes, runs only what those routes still miss: driver sizing for slew, and sizing
-and SLVT for setup where any scene's worst setup slack is negative. The later passes take the
+and SLVT for setup where any scene's worst setup slack is negative. Its sizing moves cells and
+routes their nets again, which moves the slack it judged (signoff_clean_m: +6.4 ps by its
+estimate, -7.8 ps on its routes), so a fourth pass does the same on the third pass's extracted
+routes with a setup margin of 20 ps instead of 10. The later passes take the
 global routes of the nets they edit from the database's guides; where a repair stops on a route
 that does not reach its pins (RSZ-0074), that net alone is routed again and the repair goes on
 (flow/iex_cluster/eco_later.tcl).

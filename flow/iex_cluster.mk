@@ -328,7 +328,7 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/route.inputs
 # optimistic by about 10 ps against flat timing (flow/iex_cluster/eco.tcl). The second pass
 # repairs setup to a margin of 15 ps as well: in signoff_clean_f it left the payload memory's
 # read data into u_tile0/n_rr_sel[24] at +7.4 ps by its estimates and -2.4 ps on its routes.
-# The second and third passes run through flow/iex_cluster/eco_later.tcl, which routes a net
+# The second, third and fourth passes run through flow/iex_cluster/eco_later.tcl, which routes a net
 # globally again when a repair stops on its route as loaded from the database (RSZ-0074).
 CLUSTER_ECO_REPAIRS ?= design setup hold
 CLUSTER_ECO2_REPAIRS ?= slew setup hold
@@ -381,12 +381,32 @@ $(CLUSTER_DIR)/5_3_eco_slew.odb: $(CLUSTER_DIR)/eco3.inputs | $(LIBS_ALL)
 	  IN=$(CLUSTER_DIR)/5_2_eco.odb SPEF=$(CLUSTER_DIR)/5_2_eco.spef OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/5_3_eco_slew.log,flow/iex_cluster/eco_later.tcl)
 
-$(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_3_eco_slew.odb FORCE
+# A fourth pass does the same on the third pass's extracted routes. The third pass's sizing
+# moves the cells that it sizes and routes their nets again, which moves the slack it judged:
+# in signoff_clean_m it ended at +6.4 ps by its estimate and -7.8 ps on its routes (payload
+# memory read data of lane 3 into u_tile2/n_gate[3], behind a buffer that it had sized up). So
+# the fourth pass aims CLUSTER_ECO4_SETUP_MARGIN above zero, the estimate's error there and more.
+CLUSTER_ECO4_SETUP_MARGIN ?= 20
+CLUSTER_ECO4_ENV := 'ECO_REPAIRS=$(CLUSTER_ECO3_REPAIRS)' ECO_ONLY_MISSED=1 ECO_SLEW_MARGIN=15 \
+  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) SETUP_MARGIN=$(CLUSTER_ECO4_SETUP_MARGIN)
+$(CLUSTER_DIR)/eco4.inputs: $(CLUSTER_DIR)/5_3_eco_slew.odb $(CLUSTER_FINAL_TILE_LIBS) FORCE
+	@$(STAMP) $@ $< $(CLUSTER_DIR)/5_3_eco_slew.spef $(CLUSTER_FINAL_TILE_LIBS) flow/common/eco.tcl flow/iex_cluster/eco.tcl \
+	  flow/iex_cluster/eco_later.tcl \
+	  $(CLUSTER_STAGE_SCRIPTS) $(CLUSTER_SDC) --set "$(CLUSTER_PLACE_ENV) $(CLUSTER_BACKEND_ENV) $(CLUSTER_ECO4_ENV)" \
+	  --set "$(CLUSTER_BACKEND_SETTINGS)"
+
+$(CLUSTER_DIR)/5_4_eco.odb: $(CLUSTER_DIR)/eco4.inputs | $(LIBS_ALL)
+	@echo 'iex_cluster: slew and setup on the routes of the third pass, log in $(CLUSTER_LOGS)/5_4_eco.log'
+	@$(CLUSTER_BACKEND_RUN) TILE_VIEWS=$(CLUSTER_FINAL_TILE_VIEWS) 'STA_CORNERS=$(CORNERS)' $(CLUSTER_ECO4_ENV) \
+	  IN=$(CLUSTER_DIR)/5_3_eco_slew.odb SPEF=$(CLUSTER_DIR)/5_3_eco_slew.spef OUT=$@ \
+	  $(call run_backend,$(CLUSTER_LOGS)/5_4_eco.log,flow/iex_cluster/eco_later.tcl)
+
+$(CLUSTER_DIR)/final.inputs: $(CLUSTER_DIR)/5_4_eco.odb FORCE
 	@$(STAMP) $@ $< flow/iex_cluster/final.tcl --set "$(CLUSTER_BACKEND_SETTINGS)"
 
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/final.inputs
 	@echo 'iex_cluster: final database, DEF and netlists, log in $(CLUSTER_LOGS)/6_final.log'
-	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_3_eco_slew.odb OUT=$@ \
+	@$(CLUSTER_BACKEND_RUN) IN=$(CLUSTER_DIR)/5_4_eco.odb OUT=$@ \
 	  $(call run_backend,$(CLUSTER_LOGS)/6_final.log,flow/iex_cluster/final.tcl)
 
 # GDS
@@ -468,7 +488,7 @@ cluster-row-ends: $(CLUSTER_DIR)/1_synth.v $(CLUSTER_TILE_NETLIST) | $(LIBS_SS)
 cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-grt: $(CLUSTER_DIR)/5_1_grt.odb
 cluster-route: $(CLUSTER_DIR)/5_route.odb
-cluster-eco: $(CLUSTER_DIR)/5_3_eco_slew.odb
+cluster-eco: $(CLUSTER_DIR)/5_4_eco.odb
 cluster-final: $(CLUSTER_DIR)/6_final.odb
 cluster-gds: $(CLUSTER_DIR)/6_final.gds
 cluster-views: $(CLUSTER_VIEW_FILES)
