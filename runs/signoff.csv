@@ -3,7 +3,7 @@ iex_cluster,bench_chain_per_kcycle,1000
 iex_cluster,bench_latency_max,7
 iex_cluster,bench_latency_min,7
 iex_cluster,bench_ops_per_kcycle,4000
-iex_cluster,cell_area_um2,2706.92
+iex_cluster,cell_area_um2,2570.89
 iex_cluster,core_area_um2,78570.5
 iex_cluster,die_area_um2,79898.4
 iex_cluster,excepted_endpoints,1462
