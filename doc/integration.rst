@@ -10,8 +10,8 @@ integration takes the top, and the tile inside it, as GDS, LEF, Liberty at SS, T
 netlist, SPEF per corner and SDC per mode.
 
 Ports and rules are those of the interface specification. Timing, power and drop come from the
-builds signoff_clean_f and signoff_clean_g (runs/signoff_clean_f.rst, runs/signoff_clean_g.rst),
-in which the tile is signed off and the top is not (section Open items). The outline, pin and supply tables and the pictures come from
+build signoff_clean_m (runs/signoff_clean_m.rst), in which both levels are signed off, unless a
+figure names another run. The outline, pin and supply tables and the pictures come from
 runs tile_route_l and cluster_eco_m, whose outline and pins the current flow keeps.
 
 Outline and placement
@@ -274,28 +274,28 @@ figure is an estimate. The own check ``make check-ir-top`` takes the memory's po
      - limit
      - run
    * - tile power on the workload
-     - 10.283 mW
+     - 10.285 mW
      -
-     - signoff_clean_f
+     - signoff_clean_m
    * - top power on the workload, memories at 4.98 mW
-     - 116.2 mW
+     - 115.4 mW
      -
-     - signoff_clean_f
+     - signoff_clean_m
    * - tile static drop
      - 0.597% (4.2 mV)
      - 0.8%
-     - signoff_clean_f
+     - signoff_clean_m
    * - top static drop, sign-off at 4.98 mW a memory
-     - 1.979%
+     - 2.011%
      - 2.2%
-     - signoff_clean_f, two 2.0 um M8 straps per net, offset bump rows
+     - signoff_clean_m, two 2.0 um M8 straps per net, offset bump rows
    * - top, own check at 2 mW a memory
-     - VDD 1.46%, VSS 0.92%
+     - VDD 1.52%, VSS 0.92%
      - 2.2%
-     - signoff_clean_f
+     - signoff_clean_m
 
 The 3% static drop of each rail is split as 0.8% in the tile and 2.2% in the top, because the
-drops add; signoff_clean_f sums to 2.576%. The core's grid must feed every point of the feed
+drops add; signoff_clean_m sums to 2.609%. The core's grid must feed every point of the feed
 point table above.
 
 Hand-off views
@@ -356,18 +356,12 @@ estimates (sections Clocks and Power and IR drop).
 Open items
 ----------
 
-* The cluster is not signed off. In signoff_clean_g the tile passes sign-off and the top fails
-  it on one endpoint only: setup at SS, -1.0 ps from the read data of lane 3's payload memory
-  into ``u_tile0/n_rr_sel[24]`` (runs/signoff_clean_g.rst). That net crosses about 230 um of
-  the north strip, and the top's second ECO pass sizes cells but inserts no buffer. Buffering
-  those read nets in the ECO, or memories of lanes 2 and 3 nearer the west end, are the next
-  steps.
-* Flat timing of the whole cluster fails setup at SS by 158.3 ps (signoff_clean_f): the top
+* Flat timing of the whole cluster fails setup at SS by 114.5 ps (signoff_clean_m): the top
   drives the tile's north input ``n_ex_sel`` of tile 7 with a slow slew, and the tile's hold
   cell behind the pin slows down. The tile's views assume a fast slew at its north inputs, so a
   timer that uses the views does not see this. Until the north inputs get a slew bound that the
   views assume and the top holds, time the cluster flat. Tile-to-tile paths meet (setup
-  +42.4 ps at SS, hold +142.1 ps at FF). Read by hand on signoff_clean_g, 245 endpoints fail flat
+  +34.3 ps at SS, hold +137.7 ps at FF). Read by hand on signoff_clean_g, 245 endpoints fail flat
   setup at SS, in every tile, and 1,904 tile input pins see more than 100 ps of slew, up to
   750 ps. A bound of 80 ps in the views cost every north input 17 to 30 ps of setup and left the
   top at -72.6 ps at global route, so it was taken out again (runs/north_slew_a.rst).
@@ -386,7 +380,7 @@ Open items
   crossing inputs at a BUFx6f's slew at SS and TT and at their pins' capacitance at FF, and with
   derated checks. On tile_route_l against flat timing each feedthrough hop reads -0.9 to +5.9 ps
   pessimistic for setup at SS and 2.7 to 5.7 ps pessimistic for hold at FF (runs/views_fix.rst).
-  No delivered build has these views yet. The top's own views take the same port-load and
+  signoff_clean_m's views are of this kind. The top's own views take the same port-load and
   derate repairs; its inputs keep the ideal slew, since their drivers lie in the core.
 * The payload memory has a typical-only Liberty model, an abstract and no layout. Its timing
   takes a 10% derate, its power is an estimate, and the chains do not reach it.

@@ -514,6 +514,15 @@ record beside this file.
      - 0
      - 0 (tile)
      - see record
+   * - signoff_clean_m
+     - both
+     - signoff_clean_l's build taken on by make signoff at 45cc001 (the first ECO pass sets the late tiles' clock buffers' flavour on the extracted routes; later passes remove no buffer; a fourth ECO pass); SIGNOFF PASS iex_tile and SIGNOFF PASS iex_cluster
+     - +1.4 (tile); +6.5 (top)
+     - 0.0
+     - +0.8 (FF, tile); +15.1 (FF, top)
+     - 0
+     - 0 (both)
+     - see record
    * - power_up
      - top
      - bench runs from power-up states of the counter handshake, two fixed cases and three sweeps of 300, before and after the restart in a restart under way
