@@ -363,8 +363,9 @@ $(CLUSTER_DIR)/5_2_eco.odb: $(CLUSTER_DIR)/eco2.inputs | $(LIBS_ALL)
 
 # A third pass repairs what the second pass's extracted routes still miss: the drivers of pins
 # over the slew limit are sized, and with setup missed at any scene, paths are sized to
-# CLUSTER_ECO3_SETUP_MARGIN. Sizing keeps the wires whose extracted parasitics it judges by, so
-# its margin is smaller than the second pass's. With nothing missed the database goes on as it is.
+# CLUSTER_ECO3_SETUP_MARGIN. Sizing adds no net, but the resized cells' nets are routed again
+# afterwards, which moves the slack it judged; the fourth pass below answers that. With nothing
+# missed the database goes on as it is.
 CLUSTER_ECO3_REPAIRS ?= slew setup
 CLUSTER_ECO3_SETUP_MARGIN ?= 10
 CLUSTER_ECO3_ENV := 'ECO_REPAIRS=$(CLUSTER_ECO3_REPAIRS)' ECO_ONLY_MISSED=1 ECO_SLEW_MARGIN=15 \
