@@ -18,7 +18,8 @@ was taken on by `make signoff` at 1cb6309, ee68c4c and last 45cc001, each of whi
 stages whose inputs had changed: the top's ECO passes and everything after them. The tile, and
 the top up to its routed database, kept their content stamps from the clean start, and in the
 last run every stage's stamp matched 45cc001. `runs/signoff.csv` of 171a3d8 was in the checkout
-when sign-off read it, and the commits after 171a3d8 change documents only. No `make signoff`
+when sign-off read it, and the commits after 171a3d8 change documents and comments of
+`flow/iex_cluster.mk` only, which no stage's stamp reads. No `make signoff`
 of one commit from a clean checkout has been run on this layout. The last `make signoff` gives
 `SIGNOFF PASS iex_tile: 27 passed` (setup +1.4 ps at SS, hold +0.8 ps at FF) and `SIGNOFF PASS iex_cluster: 29 passed`
 (setup +6.5 ps at SS through the tile's views, on the row path from `u_tile0/e_shamt[44]` to
